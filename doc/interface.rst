@@ -1,0 +1,423 @@
+=========================
+Holt-L2P interface
+=========================
+
+Holt-L2P translates host logical block addresses (LBA) into physical page
+addresses (PPA). Lookups enter from the NVMe host front end on the west
+edge, and translated requests leave east to the fabric that serves the 16
+flash controllers. The map itself is cached in four slices and is kept up
+to date over two map channels to and from the controllers. A register port
+on the north edge configures ownership, rebalancing and flush.
+
+Everything on this page is seen at the ports of ``l2p_top`` unless a
+section names the slice. Bit fields are written ``[msb:lsb]``. All ports
+except the register port are synchronous to ``clk``; the register port is
+synchronous to ``reg_clk``.
+
+1 Ports
+=======
+
+1.1 Top-level ports
+-------------------
+
+Table 1 lists the ports of ``l2p_top``.
+
+============================  ====  ====  ====  ==================================================
+Port                          Dir   Bits  Edge  Use
+============================  ====  ====  ====  ==================================================
+``clk``                       in    1     W     core clock, 909 ps
+``rst_n``                     in    1     W     core reset, active low, asynchronous to ``clk``
+``host_lk_valid``             in    1     W     lookup valid
+``host_lk_ready``             out   1     W     lookup ready
+``host_lk_data``              in    64    W     lookup (Table 2)
+``fab_rq_valid``              out   1     E     translated request valid
+``fab_rq_ready``              in    1     E     translated request ready
+``fab_rq_data``               out   96    E     translated request (Table 3)
+``fab_mi_valid``              in    1     E     map-in beat valid
+``fab_mi_ready``              out   1     E     map-in beat ready
+``fab_mi_data``               in    144   E     map-in beat (Section 3)
+``fab_mo_valid``              out   1     E     map-out beat valid
+``fab_mo_ready``              in    1     E     map-out beat ready
+``fab_mo_data``               out   144   E     map-out beat (Section 3)
+``reg_clk``                   in    1     N     register port clock, 10 ns
+``reg_rst_n``                 in    1     N     register port reset, active low, asynchronous to ``reg_clk``
+``reg_req``                   in    1     N     register request
+``reg_wr``                    in    1     N     1 for a write, 0 for a read
+``reg_addr``                  in    16    N     register byte address
+``reg_wdata``                 in    32    N     write data
+``reg_ack``                   out   1     N     register acknowledge
+``reg_rdata``                 out   32    N     read data, valid while ``reg_ack`` is high
+``scan_en``                   in    1     S     scan shift enable
+``scan_in``                   in    9     S     scan chain inputs (8 core chains, chain 8 on ``reg_clk``)
+``scan_out``                  out   9     S     scan chain outputs
+============================  ====  ====  ====  ==================================================
+
+Every valid/ready channel transfers one word on each rising edge of
+``clk`` at which both valid and ready are high. A valid, once raised, is
+held with its data unchanged until the transfer. A ready may rise and fall
+freely.
+
+1.2 Lookup and translated request
+---------------------------------
+
+Table 2 gives the lookup word on ``host_lk_data``.
+
+==========  =======  ===================================
+Bits        Field    Meaning
+==========  =======  ===================================
+[63:56]     opcode   passed to the request unchanged
+[55:40]     tag      host command tag
+[39:0]      lba      logical block address
+==========  =======  ===================================
+
+Table 3 gives the translated request on ``fab_rq_data``.
+
+==========  =======  ===========================================================
+Bits        Field    Meaning
+==========  =======  ===========================================================
+[95:92]     dest     owning controller of the lookup's bucket (Section 2.2)
+[91:84]     opcode   from the lookup
+[83:68]     tag      from the lookup
+[67:28]     lba      from the lookup
+[27:26]     status   0 clean, 1 single-bit error corrected, 2 uncorrectable
+[25:0]      ppa      the mapped entry (the stored bits as read when status is 2)
+==========  =======  ===========================================================
+
+Every accepted lookup produces exactly one request. Requests for lookups of
+one segment leave in the order of their lookups. Requests of different
+segments may leave in any order.
+
+2 Address hash and ownership
+============================
+
+2.1 Hash
+--------
+
+The segment number is ``s = lba[39:4]`` (16 LBAs for each segment), and the
+entry index within the segment is ``lba[3:0]``. The hash ``h = H(s)`` is a
+36-bit invertible XOR network, computed modulo 2^36 in three steps:
+
+.. code-block:: text
+
+   x1 = s  ^ (s  << 28)
+   x2 = x1 ^ (x1 >> 11)
+   h  = x2 ^ (x2 << 6)
+
+Its inverse, used to rebuild ``s`` from ``h``, is:
+
+.. code-block:: text
+
+   x2 = h  ^ (h  << 6) ^ (h << 12) ^ (h << 18) ^ (h << 24) ^ (h << 30)
+   x1 = x2 ^ (x2 >> 11) ^ (x2 >> 22) ^ (x2 >> 33)
+   s  = x1 ^ (x1 << 28)
+
+Table 4 gives the fields of ``h``.
+
+==========  ===========  =========================================================
+Bits        Field        Use
+==========  ===========  =========================================================
+[35:34]     slice        the slice that caches the segment
+[33:28]     set          the set within the slice
+[27:0]      seg_tag      the tag stored in the tag SRAM
+[35:24]     bucket       the shard bucket (4,096), the unit of ownership
+==========  ===========  =========================================================
+
+2.2 Owner tables and rebalance
+------------------------------
+
+Two owner tables, table 0 and table 1, each hold a 4-bit controller number
+for every bucket. ``EPOCH`` names the current table, and the other one is
+the next table. A lookup of bucket ``b`` is owned as in the next table when
+``b < POINTER``, and as in the current table otherwise. The owner is
+resolved once for each lookup, in the cycle in which its table row is read,
+with the ``POINTER`` and ``EPOCH`` of that cycle.
+
+A rebalance moves buckets one at a time, in increasing order. For each
+bucket ``b`` the firmware:
+
+1. stops the old owner from sending updates for ``b``,
+2. writes ``POINTER = b + 1`` and waits until ``STATUS.busy`` is 0,
+3. moves the bucket's map from the old owner to the new one,
+4. writes ``HANDOVER = b + 1``.
+
+After the ``POINTER`` write, ``STATUS.busy`` is 1 until every request of a
+lookup that was resolved before the write has left on ``fab_rq``, and the
+owner field of every cached segment of ``b`` has then been rewritten to the
+next table's owner. Write-backs of those segments then go to the new owner.
+
+Lookups of a bucket ``b`` with ``HANDOVER <= b < POINTER`` are held at
+ingress until ``HANDOVER`` passes ``b``. They are not resolved, so they
+never fetch from a new owner that does not hold the bucket yet. Because
+ingress keeps lookup order, every later lookup waits behind such a lookup.
+
+When ``HANDOVER`` and ``POINTER`` are both 4096, the block flips the epoch
+in the next cycle: ``EPOCH`` is inverted and ``POINTER`` and ``HANDOVER``
+return to 0. The flip changes no lookup's owner, so no lookup straddles it.
+
+2.3 Register map
+----------------
+
+The register port is a four-phase handshake synchronous to ``reg_clk``.
+The initiator raises ``reg_req`` with ``reg_wr``, ``reg_addr`` and
+``reg_wdata`` stable, the block performs the access and raises ``reg_ack``
+(with ``reg_rdata`` for a read), the initiator lowers ``reg_req``, and the
+block lowers ``reg_ack``. The address, write flag and data must stay stable
+from the rise of ``reg_req`` until ``reg_ack`` rises. Every register sits
+in the core domain.
+
+Table 5 lists the registers. Addresses not listed read 0 and ignore writes.
+Every write names a value, never an increment, and no register changes on a
+read, so a write that is repeated has no further effect.
+
+=======  ============  ====  ==================================================================
+Addr     Name          Type  Fields
+=======  ============  ====  ==================================================================
+0x0000   ID            RO    [31:0] 0x4C325001
+0x0004   CTRL          RW    [0] enable: lookups are accepted while 1 (see below)
+0x0008   STATUS        RO    [0] enabled, [1] busy, [2] flushing, [3] restored, [4] synced
+0x000C   EPOCH         RW    [0] current owner table
+0x0010   POINTER       RW    [12:0] rebalance progress pointer, 0 to 4096
+0x0014   HANDOVER      RW    [12:0] first bucket not yet handed over, 0 to 4096
+0x0018   FLUSH         RW    [0] writing 1 starts a flush of every dirty segment; reads ``flushing``
+0x001C   OWNER_INDEX   RW    [12] table, [11:0] bucket
+0x0020   OWNER_VALUE   RW    [3:0] owner of the bucket that ``OWNER_INDEX`` names
+=======  ============  ====  ==================================================================
+
+``STATUS.restored`` is 1 once ``EPOCH``, ``POINTER`` and ``HANDOVER`` have
+each been written since the last core reset. A write of ``CTRL.enable = 1``
+takes effect only while ``restored`` is 1; otherwise it is acknowledged and
+ignored. ``STATUS.synced`` is 1 once every controller has echoed its sync
+beat after the last core reset (Section 4.3).
+
+A ``POINTER`` write while ``busy`` is 1 is performed when ``busy`` clears,
+and acknowledged then. A write of ``POINTER`` with its own value does
+nothing. Firmware advances by one bucket per write.
+
+A read of ``OWNER_VALUE`` returns the table entry, and a write updates that
+one entry. Both take the owner table's port for a cycle, which can delay a
+lookup at ingress by one cycle.
+
+3 Map channels
+==============
+
+3.1 Beat format
+---------------
+
+Every beat on ``fab_mi_data`` and ``fab_mo_data`` is a 16-bit header and a
+128-bit payload. Table 6 gives the header.
+
+==========  ==========  =====================================================
+Bits        Field       Meaning
+==========  ==========  =====================================================
+[143:140]   type        Table 7
+[139:136]   ctrl        map-in: the sending controller; map-out: the destination
+[135:134]   slice       fills and fetches: the slice
+[133:131]   slot        fills and fetches: the miss slot within the slice
+[130]       seq         fills and fetches: the slot's fetch sequence bit
+[129:128]   beat        fills and write-back data: the row of the segment, 0 to 3
+==========  ==========  =====================================================
+
+Header fields that a type does not use are 0 on map-out and ignored on
+map-in. Table 7 lists the beat types.
+
+======  ==============  =====  ===========================================================
+Type    Name            Dir    Payload
+======  ==============  =====  ===========================================================
+0x1     FILL            in     one row: entries ``4*beat`` to ``4*beat+3``, entry k in [32k+31:32k]
+0x2     UPDATE          in     [35:0] s, [39:36] entry index, [65:40] new PPA
+0x3     SYNC_ECHO       in     none
+0x8     FETCH           out    [35:0] s
+0x9     WB_ADDR         out    [35:0] s; followed at once by four WB_DATA beats
+0xA     WB_DATA         out    one row, as in FILL
+0xB     WRITE_THROUGH   out    as in UPDATE
+0xC     SYNC            out    none
+======  ==============  =====  ===========================================================
+
+A map-in beat of any other type is taken and dropped. The five beats of one
+write-back leave on ``fab_mo`` back to back, with no other beat between
+them.
+
+3.2 Map entries
+---------------
+
+Each map entry is a 32-bit SEC-DED codeword. Bits [25:0] hold the PPA
+``d``, bits [30:26] hold the Hamming check bits ``p``, and bit 31 is the
+parity of bits [30:0]. Data bit ``d[j]`` stands at Hamming position
+``pos(j)``, the (j+1)-th integer from 3 upward that is not a power of two
+(3, 5, 6, 7, 9, 10, ..., 31). Check bit ``p[i]`` is the XOR of every
+``d[j]`` whose ``pos(j)`` has bit ``i`` set.
+
+On a read, the syndrome is the recomputed check bits XOR ``p``. With the
+syndrome 0 and even parity the entry is clean. With odd parity the entry
+has a single-bit error: a syndrome of 0 or a power of two names a check or
+parity bit, and any other syndrome names the data bit at that position,
+which is inverted. A non-zero syndrome with even parity is an uncorrectable
+error. The block returns the corrected PPA with status 1, or the stored
+bits [25:0] with status 2.
+
+The block encodes the PPA of an UPDATE. Fill rows are stored as received,
+and write-backs carry the rows as stored, so an entry with an error is
+returned unchanged to its owner.
+
+4 Behaviour at shared resources
+===============================
+
+4.1 Cache operation
+-------------------
+
+A lookup of a cached segment (a hit) returns the entry. A lookup of a
+segment that is not cached (a miss) takes a miss slot, chooses a victim
+way in its set, writes back the victim if it is dirty, and sends FETCH to
+the lookup's owner. The FILL beats are written as they arrive. The lookup,
+and every later lookup of that segment, is held and leaves after the fill
+in arrival order.
+
+An UPDATE of a cached segment is applied and marks the segment dirty. An
+UPDATE of a segment whose fetch is outstanding is held and applied after
+the fill, in arrival order with the held lookups of that segment. An UPDATE
+of any other segment is returned to its sender as WRITE_THROUGH and is not
+cached.
+
+4.2 Outcomes where requests meet
+--------------------------------
+
+Table 8 gives the outcome wherever two requests meet on one address or
+resource.
+
+=====================================  ===========================================================================
+Case                                   Outcome
+=====================================  ===========================================================================
+Lookups of one segment                 Requests leave in lookup order.
+Lookups of different segments          The order between them is free.
+Lookup and UPDATE of one entry         A lookup accepted on ``host_lk`` 16 cycles or more after the UPDATE's
+                                       transfer on ``fab_mi`` returns the new PPA; one accepted earlier may return
+                                       either.
+                                       For a pending segment the order of arrival at the slice decides.
+Two UPDATEs of one entry               The later one wins, in every case, including written-through ones.
+FILL against UPDATE                    An UPDATE that meets a pending segment is applied after the fill. If no hold
+                                       space is left, it is written through, every older held UPDATE of the same
+                                       entry is cancelled, and the fill is dropped and fetched again.
+Unexpected FILL                        A beat for an idle slot, with a stale sequence bit, for the wrong slice, or
+                                       from a controller not yet synced after a core reset is dropped.
+POINTER advance against lookups        Lookups resolved before the write go to the old owner and hold
+                                       ``busy`` up; those of the moving bucket after it wait for ``HANDOVER``.
+Flush against traffic                  Every segment that is dirty when the flush reaches its set and way is written
+                                       back and stays cached and clean. A segment updated after that stays dirty.
+                                       Lookups and updates go on during a flush.
+OWNER_VALUE write against lookups      A lookup resolved in a later cycle sees the new owner.
+Register access against core reset     An access is not acknowledged while the core is in reset. One in progress
+                                       when the reset begins is performed, at most once more, after it ends.
+=====================================  ===========================================================================
+
+4.3 Resets
+----------
+
+Each domain has its own reset. Either can be asserted alone at any time.
+Each reset pin passes a two-flop synchronizer in its own domain, and the
+domain is in reset while the synchronizer's output is low, from the second
+or third rising edge after the pin falls to the second or third after it
+rises. The clock must run during a reset. A lookup or UPDATE taken before
+the core domain enters reset and not yet answered is lost.
+
+A core reset (``rst_n`` low) clears the pipeline, every valid and dirty
+bit, the miss slots, the hold lists, ``CTRL.enable``, ``EPOCH``,
+``POINTER``, ``HANDOVER``, ``STATUS.restored`` and ``STATUS.synced``. The
+owner tables keep their contents, and cached segments are lost. While it is
+asserted, and until ``enable`` is set again, ``host_lk_ready`` is 0. While
+it is asserted, ``fab_mi_ready``, ``fab_rq_valid`` and ``fab_mo_valid`` are
+0 and the register port does not acknowledge. After it ends, the block
+sends SYNC to each of the 16 controllers, lowest first, before any other
+map-out beat, and drops FILL beats from each controller until that
+controller's SYNC_ECHO arrives.
+
+A register port reset (``reg_rst_n`` low) returns only the port side of
+the handshake to idle: ``reg_ack`` is 0 while it is asserted and until a new
+request starts. It changes no register and no core state. An access in
+progress is performed at most once.
+
+4.4 What the fabric and controllers must do
+-------------------------------------------
+
+The block relies on these rules of the fabric and the controllers:
+
+* The fabric keeps order between one controller and the block, in each
+  direction.
+* ``fab_mo_ready`` never waits for progress on ``fab_mi``, and each
+  controller reserves room for 32 fills from the block, the most that can
+  be outstanding (8 miss slots in each of 4 slices).
+* A controller answers a FETCH with four FILL beats, rows 0 to 3 in order,
+  echoing slice, slot and seq, and answers SYNC with SYNC_ECHO after every
+  beat it sent before the SYNC.
+* A controller keeps each UPDATE that it sends until it receives a
+  WRITE_THROUGH of it or a write-back of its segment whose entry holds the
+  update's PPA. On a SYNC, it applies every update it still keeps to its
+  own map before it answers a later FETCH.
+* A controller sends updates only for buckets that it owns.
+
+5 Latency and throughput
+========================
+
+The hit latency is the number of ``clk`` cycles from the edge that
+transfers a lookup on ``host_lk`` to the first edge at which its request is
+valid on ``fab_rq``. Without contention it is 9 cycles; the limit is 11.
+
+The block accepts one lookup per cycle and one UPDATE every four cycles,
+sustained, when lookups are uniform over cached segments with sequential
+runs of whole segments mixed in. Lookups that all fall on one segment are
+served at one per cycle as long as no UPDATE reaches that slice.
+
+6 Slice partition
+=================
+
+``l2p_slice`` is placed four times (``u_slice0`` southmost to
+``u_slice3`` northmost). Every slice input is registered inside the slice,
+and every output comes from a register. Traffic in both directions is
+paced by credits, so no ready signal crosses the slice boundary.
+
+Table 9 lists the slice ports.
+
+================  ====  ====  ====  ==================================================================
+Port              Dir   Bits  Edge  Use
+================  ====  ====  ====  ==================================================================
+``clk``           in    1     W     core clock
+``rst_n``         in    1     W     core reset, synchronous, active low, from a top register
+``slice_id``      in    2     W     the slice's number, static
+``lk_valid``      in    1     W     lookup valid
+``lk_data``       in    63    W     [62] phase, [61:54] opcode, [53:38] tag, [37:34] entry, [33:0] h[33:0]
+``lk_owner``      in    4     W     owner of the lookup presented one cycle earlier
+``lk_credit``     out   1     W     one pulse for each lookup that leaves the slice's lookup queue
+``adv_valid``     in    1     W     owner rewrite: one pulse
+``adv_data``      in    14    W     [13:10] new owner, [9:6] bucket[3:0], [5:0] set
+``adv_done``      out   1     W     one pulse when the rewrite is written
+``flush_start``   in    1     W     one pulse starts a flush
+``flush_busy``    out   1     W     1 while a flush runs
+``rq_valid``      out   1     E     request valid
+``rq_data``       out   96    E     request (Table 3)
+``rq_phase``      out   1     E     the lookup's phase bit
+``rq_credit``     in    1     E     one pulse returns one request credit
+``mi_valid``      in    1     E     map-in beat valid: FILL for this slice, or UPDATE
+``mi_data``       in    144   E     the beat as received
+``mi_hash``       in    34    E     h[33:0] of an UPDATE's segment
+``mi_credit``     out   1     E     one pulse for each UPDATE taken from the slice's update queue
+``mo_valid``      out   1     E     map-out beat valid
+``mo_data``       out   144   E     map-out beat (Section 3)
+``mo_last``       out   1     E     last beat of a group (single beats, and the fourth WB_DATA)
+``mo_credit``     in    1     E     one pulse returns one map-out credit
+``scan_en``       in    1     S     scan shift enable
+``scan_in``       in    8     S     scan chain inputs
+``scan_out``      out   8     S     scan chain outputs
+================  ====  ====  ====  ==================================================================
+
+Table 10 gives the credits. Each counter starts at its depth after a core
+reset.
+
+============  ===================  =====  ==============================================
+Credit        Held by              Depth  Returned when
+============  ===================  =====  ==============================================
+lookup        top, for each slice  8      a lookup leaves the slice's lookup queue
+update        top, for each slice  4      an UPDATE leaves the slice's update queue
+request       slice                4      a request leaves the top's capture queue
+map-out       slice                8      a beat leaves the top's map-out queue
+============  ===================  =====  ==============================================
+
+FILL beats need no credit. The slice accepts one in every cycle.

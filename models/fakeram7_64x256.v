@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_64x256.v : behavioural model of the 64x256 SRAM macro
+// ============================================================================
+
+// A read returns the row as it was before a write in the same cycle. The
+// output changes only in a cycle with ce_in high, so logic must take it in
+// the cycle after the access.
+
+module fakeram7_64x256 (
+  output reg  [255:0] rd_out,
+  input  wire [5:0]   addr_in,
+  input  wire         we_in,
+  input  wire [255:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [255:0] mem [0:63];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
