@@ -1,0 +1,259 @@
+=========================
+Holt-L2P verification
+=========================
+
+The block is verified at the ports of ``l2p_top`` by one self-checking
+testbench, ``l2p_tb``, written from the interface page and not from the
+RTL. The design stands once, as ``dut``, with its own parameters. The bench
+drives every port, models the fabric and the 16 flash controllers, and
+judges every output against a reference model of the interface. It reaches
+into no part of the design and writes no files.
+
+1 Testbench
+===========
+
+1.1 Structure
+-------------
+
+Table 1 lists the files of the bench.
+
+============================  ==================================================================
+File                          Contents
+============================  ==================================================================
+``tb/l2p_tb.sv``              bench top: clocks, resets, port drivers, port checks, register
+                              firmware, the eleven runs, watchdog and verdict
+``tb/l2p_ref_model.sv``       package ``l2p_ref_pkg``: hash and inverse, SEC-DED encode and
+                              decode, owner resolution, map contents with their update
+                              history, and the scoreboard of outstanding lookups
+``tb/l2p_fabric_model.sv``    package ``l2p_fabric_pkg``: the fabric and 16 controllers, each
+                              with its own map, its kept updates and its own outbound queue
+``tb/l2p_tb.f``               file list for the simulator, run from the repository root
+============================  ==================================================================
+
+The core clock period is taken from the plusarg ``+period_ns`` (0.909 ns
+when it is absent). ``reg_clk`` runs at 10 ns with a 3.3 ns offset, so the
+two clocks keep a non-integer ratio. Both resets are active low and are
+driven away from either clock edge. All core-side checks and models run in
+one ``always`` block on the rising edge of ``clk``, which reads the outputs
+as they stood before the edge. The inputs change a quarter period after the
+edge (1 ns after the edge of ``reg_clk`` on the register port), so no
+gated clock inside the design can see them move at its edge. The run
+sequences wait on falling edges, so they never race the checks. Random
+choices come from a generator of the bench's own, so a seed gives the same
+stimulus in every simulator.
+
+1.2 Reference model
+-------------------
+
+The model keeps the truth of every map entry that a run touches: the
+controllers' starting value (a fixed function of segment and entry, or a
+value with injected errors) followed by every UPDATE in the cycle of its
+transfer on ``fab_mi``. It judges each request as follows.
+
+* The request must match the oldest outstanding lookup of its segment in
+  tag, opcode and LBA, so a request without a lookup, a lost lookup and a
+  change of order within a segment are all caught.
+* ``dest`` must be the owner under some register state that was live
+  between the lookup's acceptance and its request, leaving out every state
+  in which the bucket lies between ``HANDOVER`` and ``POINTER``. A register
+  write is taken as live from its request to its acknowledge.
+* Status and PPA must be the SEC-DED decode of the value the entry held 16
+  cycles before the lookup was accepted, or of any later update transferred
+  before the request (Table 8 of the interface).
+
+The controllers' maps start empty and take only write-throughs, complete
+write-backs and replayed kept updates, so the final audit compares what the
+block has returned with the reference.
+
+1.3 Fabric and controllers
+--------------------------
+
+Each controller serves a FETCH with four FILL beats, rows 0 to 3, after a
+latency set by the run, and answers SYNC with SYNC_ECHO. Its beats leave in
+the order in which it makes them, and nothing made after a SYNC passes the
+echo. The fabric offers one beat at a time on ``fab_mi`` from the
+controllers in turn, holds it until it is taken, and may leave gaps. It
+drives ``fab_mo_ready`` and ``fab_rq_ready`` at random and never from the
+state of ``fab_mi``, as Section 4.4 of the interface requires. A
+controller keeps every UPDATE it sends, releases it on its write-through
+or on a write-back that holds its PPA, and on a SYNC applies every kept
+update to its own map before any later fetch.
+
+The firmware moves a bucket as Section 2.2 of the interface says. The
+fabric knows which controller holds each bucket at each step, so a fetch
+or a write-back that reaches the wrong one is caught even when the data
+would agree.
+
+2 Checks
+========
+
+Table 2 lists the checks made in every run.
+
+===================================  ==================================================================
+Port or item                         Check
+===================================  ==================================================================
+every valid and ready                never unknown once the first core reset has acted
+``fab_rq``, ``fab_mo``               valid held with unchanged data until the transfer
+``host_lk_ready``                    0 while the core is in reset, until ``CTRL.enable`` can be set, and
+                                     until every controller has echoed this reset's SYNC
+east outputs                         ``fab_mi_ready``, ``fab_rq_valid`` and ``fab_mo_valid`` 0 while the
+                                     core is in reset
+``fab_rq_data``                      Section 1.2 above, for every request
+map-out after a core reset           SYNC to controllers 0 to 15 in order before any other beat
+FETCH                                slice field equals the hash slice, a lookup of the segment is
+                                     outstanding, destination allowed for the lookup and holding the
+                                     bucket, no second fetch on a slice, slot and seq bit whose fill is
+                                     still owed, beat field 0
+write-back                           WB_ADDR followed by four WB_DATA beats, rows 0 to 3, to the same
+                                     controller with no other beat between, unused fields 0, segment
+                                     fetched before, destination holding the bucket, none for a bucket
+                                     between the move of its map and its ``HANDOVER``, every entry a
+                                     value that the entry has held
+WRITE_THROUGH                        unused fields 0, returns an UPDATE that its destination sent
+``reg_ack``                          rises only for an open request, 0 while the port is in reset and
+                                     until a new request, not acknowledged while the core is in reset,
+                                     read data stable while high, every access answered
+registers                            ID, unlisted addresses, read-only registers, reset values, read-back
+                                     of written values, ``STATUS`` fields where the run knows them
+final audit                          after a flush, every touched entry at its holder equals the
+                                     reference, and no controller still keeps an update
+===================================  ==================================================================
+
+The core is taken to be in reset from the fourth rising edge of ``clk``
+after ``rst_n`` falls to the second after it rises, the window that a two
+or three flop entry of Section 4.3 of the interface leaves certain. The
+register port is judged the same way on ``reg_clk``. An acknowledge is
+taken to have crossed once the core has been in reset for 60 ns.
+
+3 Runs
+======
+
+Each run is chosen by ``+test=NAME``, prints ``BENCH PASS`` as its last
+line when every check has held, and otherwise prints one ``BENCH FAIL``
+line for each miss (the first 40) and ends with ``$error``. A watchdog
+stops every run at 60 us of simulated time. The plusarg ``+seed=N`` changes
+the stimulus, and ``+trace_fabric`` prints a line for each fetch, first
+fill beat and core reset. Table 3 lists the runs.
+
+================  ===================================================================================
+Run               Stimulus and what it adds to the checks of Table 2
+================  ===================================================================================
+``workload``      64 resident segments in 16 buckets on all four slices. After warming, a lookup is
+                  offered in every cycle for 3,000 cycles, uniform over the resident segments with
+                  runs of 16 lookups of one segment mixed in (a run starts at 6 % of the choices, so
+                  about half of the lookups fall in runs), and an UPDATE of a resident segment is
+                  offered every fourth cycle. Prints ``FIGURE lookups_per_cycle`` and
+                  ``FIGURE updates_per_cycle`` over exactly that window. Flush and audit.
+``latency``       Register map checks, a disable and re-enable, then 64 lookups of resident segments
+                  one at a time. Prints ``FIGURE hit_latency_cycles`` (the worst) and fails above 11.
+                  A lookup that misses fails the run.
+``miss``          Back-to-back lookups of one missing segment and of two missing segments of one set,
+                  then 2,500 cycles over 48 segments in four sets (12 to a set of 8 ways) with
+                  updates, so victims are dirty. Fails without a write-back. Every fetch is also
+                  answered by a spurious fill with the other seq bit before the real one and a
+                  repeated fill after it, both with inverted words, which must be dropped. Flush and
+                  audit.
+``update``        Four UPDATEs back to back on one row and two on one entry of a cached segment, the
+                  same on a pending segment, pairs of UPDATEs of one entry on uncached segments
+                  (written through), held-update overflow on eight pending segments with a first and
+                  a last UPDATE of entry 5 of each, and six rounds of lookups of one entry around an
+                  UPDATE of it. Flush and audit.
+``reset_core``    Core reset in mid-traffic with dirty, held and in-flight UPDATEs. The first misses
+                  after a reset are cut by a second reset while their fills are owed, and the block
+                  is enabled before the old fills and the echoes arrive. A reset with one echo held
+                  back behind an old fill (``STATUS`` and ``host_lk_ready`` must show it unsynced), a
+                  restore that leaves out each of ``EPOCH``, ``POINTER`` and ``HANDOVER`` in turn, a
+                  core reset during a ``POINTER`` write, a core reset at five phases of a
+                  ``CTRL.enable`` write, and a 150-cycle reset with a lookup, an UPDATE and a register
+                  read waiting in its first cycle. Flush and audit.
+``reset_reg``     Three register port resets under traffic, during a read and a write at three phases,
+                  each followed by an access in the first cycle after it ends. Registers and traffic
+                  are checked to be unchanged. Flush and audit.
+``rebalance``     Restored at ``POINTER`` = ``HANDOVER`` = 4092 with three buckets already in the next
+                  table. Buckets 4092 to 4095 (slice 3, set 63, 12 segments) move under traffic, each
+                  with a miss to the bucket in flight at its ``POINTER`` write and a miss issued
+                  between the move and ``HANDOVER``, then the flip. Flush and audit.
+``flush``         A flush after the fills alone must write nothing back. Then a flush under lookups
+                  and updates, a second flush when quiet, then every flushed segment must hit and a
+                  last flush must write nothing back. Audit.
+``ecc``           Starting maps with single errors at every bit position (data, check and parity
+                  bits) and double errors, all entries looked up, then UPDATEs that make the rows
+                  dirty and replace two entries. The flush must return the erroneous words
+                  unchanged. Audit.
+``backpressure``  Random ready on ``fab_rq`` (60 %) and ``fab_mo`` (50 %), gaps on ``fab_mi`` (30 %)
+                  and on ``host_lk``, then 150 cycles without ``fab_rq_ready``, 200 without
+                  ``fab_mo_ready`` and 100 without ``fab_mi_valid``, over 80 segments with misses.
+                  Flush and audit.
+``full``          Ten missing segments in slice 0 with fills 350 to 400 cycles late, 160 lookups of
+                  them and 50 UPDATEs, so every miss slot, the hold SRAM and the held-update buffer are
+                  full. Every lookup must be answered. Flush and audit.
+================  ===================================================================================
+
+Table 4 gives the design review fault and the second review case that each
+run covers.
+
+================  =========================================  ============================================
+Run               Design review fault                        Second review case
+================  =========================================  ============================================
+``workload``      2 (sustained rate)
+``latency``       7 (registers after reset)
+``miss``          3 (tag write seen by the next lookup)
+``update``        4 (whole-row forwarding)                   1 (held update against written-through one)
+``reset_core``    5 (stale fill), 7, 9 (repeated write)      4 (kept updates), 6 (enable rule)
+``reset_reg``     7
+``rebalance``     6 (stale owner), 8 (updates by owner)      2 (lookups held until ``HANDOVER``)
+``flush``
+``ecc``
+``backpressure``  1 (map-in deadlock under back-pressure)    3 (map-out independent of map-in)
+``full``          1 (map-in deadlock)                        5 (held-update buffer full)
+================  =========================================  ============================================
+
+Faults 10 to 12 concern timing, the clock tree and the power grid and are
+covered by sign-off, not by the bench. Case 3 concerns a fabric that
+breaks the rules of Section 4.4 of the interface. The bench models only a
+fabric that keeps them, so it shows that the block makes progress under
+those rules and not what happens when they are broken.
+
+4 Readings of the interface
+===========================
+
+Where the interface leaves a choice to the bench, the bench reads it as
+follows.
+
+* On a SYNC a controller applies its kept updates and then forgets them.
+  If it kept them, a later SYNC would replay a value that a newer write-back
+  had already replaced.
+* An echo counts once its controller has taken this reset's SYNC, whatever
+  reset the echo answers.
+* A second FETCH on a slice, slot and seq bit whose four fill beats are
+  still owed is an error, because the block could not tell the two fills
+  apart.
+* A write-back of a segment of a moving bucket may reach the old owner
+  until the firmware moves the map and the new owner only once
+  ``HANDOVER`` is written. A fetch of that bucket follows the same rule.
+* Bits of a register outside its listed fields are not checked, and
+  ``OWNER_INDEX`` is not checked after a core reset.
+* A register write cut by a core reset may take effect before the reset,
+  after it, or both, so a ``POINTER`` of 0 or 1 is accepted after a cut
+  write of 1.
+
+5 What is not covered
+=====================
+
+* A fabric that breaks Section 4.4 (case 3), UPDATEs from a controller that
+  no longer owns the bucket, and ``OWNER_VALUE`` writes under traffic of the
+  same bucket.
+* A lookup rate above one per cycle is never offered, and a hot single
+  segment with UPDATEs to its slice is not measured.
+* Which way is chosen as victim, the fill latency inside the block, and
+  the order of requests of different segments are not judged.
+* The scan ports, scan shift and a four-state check of the outputs after
+  reset are left to separate short simulations.
+* Whether a register access cut by a register port reset was performed is
+  not observable, because every register write is idempotent. The bench's
+  initiator lowers ``reg_req`` during a register port reset, so a request
+  held across that reset is not tried.
+* An acknowledge that crosses just as a core reset begins is allowed for
+  60 ns, and a ``POINTER`` write cut by a core reset may read back as
+  either value, so an acknowledge that leaks into a core reset is not
+  caught.

@@ -1,0 +1,1473 @@
+// ============================================================================
+// l2p_tb.sv : self-checking top-level testbench of l2p_top
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module l2p_tb;
+
+  import l2p_ref_pkg::*;
+  import l2p_fabric_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real          period_ns;
+  realtime      clk_high;
+  realtime      clk_low;
+  logic         clk       = 1'b0;
+  logic         reg_clk   = 1'b0;
+  logic         rst_n     = 1'b0;
+  logic         reg_rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    clk_high = $floor(period_ns * 500.0) / 1000.0;
+    clk_low  = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - clk_high;
+    #(0.25);
+    forever begin
+      clk = 1'b1;
+      #(clk_high);
+      clk = 1'b0;
+      #(clk_low);
+    end
+  end
+
+  // The register clock starts out of phase so that the ratio stays non-integer.
+  initial begin
+    #(3.3);
+    forever begin
+      reg_clk = 1'b1;
+      #(5.0);
+      reg_clk = 1'b0;
+      #(5.0);
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         host_lk_valid = 1'b0;
+  logic         host_lk_ready;
+  logic [63:0]  host_lk_data  = '0;
+  logic         fab_rq_valid;
+  logic         fab_rq_ready  = 1'b1;
+  logic [95:0]  fab_rq_data;
+  logic         fab_mi_valid  = 1'b0;
+  logic         fab_mi_ready;
+  logic [143:0] fab_mi_data   = '0;
+  logic         fab_mo_valid;
+  logic         fab_mo_ready  = 1'b1;
+  logic [143:0] fab_mo_data;
+  logic         reg_req       = 1'b0;
+  logic         reg_wr        = 1'b0;
+  logic [15:0]  reg_addr      = '0;
+  logic [31:0]  reg_wdata     = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en       = 1'b0;
+  logic [8:0]   scan_in       = '0;
+  logic [8:0]   scan_out;
+
+  l2p_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .host_lk_valid (host_lk_valid),
+    .host_lk_ready (host_lk_ready),
+    .host_lk_data  (host_lk_data),
+    .fab_rq_valid  (fab_rq_valid),
+    .fab_rq_ready  (fab_rq_ready),
+    .fab_rq_data   (fab_rq_data),
+    .fab_mi_valid  (fab_mi_valid),
+    .fab_mi_ready  (fab_mi_ready),
+    .fab_mi_data   (fab_mi_data),
+    .fab_mo_valid  (fab_mo_valid),
+    .fab_mo_ready  (fab_mo_ready),
+    .fab_mo_data   (fab_mo_data),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_wr        (reg_wr),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  l2p_fabric_model fabric;
+  string           test_name;
+  longint          cycle = 0;
+
+  // core reset as seen at the ports
+  int              core_low_edges  = 0;
+  int              core_high_edges = 0;
+  bit              core_in_reset   = 0;
+  bit              core_checking   = 0;
+  realtime         core_reset_since = 0;
+  int              core_resets     = 0;
+
+  // enable as the firmware has set it
+  bit              epoch_written    = 0;
+  bit              pointer_written  = 0;
+  bit              handover_written = 0;
+  bit              enable_possible  = 0;
+
+  // host side
+  logic [63:0]     host_queue[$];
+  logic            drive_host_valid = 1'b0;
+  logic [63:0]     drive_host_data  = '0;
+  logic            drive_rq_ready   = 1'b1;
+  int              host_gap_percent = 0;
+  logic [15:0]     next_tag = 16'h0;
+  longint          lookups_accepted = 0;
+  longint          requests_seen    = 0;
+
+  // request side
+  int              rq_ready_percent = 100;
+  bit              rq_hold          = 0;
+  bit              rq_pending       = 0;
+  logic [95:0]     rq_pending_data;
+  longint          rq_first_valid;
+  bit              mo_pending       = 0;
+  logic [143:0]    mo_pending_data;
+  longint          max_latency      = 0;
+  longint          last_latency     = 0;
+  longint          last_mo_cycle    = 0;
+
+  // workload generators
+  bit              auto_lookups     = 0;
+  bit              auto_updates     = 0;
+  int              update_interval  = 4;
+  int              sequential_percent = 6;
+  logic [35:0]     resident[$];
+  logic [35:0]     update_targets[$];
+  int              sequential_left  = 0;
+  logic [35:0]     sequential_segment;
+  int              sequential_entry = 0;
+
+  // ==========================================================================
+  // Lookup and update generators
+  // ==========================================================================
+
+  function automatic logic [63:0] lookup_word(logic [35:0] segment, logic [3:0] entry);
+    logic [63:0] word;
+    word[63:56] = 8'(random_below(256));
+    word[55:40] = next_tag;
+    word[39:0]  = {segment, entry};
+    next_tag++;
+    return word;
+  endfunction
+
+  function automatic void push_lookup(logic [35:0] segment, logic [3:0] entry);
+    host_queue.push_back(lookup_word(segment, entry));
+  endfunction
+
+  function automatic void generate_lookup();
+    if (resident.size() == 0)
+      return;
+    if (sequential_left == 0 && random_chance(sequential_percent)) begin
+      sequential_left    = 16;
+      sequential_entry   = 0;
+      sequential_segment = resident[random_below(resident.size())];
+    end
+    if (sequential_left > 0) begin
+      push_lookup(sequential_segment, 4'(sequential_entry));
+      sequential_entry++;
+      sequential_left--;
+    end else begin
+      push_lookup(resident[random_below(resident.size())], 4'(random_below(16)));
+    end
+  endfunction
+
+  function automatic void generate_update();
+    logic [35:0] segment;
+    if (update_targets.size() == 0)
+      return;
+    segment = update_targets[random_below(update_targets.size())];
+    fabric.send_update(segment, 4'(random_below(16)), 26'(random_next()), cycle);
+  endfunction
+
+  // ==========================================================================
+  // Core clock: checks, models and drivers
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    cycle         <= cycle + 1;
+    current_cycle  = cycle;
+
+    // reset as the ports must show it
+    if (!rst_n) begin
+      if (core_high_edges > 0 || core_low_edges == 0)
+        core_low_edges = 0;
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+    end
+    if (!rst_n && core_low_edges == 4) begin
+      core_in_reset    = 1;
+      core_reset_since = $realtime;
+      core_checking    = 1;
+      core_resets++;
+      if ($test$plusargs("trace_fabric"))
+        $display("cycle %0d core reset %0d", cycle, core_resets);
+      model.drop_outstanding();
+      model.core_reset(cycle);
+      fabric.core_reset();
+      epoch_written    = 0;
+      pointer_written  = 0;
+      handover_written = 0;
+      enable_possible  = 0;
+      rq_pending       = 0;
+      mo_pending       = 0;
+    end
+    if (rst_n && core_high_edges == 3)
+      core_in_reset = 0;
+
+    if (core_checking) begin
+
+      // known control outputs
+      if ($isunknown({host_lk_ready, fab_rq_valid, fab_mi_ready, fab_mo_valid}))
+        fail($sformatf("control output unknown: ready %b rq_valid %b mi_ready %b mo_valid %b",
+                       host_lk_ready, fab_rq_valid, fab_mi_ready, fab_mo_valid));
+      if (fab_rq_valid === 1'b1 && $isunknown(fab_rq_data))
+        fail("fab_rq_data unknown while valid");
+      if (fab_mo_valid === 1'b1 && $isunknown(fab_mo_data))
+        fail("fab_mo_data unknown while valid");
+
+      // nothing moves while the core is in reset
+      if (core_in_reset) begin
+        if (host_lk_ready !== 1'b0)
+          fail("host_lk_ready high during core reset");
+        if (fab_mi_ready !== 1'b0)
+          fail("fab_mi_ready high during core reset");
+        if (fab_rq_valid !== 1'b0)
+          fail("fab_rq_valid high during core reset");
+        if (fab_mo_valid !== 1'b0)
+          fail("fab_mo_valid high during core reset");
+      end
+      if (!enable_possible && host_lk_ready === 1'b1)
+        fail("host_lk_ready high while lookups are not enabled");
+      if (fabric.echoes_delivered < CONTROLLERS && host_lk_ready === 1'b1)
+        fail("host_lk_ready high before every controller has echoed its sync");
+
+      // valid held with its data until the transfer
+      if (rst_n && core_high_edges > 3) begin
+        if (rq_pending && (fab_rq_valid !== 1'b1 || fab_rq_data !== rq_pending_data))
+          fail($sformatf("fab_rq valid or data changed before the transfer (%b %h, was %h)",
+                         fab_rq_valid, fab_rq_data, rq_pending_data));
+        if (mo_pending && (fab_mo_valid !== 1'b1 || fab_mo_data !== mo_pending_data))
+          fail($sformatf("fab_mo valid or data changed before the transfer (%b %h, was %h)",
+                         fab_mo_valid, fab_mo_data, mo_pending_data));
+      end
+
+      // lookup transfer
+      if (host_lk_valid && host_lk_ready === 1'b1) begin
+        model.lookup_accepted(host_lk_data, cycle);
+        lookups_accepted++;
+        drive_host_valid = 1'b0;
+      end
+
+      // request transfer
+      if (fab_rq_valid === 1'b1) begin
+        if (!rq_pending)
+          rq_first_valid = cycle;
+        if (fab_rq_ready) begin
+          last_latency = model.request_seen(fab_rq_data, rq_first_valid, cycle);
+          if (last_latency > max_latency)
+            max_latency = last_latency;
+          requests_seen++;
+          rq_pending = 0;
+        end else begin
+          rq_pending      = 1;
+          rq_pending_data = fab_rq_data;
+        end
+      end else begin
+        rq_pending = 0;
+      end
+
+      // map-out transfer, judged by the fabric
+      if (fab_mo_valid === 1'b1) begin
+        last_mo_cycle = cycle;
+        mo_pending      = !fab_mo_ready;
+        mo_pending_data = fab_mo_data;
+      end else begin
+        mo_pending = 0;
+      end
+      fabric.clock_edge(cycle, fab_mi_ready === 1'b1, fab_mo_valid === 1'b1, fab_mo_data);
+    end
+
+    // generators
+    if (auto_updates && (cycle % update_interval) == 0)
+      generate_update();
+    if (auto_lookups && host_queue.size() < 2)
+      generate_lookup();
+
+    // next lookup, held until taken
+    if (!drive_host_valid) begin
+      if (host_queue.size() > 0 && !random_chance(host_gap_percent)) begin
+        drive_host_valid = 1'b1;
+        drive_host_data  = host_queue.pop_front();
+      end
+    end
+
+    drive_rq_ready = !rq_hold && random_chance(rq_ready_percent);
+  end
+
+  // Inputs change a quarter period after the edge, clear of gated clocks.
+  always @(posedge clk) begin
+    #(clk_high / 2.0);
+    host_lk_valid = drive_host_valid;
+    host_lk_data  = drive_host_data;
+    fab_rq_ready  = drive_rq_ready;
+    fab_mi_valid  = fabric.mi_valid;
+    fab_mi_data   = fabric.mi_data;
+    fab_mo_ready  = fabric.mo_ready;
+  end
+
+  // ==========================================================================
+  // Register port: driver and checks
+  // ==========================================================================
+
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } reg_command_t;
+
+  reg_command_t    reg_queue[$];
+  logic            drive_reg_req = 1'b0;
+  reg_command_t    reg_current;
+  int              reg_state       = 0;
+  int              reg_completed   = 0;
+  int              reg_issued      = 0;
+  int              reg_wait        = 0;
+  logic [31:0]     reg_read_data;
+  bit              reg_pause       = 0;
+  bit              reg_ack_seen    = 0;
+  int              reg_low_edges   = 0;
+  int              reg_high_edges  = 0;
+  bit              reg_in_reset    = 0;
+  bit              reg_after_reset = 0;
+  bit              reg_checking    = 0;
+  bit              reg_aborted     = 0;
+  int              reg_resume_edges = 3;
+
+  // effects of a write at its request
+  function automatic void register_write_started(reg_command_t command);
+    model.register_write_started(command.address, command.data, cycle);
+    case (command.address)
+      REG_EPOCH:    epoch_written    = 1;
+      REG_POINTER:  pointer_written  = 1;
+      REG_HANDOVER: handover_written = 1;
+      REG_CTRL:
+        if (command.data[0] && epoch_written && pointer_written && handover_written)
+          enable_possible = 1;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void register_write_finished(reg_command_t command);
+    model.register_write_finished(cycle);
+    if (command.address == REG_CTRL && !command.data[0])
+      enable_possible = 0;
+  endfunction
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      if (reg_high_edges > 0 || reg_low_edges == 0)
+        reg_low_edges = 0;
+      reg_low_edges++;
+      reg_high_edges = 0;
+    end else begin
+      reg_high_edges++;
+    end
+    if (!reg_rst_n && reg_low_edges == 4) begin
+      reg_in_reset    = 1;
+      reg_checking    = 1;
+      reg_after_reset = 1;
+    end
+    if (reg_rst_n && reg_high_edges == 3)
+      reg_in_reset = 0;
+
+    if (reg_checking) begin
+      if ($isunknown(reg_ack))
+        fail("reg_ack unknown");
+      if (reg_in_reset && reg_ack !== 1'b0)
+        fail("reg_ack high during register port reset");
+      if (reg_after_reset && !reg_in_reset && reg_ack === 1'b1)
+        fail("reg_ack high after register port reset before a new request");
+      if (reg_ack === 1'b1 && !reg_ack_seen && reg_state != 1 && !reg_after_reset)
+        fail("reg_ack rose with no request open");
+      if (reg_ack === 1'b1 && !reg_ack_seen && core_in_reset && ($realtime - core_reset_since) > 60.0)
+        fail("register access acknowledged while the core is in reset");
+      if (reg_ack === 1'b1 && reg_ack_seen && reg_state == 2 && !reg_current.write && reg_rdata !== reg_read_data)
+        fail($sformatf("reg_rdata changed while reg_ack is high (%h, was %h)", reg_rdata, reg_read_data));
+    end
+    reg_ack_seen = (reg_ack === 1'b1);
+
+    // the initiator is reset with the port
+    if (!reg_rst_n) begin
+      drive_reg_req = 1'b0;
+      if (reg_state != 0) begin
+        reg_aborted = 1;
+        reg_completed++;
+      end
+      reg_state = 0;
+    end else begin
+      case (reg_state)
+        0:
+          if (reg_queue.size() > 0 && !reg_pause && reg_high_edges >= reg_resume_edges) begin
+            reg_current = reg_queue.pop_front();
+            drive_reg_req = 1'b1;
+            reg_state  = 1;
+            reg_wait   = 0;
+            reg_issued++;
+            reg_after_reset = 0;
+            if (reg_current.write)
+              register_write_started(reg_current);
+          end
+        1: begin
+          reg_wait++;
+          if (reg_ack === 1'b1) begin
+            reg_read_data = reg_rdata;
+            drive_reg_req = 1'b0;
+            reg_state     = 2;
+            if (reg_current.write)
+              register_write_finished(reg_current);
+          end else if (reg_wait > 4000) begin
+            fail($sformatf("register access to %h not acknowledged", reg_current.address));
+            drive_reg_req = 1'b0;
+            reg_state = 2;
+          end
+        end
+        2: begin
+          reg_wait++;
+          if (reg_ack !== 1'b1) begin
+            reg_state = 0;
+            reg_completed++;
+          end else if (reg_wait > 8000) begin
+            fail($sformatf("reg_ack for %h stays high after the request fell", reg_current.address));
+            reg_state = 0;
+            reg_completed++;
+          end
+        end
+        default: reg_state = 0;
+      endcase
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    #(1.0);
+    reg_req   = drive_reg_req;
+    reg_wr    = reg_current.write;
+    reg_addr  = reg_current.address;
+    reg_wdata = reg_current.data;
+  end
+
+  // ==========================================================================
+  // Firmware tasks
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic reg_access(bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] read_data);
+    reg_command_t command;
+    int ticket;
+    command.write   = write;
+    command.address = address;
+    command.data    = data;
+    ticket          = reg_completed + reg_queue.size() + (reg_state != 0) + 1;
+    reg_queue.push_back(command);
+    while (reg_completed < ticket)
+      @(negedge clk);
+    read_data = reg_read_data;
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1, address, data, unused);
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    reg_access(0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  task automatic program_owner(bit table_index, int bucket, int owner);
+    reg_write(REG_OWNER_INDEX, {19'h0, table_index, bucket[11:0]});
+    reg_write(REG_OWNER_VALUE, {28'h0, owner[3:0]});
+    model.set_owner(table_index, bucket, owner);
+  endtask
+
+  task automatic wait_synced();
+    int guard;
+    guard = 0;
+    while (fabric.echoes_delivered < CONTROLLERS && guard < 4000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard >= 4000)
+      fail("sync echoes not all taken after reset");
+    wait_cycles(8);
+  endtask
+
+  task automatic restore(bit epoch, int pointer, int handover);
+    reg_write(REG_EPOCH, {31'h0, epoch});
+    reg_write(REG_POINTER, {19'h0, pointer[12:0]});
+    reg_write(REG_HANDOVER, {19'h0, handover[12:0]});
+  endtask
+
+  task automatic enable_lookups();
+    reg_write(REG_CTRL, 32'h1);
+    reg_expect(REG_STATUS, 32'h19, 32'h19, "status after enable");
+    reg_expect(REG_CTRL, 32'h1, 32'h1, "ctrl after enable");
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    rst_n = 1'b0;
+    wait_cycles(length);
+    #(0.13);
+    rst_n = 1'b1;
+  endtask
+
+  // Both resets from power-up, then the sync exchange
+  task automatic power_up();
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    #(40.0);
+    reg_rst_n = 1'b1;
+    #(7.1);
+    rst_n = 1'b1;
+    wait_synced();
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_expect(REG_STATUS, 32'h1F, 32'h10, "status after power-up");
+    reg_expect(REG_EPOCH, 32'h1, 32'h0, "epoch after reset");
+    reg_expect(REG_POINTER, 32'h1FFF, 32'h0, "pointer after reset");
+    reg_expect(REG_HANDOVER, 32'h1FFF, 32'h0, "handover after reset");
+  endtask
+
+  function automatic bit fabric_idle();
+    return fabric.queued_total() == 0 && fabric.writeback_expect == 0 && !fab_mo_valid;
+  endfunction
+
+  // Waits until every lookup is answered and both map channels are quiet
+  task automatic drain(int limit, string what);
+    int guard;
+    guard = 0;
+    while (guard < limit && (host_queue.size() > 0 || host_lk_valid || model.outstanding > 0 ||
+                             !fabric_idle() || cycle - last_mo_cycle < 40)) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard >= limit)
+      fail($sformatf("%s: not drained after %0d cycles (%0d lookups outstanding, %0d beats queued)",
+                     what, limit, model.outstanding, fabric.queued_total()));
+  endtask
+
+  task automatic wait_answered(int limit, string what);
+    int guard;
+    guard = 0;
+    while (guard < limit && (host_queue.size() > 0 || host_lk_valid || model.outstanding > 0)) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard >= limit)
+      fail($sformatf("%s: %0d lookups not answered after %0d cycles", what, model.outstanding, limit));
+  endtask
+
+  task automatic flush_and_wait(string what);
+    logic [31:0] data;
+    int polls;
+    reg_write(REG_FLUSH, 32'h1);
+    polls = 0;
+    do begin
+      reg_read(REG_FLUSH, data);
+      polls++;
+    end while (data[0] === 1'b1 && polls < 200);
+    if (polls >= 200)
+      fail($sformatf("%s: flush did not finish", what));
+    reg_expect(REG_STATUS, 32'h4, 32'h0, {what, ": status.flushing after flush"});
+  endtask
+
+  task automatic final_audit(string what);
+    drain(20000, what);
+    flush_and_wait(what);
+    drain(20000, what);
+    void'(fabric.audit());
+  endtask
+
+  // Working set of buckets
+  typedef struct {
+    int slice;
+    int set;
+    int low;
+    int bucket;
+  } bucket_choice_t;
+
+  bucket_choice_t buckets[$];
+
+  function automatic void choose_buckets(int count);
+    bucket_choice_t choice;
+    for (int i = 0; i < count; i++) begin
+      choice.slice  = i % 4;
+      choice.set    = (7 + 13 * (i / 4) + 5 * (i % 4)) % 64;
+      choice.low    = int'(random_below(16));
+      choice.bucket = choice.slice * 1024 + choice.set * 16 + choice.low;
+      buckets.push_back(choice);
+    end
+  endfunction
+
+  function automatic logic [35:0] segment_in(int index, int tag_low);
+    return make_segment(buckets[index].slice, buckets[index].set, buckets[index].low, tag_low);
+  endfunction
+
+  // Owners of the current table, programmed and enabled
+  task automatic standard_setup(int bucket_count);
+    int owner;
+    power_up();
+    choose_buckets(bucket_count);
+    foreach (buckets[i]) begin
+      owner = (3 + 5 * i) % CONTROLLERS;
+      program_owner(0, buckets[i].bucket, owner);
+      fabric.set_holder(buckets[i].bucket, owner);
+    end
+    restore(0, 0, 0);
+    enable_lookups();
+  endtask
+
+  // One lookup of each segment, then wait for the fills
+  task automatic warm(logic [35:0] segments[$]);
+    foreach (segments[i])
+      push_lookup(segments[i], 4'(random_below(16)));
+    drain(20000, "warm-up");
+  endtask
+
+  // ==========================================================================
+  // Sustained workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    longint start_cycle;
+    longint lookups_before;
+    longint updates_before;
+    longint window;
+    real    lookups_rate;
+    real    updates_rate;
+    standard_setup(16);
+    foreach (buckets[i])
+      for (int k = 0; k < 4; k++)
+        resident.push_back(segment_in(i, 1000 + 17 * k + i));
+    update_targets = resident;
+    warm(resident);
+
+    // measured window
+    window = 3000;
+    wait_cycles(1);
+    auto_lookups = 1;
+    generate_lookup();
+    generate_lookup();
+    wait_cycles(1);
+    start_cycle    = cycle;
+    lookups_before = lookups_accepted;
+    updates_before = fabric.updates_delivered;
+    auto_updates   = 1;
+    wait_cycles(int'(window));
+    lookups_rate = real'(lookups_accepted - lookups_before) / real'(window);
+    updates_rate = real'(fabric.updates_delivered - updates_before) / real'(window);
+    auto_lookups = 0;
+    auto_updates = 0;
+    $display("FIGURE lookups_per_cycle %0.3f", lookups_rate);
+    $display("FIGURE updates_per_cycle %0.3f", updates_rate);
+    $display("workload: %0d lookups and %0d updates in %0d cycles from cycle %0d",
+             lookups_accepted - lookups_before, fabric.updates_delivered - updates_before, window, start_cycle);
+    final_audit("workload");
+  endtask
+
+  // ==========================================================================
+  // Uncontended hit latency and registers
+  // ==========================================================================
+
+  task automatic run_latency();
+    logic [35:0] segments[$];
+    longint      fetches_before;
+    longint      worst;
+    logic [31:0] data;
+    standard_setup(4);
+
+    // register map
+    reg_expect(16'h0024, 32'hFFFF_FFFF, 32'h0, "unlisted address");
+    reg_expect(16'h0100, 32'hFFFF_FFFF, 32'h0, "unlisted address");
+    reg_expect(16'hFFFC, 32'hFFFF_FFFF, 32'h0, "unlisted address");
+    reg_write(16'h0028, 32'hFFFF_FFFF);
+    reg_expect(16'h0028, 32'hFFFF_FFFF, 32'h0, "write to unlisted address");
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after unlisted write");
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID is read-only");
+    reg_write(REG_STATUS, 32'h0);
+    reg_expect(REG_STATUS, 32'h1F, 32'h19, "status is read-only");
+    reg_expect(REG_OWNER_INDEX, 32'h1FFF, {19'h0, 1'b0, buckets[3].bucket[11:0]}, "owner index");
+    reg_expect(REG_OWNER_VALUE, 32'hF, (3 + 5 * 3) % CONTROLLERS, "owner value read");
+    for (int i = 0; i < 4; i++) begin
+      reg_write(REG_OWNER_INDEX, {19'h0, 1'b0, buckets[i].bucket[11:0]});
+      reg_expect(REG_OWNER_VALUE, 32'hF, (3 + 5 * i) % CONTROLLERS, "owner value read");
+    end
+    reg_expect(REG_FLUSH, 32'h1, 32'h0, "flush idle");
+    reg_expect(REG_EPOCH, 32'h1, 32'h0, "epoch");
+    reg_expect(REG_POINTER, 32'h1FFF, 32'h0, "pointer");
+    reg_expect(REG_HANDOVER, 32'h1FFF, 32'h0, "handover");
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_CTRL, 32'h1, 32'h0, "ctrl after disable");
+    reg_expect(REG_STATUS, 32'h1, 32'h0, "status after disable");
+    wait_cycles(20);
+    if (host_lk_ready !== 1'b0)
+      fail("host_lk_ready high after CTRL.enable was cleared");
+    enable_lookups();
+
+    // warm one set in each slice
+    foreach (buckets[i])
+      for (int k = 0; k < 4; k++)
+        segments.push_back(segment_in(i, 300 + 11 * k));
+    warm(segments);
+    fetches_before = fabric.fetches_seen;
+
+    // one lookup at a time
+    worst = 0;
+    for (int n = 0; n < 64; n++) begin
+      push_lookup(segments[random_below(segments.size())], 4'(random_below(16)));
+      wait_answered(200, "latency lookup");
+      wait_cycles(4);
+      if (last_latency > worst)
+        worst = last_latency;
+      if (last_latency > 11)
+        fail($sformatf("hit latency %0d cycles, the limit is 11", last_latency));
+    end
+    if (fabric.fetches_seen != fetches_before)
+      fail($sformatf("uncontended run: %0d lookups of resident segments missed", fabric.fetches_seen - fetches_before));
+    $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // update seen after the window
+    fabric.send_update(segments[0], 4'd9, 26'h2AB_CDEF, cycle);
+    wait_cycles(30);
+    push_lookup(segments[0], 4'd9);
+    drain(200, "update visibility");
+    final_audit("latency");
+  endtask
+
+  // ==========================================================================
+  // Misses, replays and ordering
+  // ==========================================================================
+
+  task automatic run_misses();
+    logic [35:0] crowded[$];
+    logic [35:0] segment_a;
+    logic [35:0] segment_b;
+    standard_setup(8);
+    fabric.spurious_fills = 1;
+    fabric.latency_min = 30;
+    fabric.latency_max = 70;
+
+    // back to back misses to one segment, then to one set
+    for (int round = 0; round < 4; round++) begin
+      segment_a = segment_in(round, 5000 + round);
+      segment_b = segment_in(round, 6000 + round);
+      push_lookup(segment_a, 4'd1);
+      push_lookup(segment_a, 4'd2);
+      push_lookup(segment_a, 4'd1);
+      push_lookup(segment_b, 4'd3);
+      push_lookup(segment_a, 4'd4);
+      push_lookup(segment_b, 4'd5);
+    end
+    drain(4000, "back to back misses");
+
+    // crowded sets with dirty victims
+    for (int i = 4; i < 8; i++)
+      for (int k = 0; k < 12; k++)
+        crowded.push_back(segment_in(i, 200 + 31 * k));
+    resident       = crowded;
+    update_targets = crowded;
+    auto_lookups   = 1;
+    auto_updates   = 1;
+    update_interval = 6;
+    sequential_percent = 10;
+    wait_cycles(2500);
+    auto_lookups   = 0;
+    auto_updates   = 0;
+    $display("misses: %0d fetches, %0d write-backs, %0d write-throughs",
+             fabric.fetches_seen, fabric.writebacks_seen, fabric.write_throughs_seen);
+    if (fabric.writebacks_seen == 0)
+      fail("no dirty victim was written back");
+    final_audit("misses");
+  endtask
+
+  // ==========================================================================
+  // Updates cached, held and written through
+  // ==========================================================================
+
+  task automatic run_updates();
+    logic [35:0] cached;
+    logic [35:0] pending_segments[$];
+    logic [35:0] uncached;
+    logic [35:0] warm_list[$];
+    standard_setup(8);
+    for (int i = 0; i < 4; i++)
+      warm_list.push_back(segment_in(i, 700 + i));
+    warm(warm_list);
+    cached = warm_list[0];
+
+    // back to back on one row of a cached segment, and twice on one entry
+    for (int k = 0; k < 4; k++)
+      fabric.send_update(cached, 4'(4 + k), 26'(32'h100_0000 + k), cycle);
+    fabric.send_update(cached, 4'd6, 26'h3AA_AAAA, cycle);
+    fabric.send_update(cached, 4'd6, 26'h155_5555, cycle);
+    wait_cycles(40);
+    for (int k = 0; k < 16; k++)
+      push_lookup(cached, 4'(k));
+    drain(2000, "cached row updates");
+
+    // held on a pending segment, back to back on one row
+    fabric.latency_min = 80;
+    fabric.latency_max = 80;
+    uncached = segment_in(1, 9100);
+    push_lookup(uncached, 4'd0);
+    wait_cycles(20);
+    for (int k = 0; k < 4; k++)
+      fabric.send_update(uncached, 4'(8 + k), 26'(32'h200_0000 + k), cycle);
+    fabric.send_update(uncached, 4'd9, 26'h0F0_F0F0, cycle);
+    push_lookup(uncached, 4'd9);
+    for (int k = 0; k < 16; k++)
+      push_lookup(uncached, 4'(k));
+    drain(2000, "held row updates");
+
+    // written through, then fetched
+    for (int k = 0; k < 6; k++) begin
+      uncached = segment_in(2, 9300 + k);
+      fabric.send_update(uncached, 4'(k), 26'(32'h300_0000 + k), cycle);
+      fabric.send_update(uncached, 4'(k), 26'(32'h310_0000 + k), cycle);
+    end
+    wait_cycles(60);
+    if (fabric.write_throughs_seen < 12)
+      fail($sformatf("%0d write-throughs for 12 updates of uncached segments", fabric.write_throughs_seen));
+    for (int k = 0; k < 6; k++)
+      push_lookup(segment_in(2, 9300 + k), 4'(k));
+    drain(2000, "written-through updates");
+
+    // held-update overflow with two updates of one entry
+    fabric.latency_min = 300;
+    fabric.latency_max = 320;
+    for (int k = 0; k < 8; k++) begin
+      pending_segments.push_back(segment_in(3, 9500 + k));
+      push_lookup(pending_segments[k], 4'd0);
+    end
+    wait_cycles(30);
+    foreach (pending_segments[k])
+      fabric.send_update(pending_segments[k], 4'd5, 26'(32'h0A0_0000 + k), cycle);
+    for (int n = 0; n < 48; n++)
+      fabric.send_update(pending_segments[n % 8], 4'(6 + n % 10), 26'(32'h0B0_0000 + n), cycle);
+    foreach (pending_segments[k])
+      fabric.send_update(pending_segments[k], 4'd5, 26'(32'h0C0_0000 + k), cycle);
+    wait_cycles(40);
+    foreach (pending_segments[k])
+      for (int e = 0; e < 16; e++)
+        push_lookup(pending_segments[k], 4'(e));
+    drain(6000, "held-update overflow");
+    $display("updates: %0d write-throughs, %0d fetches", fabric.write_throughs_seen, fabric.fetches_seen);
+
+    // lookup against update of one entry, judged by the 16-cycle window
+    fabric.latency_min = 20;
+    fabric.latency_max = 30;
+    for (int round = 0; round < 6; round++) begin
+      for (int n = 0; n < 12; n++)
+        push_lookup(cached, 4'd13);
+      fabric.send_update(cached, 4'd13, 26'(32'h1D0_0000 + round), cycle);
+      for (int n = 0; n < 30; n++)
+        push_lookup(cached, 4'd13);
+      drain(1000, "lookup against update");
+    end
+    final_audit("updates");
+  endtask
+
+  // ==========================================================================
+  // Core reset alone
+  // ==========================================================================
+
+  task automatic enable_after_reset(bit pointer_may_be_set);
+    wait_synced();
+    reg_expect(REG_STATUS, 32'h19, 32'h10, "status after core reset");
+    reg_expect(REG_EPOCH, 32'h1, 32'h0, "epoch after core reset");
+    if (!pointer_may_be_set)
+      reg_expect(REG_POINTER, 32'h1FFF, 32'h0, "pointer after core reset");
+    reg_expect(REG_HANDOVER, 32'h1FFF, 32'h0, "handover after core reset");
+    restore(0, 0, 0);
+    reg_expect(REG_STATUS, 32'h19, 32'h18, "status after restore");
+    enable_lookups();
+  endtask
+
+  task automatic run_core_reset();
+    logic [35:0] segments[$];
+    longint      fetches_before;
+    int          guard;
+    logic [31:0] data;
+    logic [31:0] unused;
+    realtime     phase_delay[5];
+    standard_setup(8);
+    foreach (buckets[i])
+      for (int k = 0; k < 3; k++)
+        segments.push_back(segment_in(i, 400 + 7 * k));
+    warm(segments);
+
+    // dirty and held updates that only the controllers keep
+    fabric.latency_min = 90;
+    fabric.latency_max = 120;
+    foreach (segments[i])
+      fabric.send_update(segments[i], 4'(i % 16), 26'(32'h1F0_0000 + i), cycle);
+    for (int k = 0; k < 6; k++)
+      push_lookup(segment_in(k, 8800 + k), 4'd2);
+    wait_cycles(30);
+    for (int k = 0; k < 6; k++)
+      fabric.send_update(segment_in(k, 8800 + k), 4'd7, 26'(32'h1E0_0000 + k), cycle);
+    resident       = segments;
+    update_targets = segments;
+    auto_lookups   = 1;
+    auto_updates   = 1;
+    wait_cycles(25);
+
+    // core reset in mid-traffic with fetches outstanding
+    core_reset_pulse(30);
+    auto_lookups = 0;
+    auto_updates = 0;
+    wait_cycles(1);
+    host_queue.delete();
+
+    // first misses after a reset, cut by another reset
+    restore(0, 0, 0);
+    reg_write(REG_CTRL, 32'h1);
+    fabric.latency_min = 1200;
+    fabric.latency_max = 1250;
+    fetches_before = fabric.fetches_seen;
+    for (int k = 0; k < 8; k++)
+      push_lookup(segment_in(k, 8900 + k), 4'd1);
+    guard = 0;
+    while (fabric.fetches_seen < fetches_before + 8 && guard < 400) begin
+      wait_cycles(1);
+      guard++;
+    end
+    wait_cycles(3);
+    core_reset_pulse(30);
+
+    // the same slots again before the old fills and the echoes arrive
+    restore(0, 0, 0);
+    reg_write(REG_CTRL, 32'h1);
+    fabric.latency_min = 40;
+    fabric.latency_max = 60;
+    for (int k = 0; k < 8; k++)
+      push_lookup(segment_in(k, 8950 + k), 4'd1);
+    for (int k = 0; k < 8; k++)
+      push_lookup(segment_in(k, 8900 + k), 4'd3);
+    wait_synced();
+    reg_expect(REG_STATUS, 32'h1F, 32'h19, "status once synced after core reset");
+    for (int k = 0; k < 6; k++)
+      push_lookup(segment_in(k, 8800 + k), 4'd7);
+    foreach (segments[i])
+      push_lookup(segments[i], 4'(i % 16));
+    drain(6000, "after core reset");
+
+    // a reset with one echo held back behind an old fill
+    fabric.latency_min = 250;
+    fabric.latency_max = 260;
+    fabric.echo_held   = (3 + 5 * 5) % CONTROLLERS;
+    push_lookup(segment_in(5, 8700), 4'd1);
+    wait_cycles(30);
+    core_reset_pulse(16);
+    wait_cycles(400);
+    reg_expect(REG_STATUS, 32'h1F, 32'h00, "status with one sync echo outstanding");
+    fabric.release_echo(cycle);
+    fabric.latency_min = 40;
+    fabric.latency_max = 60;
+    enable_after_reset(0);
+
+    // restored needs all three of EPOCH, POINTER and HANDOVER
+    for (int missing = 0; missing < 3; missing++) begin
+      core_reset_pulse(16);
+      wait_synced();
+      if (missing != 0)
+        reg_write(REG_EPOCH, 32'h0);
+      if (missing != 1)
+        reg_write(REG_POINTER, 32'h0);
+      if (missing != 2)
+        reg_write(REG_HANDOVER, 32'h0);
+      reg_write(REG_CTRL, 32'h1);
+      reg_expect(REG_STATUS, 32'h19, 32'h10, $sformatf("enable without register %0d restored", missing));
+      restore(0, 0, 0);
+      reg_expect(REG_STATUS, 32'h19, 32'h18, "restore completed");
+      enable_lookups();
+      push_lookup(segments[missing], 4'd2);
+      wait_answered(2000, "lookup after restore");
+    end
+
+    // a core reset during a pointer write
+    reg_write(REG_OWNER_INDEX, 32'h1000);
+    reg_write(REG_OWNER_VALUE, 32'h5);
+    model.set_owner(1, 0, 5);
+    fork
+      reg_access(1, REG_POINTER, 32'h1, unused);
+      begin
+        @(posedge reg_req);
+        #(12.0);
+        core_reset_pulse(40);
+      end
+    join
+    reg_read(REG_POINTER, data);
+    if (data[12:0] > 1)
+      fail($sformatf("pointer %0d after a pointer write of 1 repeated across a core reset", data[12:0]));
+    enable_after_reset(1);
+
+    // the enable rule at each phase of an enable write
+    phase_delay[0] = 0.5;
+    phase_delay[1] = 6.0;
+    phase_delay[2] = 14.0;
+    phase_delay[3] = 24.0;
+    phase_delay[4] = 34.0;
+    for (int phase = 0; phase < 5; phase++) begin
+      reg_write(REG_CTRL, 32'h0);
+      fork
+        reg_access(1, REG_CTRL, 32'h1, unused);
+        begin
+          @(posedge reg_req);
+          #(phase_delay[phase]);
+          core_reset_pulse(24);
+        end
+      join
+      wait_synced();
+      wait_cycles(60);
+      reg_expect(REG_STATUS, 32'h09, 32'h00, $sformatf("enable write cut by reset at phase %0d", phase));
+      restore(0, 0, 0);
+      reg_expect(REG_STATUS, 32'h09, 32'h08, $sformatf("restore after phase %0d", phase));
+      reg_expect(REG_CTRL, 32'h1, 32'h0, $sformatf("ctrl after phase %0d", phase));
+      enable_lookups();
+      push_lookup(segments[phase], 4'd1);
+      drain(2000, "lookup after enable");
+    end
+
+    // a lookup and an update offered in the first cycle after the reset
+    fabric.latency_min = 20;
+    fabric.latency_max = 30;
+    push_lookup(segments[0], 4'd3);
+    push_lookup(segments[1], 4'd3);
+    fork
+      core_reset_pulse(150);
+      begin
+        wait_cycles(5);
+        push_lookup(segments[2], 4'd4);
+        fabric.send_update(segments[3], 4'd4, 26'h123_4567, cycle);
+        reg_queue.push_back('{write: 0, address: REG_STATUS, data: 0});
+      end
+    join
+    wait_cycles(40);
+    restore(0, 0, 0);
+    enable_lookups();
+    push_lookup(segments[3], 4'd4);
+    final_audit("core reset");
+  endtask
+
+  // ==========================================================================
+  // Register port reset alone
+  // ==========================================================================
+
+  task automatic run_register_reset();
+    logic [35:0] segments[$];
+    logic [31:0] data;
+    standard_setup(8);
+    foreach (buckets[i])
+      for (int k = 0; k < 3; k++)
+        segments.push_back(segment_in(i, 600 + 7 * k));
+    warm(segments);
+    resident       = segments;
+    update_targets = segments;
+    auto_lookups   = 1;
+    auto_updates   = 1;
+    reg_write(REG_OWNER_INDEX, {19'h0, 1'b0, buckets[2].bucket[11:0]});
+
+    for (int round = 0; round < 3; round++) begin
+      // reset with an access in progress
+      reg_queue.push_back('{write: round == 1, address: (round == 1) ? REG_OWNER_INDEX : REG_STATUS,
+                            data: {19'h0, 1'b0, buckets[2].bucket[11:0]}});
+      @(posedge reg_req);
+      #(round * 9.0 + 2.0);
+      reg_rst_n = 1'b0;
+      #(52.0);
+      reg_rst_n = 1'b1;
+
+      // access in the first cycle after the reset ends
+      reg_expect(REG_OWNER_VALUE, 32'hF, (3 + 5 * 2) % CONTROLLERS, "owner value after register reset");
+      reg_expect(REG_STATUS, 32'h1B, 32'h19, "status after register reset");
+      reg_expect(REG_CTRL, 32'h1, 32'h1, "ctrl after register reset");
+      wait_cycles(50);
+    end
+    reg_expect(REG_EPOCH, 32'h1, 32'h0, "epoch after register reset");
+    reg_expect(REG_POINTER, 32'h1FFF, 32'h0, "pointer after register reset");
+    reg_expect(REG_HANDOVER, 32'h1FFF, 32'h0, "handover after register reset");
+    wait_cycles(300);
+    auto_lookups = 0;
+    auto_updates = 0;
+    final_audit("register reset");
+  endtask
+
+  // ==========================================================================
+  // Rebalance and epoch flip
+  // ==========================================================================
+
+  function automatic void refresh_update_targets();
+    update_targets.delete();
+    foreach (resident[i])
+      if (!fabric.updates_stopped.exists(bucket_of(resident[i])) || !fabric.updates_stopped[bucket_of(resident[i])])
+        update_targets.push_back(resident[i]);
+  endfunction
+
+  task automatic run_rebalance();
+    logic [35:0]    moving[$];
+    logic [35:0]    others[$];
+    logic [35:0]    fresh;
+    logic [31:0]    data;
+    bucket_choice_t choice;
+    int             old_owner[int];
+    int             new_owner[int];
+    int             polls;
+    power_up();
+
+    // moving buckets and next-table buckets
+    for (int b = 4092; b < 4096; b++) begin
+      old_owner[b] = (b * 7) % CONTROLLERS;
+      new_owner[b] = (b * 7 + 5) % CONTROLLERS;
+      program_owner(0, b, old_owner[b]);
+      program_owner(1, b, new_owner[b]);
+      fabric.set_holder(b, old_owner[b]);
+      for (int k = 0; k < 2; k++)
+        moving.push_back(make_segment(3, 63, b % 16, 40 + 3 * k + b));
+    end
+    for (int i = 0; i < 3; i++) begin
+      choice.slice  = i;
+      choice.set    = 10 + 9 * i;
+      choice.low    = 2 + i;
+      choice.bucket = choice.slice * 1024 + choice.set * 16 + choice.low;
+      buckets.push_back(choice);
+      program_owner(1, choice.bucket, 9 + i);
+      fabric.set_holder(choice.bucket, 9 + i);
+      for (int k = 0; k < 3; k++)
+        others.push_back(segment_in(i, 70 + k));
+    end
+    restore(0, 4092, 4092);
+    enable_lookups();
+    warm(moving);
+    warm(others);
+    resident = moving;
+    foreach (others[i])
+      resident.push_back(others[i]);
+    update_targets = resident;
+    auto_lookups   = 1;
+    auto_updates   = 1;
+    update_interval = 5;
+    fabric.latency_min = 40;
+    fabric.latency_max = 60;
+    wait_cycles(200);
+
+    for (int b = 4092; b < 4096; b++) begin
+      // old owner stops once its updates are all taken
+      fabric.stop_updates(b);
+      refresh_update_targets();
+      polls = 0;
+      while (fabric.updates_queued(b) > 0 && polls < 2000) begin
+        wait_cycles(1);
+        polls++;
+      end
+      if (polls >= 2000)
+        fail($sformatf("updates of bucket %0d not taken", b));
+      wait_cycles(20);
+
+      // advance with a miss in flight
+      fresh = make_segment(3, 63, b % 16, 900 + b);
+      push_lookup(fresh, 4'd6);
+      wait_cycles(6);
+      fabric.pointer_write(b, cycle);
+      reg_write(REG_POINTER, b + 1);
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, data);
+        polls++;
+      end while (data[STATUS_BUSY] === 1'b1 && polls < 400);
+      if (polls >= 400)
+        fail($sformatf("busy stuck after the advance past bucket %0d", b));
+
+      // map move, held miss, handover
+      fabric.move_bucket(b, new_owner[b], cycle);
+      push_lookup(fresh, 4'd7);
+      push_lookup(make_segment(3, 63, b % 16, 1900 + b), 4'd8);
+      wait_cycles(30);
+      fabric.handover_write(b);
+      reg_write(REG_HANDOVER, b + 1);
+      resident.push_back(fresh);
+      refresh_update_targets();
+      wait_cycles(100);
+    end
+
+    // the flip
+    wait_cycles(20);
+    reg_expect(REG_EPOCH, 32'h1, 32'h1, "epoch after the flip");
+    reg_expect(REG_POINTER, 32'h1FFF, 32'h0, "pointer after the flip");
+    reg_expect(REG_HANDOVER, 32'h1FFF, 32'h0, "handover after the flip");
+    reg_expect(REG_STATUS, 32'h1F, 32'h19, "status after the flip");
+    refresh_update_targets();
+    wait_cycles(400);
+    auto_lookups = 0;
+    auto_updates = 0;
+    final_audit("rebalance");
+  endtask
+
+  // ==========================================================================
+  // Flush under traffic
+  // ==========================================================================
+
+  task automatic run_flush();
+    logic [35:0] segments[$];
+    longint      fetches_before;
+    longint      writebacks_before;
+    standard_setup(8);
+    foreach (buckets[i])
+      for (int k = 0; k < 4; k++)
+        segments.push_back(segment_in(i, 500 + 9 * k));
+    warm(segments);
+
+    // fills alone leave nothing dirty
+    writebacks_before = fabric.writebacks_seen;
+    flush_and_wait("flush after fills");
+    drain(4000, "flush after fills");
+    if (fabric.writebacks_seen != writebacks_before)
+      fail($sformatf("%0d segments written back with no update since their fill",
+                     fabric.writebacks_seen - writebacks_before));
+
+    resident       = segments;
+    update_targets = segments;
+    auto_lookups   = 1;
+    auto_updates   = 1;
+    update_interval = 3;
+    wait_cycles(400);
+    flush_and_wait("flush under traffic");
+    wait_cycles(300);
+    auto_lookups = 0;
+    auto_updates = 0;
+    drain(4000, "flush");
+    flush_and_wait("second flush");
+    drain(4000, "second flush");
+
+    // flushed segments stay cached and clean
+    fetches_before    = fabric.fetches_seen;
+    writebacks_before = fabric.writebacks_seen;
+    foreach (segments[i])
+      push_lookup(segments[i], 4'(i % 16));
+    drain(4000, "after flush");
+    if (fabric.fetches_seen != fetches_before)
+      fail($sformatf("%0d flushed segments were not kept cached", fabric.fetches_seen - fetches_before));
+    flush_and_wait("idle flush");
+    drain(4000, "idle flush");
+    if (fabric.writebacks_seen != writebacks_before)
+      fail($sformatf("%0d clean segments written back by a flush", fabric.writebacks_seen - writebacks_before));
+    final_audit("flush");
+  endtask
+
+  // ==========================================================================
+  // Errors in fill data
+  // ==========================================================================
+
+  task automatic run_ecc();
+    logic [35:0] segments[$];
+    logic [31:0] word;
+    int          flip_a;
+    int          flip_b;
+    standard_setup(4);
+    for (int i = 0; i < 4; i++)
+      for (int k = 0; k < 2; k++)
+        segments.push_back(segment_in(i, 800 + k));
+
+    // single and double errors
+    foreach (segments[i])
+      for (int e = 0; e < 16; e++) begin
+        word   = model.initial_word(segments[i], 4'(e));
+        flip_a = (i * 16 + e) % 32;
+        flip_b = (flip_a + 1 + (i * 5 + e) % 31) % 32;
+        if (e % 4 == 1 || e % 4 == 2)
+          word[flip_a] = ~word[flip_a];
+        else if (e % 4 == 3) begin
+          word[flip_a] = ~word[flip_a];
+          word[flip_b] = ~word[flip_b];
+        end
+        model.set_initial_word(segments[i], 4'(e), word);
+      end
+    foreach (segments[i])
+      for (int e = 0; e < 16; e++)
+        push_lookup(segments[i], 4'(e));
+    drain(4000, "error lookups");
+
+    // rows with errors made dirty
+    foreach (segments[i]) begin
+      fabric.send_update(segments[i], 4'd0, 26'(32'h0E0_0000 + i), cycle);
+      fabric.send_update(segments[i], 4'd3, 26'(32'h0F0_0000 + i), cycle);
+    end
+    wait_cycles(40);
+    foreach (segments[i])
+      for (int e = 0; e < 16; e++)
+        push_lookup(segments[i], 4'(e));
+    final_audit("ecc");
+  endtask
+
+  // ==========================================================================
+  // Back-pressure on the east channels
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    logic [35:0] segments[$];
+    standard_setup(8);
+    foreach (buckets[i])
+      for (int k = 0; k < 10; k++)
+        segments.push_back(segment_in(i, 100 + 13 * k));
+    rq_ready_percent        = 60;
+    fabric.mo_ready_percent = 50;
+    fabric.mi_gap_percent   = 30;
+    host_gap_percent        = 10;
+    resident       = segments;
+    update_targets = segments;
+    auto_lookups   = 1;
+    auto_updates   = 1;
+    update_interval = 5;
+    wait_cycles(1200);
+    rq_hold = 1;
+    wait_cycles(150);
+    rq_hold = 0;
+    fabric.mo_hold = 1;
+    wait_cycles(200);
+    fabric.mo_hold = 0;
+    fabric.mi_hold = 1;
+    wait_cycles(100);
+    fabric.mi_hold = 0;
+    wait_cycles(800);
+    auto_lookups = 0;
+    auto_updates = 0;
+    drain(20000, "back-pressure");
+    rq_ready_percent        = 100;
+    fabric.mo_ready_percent = 100;
+    fabric.mi_gap_percent   = 0;
+    final_audit("back-pressure");
+  endtask
+
+  // ==========================================================================
+  // Miss slots and hold space full
+  // ==========================================================================
+
+  task automatic run_full();
+    logic [35:0] pending_segments[$];
+    standard_setup(8);
+    fabric.latency_min = 350;
+    fabric.latency_max = 400;
+
+    // ten missing segments in slice 0, more than its miss slots
+    for (int k = 0; k < 10; k++)
+      pending_segments.push_back(segment_in((k % 2) * 4, 1200 + k));
+    foreach (pending_segments[k])
+      push_lookup(pending_segments[k], 4'd0);
+    wait_cycles(40);
+
+    // held lookups and updates beyond the hold space
+    for (int n = 0; n < 160; n++) begin
+      push_lookup(pending_segments[n % 8], 4'(n % 16));
+      if (n % 4 == 0)
+        fabric.send_update(pending_segments[(n / 4) % 8], 4'((n / 4) % 16), 26'(32'h250_0000 + n), cycle);
+    end
+    foreach (pending_segments[k])
+      fabric.send_update(pending_segments[k], 4'd5, 26'(32'h260_0000 + k), cycle);
+    drain(8000, "full hold space");
+    $display("full: %0d write-throughs, %0d fetches", fabric.write_throughs_seen, fabric.fetches_seen);
+    fabric.latency_min = 20;
+    fabric.latency_max = 40;
+    foreach (pending_segments[k])
+      for (int e = 0; e < 16; e++)
+        push_lookup(pending_segments[k], 4'(e));
+    final_audit("full");
+  endtask
+
+  // ==========================================================================
+  // Run selection, watchdog and verdict
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    random_seed(seed);
+    model  = new();
+    fabric = new();
+
+    // hash and inverse of the interface agree
+    for (int i = 0; i < 64; i++) begin
+      logic [35:0] segment;
+      segment = 36'(random_next());
+      if (unhash_segment(hash_segment(segment)) != segment)
+        fail($sformatf("inverse hash fails for %h", segment));
+    end
+
+    case (test_name)
+      "workload":       run_workload();
+      "latency":        run_latency();
+      "miss":           run_misses();
+      "update":         run_updates();
+      "reset_core":     run_core_reset();
+      "reset_reg":      run_register_reset();
+      "rebalance":      run_rebalance();
+      "flush":          run_flush();
+      "ecc":            run_ecc();
+      "backpressure":   run_backpressure();
+      "full":           run_full();
+      default:          fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    if (model.outstanding != 0)
+      fail($sformatf("%0d lookups never answered", model.outstanding));
+    $display("run %s: %0d lookups, %0d requests, %0d fetches, %0d write-backs, %0d write-throughs, %0d updates, %0d cycles",
+             test_name, lookups_accepted, requests_seen, fabric.fetches_seen, fabric.writebacks_seen,
+             fabric.write_throughs_seen, fabric.updates_delivered, cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed", failures);
+      $error("run %s failed", test_name);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(60000.0);
+    $display("BENCH FAIL watchdog: run %s still going at cycle %0d", test_name, cycle);
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
