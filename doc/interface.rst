@@ -149,6 +149,17 @@ Lookups of a bucket ``b`` with ``HANDOVER <= b < POINTER`` are held at
 ingress until ``HANDOVER`` passes ``b``. They are not resolved, so they
 never fetch from a new owner that does not hold the bucket yet. Because
 ingress keeps lookup order, every later lookup waits behind such a lookup.
+Cached segments of such a bucket stay in the cache and can be evicted or
+flushed, so a write-back can reach the new owner before the bucket's map
+does. The new owner keeps every segment that it receives by write-back in
+place of the moved copy (Section 4.4).
+
+In step 1 the old owner has stopped only when every UPDATE that it sent
+for ``b`` has been transferred on ``fab_mi``. Step 3 starts only when the
+old owner has taken every map-out beat that the block sent it before
+``STATUS.busy`` cleared. The moved map includes every update that the old
+owner still keeps for ``b`` (Section 4.4), and the new owner keeps those
+updates as its own.
 
 When ``HANDOVER`` and ``POINTER`` are both 4096, the block flips the epoch
 in the next cycle: ``EPOCH`` is inverted and ``POINTER`` and ``HANDOVER``
@@ -173,7 +184,7 @@ read, so a write that is repeated has no further effect.
 Addr     Name          Type  Fields
 =======  ============  ====  ==================================================================
 0x0000   ID            RO    [31:0] 0x4C325001
-0x0004   CTRL          RW    [0] enable: lookups are accepted while 1 (see below)
+0x0004   CTRL          RW    [0] enable: lookups are accepted while 1 and synced (see below)
 0x0008   STATUS        RO    [0] enabled, [1] busy, [2] flushing, [3] restored, [4] synced
 0x000C   EPOCH         RW    [0] current owner table
 0x0010   POINTER       RW    [12:0] rebalance progress pointer, 0 to 4096
@@ -187,7 +198,10 @@ Addr     Name          Type  Fields
 each been written since the last core reset. A write of ``CTRL.enable = 1``
 takes effect only while ``restored`` is 1; otherwise it is acknowledged and
 ignored. ``STATUS.synced`` is 1 once every controller has echoed its sync
-beat after the last core reset (Section 4.3).
+beat after the last core reset (Section 4.3). Lookups are accepted only
+while both ``enable`` and ``synced`` are 1, so no fetch is outstanding
+across a core reset and an echo of a SYNC sent before an earlier reset
+does no harm.
 
 A ``POINTER`` write while ``busy`` is 1 is performed when ``busy`` clears,
 and acknowledged then. A write of ``POINTER`` with its own value does
@@ -295,8 +309,14 @@ Lookup and UPDATE of one entry         A lookup accepted on ``host_lk`` 16 cycle
                                        For a pending segment the order of arrival at the slice decides.
 Two UPDATEs of one entry               The later one wins, in every case, including written-through ones.
 FILL against UPDATE                    An UPDATE that meets a pending segment is applied after the fill. If no hold
-                                       space is left, it is written through, every older held UPDATE of the same
-                                       entry is cancelled, and the fill is dropped and fetched again.
+                                       space is left while the fill is outstanding, it is written through, every
+                                       older held UPDATE of the same entry is cancelled, and the fill is dropped.
+                                       The refetch is sent once every beat of the dropped fill has arrived, and one
+                                       refetch serves any further overflow before it is sent. Once the fill has
+                                       been written, an UPDATE that finds no hold space waits until replays free
+                                       it.
+UPDATE against write-back              A WRITE_THROUGH of a segment whose write-back has not yet left follows
+                                       that write-back on ``fab_mo``.
 Unexpected FILL                        A beat for an idle slot, with a stale sequence bit, for the wrong slice, or
                                        from a controller not yet synced after a core reset is dropped.
 POINTER advance against lookups        Lookups resolved before the write go to the old owner and hold
@@ -328,7 +348,8 @@ it is asserted, ``fab_mi_ready``, ``fab_rq_valid`` and ``fab_mo_valid`` are
 0 and the register port does not acknowledge. After it ends, the block
 sends SYNC to each of the 16 controllers, lowest first, before any other
 map-out beat, and drops FILL beats from each controller until that
-controller's SYNC_ECHO arrives.
+controller's SYNC_ECHO arrives. A SYNC_ECHO that arrives before this
+reset's SYNC to that controller has left is stale and is dropped.
 
 A register port reset (``reg_rst_n`` low) returns only the port side of
 the handshake to idle: ``reg_ack`` is 0 while it is asserted and until a new
@@ -350,9 +371,12 @@ The block relies on these rules of the fabric and the controllers:
   beat it sent before the SYNC.
 * A controller keeps each UPDATE that it sends until it receives a
   WRITE_THROUGH of it or a write-back of its segment whose entry holds the
-  update's PPA. On a SYNC, it applies every update it still keeps to its
-  own map before it answers a later FETCH.
+  update's PPA. Either also retires every older update of the same entry
+  that it keeps. On a SYNC, it applies every update it still keeps to its
+  own map, in the order sent, before it answers a later FETCH.
 * A controller sends updates only for buckets that it owns.
+* A new owner keeps every segment of a moving bucket that it receives by
+  write-back before the bucket's map arrives, in place of the moved copy.
 
 5 Latency and throughput
 ========================

@@ -1,0 +1,495 @@
+==========================
+Holt-L2P specification
+==========================
+
+1 Design
+========
+
+Holt-L2P is the logical-to-physical shard router and map cache of a
+multi-controller enterprise SSD. It takes 64-bit lookups from the NVMe host
+front end on the west edge, hashes each segment number to a slice, a set
+and one of 4,096 shard buckets, resolves the owning flash controller from
+two owner tables, reads the 26-bit PPA from the map cache and sends a
+96-bit translated request east to the fabric that serves 16 flash
+controllers. A miss fetches the 512-bit map segment from its owner over the
+map channels. Requests that meet a missing segment are held and replay in
+order after the fill.
+
+The block is built as the top level ``l2p_top`` and one hardened partition,
+``l2p_slice``, placed four times (``u_slice0`` southmost to ``u_slice3``
+northmost). Ports, registers, beat formats and the outcome wherever
+requests meet are specified in the Holt-L2P interface, which this document
+does not repeat. The kit is ASAP7 with its fakeram macros.
+
+Table 1 gives the targets that the implementation is held to.
+
+==============================  ===============================================================
+Item                            Value
+==============================  ===============================================================
+Core clock ``clk``              909 ps (1,100 MHz) at SS, 0.63 V, 100 C, 5 % OCV
+Clock uncertainty               27 ps setup, 8 ps hold, hold also checked at FF
+Register clock ``reg_clk``      10 ns, asynchronous to ``clk``
+Modes                           ``func``, and ``shift`` with both clocks at 10 ns
+Throughput                      one lookup per cycle and one UPDATE every four cycles
+Hit latency                     9 cycles, limit 11
+Sizing parameter ``WAYS``       8 planned, 4 to 8 accepted, 64 sets in every case
+SLVT share                      at most 28 % of cells, per level and flat
+Slice outline                   rectangle at 63 % starting utilization, macros counted
+Top channels                    at most 12 um between slices
+Routing layers                  slice M1 to M6, top M1 to M7, power M8 and M9
+Static IR drop                  3 % per rail, 0.5 % in the slice and 2.5 % at the top
+==============================  ===============================================================
+
+2 Function
+==========
+
+2.1 Hash and ownership
+----------------------
+
+The segment number ``s = lba[39:4]`` passes the invertible XOR hash of the
+Holt-L2P interface, Section 2.1. The hash has no multiplier and fits one
+cycle. Its bits give the slice, the set, the 28-bit tag and the shard bucket
+``h[35:24]``, so every segment of one bucket is cached in one set of one
+slice. Each owner SRAM (256x64, table 0 and table 1) is addressed by
+``h[35:28]`` and holds the 16 four-bit owners of that row's buckets,
+selected by ``h[27:24]``. The slice rebuilds ``s`` with the inverse hash for
+fetches and write-backs.
+
+A lookup is resolved once, in the cycle in which its owner row is read,
+with the ``EPOCH`` and ``POINTER`` of that cycle. A rebalance moves buckets
+one at a time by the firmware sequence of the Holt-L2P interface, Section
+2.2. After a ``POINTER`` write, ``STATUS.busy`` stays set until every
+request of a lookup resolved before the write has left the block. Only then
+is the owner field of the bucket's cached segments rewritten, so a segment
+allocated by such a lookup is rewritten too. Lookups of a bucket between
+``HANDOVER`` and ``POINTER`` wait at ingress, and the cached segments of
+such a bucket are neither evicted nor flushed until ``HANDOVER`` passes it,
+because a write-back would otherwise reach the new owner before it holds
+the bucket's map. The epoch flip follows the last handover in one cycle and
+changes no owner.
+
+2.2 Slice
+---------
+
+A slice caches ``WAYS`` x 64 segments of 16 entries. Way ``w`` is one
+256x128 SRAM whose row is ``{set, lba[3:2]}``, so a segment occupies four
+rows. The tag SRAM (64x256) holds, for each way, a 28-bit tag and the
+4-bit owner used for write-backs. Valid, dirty, pending and held bits and
+the pseudo-LRU state are flip-flops. The hold SRAM (128x64) keeps the held
+lookups of each miss slot as a linked list. Held UPDATEs are kept in a
+flip-flop buffer of eight entries, searched by miss slot and row, and the
+list holds a pointer into that buffer. A slice has eight miss slots.
+
+A read slot reads the tag row and all data ways in parallel. The tag
+compare also matches the segment against the open miss slots, so a lookup
+that follows a miss to the same segment before its tag row is written is
+held behind that miss. No SRAM has a write mask, so every tag or data write
+is a read-modify-write of the whole row, and forwarding covers whole rows.
+A read that meets an older write still in flight to the same row takes the
+newest merged row.
+
+Table 2 gives the slot cost of each operation. A slot is one cycle of the
+data and tag SRAMs.
+
+==============================  =====================================================
+Operation                       Slots
+==============================  =====================================================
+Lookup or replayed lookup       1 read
+UPDATE of a cached segment      1 read, 1 write three cycles later
+Miss                            1 tag write two cycles after its read, and 4
+                                write-back reads if the victim is dirty
+FILL                            4 data writes, one for each beat
+==============================  =====================================================
+
+The slot arbiter grants in this order: fill writes, which hold their slot
+from the cycle the beat is registered, write-back reads, UPDATEs, replays,
+and new lookups last. A fill write and an UPDATE write may share a cycle,
+because they always address different ways. A new lookup is issued only
+when a miss slot, a victim way and a hold entry are free, so that it can be
+placed whatever its compare finds.
+
+A miss takes a miss slot and a victim way that is neither pending nor held,
+writes back the victim if it is dirty and then fetches. The fill's slot,
+way and write slots are reserved when the fetch is sent, so FILL beats are
+never refused. After the last fill row is written, the held entries replay
+in order. A lookup or UPDATE of a segment that is pending or still has held
+entries is appended to its list.
+
+An UPDATE of a cached segment is applied. An UPDATE of a pending segment
+is held. If the hold has no room, the UPDATE is written through, every
+older held UPDATE of the same entry is cancelled, and the outstanding fill
+is dropped. The refetch is sent once every beat of the dropped fill has
+arrived. After the fill has been written, an UPDATE that finds the list
+full waits for replays instead. An UPDATE of a segment that is neither
+cached nor pending is written through to its sender, behind any write-back
+of that segment that has not yet left.
+
+3 Pipeline and latency
+======================
+
+Table 3 gives the hit path. Edge 1 is the clock edge that transfers the
+lookup on ``host_lk``.
+
+======  ===========================  ==============================================================
+Edge    Place                        Stage
+======  ===========================  ==============================================================
+1       top, west strip              ingress register
+2       top, beside each slice       hash register, one copy for each slice; owner SRAMs take the row
+3       slice, west edge             slice input register; owner register beside each slice
+4       slice                        tag and data SRAMs take the row; the owner enters the slice
+5       slice                        tag compare, slot match, entry then way select, forwarding
+6       slice                        SEC-DED correction register
+7       slice, east edge             request register at the slice output
+8       top, east strip              capture register beside the slice
+9       top, east edge               arbitration and port output register
+======  ===========================  ==============================================================
+
+The hit latency is therefore 9 cycles against the limit of 11. The two
+spare cycles are kept for a transport stage in either strip, or a split of
+edge 4 to 5, if the first placement shows either short by more than 50 ps.
+Edge 4 to 5 is the critical stage, because it holds the SRAM clock-to-output
+(218 ps before derate), the 28-bit compare and the way select across the
+macro row. The tag SRAM therefore stands in the middle of the data row
+with the compare at its pins, and each way selects its 32-bit entry before
+the way select, so the hit line drives 256 select inputs rather than 1,024.
+The full 128-bit row that a read-modify-write needs is taken a cycle later,
+since its write uses a later slot.
+
+3.1 Sustained rate
+------------------
+
+Uniform lookups spread over four slices cost each slice 0.25 read slots a
+cycle. One UPDATE every four cycles gives each slice one in 16 cycles at two
+slots, which adds 0.125. The load is 0.375 slots a cycle against one.
+
+A sequential run sends the 16 lookups of one segment to one slice in 16
+cycles. About one UPDATE reaches that slice in the same window, so the slice
+needs 18 slots and ends the run two lookups behind. The lookup queue in the
+top holds eight lookups for each slice. Four of them cover the credit loop
+(the slice's credit register, the top's capture register, the counter and
+the issue register beside the slice), so four remain for bursts, which
+absorbs two back-to-back runs into one slice. Order is kept per segment, so
+a full queue holds up ingress only while that slice catches up.
+
+Lookups that all fall on one segment are served at 16 in 18 cycles (0.89 a
+cycle) while UPDATEs stay uniform, and at two in three cycles when every
+UPDATE reaches that slice.
+
+Table 4 gives the credit depths and the reason for each.
+
+=============  =====  ===============================================================
+Credit         Depth  Reason
+=============  =====  ===============================================================
+lookup         8      four-cycle credit loop at one a cycle, plus four for bursts
+update         4      four-cycle credit loop at the full map-in rate
+request        4      four-cycle credit loop at one request a cycle
+map-out        8      one five-beat write-back group plus the three-cycle loop
+=============  =====  ===============================================================
+
+3.2 Fill latency
+----------------
+
+A FILL beat present at the slice pins in one cycle is captured by the slice
+input register at edge F. Its header (slice, slot, sequence bit and the
+sync state of its controller) is checked and registered at F+1, the row is
+registered in the fill row register at F+2, and the data SRAM takes address,
+data and write enable at edge F+3. The fill latency is therefore 3 cycles
+from the slice pins to the SRAM write, and it is fixed for the ECO of
+Section 12.
+
+4 Memories
+==========
+
+Table 5 lists the macros. The sizes are those of the kit's LEF views.
+
+======================  ================  =========  =====  ===========================
+Macro                   Size (um)         Per slice  Top    Use
+======================  ================  =========  =====  ===========================
+``fakeram_256x128``     16.72 x 84.00     8          0      map data, one way each
+``fakeram7_64x256``     33.25 x 46.80     1          0      tags and owners
+``fakeram7_128x64``     16.72 x 21.60     1          0      held lookups
+``fakeram_256x64``      16.72 x 42.00     0          2      owner tables
+======================  ================  =========  =====  ===========================
+
+All are single-port. Their Liberty views give a clock-to-output of 218 ps
+and 50 ps setup and hold in a typical view only, so they carry a 10 %
+derate, and every figure that rests on them is an estimate. Their pins lie
+on one vertical edge on M4 and their supply straps are horizontal M4, so
+they are placed R0 or MY only, with the pin edge facing the logic. Each sits
+behind a project wrapper. The macro area is 13,153 um2 in each slice and
+1,404 um2 at the top.
+
+5 Floorplan
+===========
+
+The slice is a band about 240 um wide and 130 um high. The macros take
+13,153 um2 and the standard cells an estimated 6,500 um2 (55,000 cells), so
+63 % utilization needs about 31,200 um2. The eight data macros stand in one
+row along the north edge as four facing pairs, each pair sharing a channel
+with its entry select and write-data drivers. The tag SRAM stands in the
+middle of that row with two pairs on each side, and the tag compare and way
+select sit at its pin edge. The logic band runs west to east under the
+row: inputs, compare and select in the middle, SEC-DED, request and map
+logic at the east end. The hold SRAM sits at the east end near the miss
+logic. Lookup pins are on the west edge and request and map pins on the
+east edge, on M4 and M6. Supply pins are M6 straps.
+
+The top is a column of the four slices with 10 um channels, so the column
+is 4 x 130 + 3 x 10 = 550 um high. A west strip of about 30 um holds
+ingress, the hash, the owner SRAMs at mid-height and the register block
+with its crossing at the north end. An east strip of about 30 um holds the
+map-in fan-out, one capture and credit stage beside each slice, and the
+request and map-out arbiters at mid-height. Top signals may use M7 over the
+slices. With a 10 um margin at each end the die is about 300 x 570 um. All
+sizes are estimates until the first synthesis.
+
+6 Clocks
+========
+
+Table 6 gives the clocks.
+
+============  ==========  ==========  =============================================
+Clock         func        shift       Source
+============  ==========  ==========  =============================================
+``clk``       909 ps      10 ns       west pin at mid-height
+``reg_clk``   10 ns       10 ns       north pin, tree local to the register block
+============  ==========  ==========  =============================================
+
+The core tree is built at the top from the west pin. Each slice has its own
+tree with an insertion budget of 300 ps at SS. The top delivers ``clk`` to
+each slice pin early by the latency that the routed slice's timing view
+gives at that corner, so slice and top registers at each boundary agree
+within 30 ps at SS and at FF. Flat timing checks this agreement. SRAM clock
+pins hang on the register tree. The two clocks are asynchronous, and the
+register port crosses by a four-phase handshake with two-flop
+synchronizers and qualified address and data.
+
+7 Reset
+=======
+
+Each domain has its own reset, synchronized in its own domain and
+synchronous inside, because the ASAP7 scan flops have no asynchronous
+reset. The core reset reaches each slice as a registered input.
+
+A core reset alone clears the pipeline, the valid and dirty bits, the miss
+slots, the hold lists and held UPDATEs, ``CTRL.enable``, ``EPOCH``,
+``POINTER``, ``HANDOVER`` and the restored and synced status. The owner
+tables keep their contents. After the reset the block sends SYNC to each
+controller and drops that controller's FILL beats until its SYNC_ECHO
+returns. Lookups are accepted only once the firmware has restored
+``EPOCH``, ``POINTER`` and ``HANDOVER``, set enable, and every controller
+has echoed its SYNC. Controllers keep every UPDATE until it returns and
+replay the ones they keep into their own maps on SYNC, so map state that
+lived only in dirty cached segments is not lost.
+
+A register-port reset alone returns only the port side of the handshake to
+idle. It changes no register and no core state. No port accepts a transfer
+while the logic behind it is in reset.
+
+8 Test
+======
+
+Every flop is a scan flop. Nine chains are stitched: eight core chains that
+pass through the top and then the four slices in order, and one ``reg_clk``
+chain that stays in the register block. No chain ends on the first stage of
+a synchronizer. Clock gates are ICG cells with their test enable on
+``scan_en``. In ``shift`` mode both clocks run at 10 ns.
+
+9 Power
+=======
+
+The slice grid uses M1 and M2 rails, M5 and M6 straps and M4 to M5 macro
+grids. The top adds M7 connections and an M8 and M9 mesh fed from a bump
+array at 50 um pitch, VDD and VSS alternating, each bump modelled as source
+points on the M9 straps under a 16 um pad. The 3 % static IR budget is
+shared as 0.5 % in the slice, whose own drop from its pins is small, and
+2.5 % at the top, because the drops of the two levels add.
+
+Table 7 gives the macro power used for the IR analysis. These are
+estimates for abstract models.
+
+======================  ==========  ==========  ==========
+Macro                   Each (mW)   Per slice   Block (mW)
+======================  ==========  ==========  ==========
+``fakeram_256x128``     2.5         20.0        80.0
+``fakeram7_64x256``     2.5         2.5         10.0
+``fakeram7_128x64``     1.5         1.5         6.0
+``fakeram_256x64``      1.5         0           3.0
+Total                                           99.0
+======================  ==========  ==========  ==========
+
+10 Slice port budgets
+=====================
+
+Every slice input is registered inside the slice, every slice output comes
+from a register, and every top-to-slice path starts or ends at a top
+register beside the slice edge. A boundary path therefore holds one
+clock-to-output, one stretch of wire and one setup, with the 30 ps boundary
+agreement of Section 6 between the two registers.
+
+The budgets are derived from these parts at SS: a top register's
+clock-to-output of about 70 ps, 60 ps of wire and repeaters from a west
+strip register to the slice pin, 100 ps from an east strip register because
+the map-in bus is wider and its capture stage is shared across the strip,
+and a capture register setup of about 30 ps. An input budget is the skew
+plus the top register's clock-to-output plus the wire. An output budget is
+the wire plus setup plus skew. Each is rounded up so that the top keeps
+margin, and the slice still has more than 600 ps for the short path from
+its pin to its edge register.
+
+Table 8 gives the budgets in ``func``. Delays count from the mean clock
+arrival at the slice registers.
+
+==============================================  =========  =========  =========  ========
+Ports                                           In max     In min     Out max    Out min
+==============================================  =========  =========  =========  ========
+West: ``lk_*``, ``adv_*``, ``flush_*``,         250 ps     0 ps       200 ps     -30 ps
+``rst_n``, ``slice_id``
+East: ``rq_*``, ``mi_*``, ``mo_*``              300 ps     0 ps       250 ps     -30 ps
+==============================================  =========  =========  =========  ========
+
+The minimum input delay of 0 ps is the top register's fastest
+clock-to-output and wire at FF (about 30 ps) less the 30 ps skew. The
+minimum output delay of -30 ps requires the slice output to hold for 30 ps
+after the edge, which covers the capture register's hold and the skew. In
+``shift`` mode the functional ports keep these values, and ``scan_in`` and
+``scan_out`` take 4,000 ps (40 % of the 10 ns period) with a minimum of 0 ps.
+
+11 Size
+=======
+
+The cell counts of each level will be entered here from the first synthesis
+run, together with the ``WAYS`` value that they set.
+
+12 ECO provision
+================
+
+After the frozen design signs off, held UPDATEs must be merged into the fill
+rows before the data SRAM write, so that a write-back never carries a stale
+entry. The frozen slice prepares for this in three ways. Each fill row is
+registered in the fill row register one cycle before its write (Section
+3.2), which is the merge point. Held UPDATEs already sit in the flip-flop
+buffer searched by miss slot and row, so the ECO adds only the match
+against the fill row and an entry merge of four 32-bit lanes. Spare cells
+are placed near the fill path. The fill latency of 3 cycles, the outline,
+the pins and the macro placement stay as they are, and the change must fit
+within 4,000 instances.
+
+13 Model-checked protocol
+=========================
+
+Two Murphi models check the map protocol and the slice pipeline before the
+slice RTL. They are built with Rumur, whose C output is compiled with -O2
+-mcx16 and run on one thread, by ``make model``, outside CI. Unused fields
+are undefined in every state.
+
+13.1 Message model
+------------------
+
+The message model holds one slice with one set of one way and one miss
+slot, a hold list of two with one held-UPDATE entry, two controllers, two
+segments in one bucket, two outstanding lookups, three UPDATEs in all and
+one core reset after power-up. POINTER and HANDOVER run from 0 to 1, with 1
+standing for 4096. The fabric is one FIFO in each direction for each
+controller. The firmware runs the restore sequence after each reset and
+moves the bucket back and forth between the controllers without end.
+
+It checks that a lookup returns a value no older than the newest UPDATE
+that the block took before the lookup, that requests of one segment leave
+in lookup order, that FETCH, write-back and WRITE_THROUGH reach only a
+controller that holds the bucket's map, that the newest value of every
+entry is always held somewhere (cache, hold, fabric, a controller's map or
+its kept updates), and that the traffic can always drain. A FILL that
+passes the slot, sequence and sync checks but names another segment, or
+that no fetch expects after sync, is an error.
+
+13.2 Pipeline model
+-------------------
+
+The pipeline model steps the slice one clock edge at a time with the
+stages of Section 3: read at edge t, compare at t+1, tag write at t+2,
+data write at t+3, and fill write three edges after the input register. It
+holds the tag row, the data rows, the valid, dirty and pending bits, two
+miss slots with their lists and one held-UPDATE entry, over one set of two
+ways, three segments of one row with two entries, and one controller that
+answers each fetch after any delay. It contains only the stalls and
+bypasses of Section 2.2: the read slot, whole-row forwarding, tag row
+forwarding, miss slot match, the held-UPDATE buffer with cancellation on
+overflow, and the write-through held behind a write-back. Lookups read
+entry 0, UPDATEs write either entry, two UPDATEs and three lookups arrive
+in all. It checks the same data and order properties at the request
+output, that no segment stands in two ways, that a pending way belongs to
+one slot, and that the pipeline drains.
+
+13.3 Results
+------------
+
+Table 9 gives the runs of the models as they stand.
+
+=================  ==========  ========  ========
+Model              States      Time      Result
+=================  ==========  ========  ========
+message            5,158,378   158 s     no error
+pipeline           1,785,319   100 s     no error
+=================  ==========  ========  ========
+
+Each check was seen to fail on a variant with one rule switched off. Table
+10 gives those runs. The first two run again in ``make model``, which
+fails if either of them passes.
+
+=====================================  ==========================================================
+Rule switched off                      Failure
+=====================================  ==========================================================
+cancel older held UPDATEs (message)    a lookup returns PPA 1 after UPDATE 2 was taken, in 6 s
+whole-row forwarding (pipeline)        the newest value of an entry is lost, in 5 s
+tag row forwarding (pipeline)          the compare reads a tag row that lacks a pending way's tag
+miss slot match (pipeline)             no failure (see below)
+write-through behind write-back        the newest value of an entry is lost, in 24 s
+=====================================  ==========================================================
+
+13.4 Findings and choices
+-------------------------
+
+The models gave counterexamples for four faults in the protocol as first
+written, each now fixed in this document and the Holt-L2P interface:
+
+* A SYNC_ECHO from before a second core reset was taken as the echo of the
+  new SYNC. Lookups are now accepted only once every controller has
+  echoed, so no fetch is outstanding across a reset and a stale echo is
+  harmless.
+* After busy cleared, a flush wrote a segment of the moving bucket back to
+  the new owner before the firmware had moved the map to it. Segments of a
+  bucket between ``HANDOVER`` and ``POINTER`` are now neither evicted nor
+  flushed.
+* A bucket moved while the old owner still kept updates that the new owner
+  had already passed its SYNC for. The move now carries the kept updates
+  applied to the map, and the new owner keeps them.
+* A WRITE_THROUGH decided after an eviction left before that eviction's
+  write-back and was overwritten by it. A write-through now waits behind a
+  write-back of its segment that has not left.
+
+Three further rules were settled while the models were written, not by a
+counterexample. A refetch waits for every beat of the dropped fill, because
+a one-bit sequence number aliases when two overflows meet one fill. An
+UPDATE that finds the hold full after its fill has been written waits for
+replays, because dropping the fill then would drop the UPDATEs already
+replayed into it, and the pipeline model asserts that this never occurs. A
+controller that receives its update back, by WRITE_THROUGH or write-back,
+also retires every older kept update of that entry, or a later SYNC would
+apply the older value over the newer one.
+
+Switching off the miss slot match alone shows no failure, because at the
+timing of Section 13.2 the one lookup that can read a tag row before an
+older miss writes it compares in the cycle that the write lands, and the
+tag row forwarding already covers it. The slot match is kept for a split of
+edge 4 to 5, which would add a second such lookup, and the model does not
+prove it necessary at the present timing.
+
+The models leave out the four beats of a fill and of a write-back (each is
+one message), the SEC-DED code, the register crossing, more than one bucket
+and slice, the epoch of a second rebalance on other buckets, pseudo-LRU
+order, and timing beyond the order of events. The message model treats the
+firmware's stop of the old owner as complete only when none of that
+owner's UPDATEs is still in the fabric, and starts the move only when the
+old owner has taken every beat sent to it, both of which the firmware must
+ensure.
