@@ -1,0 +1,27 @@
+# ============================================================================
+# tools.mk : synthesis and layout tools of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Versions in use
+# ----------------------------------------------------------------------------
+#   gatesyn  0.19.0   synthesis
+#   laypnr   0.25.0   floorplan, placement and layout reports
+#   poppy    2026-12-14 simulation
+#   eqcheck  0.14.0   equivalence
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_EXE     := gatesyn
+SYNTH_THREADS := 8
+SYNTH_RUN      = $(SYNTH_EXE) tools/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The stock flow takes the layout tool through OPENROAD_EXE, with its own
+# commands and OpenROAD's.
+LAYOUT_EXE    := $(shell command -v laypnr)
+LAYOUT_RUN     = $(LAYOUT_EXE) -exit -no_init -threads 8
+export OPENROAD_EXE := $(LAYOUT_EXE)
