@@ -1,0 +1,55 @@
+{
+  "top": "l2p_slice",
+  "files": [
+    "rtl/l2p_pkg.sv",
+    "rtl/l2p_slice_pkg.sv",
+    "rtl/l2p_slice*.sv",
+    "rtl/l2p_ram_256x128.sv",
+    "rtl/l2p_ram_64x256.sv",
+    "rtl/l2p_ram_128x64.sv",
+    "rtl/l2p_clock_gate.sv",
+    "rtl/l2p_secded_*.sv",
+    "rtl/l2p_unhash.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "l2p_tb",
+    "files": [
+      "rtl/l2p_top*.sv",
+      "rtl/l2p_hash.sv",
+      "rtl/l2p_ram_256x64.sv",
+      "rtl/l2p_sync.sv",
+      "tb/l2p_ref_model.sv",
+      "tb/l2p_fabric_model.sv",
+      "tb/l2p_tb.sv"
+    ],
+    "instance": "dut.u_slice0",
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=miss",
+      "+test=update",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=rebalance",
+      "+test=flush",
+      "+test=ecc",
+      "+test=backpressure",
+      "+test=full"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/l2p_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/l2p_slice/config.mk", "sdc": ["constraints/l2p_slice.func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
