@@ -1,0 +1,167 @@
+# ============================================================================
+# flow.mk : synthesis and placement of the slice and the top
+# ============================================================================
+
+# A stage is redone when the content of its inputs changes: each stage
+# depends on a key file that scripts/content_key.sh rewrites only then, so a
+# fresh checkout over the build cache redoes nothing.
+
+FLOW_BUILD   := build
+CONTENT_KEY  := scripts/content_key.sh
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_VARIANT := base
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+RTL_PACKAGES    := rtl/l2p_pkg.sv $(filter-out rtl/l2p_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+RTL_SHARED      := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES) rtl/l2p_top%,$(sort $(wildcard rtl/*.sv)))
+l2p_slice_RTL   ?= $(RTL_SHARED)
+l2p_top_RTL     ?= $(RTL_SHARED) $(sort $(wildcard rtl/l2p_top*.sv))
+l2p_slice_SDC   ?= constraints/l2p_slice.func.sdc
+l2p_top_SDC     ?= constraints/l2p_top.func.sdc
+l2p_slice_BOXES :=
+l2p_top_BOXES   := l2p_slice
+
+# ----------------------------------------------------------------------------
+# Synthesis settings
+# ----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin, and the platform's own bars come first.
+DONT_USE_LIST := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+SYNTH_VTS     := LVT RVT SLVT
+
+l2p_slice_MACRO_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram_256x128.lib fakeram7_64x256.lib fakeram7_128x64.lib)
+l2p_top_MACRO_LIBS   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# ----------------------------------------------------------------------------
+# Slice abstract for the top
+# ----------------------------------------------------------------------------
+SLICE_ABSTRACT := $(FLOW_BUILD)/l2p_slice/abstract
+l2p_top_VIEWS   = $(SLICE_ABSTRACT)/l2p_slice.lef $(SLICE_ABSTRACT)/l2p_slice_slow.lib $(SLICE_ABSTRACT)/l2p_slice_fast.lib
+SLICE_VIEWS     = $(l2p_top_VIEWS) $(SLICE_ABSTRACT)/l2p_slice_typical.lib
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+# $(1) is the level. The stock flow runs in build/LEVEL with the level's
+# config.mk, and its own steps are called by name so that the keys, not
+# file dates, decide what runs.
+
+define LEVEL_STAGES
+$(1)_DIR     := $(FLOW_BUILD)/$(1)
+$(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
+$(1)_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+                  WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) FLOW_VARIANT=$(FLOW_VARIANT) \
+                  SDC_FILE=$(abspath $$($(1)_SDC)) \
+                  DONT_USE_CELLS="$(DONT_USE_LIST)"
+
+$$($(1)_DIR)/synth.key: FORCE
+	@$(CONTENT_KEY) $$@ $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk
+
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.key
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VTS="$(SYNTH_VTS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_DONT_USE="$(DONT_USE_LIST)" SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
+	  $(SYNTH_RUN) $(1) $$($(1)_SDC) $$($(1)_DIR) "$$($(1)_BOXES)" $$($(1)_RTL) \
+	  > $$($(1)_DIR)/synth.log 2>&1 || (tail -20 $$($(1)_DIR)/synth.log; exit 1)
+	grep -E "^Note: \[FLOW-04[0-2]\]" $$($(1)_DIR)/synth.log
+
+$$($(1)_DIR)/floorplan.key: $$($(1)_DIR)/synth.v FORCE
+	@$(CONTENT_KEY) $$@ $$< $$($(1)_SDC) flow/$(1)/config.mk flow/common/dont_use.tcl flow/common/scan_swap.tcl \
+	  flow/common/floorplan_def.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl $$($(1)_VIEWS)
+
+$$($(1)_DIR)/floorplan.done: $$($(1)_DIR)/floorplan.key
+	mkdir -p $$($(1)_RESULTS)
+	rm -f $$($(1)_RESULTS)/[1-6]_*
+	cp $$($(1)_DIR)/synth.v $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth do-floorplan
+	$$($(1)_ORFS) DEF_DIR=$(abspath $$($(1)_DIR)) run RUN_SCRIPT=$(abspath flow/common/floorplan_def.tcl)
+	touch $$@
+
+$$($(1)_DIR)/place.key: $$($(1)_DIR)/floorplan.key FORCE
+	@$(CONTENT_KEY) $$@ $$< flow/$(1)/pins.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
+	  flow/common/place_report.tcl
+
+$$($(1)_DIR)/place.done: $$($(1)_DIR)/place.key $$($(1)_DIR)/floorplan.done
+	rm -f $$($(1)_RESULTS)/3_*
+	$$($(1)_ORFS) do-place
+	$$($(1)_ORFS) PLACE_REPORT_DIR=$(abspath $$($(1)_DIR)) \
+	  run RUN_SCRIPT=$(abspath flow/common/place_report.tcl)
+	cp $$($(1)_RESULTS)/scan_chains.txt $$($(1)_DIR)/scan_chains.txt
+	touch $$@
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+synth-$(1): $$($(1)_DIR)/synth.v
+floorplan-$(1): $$($(1)_DIR)/floorplan.done
+place-$(1): $$($(1)_DIR)/place.done
+endef
+
+$(eval $(call LEVEL_STAGES,l2p_slice))
+$(eval $(call LEVEL_STAGES,l2p_top))
+
+$(l2p_top_DIR)/floorplan.key: $(l2p_top_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Slice abstract
+# ----------------------------------------------------------------------------
+# A LEF and one timing view a corner, each corner in a session of its own,
+# from the placed slice. The top's flow reads the slow and fast views, and
+# sign-off the typical one too. Views from the routed slice replace these
+# later.
+
+$(SLICE_ABSTRACT)/abstract.key: $(l2p_slice_DIR)/place.key FORCE
+	@$(CONTENT_KEY) $@ $< flow/common/abstract.tcl
+
+$(SLICE_VIEWS) &: $(SLICE_ABSTRACT)/abstract.key $(l2p_slice_DIR)/place.done
+	mkdir -p $(SLICE_ABSTRACT)
+	for corner in slow typical fast; do \
+	  $(l2p_slice_ORFS) CORNERS=$$corner ABSTRACT_DIR=$(abspath $(SLICE_ABSTRACT)) \
+	    run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) || exit 1; \
+	done
+
+.PHONY: abstract-l2p_slice
+abstract-l2p_slice: $(SLICE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Floorplan check and pictures
+# ----------------------------------------------------------------------------
+CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+              $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_64x256.lef fakeram7_128x64.lef fakeram_256x64.lef)
+
+# $(1) is the level, $(2) an edit made to the placed design before the check.
+FLOOR_CHECK = CHECK_LEVEL=$(1) CHECK_DEF=$(FLOW_BUILD)/$(1)/placed.def \
+  CHECK_FLOORPLAN_DEF=$(FLOW_BUILD)/$(1)/floorplan.def \
+  CHECK_CHAINS=$(FLOW_BUILD)/$(1)/scan_chains.txt \
+  CHECK_CONFIG=flow/$(1)/config.mk $(if $(2),CHECK_EDIT=$(2)) \
+  CHECK_LEFS="$(CHECK_LEFS) $(if $(filter l2p_top,$(1)),$(SLICE_ABSTRACT)/l2p_slice.lef)" \
+  $(LAYOUT_RUN) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-bad pictures
+check-floorplan: place-l2p_slice place-l2p_top
+	$(call FLOOR_CHECK,l2p_slice)
+	$(call FLOOR_CHECK,l2p_top)
+
+# The check must fail on a slice whose lookup valid pin is moved east.
+check-floorplan-bad: place-l2p_slice
+	if $(call FLOOR_CHECK,l2p_slice,tests/cases/floorplan_bad/pin_side.tcl); then \
+	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check-floorplan-bad: the check failed as it must"; \
+	fi
+
+pictures: doc/images/l2p_slice_placed.png doc/images/l2p_top_placed.png
+
+.PRECIOUS: $(FLOW_BUILD)/%/picture.key
+$(FLOW_BUILD)/%/picture.key: $(FLOW_BUILD)/%/place.key FORCE
+	@$(CONTENT_KEY) $@ $< flow/common/picture.tcl
+
+doc/images/%_placed.png: $(FLOW_BUILD)/%/picture.key $(FLOW_BUILD)/%/place.done
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/$*/placed.def \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) $(wildcard $(SLICE_ABSTRACT)/l2p_slice.lef)" \
+	  PICTURE_FILE=$@ openroad -exit -no_init -threads 8 flow/common/picture.tcl
