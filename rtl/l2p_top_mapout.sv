@@ -33,8 +33,11 @@ module l2p_top_mapout
   logic [3:0]             group_two;
   logic [3:0]             group_ready;
   logic [4:0]             sync_count;
+  logic [4:0]             sync_sent_count;
   logic                   syncing;
-  logic                   load;
+  logic                   space;
+  logic                   push;
+  logic [BEAT_W-1:0]      push_data;
   logic                   selected;
   logic [1:0]             selected_slice;
   logic                   sending;
@@ -42,11 +45,10 @@ module l2p_top_mapout
   logic                   choice_valid;
   logic [1:0]             choice;
   logic [1:0]             last_choice;
-  logic                   data_clk;
 
   assign syncing      = !sync_count[4];
-  assign load         = !fab_mo_valid || fab_mo_ready;
-  assign sending      = load && !syncing && selected;
+  assign push         = space && (syncing || selected);
+  assign sending      = space && !syncing && selected;
   assign sending_last = sending && head[selected_slice][BEAT_W];
 
   // Queue beside each slice
@@ -120,38 +122,44 @@ module l2p_top_mapout
   end
 
   // SYNC beats, controller 0 first
-  for (genvar c = 0; c < CONTROLLERS; c++) begin : g_sync
-    assign sync_sent[c] = (sync_count > 5'(c));
-  end
-
-  // Output register
+  // A controller counts as sent only once its SYNC has been transferred on
+  // the port, since an echo that comes in before then answers an older SYNC.
   always_ff @(posedge clk) begin
     if (reset) begin
-      fab_mo_valid <= 1'b0;
-      sync_count   <= '0;
-      mo_credit    <= '0;
+      sync_count      <= '0;
+      sync_sent_count <= '0;
+      mo_credit       <= '0;
     end else begin
-      if (load) begin
-        fab_mo_valid <= syncing || selected;
-      end
-      if (load && syncing) begin
+      if (space && syncing) begin
         sync_count <= sync_count + 1'b1;
+      end
+      if (fab_mo_valid && fab_mo_ready && !sync_sent_count[4]) begin
+        sync_sent_count <= sync_sent_count + 1'b1;
       end
       mo_credit <= pop;
     end
   end
 
-  // The ready input reaches only this gate, not every data flop
-  l2p_clock_gate u_data_gate (
-    .clk     (clk),
-    .enable  (load && (syncing || selected)),
-    .scan_en (scan_en),
-    .gclk    (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    fab_mo_data <= syncing ? {BEAT_SYNC, sync_count[3:0], 136'd0} : head[selected_slice][BEAT_W-1:0];
+  for (genvar c = 0; c < CONTROLLERS; c++) begin : g_sync
+    assign sync_sent[c] = (sync_sent_count > 5'(c));
   end
+
+  // Output buffer
+  assign push_data = syncing ? {BEAT_SYNC, sync_count[3:0], 136'd0} : head[selected_slice][BEAT_W-1:0];
+
+  l2p_top_output_buffer #(
+    .WIDTH (BEAT_W)
+  ) u_output (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .push      (push),
+    .push_data (push_data),
+    .space     (space),
+    .out_valid (fab_mo_valid),
+    .out_ready (fab_mo_ready),
+    .out_data  (fab_mo_data)
+  );
 
   // A selected queue always holds the rest of its group
   always_ff @(posedge clk) begin

@@ -28,12 +28,13 @@ module l2p_top_request
   logic [3:0]             head_valid;
   logic [3:0][REQ_W:0]    head;
   logic [3:0]             pop;
-  logic                   load;
+  logic                   space;
+  logic                   push;
   logic                   grant_valid;
   logic [1:0]             grant;
   logic [1:0]             last_grant;
+  logic [REQ_W:0]         output_word;
   logic                   fab_rq_phase;
-  logic                   data_clk;
 
   // Capture queue beside each slice
   for (genvar k = 0; k < 4; k++) begin : g_lane
@@ -51,7 +52,7 @@ module l2p_top_request
       .head_data  (head[k])
     );
 
-    assign pop[k] = load && grant_valid && (grant == 2'(k));
+    assign pop[k] = push && (grant == 2'(k));
   end
 
   // Round robin after the last grant
@@ -66,20 +67,16 @@ module l2p_top_request
     end
   end
 
-  assign load = !fab_rq_valid || fab_rq_ready;
+  assign push = space && grant_valid;
 
-  // Output register
+  // Grant state and credits
   always_ff @(posedge clk) begin
     if (reset) begin
-      fab_rq_valid <= 1'b0;
-      last_grant   <= 2'd3;
-      rq_credit    <= '0;
-      left_valid   <= 1'b0;
+      last_grant <= 2'd3;
+      rq_credit  <= '0;
+      left_valid <= 1'b0;
     end else begin
-      if (load) begin
-        fab_rq_valid <= grant_valid;
-      end
-      if (load && grant_valid) begin
+      if (push) begin
         last_grant <= grant;
       end
       rq_credit  <= pop;
@@ -87,18 +84,23 @@ module l2p_top_request
     end
   end
 
-  // The ready input reaches only this gate, not every data flop
-  l2p_clock_gate u_data_gate (
-    .clk     (clk),
-    .enable  (load && grant_valid),
-    .scan_en (scan_en),
-    .gclk    (data_clk)
+  // Output buffer
+  l2p_top_output_buffer #(
+    .WIDTH (REQ_W + 1)
+  ) u_output (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .push      (push),
+    .push_data (head[grant]),
+    .space     (space),
+    .out_valid (fab_rq_valid),
+    .out_ready (fab_rq_ready),
+    .out_data  (output_word)
   );
 
-  always_ff @(posedge data_clk) begin
-    fab_rq_data  <= head[grant][REQ_W-1:0];
-    fab_rq_phase <= head[grant][REQ_W];
-  end
+  assign fab_rq_data  = output_word[REQ_W-1:0];
+  assign fab_rq_phase = output_word[REQ_W];
 
   always_ff @(posedge clk) begin
     left_phase <= fab_rq_phase;

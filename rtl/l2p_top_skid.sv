@@ -53,7 +53,9 @@ module l2p_top_skid #(
     if (i == DEPTH - 1) begin : g_last
       assign fill = in_data;
     end else begin : g_inner
-      assign fill = (pop && !(push && (count == COUNT_W'(i + 1)))) ? entry[i + 1] : in_data;
+      // The select reads only the count register, so the valid input
+      // reaches the clock gate enables and not the data multiplexers.
+      assign fill = (count > COUNT_W'(i + 1)) ? entry[i + 1] : in_data;
     end
 
     l2p_clock_gate u_gate (
