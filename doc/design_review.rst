@@ -189,8 +189,8 @@ model was written. Each is fixed in the specification and the interface.
    * - 20
      - A flush after busy clears writes a segment of the moving bucket back
        to the new owner before the map has moved to it.
-     - Segments of a bucket between ``HANDOVER`` and ``POINTER`` are
-       neither evicted nor flushed.
+     - The new owner keeps every segment of the moving bucket that it
+       receives by write-back before the move, in place of the moved copy.
      - ``+test=rebalance``, message model
    * - 21
      - A bucket moves after the new owner has answered its SYNC, and the

@@ -373,10 +373,13 @@ The block relies on these rules of the fabric and the controllers:
   WRITE_THROUGH of it or a write-back of its segment whose entry holds the
   update's PPA. Either also retires every older update of the same entry
   that it keeps. On a SYNC, it applies every update it still keeps to its
-  own map, in the order sent, before it answers a later FETCH.
+  own map, in the order sent, before it answers a later FETCH. An update
+  applied on a SYNC stays kept until it returns.
 * A controller sends updates only for buckets that it owns.
 * A new owner keeps every segment of a moving bucket that it receives by
   write-back before the bucket's map arrives, in place of the moved copy.
+  The firmware names the new owner to it no later than the ``POINTER``
+  write.
 
 5 Latency and throughput
 ========================

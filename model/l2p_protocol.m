@@ -30,7 +30,7 @@ const
   MO_INDEPENDENT       : true;
   REWRITE_AFTER_DRAIN  : true;
   SYNC_BEFORE_ENABLE   : true;
-  FREEZE_MOVING        : true;
+  KEEP_EARLY_WB        : true;
 
 type
   ctrl_t    : 0..CTRLS-1;
@@ -73,10 +73,12 @@ type
   end;
 
   controller_t : record
-    map     : array[seg_t] of ver_t;
-    holds   : boolean;
-    stopped : boolean;
-    kept    : kept_t;
+    map      : array[seg_t] of ver_t;
+    holds    : boolean;
+    stopped  : boolean;
+    incoming : boolean;
+    early    : array[seg_t] of boolean;
+    kept     : kept_t;
   end;
 
   slot_state_t : enum { IDLE, WAIT, DRAIN, REFETCH };
@@ -352,7 +354,7 @@ begin
     end;
   end;
   for c : ctrl_t do
-    if ctl[c].holds & ctl[c].map[s] = v then return true; end;
+    if (ctl[c].holds | ctl[c].early[s]) & ctl[c].map[s] = v then return true; end;
     for i : 0..MAX_VERSION-1 do
       if i < ctl[c].kept.count then
         if ctl[c].kept.seg[i] = s & ctl[c].kept.val[i] = v then return true; end;
@@ -407,6 +409,8 @@ begin
     for s : seg_t do ctl[c].map[s] := 0; end;
     ctl[c].holds := (c = 0);
     ctl[c].stopped := false;
+    ctl[c].incoming := false;
+    for s : seg_t do ctl[c].early[s] := false; end;
     undefine ctl[c].kept;
     ctl[c].kept.count := 0;
   end;
@@ -664,7 +668,6 @@ end;
 
 rule "flush writes back"
   flushing & !syncs_pending()
-  & !(FREEZE_MOVING & pointer = 1 & handover = 0)
 ==>
 begin
   if way.valid & way.dirty then
@@ -732,7 +735,12 @@ ruleset c : ctrl_t do
   var m : mo_msg_t;
   begin
     m := mo[c].msg[0];
-    assert ctl[c].holds "map written to a controller that does not hold the bucket";
+    if KEEP_EARLY_WB & m.kind = WB & ctl[c].incoming then
+      -- write-back ahead of the move, kept over the moved copy
+      ctl[c].early[m.seg] := true;
+    else
+      assert ctl[c].holds "map written to a controller that does not hold the bucket";
+    end;
     ctl[c].map[m.seg] := m.val;
     retire_kept(c, m.seg, m.val);
     pop_mo(c);
@@ -742,13 +750,12 @@ ruleset c : ctrl_t do
     mo[c].count > 0 & mo[c].msg[0].kind = SYNC & mi[c].count < MI_DEPTH
   ==>
   begin
+    -- replayed updates stay kept until they return
     for i : 0..MAX_VERSION-1 do
       if i < ctl[c].kept.count then
         ctl[c].map[ctl[c].kept.seg[i]] := ctl[c].kept.val[i];
       end;
     end;
-    undefine ctl[c].kept;
-    ctl[c].kept.count := 0;
     pop_mo(c);
     send_mi(c, ECHO, 0, 0, false);
   end;
@@ -829,6 +836,7 @@ rule "firmware writes POINTER"
   & !updates_in_flight(owner_of(fw_epoch, 0))
 ==>
 begin
+  ctl[owner_of(fw_epoch, 1)].incoming := true;
   start_write(R_POINTER, 1);
 end;
 
@@ -841,15 +849,27 @@ var new_owner : ctrl_t;
 begin
   old_owner := owner_of(fw_epoch, 0);
   new_owner := owner_of(fw_epoch, 1);
-  for s : seg_t do ctl[new_owner].map[s] := ctl[old_owner].map[s]; end;
+  for s : seg_t do
+    if !ctl[new_owner].early[s] then ctl[new_owner].map[s] := ctl[old_owner].map[s]; end;
+  end;
+
+  -- kept updates of a written-back segment are older than its write-back
   for i : 0..MAX_VERSION-1 do
     if i < ctl[old_owner].kept.count then
-      ctl[new_owner].map[ctl[old_owner].kept.seg[i]] := ctl[old_owner].kept.val[i];
-      ctl[new_owner].kept.seg[ctl[new_owner].kept.count] := ctl[old_owner].kept.seg[i];
-      ctl[new_owner].kept.val[ctl[new_owner].kept.count] := ctl[old_owner].kept.val[i];
-      ctl[new_owner].kept.count := ctl[new_owner].kept.count + 1;
+      if ctl[new_owner].early[ctl[old_owner].kept.seg[i]] then
+        assert ctl[old_owner].kept.val[i] <= ctl[new_owner].map[ctl[old_owner].kept.seg[i]]
+          "moved update newer than a write-back taken before the move";
+      else
+        ctl[new_owner].map[ctl[old_owner].kept.seg[i]] := ctl[old_owner].kept.val[i];
+        ctl[new_owner].kept.seg[ctl[new_owner].kept.count] := ctl[old_owner].kept.seg[i];
+        ctl[new_owner].kept.val[ctl[new_owner].kept.count] := ctl[old_owner].kept.val[i];
+        ctl[new_owner].kept.count := ctl[new_owner].kept.count + 1;
+      end;
     end;
   end;
+  ctl[new_owner].incoming := false;
+  for s : seg_t do ctl[new_owner].early[s] := false; end;
+
   undefine ctl[old_owner].kept;
   ctl[old_owner].kept.count := 0;
   for s : seg_t do ctl[old_owner].map[s] := 0; end;

@@ -62,6 +62,9 @@ check l2p_protocol
 build l2p_protocol_no_cancel "$root/model/l2p_protocol.m" CANCEL_OLDER
 refute l2p_protocol_no_cancel "lookup returned a value older than an update taken before it"
 
+build l2p_protocol_no_early_wb "$root/model/l2p_protocol.m" KEEP_EARLY_WB
+refute l2p_protocol_no_early_wb "map written to a controller that does not hold the bucket"
+
 # ----------------------------------------------------------------------------
 # Slice pipeline
 # ----------------------------------------------------------------------------
