@@ -62,10 +62,10 @@ one at a time by the firmware sequence of the Holt-L2P interface, Section
 request of a lookup resolved before the write has left the block. Only then
 is the owner field of the bucket's cached segments rewritten, so a segment
 allocated by such a lookup is rewritten too. Lookups of a bucket between
-``HANDOVER`` and ``POINTER`` wait at ingress, and the cached segments of
-such a bucket are neither evicted nor flushed until ``HANDOVER`` passes it,
-because a write-back would otherwise reach the new owner before it holds
-the bucket's map. The epoch flip follows the last handover in one cycle and
+``HANDOVER`` and ``POINTER`` wait at ingress. The cached segments of such
+a bucket can still be evicted or flushed, so a write-back can reach the new
+owner before the bucket's map does, and the new owner keeps the written-back
+segment in place of the moved copy. The epoch flip follows the last handover in one cycle and
 changes no owner.
 
 2.2 Slice
@@ -321,45 +321,88 @@ Total                                           99.0
 10 Slice port budgets
 =====================
 
-Every slice input is registered inside the slice, every slice output comes
-from a register, and every top-to-slice path starts or ends at a top
-register beside the slice edge. A boundary path therefore holds one
-clock-to-output, one stretch of wire and one setup, with the 30 ps boundary
-agreement of Section 6 between the two registers.
+Every slice input is captured by a register inside the slice, and every
+slice output is launched by one. On the other side of the boundary the top
+places a register beside the slice edge for every port (edges 2, 3, 7 and 8
+of Table 3). A boundary path is therefore one register, a short wire on
+each side of the pin and one register, and it has the whole core cycle.
+The budgets below are the delays that the slice constraints give the top's
+side of each path, measured from the mean clock arrival at the slice
+registers.
 
-The budgets are derived from these parts at SS: a top register's
-clock-to-output of about 70 ps, 60 ps of wire and repeaters from a west
-strip register to the slice pin, 100 ps from an east strip register because
-the map-in bus is wider and its capture stage is shared across the strip,
-and a capture register setup of about 30 ps. An input budget is the skew
-plus the top register's clock-to-output plus the wire. An output budget is
-the wire plus setup plus skew. Each is rounded up so that the top keeps
-margin, and the slice still has more than 600 ps for the short path from
-its pin to its edge register.
+Table 8 gives the window of a boundary path at the slow corner. Cell
+figures are those of the kit's SS Liberty for the RVT scan flop (SDFHx1)
+and buffer (BUFx4). The skew is the agreement that the clock plan requires
+between slice and top registers at each boundary.
 
-Table 8 gives the budgets in ``func``. Delays count from the mean clock
-arrival at the slice registers.
+=====================================================  ========
+Item                                                   ps
+=====================================================  ========
+Core period                                            909
+Setup uncertainty                                      -27
+Skew between slice and top registers                   -30
+Window for data                                        852
+Launch register, clock to output                       -75
+Capture register, setup                                -60
+Left for wires and buffers on both sides               717
+=====================================================  ========
 
-==============================================  =========  =========  =========  ========
-Ports                                           In max     In min     Out max    Out min
-==============================================  =========  =========  =========  ========
-West: ``lk_*``, ``adv_*``, ``flush_*``,         250 ps     0 ps       200 ps     -30 ps
-``rst_n``, ``slice_id``
-East: ``rq_*``, ``mi_*``, ``mo_*``              300 ps     0 ps       250 ps     -30 ps
-==============================================  =========  =========  =========  ========
+Each side needs far less than half of this. On the top's side the register
+stands within the 30 um strip, so the wire is at most about 40 um, one
+buffer stage of about 60 ps. On the slice's side a port register may sit up
+to half the slice width (120 um) from its pin, about 120 ps with one buffer
+and the wire. These are estimates from single buffer stages with lumped
+wire loads. Both sides have the same structure and a margin of several
+times their need, so the window is split evenly. Each side gets 426 ps, and
+the top's side also carries the 30 ps of skew, so every budget is 455 ps,
+half the period. The slice keeps 909 - 27 - 455 = 427 ps from a pin to its
+register, setup included, and the same from its clock to an output pin.
 
-The minimum input delay of 0 ps is the top register's fastest
-clock-to-output and wire at FF (about 30 ps) less the 30 ps skew. The
-minimum output delay of -30 ps requires the slice output to hold for 30 ps
-after the edge, which covers the capture register's hold and the skew. In
-``shift`` mode the functional ports keep these values, and ``scan_in`` and
-``scan_out`` take 4,000 ps (40 % of the 10 ns period) with a minimum of 0 ps.
+Table 9 lists the budgets. They hold for every slice port in both modes,
+the static ``slice_id`` and the registered core reset ``rst_n`` included.
+
+================  ==========  ==========  ==========  ==========  =======  ========
+Mode              Input max   Input min   Output max  Output min  Driver   Load
+================  ==========  ==========  ==========  ==========  =======  ========
+func (909 ps)     455 ps      0 ps        455 ps      -35 ps      BUFx4    10 fF
+shift (10 ns)     4,000 ps    0 ps        4,000 ps    -35 ps      BUFx4    10 fF
+================  ==========  ==========  ==========  ==========  =======  ========
+
+The minimum delays cover hold across the boundary. A top register launches
+no earlier than its fastest clock to output (30 ps at FF) less the 30 ps of
+skew, so the input minimum is 0 ps. A top register needs its hold time
+(2 ps at SS, rounded up to 5 ps) plus the 30 ps of skew, so every slice
+output must stay stable for 35 ps after the clock edge, and the output
+minimum is -35 ps. The load of 10 fF stands for up to 40 um of top wire at
+0.17 fF/um and one register pin, rounded up. In shift mode every port has
+40 % of the 10 ns shift period, as the top's ports do.
+
+The scan chains pass from the ``scan_out`` pins of one slice to the
+``scan_in`` pins of the next without a top register, so the two budgets of
+that path add up to 910 ps, more than the 882 ps left after uncertainty.
+The path itself is far shorter (about 150 ps inside each slice and about
+140 um of wire between them). Flat timing checks it in both modes, and in
+shift mode it has the whole 10 ns period.
 
 11 Size
 =======
 
-The cell counts of each level will be entered here from the first synthesis
-run, together with the ``WAYS`` value that they set.
+Table 10 gives the cell counts of the first synthesis at full size, at the
+slow corner with the flow's synthesis script, before scan insertion and
+layout.
+
+============  ===========  ==========  ===========  ==========================
+Level         Cells        Registers   Estimate     Share of the estimate
+============  ===========  ==========  ===========  ==========================
+l2p_slice     34,915       8,378       55,000       64 %
+l2p_top       16,318       8,544       40,000       41 %
+============  ===========  ==========  ===========  ==========================
+
+``WAYS`` stays at 8, the top of its accepted range, which is the setting
+nearest the estimate. Both levels are smaller than estimated. No logic was
+added or removed to move the counts, because every cell serves the
+function. With four slices the block holds about 156,000 cells before
+layout, against the estimate of 260,000.
 
 12 ECO provision
 ================
@@ -392,16 +435,23 @@ segments in one bucket, two outstanding lookups, three UPDATEs in all and
 one core reset after power-up. POINTER and HANDOVER run from 0 to 1, with 1
 standing for 4096. The fabric is one FIFO in each direction for each
 controller. The firmware runs the restore sequence after each reset and
-moves the bucket back and forth between the controllers without end.
+moves the bucket back and forth between the controllers without end. A
+controller keeps each update until it returns, even after replaying it on
+SYNC. The next owner counts as incoming from the firmware's ``POINTER``
+write until the move. It takes write-backs of the bucket in that time, and
+the move keeps each segment so written over the moved copy and drops the
+old owner's kept updates of that segment.
 
 It checks that a lookup returns a value no older than the newest UPDATE
 that the block took before the lookup, that requests of one segment leave
-in lookup order, that FETCH, write-back and WRITE_THROUGH reach only a
-controller that holds the bucket's map, that the newest value of every
-entry is always held somewhere (cache, hold, fabric, a controller's map or
-its kept updates), and that the traffic can always drain. A FILL that
-passes the slot, sequence and sync checks but names another segment, or
-that no fetch expects after sync, is an error.
+in lookup order, that FETCH and WRITE_THROUGH reach only the controller
+that holds the bucket's map and a write-back only that controller or the
+incoming one, that no kept update dropped at a move is newer than the
+write-back that replaced it, that the newest value of every entry is always
+held somewhere (cache, hold, fabric, a controller's map or its kept
+updates), and that the traffic can always drain. A FILL that passes the
+slot, sequence and sync checks but names another segment, or that no fetch
+expects after sync, is an error.
 
 13.2 Pipeline model
 -------------------
@@ -424,28 +474,35 @@ one slot, and that the pipeline drains.
 13.3 Results
 ------------
 
-Table 9 gives the runs of the models as they stand.
+Table 11 gives the runs of the models as they stand.
 
 =================  ==========  ========  ========
 Model              States      Time      Result
 =================  ==========  ========  ========
-message            5,158,378   158 s     no error
-pipeline           1,785,319   100 s     no error
+message            5,368,266   170 s     no error
+pipeline           1,785,319   108 s     no error
 =================  ==========  ========  ========
 
-Each check was seen to fail on a variant with one rule switched off. Table
-10 gives those runs. The first two run again in ``make model``, which
-fails if either of them passes.
+The whole of ``make model``, with the builds and the three variants below,
+takes 5 min 32 s.
 
-=====================================  ==========================================================
-Rule switched off                      Failure
-=====================================  ==========================================================
-cancel older held UPDATEs (message)    a lookup returns PPA 1 after UPDATE 2 was taken, in 6 s
-whole-row forwarding (pipeline)        the newest value of an entry is lost, in 5 s
-tag row forwarding (pipeline)          the compare reads a tag row that lacks a pending way's tag
-miss slot match (pipeline)             no failure (see below)
-write-through behind write-back        the newest value of an entry is lost, in 24 s
-=====================================  ==========================================================
+Each check was seen to fail on a variant with one rule switched off. Table
+12 gives those runs and the variants that showed no failure. The first
+three run again in ``make model``, which fails if any of them passes.
+
+============================================  ==========================================================
+Rule switched off                             Failure
+============================================  ==========================================================
+cancel older held UPDATEs (message)           a lookup returns PPA 1 after UPDATE 2 was taken, in 8 s
+new owner takes early write-backs (message)   a flush after busy clears writes back to a controller
+                                              that does not hold the bucket, in 9 s
+whole-row forwarding (pipeline)               the newest value of an entry is lost, in 5 s
+tag row forwarding (pipeline)                 the compare reads a tag row that lacks a pending way's tag
+miss slot match (pipeline)                    no failure (see below)
+write-through behind write-back               the newest value of an entry is lost, in 24 s
+early write-back over moved copy (message)    no failure (see below)
+drop kept updates at the move (message)       no failure (see below)
+============================================  ==========================================================
 
 13.4 Findings and choices
 -------------------------
@@ -458,9 +515,12 @@ written, each now fixed in this document and the Holt-L2P interface:
   echoed, so no fetch is outstanding across a reset and a stale echo is
   harmless.
 * After busy cleared, a flush wrote a segment of the moving bucket back to
-  the new owner before the firmware had moved the map to it. Segments of a
-  bucket between ``HANDOVER`` and ``POINTER`` are now neither evicted nor
-  flushed.
+  the new owner before the firmware had moved the map to it. The new owner
+  now keeps such a segment in place of the moved copy. The model drops the
+  old owner's kept updates of that segment at the move, because the
+  firmware stops the old owner before the ``POINTER`` write and the
+  write-back already holds every update of that segment that the block
+  took.
 * A bucket moved while the old owner still kept updates that the new owner
   had already passed its SYNC for. The move now carries the kept updates
   applied to the map, and the new owner keeps them.
@@ -485,11 +545,28 @@ tag row forwarding already covers it. The slot match is kept for a split of
 edge 4 to 5, which would add a second such lookup, and the model does not
 prove it necessary at the present timing.
 
+Two other moves also show no failure, each in 7,216,786 states. In one
+the moved copy wins over an early write-back, which is safe because the
+old owner still keeps every update that the write-back holds and the move
+applies them. In the other the new owner also keeps the old owner's kept
+updates of a written-back segment, which are never newer than the
+write-back. The model thus shows that the new owner must take such a
+write-back, but not that it must prefer it to the moved copy or drop those
+updates. The preference is needed by a controller that stops keeping its
+updates once it has replayed them on SYNC, as the message model first did.
+An older write-through that arrives after the replay then leaves the moved
+copy older than the write-back, and the newest value is lost after 33 s of
+search. The model now keeps replayed updates until they return, as the
+Holt-L2P interface, Section 4.4, requires.
+
 The models leave out the four beats of a fill and of a write-back (each is
 one message), the SEC-DED code, the register crossing, more than one bucket
 and slice, the epoch of a second rebalance on other buckets, pseudo-LRU
-order, and timing beyond the order of events. The message model treats the
-firmware's stop of the old owner as complete only when none of that
-owner's UPDATEs is still in the fabric, and starts the move only when the
-old owner has taken every beat sent to it, both of which the firmware must
-ensure.
+order, and timing beyond the order of events. With one bucket, every
+lookup waits at ingress while the bucket moves, so only the flush writes
+back a moving segment, and an eviction by a lookup of another bucket is
+not covered. The message model treats the firmware's stop of the old owner
+as complete only when none of that owner's UPDATEs is still in the fabric,
+tells the new owner of the move no later than the ``POINTER`` write, and
+starts the move only when the old owner has taken every beat sent to it,
+all of which the firmware must ensure.
