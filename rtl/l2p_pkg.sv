@@ -25,7 +25,7 @@ package l2p_pkg;
   localparam int ADV_W         = 14;
 
   // Credit depths
-  localparam int LK_CREDITS    = 8;
+  localparam int LK_CREDITS    = 16;
   localparam int UPD_CREDITS   = 4;
   localparam int RQ_CREDITS    = 4;
   localparam int MO_CREDITS    = 8;

@@ -85,13 +85,16 @@ module l2p_slice #(
   logic                   update_valid;
   update_t                update_head;
   logic                   update_dequeue;
+  logic [3:0]             update_queued;
+  logic [3:0][35:0]       update_queued_row;
 
   // Pipeline
   operation_word_t        issued;
   operation_word_t        resolve;
   logic                   resolve_hit;
   logic [31:0]            resolve_entry;
-  logic [127:0]           resolve_row;
+  logic [WAYS-1:0][127:0] resolve_rows;
+  logic [WAYS-1:0]        resolve_row_ways;
   logic [255:0]           resolve_tag_row;
   logic [7:0]             resolve_slot_match;
   logic                   resolve_same_as_ahead;
@@ -260,7 +263,9 @@ module l2p_slice #(
     .fill_data      (fill_data),
     .update_valid   (update_valid),
     .update_head    (update_head),
-    .update_dequeue (update_dequeue)
+    .update_dequeue (update_dequeue),
+    .queued         (update_queued),
+    .queued_row     (update_queued_row)
   );
 
   // ==========================================================================
@@ -284,7 +289,8 @@ module l2p_slice #(
     .update_valid          (update_valid),
     .update_hash           (update_head.hash),
     .update_entry          (update_head.entry),
-    .fill_pending          (fill_valid),
+    .update_queued         (update_queued),
+    .update_queued_row     (update_queued_row),
     .write_through_count   (write_through_count),
     .replay_valid          (replay_valid),
     .replay_slot           (replay_slot),
@@ -364,7 +370,8 @@ module l2p_slice #(
     .resolve               (resolve),
     .resolve_hit           (resolve_hit),
     .resolve_entry         (resolve_entry),
-    .resolve_row           (resolve_row),
+    .resolve_rows          (resolve_rows),
+    .resolve_row_ways      (resolve_row_ways),
     .resolve_tag_row       (resolve_tag_row),
     .resolve_slot_match    (resolve_slot_match),
     .resolve_same_as_ahead (resolve_same_as_ahead),
@@ -380,7 +387,8 @@ module l2p_slice #(
     .resolve               (resolve),
     .resolve_hit           (resolve_hit),
     .resolve_entry         (resolve_entry),
-    .resolve_row           (resolve_row),
+    .resolve_rows          (resolve_rows),
+    .resolve_row_ways      (resolve_row_ways),
     .resolve_tag_row       (resolve_tag_row),
     .resolve_slot_match    (resolve_slot_match),
     .resolve_same_as_ahead (resolve_same_as_ahead),

@@ -27,7 +27,8 @@ module l2p_slice_issue #(
   input  logic                            update_valid,
   input  logic [33:0]                     update_hash,
   input  logic [3:0]                      update_entry,
-  input  logic                            fill_pending,
+  input  logic [3:0]                      update_queued,
+  input  logic [3:0][35:0]                update_queued_row,
   input  logic [3:0]                      write_through_count,
 
   // Replay buffer
@@ -93,7 +94,7 @@ module l2p_slice_issue #(
   // ==========================================================================
 
   function automatic logic is_writer(input operation_t op);
-    return op == OP_UPDATE_PROBE || op == OP_UPDATE_READ || op == OP_REPLAY_UPDATE;
+    return op == OP_UPDATE || op == OP_REPLAY_UPDATE;
   endfunction
 
   function automatic logic is_tag_rewrite(input operation_t op);
@@ -118,7 +119,6 @@ module l2p_slice_issue #(
   logic       hold_room;
   logic       slot_room;
 
-  assign data_free             = !fill_row.valid && !update_row.valid;
   assign tag_free              = !tag_write_valid;
   assign writer_in_flight      = is_writer(issued.op) || is_writer(resolve_op);
   assign tag_rewrite_in_flight = is_tag_rewrite(issued.op) || is_tag_rewrite(resolve_op);
@@ -139,54 +139,115 @@ module l2p_slice_issue #(
   assign victim_set = slot_set[victim_slot];
 
   // ==========================================================================
+  // UPDATE slots
+  // ==========================================================================
+
+  // An UPDATE and its row write give way to new lookups for up to
+  // UPDATE_WAIT cycles, so that a sequential run into this slice loses no
+  // request slot. Whole-row forwarding from the update row register covers
+  // every read issued while the write waits. A lookup of a row that a queued
+  // UPDATE names never passes it, so the UPDATE stays visible to it.
+  localparam int UPDATE_WAIT = 12;
+
+  logic       conflict;
+  logic       lookup_ready;
+  logic       other_wants;
+  logic       update_urgent;
+  logic       write_urgent;
+  logic       write_now;
+  logic [4:0] update_age;
+  logic [4:0] write_age;
+
+  always_comb begin
+    conflict = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (update_queued[i] && update_queued_row[i] == {lookup_hash, lookup.entry[3:2]}) begin
+        conflict = 1'b1;
+      end
+    end
+  end
+
+  assign lookup_ready = lookup_valid && tag_free && request_room && hold_room && slot_room
+                      && !pop_blocked && !conflict;
+
+  assign update_urgent = update_age == 5'(UPDATE_WAIT);
+
+  // Any other user of the data port or of the update row register, and a
+  // victim choice that could hand the written way to a fill, take the
+  // write first.
+  assign other_wants = replay_valid || victim_valid || write_back_read_valid || flush_valid
+                     || rewrite_valid || (update_valid && (update_urgent || conflict))
+                     || tag_rewrite_in_flight;
+
+  assign write_urgent = write_age == 5'(UPDATE_WAIT) || other_wants || !lookup_ready;
+  assign write_now    = update_row.valid && !fill_row.valid && write_urgent;
+  assign data_free    = !fill_row.valid && !write_now;
+
+  // ==========================================================================
   // Grant
   // ==========================================================================
 
-  logic forced_read;
   logic grant_replay;
   logic grant_retag;
-  logic grant_probe;
+  logic grant_update;
+  logic update_ok;
   logic grant_write_back;
   logic grant_flush;
   logic grant_rewrite;
   logic grant_lookup;
   logic replay_ok;
 
-  // An UPDATE reads its tag row first and its data row in the next cycle,
-  // selected by the registered hit. That cycle must be free of fill and
-  // update writes, so the probe waits while a fill beat is in the input
-  // register or an update row write is pending beyond this cycle.
-  assign forced_read = issued.op == OP_UPDATE_PROBE;
-
+  // One update row register, so a writer waits for the last row's write
   assign replay_ok = replay_entry.is_update
-                   ? (data_free && !writer_in_flight)
+                   ? (data_free && !writer_in_flight && !update_row.valid)
                    : (data_free && request_room);
+  assign update_ok = update_valid && tag_free && data_free && !writer_in_flight
+                   && !update_row.valid && write_through_count <= 4'd2;
 
   always_comb begin
     grant_replay     = 1'b0;
     grant_retag      = 1'b0;
-    grant_probe      = 1'b0;
+    grant_update     = 1'b0;
     grant_write_back = 1'b0;
     grant_flush      = 1'b0;
     grant_rewrite    = 1'b0;
     grant_lookup     = 1'b0;
-    if (!forced_read) begin
-      if (replay_valid && replay_ok) begin
-        grant_replay = 1'b1;
-      end else if (victim_valid && tag_free && !tag_rewrite_in_flight && write_back_idle) begin
-        grant_retag = 1'b1;
-      end else if (update_valid && tag_free && !(update_row.valid && fill_row.valid)
-                   && !writer_in_flight && !fill_pending && write_through_count <= 4'd2) begin
-        grant_probe = 1'b1;
-      end else if (write_back_read_valid && data_free) begin
-        grant_write_back = 1'b1;
-      end else if (flush_valid && tag_free && !tag_rewrite_in_flight && write_back_idle) begin
-        grant_flush = 1'b1;
-      end else if (rewrite_valid && tag_free && !tag_rewrite_in_flight) begin
-        grant_rewrite = 1'b1;
-      end else if (lookup_valid && tag_free && data_free && request_room && hold_room && slot_room
-                   && !pop_blocked) begin
-        grant_lookup = 1'b1;
+    if (replay_valid && replay_ok) begin
+      grant_replay = 1'b1;
+    end else if (victim_valid && tag_free && !tag_rewrite_in_flight && write_back_idle
+                 && !update_row.valid) begin
+      grant_retag = 1'b1;
+    end else if (update_ok && (update_urgent || conflict)) begin
+      grant_update = 1'b1;
+    end else if (write_back_read_valid && data_free) begin
+      grant_write_back = 1'b1;
+    end else if (flush_valid && tag_free && !tag_rewrite_in_flight && write_back_idle) begin
+      grant_flush = 1'b1;
+    end else if (rewrite_valid && tag_free && !tag_rewrite_in_flight) begin
+      grant_rewrite = 1'b1;
+    end else if (lookup_ready && data_free) begin
+      grant_lookup = 1'b1;
+    end else if (update_ok) begin
+      grant_update = 1'b1;
+    end
+  end
+
+  // The UPDATE age runs while the queue holds any UPDATE, so once the oldest
+  // has waited UPDATE_WAIT cycles the queue drains ahead of lookups.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_age <= '0;
+      write_age  <= '0;
+    end else begin
+      if (!update_valid) begin
+        update_age <= '0;
+      end else if (!update_urgent) begin
+        update_age <= update_age + 5'd1;
+      end
+      if (!update_row.valid || write_now) begin
+        write_age <= '0;
+      end else if (write_age != 5'(UPDATE_WAIT)) begin
+        write_age <= write_age + 5'd1;
       end
     end
   end
@@ -206,13 +267,7 @@ module l2p_slice_issue #(
   always_comb begin
     next    = '0;
     next.op = OP_NONE;
-    if (forced_read) begin
-      next.op           = OP_UPDATE_READ;
-      next.set          = update_hash[33:28];
-      next.seg_tag      = update_hash[27:0];
-      next.row          = update_entry[3:2];
-      next.lookup.entry = update_entry;
-    end else if (grant_replay) begin
+    if (grant_replay) begin
       next.op      = replay_entry.is_update ? OP_REPLAY_UPDATE : OP_REPLAY_LOOKUP;
       next.set     = slot_set[replay_slot];
       next.seg_tag = slot_tag[replay_slot];
@@ -226,8 +281,8 @@ module l2p_slice_issue #(
       next.set     = victim_set;
       next.seg_tag = slot_tag[victim_slot];
       next.slot    = victim_slot;
-    end else if (grant_probe) begin
-      next.op           = OP_UPDATE_PROBE;
+    end else if (grant_update) begin
+      next.op           = OP_UPDATE;
       next.set          = update_hash[33:28];
       next.seg_tag      = update_hash[27:0];
       next.row          = update_entry[3:2];
@@ -284,10 +339,10 @@ module l2p_slice_issue #(
   logic read_all_ways;
   logic read_one_way;
 
-  assign read_all_ways      = next.op == OP_LOOKUP || next.op == OP_UPDATE_READ;
+  assign read_all_ways      = next.op == OP_LOOKUP || next.op == OP_UPDATE;
   assign read_one_way       = next.op == OP_REPLAY_LOOKUP || next.op == OP_REPLAY_UPDATE
                             || next.op == OP_WB_READ;
-  assign update_row_written = update_row.valid && !fill_row.valid;
+  assign update_row_written = write_now;
 
   always_comb begin
     data_ce    = '0;
@@ -298,7 +353,7 @@ module l2p_slice_issue #(
       if (fill_row.valid) begin
         data_ce[w] = fill_row.way == 3'(w);
         data_we[w] = fill_row.way == 3'(w);
-      end else if (update_row.valid) begin
+      end else if (write_now) begin
         data_ce[w] = update_row.way == 3'(w);
         data_we[w] = update_row.way == 3'(w);
       end else if (read_all_ways) begin
@@ -310,7 +365,7 @@ module l2p_slice_issue #(
     if (fill_row.valid) begin
       data_addr  = {fill_row.set, fill_row.row};
       data_wdata = fill_row.data;
-    end else if (update_row.valid) begin
+    end else if (write_now) begin
       data_addr  = {update_row.set, update_row.row};
     end
   end
@@ -321,18 +376,11 @@ module l2p_slice_issue #(
 
   logic tag_read;
 
-  assign tag_read = next.op == OP_LOOKUP || next.op == OP_UPDATE_PROBE || is_tag_rewrite(next.op);
+  assign tag_read = next.op == OP_LOOKUP || next.op == OP_UPDATE || is_tag_rewrite(next.op);
 
   assign tag_ce    = tag_write_valid || tag_read;
   assign tag_we    = tag_write_valid;
   assign tag_addr  = tag_write_valid ? tag_write_set : next.set;
   assign tag_wdata = tag_write_row;
-
-  // A forced read never meets a fill or update write
-  always_ff @(posedge clk) begin
-    if (!reset && forced_read) begin
-      assert (data_free);
-    end
-  end
 
 endmodule

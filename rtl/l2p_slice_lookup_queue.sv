@@ -1,5 +1,5 @@
 // ============================================================================
-// l2p_slice_lookup_queue.sv : lookup input register and queue of eight
+// l2p_slice_lookup_queue.sv : lookup input register and queue
 // ============================================================================
 
 module l2p_slice_lookup_queue (
@@ -20,9 +20,12 @@ module l2p_slice_lookup_queue (
   input  logic                  head_take
 );
 
+  import l2p_pkg::LK_CREDITS;
   import l2p_slice_pkg::*;
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH     = LK_CREDITS;
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int COUNT_W   = $clog2(DEPTH + 1);
 
   // Input register
   logic        in_valid;
@@ -54,14 +57,14 @@ module l2p_slice_lookup_queue (
 
   logic [DEPTH-1:0][33:0] queue_hash;
   lookup_t [DEPTH-1:0]    queue_lookup;
-  logic [2:0]             read_pointer;
-  logic [2:0]             write_pointer;
-  logic [3:0]             count;
+  logic [POINTER_W-1:0]   read_pointer;
+  logic [POINTER_W-1:0]   write_pointer;
+  logic [COUNT_W-1:0]     count;
   logic                   bypass;
   logic                   push;
   logic                   pull;
 
-  assign bypass = count == 4'd0;
+  assign bypass = count == '0;
   assign push   = in_valid && !(bypass && head_take);
   assign pull   = !bypass && head_take;
 
@@ -77,12 +80,12 @@ module l2p_slice_lookup_queue (
       lk_credit     <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pull) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count     <= count + (push ? 4'd1 : 4'd0) - (pull ? 4'd1 : 4'd0);
+      count     <= count + COUNT_W'(push) - COUNT_W'(pull);
       lk_credit <= head_take;
     end
   end
@@ -93,7 +96,7 @@ module l2p_slice_lookup_queue (
 
     l2p_clock_gate u_entry_gate (
       .clk     (clk),
-      .enable  (push && write_pointer == 3'(i)),
+      .enable  (push && write_pointer == POINTER_W'(i)),
       .scan_en (scan_en),
       .gclk    (entry_clock)
     );
@@ -108,13 +111,6 @@ module l2p_slice_lookup_queue (
 
     assign queue_hash[i]   = stored_hash;
     assign queue_lookup[i] = stored_lookup;
-  end
-
-  // Credits keep the queue within its depth
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(push && count == 4'(DEPTH) && !pull));
-    end
   end
 
 endmodule

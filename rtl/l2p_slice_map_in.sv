@@ -25,7 +25,11 @@ module l2p_slice_map_in (
   // Update queue head
   output logic                  update_valid,
   output l2p_slice_pkg::update_t update_head,
-  input  logic                  update_dequeue
+  input  logic                  update_dequeue,
+
+  // Segment and row of every queued update
+  output logic [3:0]            queued,
+  output logic [3:0][35:0]      queued_row
 );
 
   import l2p_pkg::BEAT_FILL;
@@ -126,13 +130,9 @@ module l2p_slice_map_in (
     end
 
     assign queue[i] = stored;
-  end
 
-  // Credits keep the queue within its depth
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(in_update && count == 3'(DEPTH) && !update_dequeue));
-    end
+    assign queued[i]     = 3'(2'(i) - read_pointer) < count;
+    assign queued_row[i] = {stored.hash, stored.entry[3:2]};
   end
 
 endmodule

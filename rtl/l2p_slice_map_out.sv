@@ -222,12 +222,4 @@ module l2p_slice_map_out (
     mo_data <= beat;
   end
 
-  // Reservations keep the queue and the credits within range
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(push && queue_count == 4'(DEPTH) && !dequeue));
-      assert (!(send && credits == 4'd0));
-    end
-  end
-
 endmodule

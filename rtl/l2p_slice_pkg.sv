@@ -12,13 +12,12 @@ package l2p_slice_pkg;
     OP_NONE          = 4'd0,
     OP_LOOKUP        = 4'd1,
     OP_REPLAY_LOOKUP = 4'd2,
-    OP_UPDATE_PROBE  = 4'd3,
-    OP_UPDATE_READ   = 4'd4,
-    OP_REPLAY_UPDATE = 4'd5,
-    OP_RETAG         = 4'd6,
-    OP_WB_READ       = 4'd7,
-    OP_FLUSH_TAG     = 4'd8,
-    OP_OWNER_REWRITE = 4'd9
+    OP_UPDATE        = 4'd3,
+    OP_REPLAY_UPDATE = 4'd4,
+    OP_RETAG         = 4'd5,
+    OP_WB_READ       = 4'd6,
+    OP_FLUSH_TAG     = 4'd7,
+    OP_OWNER_REWRITE = 4'd8
   } operation_t;
 
   // ==========================================================================

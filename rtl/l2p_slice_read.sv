@@ -27,7 +27,8 @@ module l2p_slice_read #(
   output l2p_slice_pkg::operation_word_t  resolve,
   output logic                            resolve_hit,
   output logic [31:0]                     resolve_entry,
-  output logic [127:0]                    resolve_row,
+  output logic [WAYS-1:0][127:0]          resolve_rows,
+  output logic [WAYS-1:0]                 resolve_row_ways,
   output logic [255:0]                    resolve_tag_row,
   output logic [7:0]                      resolve_slot_match,
   output logic                            resolve_same_as_ahead,
@@ -37,8 +38,6 @@ module l2p_slice_read #(
 
   import l2p_slice_pkg::*;
 
-  logic [WAYS-1:0] resolve_hit_ways;
-
   // ==========================================================================
   // Tag compare
   // ==========================================================================
@@ -46,7 +45,7 @@ module l2p_slice_read #(
   logic            compare;
   logic [WAYS-1:0] hit_ways;
 
-  assign compare = issued.op == OP_LOOKUP || issued.op == OP_UPDATE_PROBE;
+  assign compare = issued.op == OP_LOOKUP || issued.op == OP_UPDATE;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -58,38 +57,32 @@ module l2p_slice_read #(
   // Way select
   // ==========================================================================
 
-  // Replays and write-back reads name their way, and an update's row read
-  // follows its own probe, whose hits sit in the resolve register by then.
+  // Replays and write-back reads name their way before the read
+  logic            named;
   logic [WAYS-1:0] named_ways;
 
+  assign named = issued.op == OP_REPLAY_LOOKUP || issued.op == OP_REPLAY_UPDATE
+              || issued.op == OP_WB_READ;
+
   always_comb begin
-    named_ways = '0;
-    if (issued.op == OP_REPLAY_LOOKUP || issued.op == OP_REPLAY_UPDATE || issued.op == OP_WB_READ) begin
-      for (int w = 0; w < WAYS; w++) begin
-        named_ways[w] = issued.way == 3'(w);
-      end
-    end else if (issued.op == OP_UPDATE_READ) begin
-      named_ways = resolve_hit_ways;
+    for (int w = 0; w < WAYS; w++) begin
+      named_ways[w] = named && issued.way == 3'(w);
     end
   end
 
   // The late tag hit selects only the 32-bit entry of each way, so it drives
-  // a quarter of the select pins that a whole row would need. Whole rows are
-  // taken only from a way named before the read.
+  // a quarter of the select pins that a whole row would need
   logic [WAYS-1:0][31:0] way_entry;
   logic [WAYS-1:0]       entry_ways;
   logic [31:0]           entry;
-  logic [127:0]          row;
 
   assign entry_ways = hit_ways | named_ways;
 
   always_comb begin
     entry = '0;
-    row   = '0;
     for (int w = 0; w < WAYS; w++) begin
       way_entry[w] = data_rdata[w][32*issued.lookup.entry[1:0] +: 32];
       entry        = entry | ({32{entry_ways[w]}} & way_entry[w]);
-      row          = row | ({128{named_ways[w]}} & data_rdata[w]);
     end
   end
 
@@ -126,18 +119,14 @@ module l2p_slice_read #(
     resolve.buffer  <= issued.buffer;
     resolve.lookup  <= issued.lookup;
     resolve_entry   <= entry;
-    if (issued.op == OP_UPDATE_READ) begin
-      resolve.way      <= resolve.way;
-      resolve_hit      <= resolve_hit;
-      resolve_hit_ways <= resolve_hit_ways;
-    end else if (compare) begin
+    if (compare) begin
       resolve.way      <= hit_way;
       resolve_hit      <= hit;
-      resolve_hit_ways <= hit_ways;
+      resolve_row_ways <= hit_ways;
     end else begin
       resolve.way      <= issued.way;
       resolve_hit      <= 1'b0;
-      resolve_hit_ways <= '0;
+      resolve_row_ways <= named_ways;
     end
   end
 
@@ -220,18 +209,25 @@ module l2p_slice_read #(
     resolve_victim        <= victim;
   end
 
-  // Row for a read-modify-write or a write-back
-  logic row_clock;
+  // Rows of every way for a read-modify-write or a write-back. An UPDATE
+  // reads its tag and data rows in one slot, so each way's row is registered
+  // whole and the hit way is picked a cycle later from the registered hit.
+  for (genvar w = 0; w < WAYS; w++) begin : g_row
+    logic         row_clock;
+    logic [127:0] stored;
 
-  l2p_clock_gate u_row_gate (
-    .clk     (clk),
-    .enable  (named_ways != '0),
-    .scan_en (scan_en),
-    .gclk    (row_clock)
-  );
+    l2p_clock_gate u_row_gate (
+      .clk     (clk),
+      .enable  (named_ways[w] || issued.op == OP_UPDATE),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
 
-  always_ff @(posedge row_clock) begin
-    resolve_row <= row;
+    always_ff @(posedge row_clock) begin
+      stored <= data_rdata[w];
+    end
+
+    assign resolve_rows[w] = stored;
   end
 
   // Tag row for the read-modify-write of the tag SRAM

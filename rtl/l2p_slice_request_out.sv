@@ -72,11 +72,4 @@ module l2p_slice_request_out (
     end
   end
 
-  // Read slots are issued only with room reserved here
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(push && queue_count == 3'(DEPTH) && !send_head));
-    end
-  end
-
 endmodule

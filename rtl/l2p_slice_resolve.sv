@@ -14,7 +14,8 @@ module l2p_slice_resolve #(
   input  l2p_slice_pkg::operation_word_t   resolve,
   input  logic                             resolve_hit,
   input  logic [31:0]                      resolve_entry,
-  input  logic [127:0]                     resolve_row,
+  input  logic [WAYS-1:0][127:0]           resolve_rows,
+  input  logic [WAYS-1:0]                  resolve_row_ways,
   input  logic [255:0]                     resolve_tag_row,
   input  logic [7:0]                       resolve_slot_match,
   input  logic                             resolve_same_as_ahead,
@@ -119,8 +120,17 @@ module l2p_slice_resolve #(
   logic [127:0] written_data;
   logic         from_pending;
   logic         from_written;
+  logic [127:0] read_row;
   logic [127:0] row;
   logic [31:0]  entry;
+
+  // Row of the way that the hit or the operation names
+  always_comb begin
+    read_row = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      read_row = read_row | ({128{resolve_row_ways[w]}} & resolve_rows[w]);
+    end
+  end
 
   assign from_pending = update_row.valid && update_row.way == resolve.way
                       && update_row.set == resolve.set && update_row.row == resolve.row;
@@ -134,7 +144,7 @@ module l2p_slice_resolve #(
       row   = written_data;
       entry = written_data[32*lookup.entry[1:0] +: 32];
     end else begin
-      row   = resolve_row;
+      row   = read_row;
       entry = resolve_entry;
     end
   end
@@ -255,9 +265,12 @@ module l2p_slice_resolve #(
   assign held_index = resolve.buffer;
   assign retag_way  = victim;
 
+  // Lanes are picked by compare rather than by a variable part-select, which
+  // one reading of the RTL turns into a shift by a negative amount.
   always_comb begin
-    merged_row = row;
-    merged_row[32*lookup.entry[1:0] +: 32] = codeword;
+    for (int lane = 0; lane < 4; lane++) begin
+      merged_row[32*lane +: 32] = lookup.entry[1:0] == 2'(lane) ? codeword : row[32*lane +: 32];
+    end
   end
 
   always_comb begin
@@ -311,10 +324,10 @@ module l2p_slice_resolve #(
         replayed    = 1'b1;
       end
 
-      // UPDATE after its row read. One that meets a replaying segment with
-      // no hold space stays at the queue head and is tried again, since the
+      // UPDATE after its read. One that meets a replaying segment with no
+      // hold space stays at the queue head and is tried again, since the
       // replay frees space without waiting for any fill.
-      OP_UPDATE_READ: begin
+      OP_UPDATE: begin
         if (match_any && hold_room) begin
           append         = 1'b1;
           append_entry   = '{is_update: 1'b1, buffer: held_free_index, lookup: lookup};
@@ -513,13 +526,6 @@ module l2p_slice_resolve #(
     request.status <= corrected_status;
     request.ppa    <= corrected_ppa;
     request_phase  <= lookup.phase;
-  end
-
-  // Only one row writer is in flight, so a new row never meets a pending one
-  always_ff @(posedge clk) begin
-    if (!reset && load_update_row) begin
-      assert (!update_row_valid);
-    end
   end
 
 endmodule

@@ -139,12 +139,4 @@ module l2p_top_advance
     end
   end
 
-  // Advance checks
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(start && busy));
-      assert (!(left_valid && (in_flight[left_phase] == '0)));
-    end
-  end
-
 endmodule

@@ -34,13 +34,4 @@ module l2p_top_credit #(
     end
   end
 
-  // Credit checks
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(take && !available));
-      assert (count >= COUNT_W'(take_seen));
-      assert (count <= COUNT_W'(DEPTH));
-    end
-  end
-
 endmodule

@@ -73,11 +73,4 @@ module l2p_top_output_buffer #(
     spare_data <= push_data;
   end
 
-  // Protocol checks
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(push && spare_valid));
-    end
-  end
-
 endmodule

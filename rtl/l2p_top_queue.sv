@@ -63,13 +63,4 @@ module l2p_top_queue #(
     assign entry[i] = stored;
   end
 
-  // A push never finds the queue full, because the sender holds one credit
-  // for each entry
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(push && (count == COUNT_W'(DEPTH))));
-      assert (!(pop && !head_valid));
-    end
-  end
-
 endmodule

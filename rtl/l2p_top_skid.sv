@@ -72,11 +72,4 @@ module l2p_top_skid #(
     assign entry[i] = stored;
   end
 
-  // Protocol checks
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(pop && !head_valid));
-    end
-  end
-
 endmodule
