@@ -196,7 +196,7 @@ model was written. Each is fixed in the specification and the interface.
      - A bucket moves after the new owner has answered its SYNC, and the
        old owner's kept updates are never applied.
      - The move carries the kept updates applied to the map.
-     - message model
+     - ``+test=rebalance``, message model
    * - 22
      - A write-through decided after an eviction leaves before that
        eviction's write-back, which then overwrites it at the owner.

@@ -28,6 +28,9 @@ File                          Contents
 ``tb/l2p_fabric_model.sv``    package ``l2p_fabric_pkg``: the fabric and 16 controllers, each
                               with its own map, its kept updates and its own outbound queue
 ``tb/l2p_tb.f``               file list for the simulator, run from the repository root
+``tests/reset_x_tb.sv``       four-state reset bench (Section 4)
+``tests/reset_x_tb.f``        its file list
+``scripts/check_reset_x.sh``  runs the four-state reset bench and gives the verdict
 ============================  ==================================================================
 
 The core clock period is taken from the plusarg ``+period_ns`` (0.909 ns
@@ -82,7 +85,14 @@ update to its own map before any later fetch.
 The firmware moves a bucket as Section 2.2 of the interface says. The
 fabric knows which controller holds each bucket at each step, so a fetch
 or a write-back that reaches the wrong one is caught even when the data
-would agree.
+would agree. From the ``POINTER`` write until ``STATUS.busy`` is read as 0
+a write-back of the bucket may reach either owner, and after that only the
+new one, even before the map has moved. The move copies the old owner's map
+with its kept updates applied, leaves in place every segment that the new
+owner has already received by write-back, and hands the kept updates to the
+new owner, which retires those that such a write-back returned. The fabric
+can hold ``fab_mo_ready`` low once the SYNC beats after a core reset reach
+a chosen controller.
 
 2 Checks
 ========
@@ -106,13 +116,15 @@ FETCH                                slice field equals the hash slice, a lookup
                                      still owed, beat field 0
 write-back                           WB_ADDR followed by four WB_DATA beats, rows 0 to 3, to the same
                                      controller with no other beat between, unused fields 0, segment
-                                     fetched before, destination holding the bucket, none for a bucket
-                                     between the move of its map and its ``HANDOVER``, every entry a
-                                     value that the entry has held
+                                     fetched before, destination as in Section 1.3 above, every entry
+                                     a value that the entry has held
 WRITE_THROUGH                        unused fields 0, returns an UPDATE that its destination sent
 ``reg_ack``                          rises only for an open request, 0 while the port is in reset and
-                                     until a new request, not acknowledged while the core is in reset,
-                                     read data stable while high, every access answered
+                                     until a new request, never for a request held high across a port
+                                     reset, never rises while the core is in reset, read data stable
+                                     while high, every access answered
+``STATUS.busy``                      never read as 0 while a lookup whose FETCH left before the
+                                     ``POINTER`` write still has no request
 registers                            ID, unlisted addresses, read-only registers, reset values, read-back
                                      of written values, ``STATUS`` fields where the run knows them
 final audit                          after a flush, every touched entry at its holder equals the
@@ -120,10 +132,13 @@ final audit                          after a flush, every touched entry at its h
 ===================================  ==================================================================
 
 The core is taken to be in reset from the fourth rising edge of ``clk``
-after ``rst_n`` falls to the second after it rises, the window that a two
-or three flop entry of Section 4.3 of the interface leaves certain. The
-register port is judged the same way on ``reg_clk``. An acknowledge is
-taken to have crossed once the core has been in reset for 60 ns.
+after ``rst_n`` falls to the third after it rises, the window that the
+entry and exit of Section 4.3 of the interface leave certain. The register
+port is judged the same way on ``reg_clk``, and a register port reset held
+over two edges is taken to have acted by the fourth edge after the pin
+falls. The interface gives no time for an acknowledge that crosses as a
+core reset begins, so the bench allows none. A register write cut by a core
+reset and acknowledged after the reset ends must be in effect.
 
 3 Runs
 ======
@@ -157,7 +172,10 @@ Run               Stimulus and what it adds to the checks of Table 2
                   same on a pending segment, pairs of UPDATEs of one entry on uncached segments
                   (written through), held-update overflow on eight pending segments with a first and
                   a last UPDATE of entry 5 of each, and six rounds of lookups of one entry around an
-                  UPDATE of it. Flush and audit.
+                  UPDATE of it. Then a segment made dirty is evicted by misses to its set while
+                  ``fab_mo`` is held, and an UPDATE of it is sent while its WB_ADDR waits on the port.
+                  The WRITE_THROUGH must follow the four WB_DATA beats. The run fails if that state is
+                  not reached. Flush and audit.
 ``reset_core``    Core reset in mid-traffic with dirty, held and in-flight UPDATEs. The first misses
                   after a reset are cut by a second reset while their fills are owed, and the block
                   is enabled before the old fills and the echoes arrive. A reset with one echo held
@@ -165,14 +183,27 @@ Run               Stimulus and what it adds to the checks of Table 2
                   restore that leaves out each of ``EPOCH``, ``POINTER`` and ``HANDOVER`` in turn, a
                   core reset during a ``POINTER`` write, a core reset at five phases of a
                   ``CTRL.enable`` write, and a 150-cycle reset with a lookup, an UPDATE and a register
-                  read waiting in its first cycle. Flush and audit.
+                  read waiting in its first cycle. A second reset comes while the echo of controller 0
+                  is held, with fetches owed from before the first, the old echo is released while the
+                  new SYNC waits on ``fab_mo``, and no lookup may be accepted until the new echo of
+                  controller 0 arrives. A ``POINTER`` write raised during a 300-cycle reset must be
+                  acknowledged only after it and read back. Flush and audit.
 ``reset_reg``     Three register port resets under traffic, during a read and a write at three phases,
-                  each followed by an access in the first cycle after it ends. Registers and traffic
-                  are checked to be unchanged. Flush and audit.
+                  and four resets of two ``reg_clk`` edges at four phases of a read, each followed by a
+                  read of another register in the first cycle after it ends. Two requests are held
+                  high across a reset and must get no acknowledge. Registers and traffic are checked
+                  to be unchanged. Flush and audit.
 ``rebalance``     Restored at ``POINTER`` = ``HANDOVER`` = 4092 with three buckets already in the next
-                  table. Buckets 4092 to 4095 (slice 3, set 63, 12 segments) move under traffic, each
-                  with a miss to the bucket in flight at its ``POINTER`` write and a miss issued
-                  between the move and ``HANDOVER``, then the flip. Flush and audit.
+                  table. Buckets 4092 to 4095 (slice 3, set 63) move under traffic. For even buckets
+                  a slow miss is fetched before the ``POINTER`` write and busy must outlast its
+                  request. A segment is then made dirty with lookups paused, the bucket is flushed
+                  after busy clears and before the move, and at least one bucket must reach its new
+                  owner by write-back. For odd buckets a miss is accepted behind eight slow misses that
+                  hold every miss slot of the slice. If its request goes to the old owner, busy must
+                  not have been read clear before it, and the bucket is flushed after the move. A miss
+                  is held between the move and ``HANDOVER`` in every bucket, then the flip. Last, an UPDATE of a cached segment of bucket 37 is followed by a core reset
+                  with ``fab_mo`` held after the SYNC to the new owner, the restore, the advance and
+                  the move, and the lookup after ``HANDOVER`` must return the update. Flush and audit.
 ``flush``         A flush after the fills alone must write nothing back. Then a flush under lookups
                   and updates, a second flush when quiet, then every flushed segment must hit and a
                   last flush must write nothing back. Audit.
@@ -214,7 +245,80 @@ breaks the rules of Section 4.4 of the interface. The bench models only a
 fabric that keeps them, so it shows that the block makes progress under
 those rules and not what happens when they are broken.
 
-4 Readings of the interface
+Table 5 gives the directed case for each fault that the Murphi models of
+the Holt-L2P specification, Section 13, found.
+
+===========================================  ======================  ==========================================
+Counterexample                               Run                     Case
+===========================================  ======================  ==========================================
+stale SYNC_ECHO after a second core reset    ``reset_core``          second reset before controller 0 echoes
+write-back to the new owner before the move  ``rebalance``           flush between busy and the move
+kept updates across a move                   ``rebalance``           update, core reset, advance and move
+write-through behind a write-back            ``update``              UPDATE while the WB_ADDR waits
+two hold overflows on one fill               ``update``, ``full``    held-update overflow
+===========================================  ======================  ==========================================
+
+4 Four-state reset check
+========================
+
+``scripts/check_reset_x.sh`` runs ``tests/reset_x_tb.sv`` once in the
+simulator in four states, so every register and memory of the design
+starts unknown. Both resets are low from time 0 for 45 ns and then rise.
+The bench answers the SYNC beats, reads ``ID`` and restores and enables the
+block, so the outputs also leave their reset values. At every rising edge
+of ``clk`` from the fourth on it requires ``host_lk_ready``,
+``fab_rq_valid``, ``fab_mi_ready``, ``fab_mo_valid`` and ``scan_out[7:0]``
+to be 0 or 1, and at every rising edge of ``reg_clk`` from the fourth on
+``reg_ack`` and ``scan_out[8]``. The pins fall before the first edge, the
+synchronizer of Section 4.3 of the interface has acted by the third edge
+at the latest, and the domain's registers therefore hold their reset values
+from then on. The script passes only on a clean exit of the simulator with
+the bench's pass line and no failure line.
+
+On the RTL as it stands every output is known from the fourth edge of each
+clock, and unknown before it, so the start is indeed unknown:
+
+.. code-block:: text
+
+   RESET X PASS: judged from edge 4, known from clk edge 4 and reg_clk edge 4, 1004 clk edges
+   check_reset_x: PASS
+
+``scripts/check_reset_x.sh --short-reset`` lets both pins rise at 0.1 ns
+and 0.23 ns, before the first edge of either clock, so no reset acts. It
+fails as it must:
+
+.. code-block:: text
+
+   RESET X FAIL clk edge 4: host_lk_ready x fab_rq_valid 0 fab_mi_ready x fab_mo_valid x scan_out[7:0] 00000000
+   RESET X FAIL clk edge 5: host_lk_ready x fab_rq_valid 0 fab_mi_ready x fab_mo_valid x scan_out[7:0] 00000000
+   ...
+   ERROR: tests/reset_x_tb.sv:131: RESET X FAIL: 20 checks failed
+   check_reset_x: FAIL (simulator exit status 1)
+
+5 Coverage
+==========
+
+Table 6 gives the coverage of the RTL by all eleven runs, measured once by
+the sign-off command's coverage check on the RTL and bench as they stand.
+The target of 90 % applies from RTL freeze.
+
+=========  ==================  =========
+Measure    Covered             Share
+=========  ==================  =========
+Lines      1,406 of 1,410      99.7 %
+Branches   536 of 544          98.5 %
+=========  ==================  =========
+
+The points not reached are the default items of the miss slot and advance
+state machines, the branch of the victim choice in which no way is free,
+a refetch queued for another slot, the issue of a write-back read while the
+victim is clean or a write-back is running, one arm of the flush scan, the
+owner table port's grant to a register access in one cycle, and one arm of
+the register block's access. Reaching the victim and refetch branches needs
+a set whose ways are all pending or held together with hold overflow, and
+the register branches need owner table accesses timed against lookups.
+
+6 Readings of the interface
 ===========================
 
 Where the interface leaves a choice to the bench, the bench reads it as
@@ -228,16 +332,24 @@ follows.
 * A second FETCH on a slice, slot and seq bit whose four fill beats are
   still owed is an error, because the block could not tell the two fills
   apart.
-* A write-back of a segment of a moving bucket may reach the old owner
-  until the firmware moves the map and the new owner only once
-  ``HANDOVER`` is written. A fetch of that bucket follows the same rule.
+* A write-back of a segment of a moving bucket may reach either owner
+  from the ``POINTER`` write until ``STATUS.busy`` is read as 0, and only
+  the new owner after that. A fetch of that bucket may reach the old owner
+  until the move and the new owner once ``HANDOVER`` is written.
+* A new owner that received a write-back of a moving bucket before its map
+  retires the moved kept updates that the write-back holds, as if it had
+  come after the move.
+* A request starts when ``reg_req`` rises, so a level held across a
+  register port reset is not a new request.
+* ``STATUS.busy`` covers a lookup whose FETCH left before the ``POINTER``
+  write, since that lookup was resolved under the old pointer.
 * Bits of a register outside its listed fields are not checked, and
   ``OWNER_INDEX`` is not checked after a core reset.
 * A register write cut by a core reset may take effect before the reset,
   after it, or both, so a ``POINTER`` of 0 or 1 is accepted after a cut
   write of 1.
 
-5 What is not covered
+7 What is not covered
 =====================
 
 * A fabric that breaks Section 4.4 (case 3), UPDATEs from a controller that
@@ -247,13 +359,11 @@ follows.
   segment with UPDATEs to its slice is not measured.
 * Which way is chosen as victim, the fill latency inside the block, and
   the order of requests of different segments are not judged.
-* The scan ports, scan shift and a four-state check of the outputs after
-  reset are left to separate short simulations.
+* The scan ports and scan shift are left to a separate short simulation.
 * Whether a register access cut by a register port reset was performed is
-  not observable, because every register write is idempotent. The bench's
-  initiator lowers ``reg_req`` during a register port reset, so a request
-  held across that reset is not tried.
-* An acknowledge that crosses just as a core reset begins is allowed for
-  60 ns, and a ``POINTER`` write cut by a core reset may read back as
-  either value, so an acknowledge that leaks into a core reset is not
-  caught.
+  not observable, because every register write is idempotent.
+* A ``POINTER`` write cut by a core reset and acknowledged during it may
+  read back as either value. The mutation trial left two terms of the
+  register port's acknowledge and one term of its idle condition
+  uncaught, because no reset phase that the runs try shows a difference.
+  A sweep of core resets over every phase of an access would be needed.

@@ -44,9 +44,11 @@ package l2p_fabric_pkg;
     // Bucket holders and the controllers allowed to see each message
     int           holder[int];
     int           fetch_target[int];
-    bit           handover_owed[int];
+    int           writeback_owner[int];
+    int           writeback_also[int];
     longint       pointer_written[int];
     bit           updates_stopped[int];
+    kept_t        early_returns[int][$];
 
     // Block side state
     fetch_t       fetches[int][$];
@@ -76,6 +78,7 @@ package l2p_fabric_pkg;
     bit           mo_hold;
     bit           spurious_fills;
     int           echo_held;
+    int           sync_hold_at;
 
     // Counts
     longint       updates_delivered;
@@ -84,6 +87,11 @@ package l2p_fabric_pkg;
     longint       writebacks_seen;
     longint       write_throughs_seen;
     longint       beats_out;
+    longint       stale_echoes;
+    longint       writeback_cycle[logic [35:0]];
+    longint       fetch_cycle[logic [35:0]];
+    longint       write_through_cycle[logic [65:0]];
+    longint       sync_cycle[CONTROLLERS];
 
     function new();
       sync_index        = CONTROLLERS;
@@ -102,12 +110,14 @@ package l2p_fabric_pkg;
       mo_hold           = 0;
       spurious_fills    = 0;
       echo_held         = -1;
+      sync_hold_at      = -1;
       updates_delivered = 0;
       fills_delivered   = 0;
       fetches_seen      = 0;
       writebacks_seen   = 0;
       write_throughs_seen = 0;
       beats_out         = 0;
+      stale_echoes      = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -117,7 +127,8 @@ package l2p_fabric_pkg;
     function void set_holder(int bucket, int controller);
       holder[bucket]          = controller;
       fetch_target[bucket]    = controller;
-      handover_owed[bucket]   = 0;
+      writeback_owner[bucket] = controller;
+      writeback_also[bucket]  = -1;
       updates_stopped[bucket] = 0;
     endfunction
 
@@ -125,8 +136,17 @@ package l2p_fabric_pkg;
       updates_stopped[bucket] = 1;
     endfunction
 
-    function void pointer_write(int bucket, longint cycle);
+    // Until busy clears, a write-back may go to either owner.
+    function void pointer_write(int bucket, int new_owner, longint cycle);
       pointer_written[bucket] = cycle;
+      writeback_also[bucket]  = new_owner;
+      early_returns[bucket].delete();
+    endfunction
+
+    function void busy_cleared(int bucket);
+      if (writeback_also.exists(bucket) && writeback_also[bucket] >= 0)
+        writeback_owner[bucket] = writeback_also[bucket];
+      writeback_also[bucket] = -1;
     endfunction
 
     function int updates_queued(int bucket);
@@ -139,20 +159,18 @@ package l2p_fabric_pkg;
       return count;
     endfunction
 
-    // The map and the kept updates move to the new owner.
+    // The map moves with the old owner's kept updates applied, except the
+    // segments that the new owner already holds by write-back. Kept updates
+    // that those write-backs returned are retired on arrival.
     function void move_bucket(int bucket, int new_owner, longint cycle);
-      int old_owner;
+      int          old_owner;
       logic [39:0] key;
-      kept_t moved[$];
+      kept_t       moved[$];
       old_owner = holder[bucket];
       if (map_word[old_owner].first(key))
         do begin
-          if (bucket_of(key[39:4]) == bucket) begin
-            if (!(map_written[new_owner].exists(key) && map_written[new_owner][key] > pointer_written[bucket])) begin
-              map_word[new_owner][key]    = map_word[old_owner][key];
-              map_written[new_owner][key] = cycle;
-            end
-          end
+          if (bucket_of(key[39:4]) == bucket && !written_back_since(new_owner, key, pointer_written[bucket]))
+            write_word(new_owner, key[39:4], key[3:0], map_word[old_owner][key], cycle);
         end while (map_word[old_owner].next(key));
       for (int i = 0; i < kept[old_owner].size(); i++)
         if (bucket_of(kept[old_owner][i].segment) == bucket)
@@ -160,17 +178,29 @@ package l2p_fabric_pkg;
       for (int i = kept[old_owner].size() - 1; i >= 0; i--)
         if (bucket_of(kept[old_owner][i].segment) == bucket)
           kept[old_owner].delete(i);
-      foreach (moved[i])
+      foreach (moved[i]) begin
+        key = {moved[i].segment, moved[i].entry};
+        if (!written_back_since(new_owner, key, pointer_written[bucket]))
+          write_word(new_owner, moved[i].segment, moved[i].entry, ecc_encode(moved[i].ppa), cycle);
         kept[new_owner].push_back(moved[i]);
+      end
+      foreach (early_returns[bucket][i])
+        release_kept(new_owner, early_returns[bucket][i].segment, early_returns[bucket][i].entry,
+                     early_returns[bucket][i].ppa);
+      early_returns[bucket].delete();
       holder[bucket]          = new_owner;
+      writeback_owner[bucket] = new_owner;
+      writeback_also[bucket]  = -1;
       fetch_target[bucket]    = -1;
-      handover_owed[bucket]   = 1;
+    endfunction
+
+    function bit written_back_since(int controller, logic [39:0] key, longint since);
+      return map_written[controller].exists(key) && map_written[controller][key] > since;
     endfunction
 
     // Lookups of the bucket may now fetch from the new owner.
     function void handover_write(int bucket);
       fetch_target[bucket]    = holder[bucket];
-      handover_owed[bucket]   = 0;
       updates_stopped[bucket] = 0;
     endfunction
 
@@ -348,7 +378,9 @@ package l2p_fabric_pkg;
         end
         // an echo counts once its controller has had this reset's SYNC
         BEAT_SYNC_ECHO:
-          if (sync_seen[mi_source] && !echo_seen[mi_source]) begin
+          if (!sync_seen[mi_source]) begin
+            stale_echoes++;
+          end else if (!echo_seen[mi_source]) begin
             echo_seen[mi_source] = 1;
             echoes_delivered++;
           end
@@ -416,11 +448,10 @@ package l2p_fabric_pkg;
             fail($sformatf("WB_ADDR header %h has unused fields set", beat[143:128]));
           if (!fetched.exists(payload[35:0]))
             fail($sformatf("write-back of segment %h that was never fetched", payload[35:0]));
-          if (!holder.exists(bucket) || int'(target) != holder[bucket])
-            fail($sformatf("write-back of segment %h (bucket %0d) to controller %0d, which does not hold it",
-                           payload[35:0], bucket, target));
-          else if (handover_owed[bucket])
-            fail($sformatf("write-back of segment %h of bucket %0d before its HANDOVER", payload[35:0], bucket));
+          if (!writeback_owner.exists(bucket) ||
+              (int'(target) != writeback_owner[bucket] && int'(target) != writeback_also[bucket]))
+            fail($sformatf("write-back of segment %h (bucket %0d) to controller %0d, expected %0d",
+                           payload[35:0], bucket, target, writeback_owner.exists(bucket) ? writeback_owner[bucket] : -1));
         end
         BEAT_WRITE_THROUGH: write_through_seen(beat, cycle);
         BEAT_WB_DATA:       fail($sformatf("WB_DATA beat %h without WB_ADDR", beat[143:128]));
@@ -468,6 +499,7 @@ package l2p_fabric_pkg;
       outstanding.segment    = segment;
       fetches[key].push_back(outstanding);
       fetched[segment]        = 1;
+      fetch_cycle[segment]    = cycle;
 
       // four FILL beats after the controller's latency
       latency = latency_min + int'(random_below(latency_max - latency_min + 1));
@@ -498,6 +530,10 @@ package l2p_fabric_pkg;
 
     function void writeback_done(longint cycle);
       logic [31:0] word;
+      kept_t       returned;
+      int          bucket;
+      bucket = bucket_of(writeback_segment);
+      writeback_cycle[writeback_segment] = cycle;
       for (int entry = 0; entry < 16; entry++) begin
         word = writeback_rows[entry / 4][32 * (entry % 4) +: 32];
         if (!model.written_word_allowed(writeback_segment, 4'(entry), word, cycle))
@@ -505,6 +541,12 @@ package l2p_fabric_pkg;
                          writeback_segment, entry, word, model.latest_word(writeback_segment, 4'(entry))));
         write_word(writeback_target, writeback_segment, 4'(entry), word, cycle);
         release_kept(writeback_target, writeback_segment, 4'(entry), word[25:0]);
+        if (holder.exists(bucket) && holder[bucket] != writeback_target) begin
+          returned.segment = writeback_segment;
+          returned.entry   = 4'(entry);
+          returned.ppa     = word[25:0];
+          early_returns[bucket].push_back(returned);
+        end
       end
     endfunction
 
@@ -526,6 +568,7 @@ package l2p_fabric_pkg;
         return;
       end
       sent[target][{segment, entry, ppa}]--;
+      write_through_cycle[{segment, entry, ppa}] = cycle;
       write_word(target, segment, entry, ecc_encode(ppa), cycle);
       release_kept(target, segment, entry, ppa);
     endfunction
@@ -533,7 +576,8 @@ package l2p_fabric_pkg;
     // A controller applies its kept updates before any later FETCH.
     function void controller_sync(int controller, longint cycle);
       logic [143:0] echo;
-      sync_seen[controller] = 1;
+      sync_seen[controller]  = 1;
+      sync_cycle[controller] = cycle;
       for (int i = 0; i < kept[controller].size(); i++)
         write_word(controller, kept[controller][i].segment, kept[controller][i].entry,
                    ecc_encode(kept[controller][i].ppa), cycle);
@@ -580,7 +624,7 @@ package l2p_fabric_pkg;
         end
       end
 
-      mo_ready = !mo_hold && random_chance(mo_ready_percent);
+      mo_ready = !mo_hold && sync_index != sync_hold_at && random_chance(mo_ready_percent);
     endfunction
 
     // ------------------------------------------------------------------------

@@ -239,6 +239,8 @@ package l2p_ref_pkg;
     // Outstanding lookups by segment
     lookup_t         pending[logic [35:0]][$];
     int              outstanding;
+    longint          first_answer_cycle[logic [35:0]];
+    int              first_answer_dest[logic [35:0]];
     longint          serial;
     longint          answered;
 
@@ -476,6 +478,10 @@ package l2p_ref_pkg;
       void'(pending[segment].pop_front());
       outstanding--;
       answered++;
+      if (!first_answer_cycle.exists(segment)) begin
+        first_answer_cycle[segment] = cycle;
+        first_answer_dest[segment]  = int'(data[95:92]);
+      end
       bucket = bucket_of(segment);
       if (!owner_allowed(bucket, int'(data[95:92]), head.accepted, cycle, seen))
         fail($sformatf("request dest %0d for lba %h (bucket %0d) accepted at cycle %0d, allowed%s", data[95:92],

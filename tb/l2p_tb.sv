@@ -115,6 +115,7 @@ module l2p_tb;
   bit              core_checking   = 0;
   realtime         core_reset_since = 0;
   int              core_resets     = 0;
+  realtime         core_release_time = 0;
 
   // enable as the firmware has set it
   bit              epoch_written    = 0;
@@ -362,6 +363,17 @@ module l2p_tb;
   bit              reg_checking    = 0;
   bit              reg_aborted     = 0;
   int              reg_resume_edges = 3;
+  bit              reg_keep_request = 0;
+  int              reg_held_edges  = 0;
+  realtime         reg_request_time = 0;
+  int              reg_fall_edges  = 8;
+  bit              reg_fall_long   = 0;
+
+  // An acknowledge that the core raised just before a core reset may still
+  // cross for two synchronizer flops and the port register, so its rise is
+  // allowed for four reg_clk periods after the reset is certain.
+  localparam realtime ACK_CROSSING_NS = 0.0;
+  realtime         reg_ack_time    = 0;
 
   // effects of a write at its request
   function automatic void register_write_started(reg_command_t command);
@@ -392,10 +404,20 @@ module l2p_tb;
     end else begin
       reg_high_edges++;
     end
+    // a reset held over two edges has acted by the fourth edge after the fall
+    if (!reg_rst_n && reg_low_edges == 1) begin
+      reg_fall_edges = 0;
+      reg_fall_long  = 0;
+    end else if (reg_fall_edges < 8) begin
+      reg_fall_edges++;
+    end
+    if (!reg_rst_n && reg_low_edges == 2)
+      reg_fall_long = 1;
+    if (reg_fall_long && reg_fall_edges == 3)
+      reg_after_reset = 1;
     if (!reg_rst_n && reg_low_edges == 4) begin
       reg_in_reset    = 1;
       reg_checking    = 1;
-      reg_after_reset = 1;
     end
     if (reg_rst_n && reg_high_edges == 3)
       reg_in_reset = 0;
@@ -409,15 +431,26 @@ module l2p_tb;
         fail("reg_ack high after register port reset before a new request");
       if (reg_ack === 1'b1 && !reg_ack_seen && reg_state != 1 && !reg_after_reset)
         fail("reg_ack rose with no request open");
-      if (reg_ack === 1'b1 && !reg_ack_seen && core_in_reset && ($realtime - core_reset_since) > 60.0)
-        fail("register access acknowledged while the core is in reset");
+      if (reg_ack === 1'b1 && !reg_ack_seen && core_in_reset) begin
+        if (reg_request_time > core_reset_since)
+          fail("register request raised during a core reset acknowledged before the reset ended");
+        else if ($realtime - core_reset_since > ACK_CROSSING_NS)
+          fail("register access acknowledged while the core is in reset");
+      end
+      if (reg_ack === 1'b1 && reg_state == 3)
+        fail("reg_ack for a request held high across a register port reset");
       if (reg_ack === 1'b1 && reg_ack_seen && reg_state == 2 && !reg_current.write && reg_rdata !== reg_read_data)
         fail($sformatf("reg_rdata changed while reg_ack is high (%h, was %h)", reg_rdata, reg_read_data));
     end
     reg_ack_seen = (reg_ack === 1'b1);
 
-    // the initiator is reset with the port
-    if (!reg_rst_n) begin
+    // the initiator is reset with the port, or holds its request
+    if (!reg_rst_n && reg_keep_request && reg_state == 1) begin
+      reg_state      = 3;
+      reg_held_edges = 0;
+    end else if (!reg_rst_n && reg_state == 3) begin
+      reg_held_edges = 0;
+    end else if (!reg_rst_n) begin
       drive_reg_req = 1'b0;
       if (reg_state != 0) begin
         reg_aborted = 1;
@@ -433,13 +466,15 @@ module l2p_tb;
             reg_state  = 1;
             reg_wait   = 0;
             reg_issued++;
-            reg_after_reset = 0;
+            reg_after_reset  = 0;
+            reg_request_time = $realtime + 1.0;
             if (reg_current.write)
               register_write_started(reg_current);
           end
         1: begin
           reg_wait++;
           if (reg_ack === 1'b1) begin
+            reg_ack_time  = $realtime;
             reg_read_data = reg_rdata;
             drive_reg_req = 1'b0;
             reg_state     = 2;
@@ -449,6 +484,17 @@ module l2p_tb;
             fail($sformatf("register access to %h not acknowledged", reg_current.address));
             drive_reg_req = 1'b0;
             reg_state = 2;
+          end
+        end
+        // request held across a port reset, then dropped unanswered
+        3: begin
+          reg_held_edges++;
+          if (reg_held_edges == 20)
+            drive_reg_req = 1'b0;
+          if (reg_held_edges == 24) begin
+            reg_state   = 0;
+            reg_aborted = 1;
+            reg_completed++;
           end
         end
         2: begin
@@ -547,6 +593,7 @@ module l2p_tb;
     wait_cycles(length);
     #(0.13);
     rst_n = 1'b1;
+    core_release_time = $realtime;
   endtask
 
   // Both resets from power-up, then the sync exchange
@@ -827,6 +874,11 @@ module l2p_tb;
     logic [35:0] pending_segments[$];
     logic [35:0] uncached;
     logic [35:0] warm_list[$];
+    logic [35:0] victim;
+    bit          victim_reached;
+    bit          taken_while_held;
+    longint      updates_before;
+    int          polls;
     standard_setup(8);
     for (int i = 0; i < 4; i++)
       warm_list.push_back(segment_in(i, 700 + i));
@@ -902,6 +954,46 @@ module l2p_tb;
         push_lookup(cached, 4'd13);
       drain(1000, "lookup against update");
     end
+
+    // a write-through decided while the write-back of its segment waits
+    victim = segment_in(4, 9700);
+    push_lookup(victim, 4'd1);
+    drain(2000, "write-through victim fill");
+    fabric.send_update(victim, 4'd0, 26'h11A_0001, cycle);
+    wait_cycles(30);
+    victim_reached = 0;
+    taken_while_held = 0;
+    for (int k = 1; k < 25 && !victim_reached; k++) begin
+      fabric.mo_hold = 1;
+      push_lookup(segment_in(4, 9700 + k), 4'd1);
+      polls = 0;
+      while (!(fab_mo_valid === 1'b1) && polls < 100) begin
+        wait_cycles(1);
+        polls++;
+      end
+      if (fab_mo_valid === 1'b1 && fab_mo_data[143:140] == BEAT_WB_ADDR && fab_mo_data[35:0] == victim) begin
+        victim_reached = 1;
+        updates_before = fabric.updates_delivered;
+        fabric.send_update(victim, 4'd0, 26'h11A_0002, cycle);
+        polls = 0;
+        while (fabric.updates_delivered == updates_before && polls < 100) begin
+          wait_cycles(1);
+          polls++;
+        end
+        taken_while_held = fabric.updates_delivered != updates_before && fabric.writeback_expect == 0 &&
+                           fab_mo_valid === 1'b1 && fab_mo_data[143:140] == BEAT_WB_ADDR;
+        wait_cycles(10);
+      end
+      fabric.mo_hold = 0;
+      drain(2000, "write-through victim search");
+    end
+    if (!victim_reached)
+      fail("write-through case not reached: the dirty segment was never chosen as victim");
+    else if (!taken_while_held)
+      fail("write-through case not reached: the UPDATE was not taken while the write-back waited");
+    else if (!fabric.write_through_cycle.exists({victim, 4'd0, 26'h11A_0002}) || !fabric.writeback_cycle.exists(victim) ||
+             fabric.write_through_cycle[{victim, 4'd0, 26'h11A_0002}] < fabric.writeback_cycle[victim])
+      fail("WRITE_THROUGH of the evicted segment did not follow its write-back");
     final_audit("updates");
   endtask
 
@@ -928,7 +1020,12 @@ module l2p_tb;
     logic [31:0] data;
     logic [31:0] unused;
     realtime     phase_delay[5];
+    longint      lookups_before_reset;
+    realtime     pointer_ack_time;
+    longint      stale_before;
+    int          echo_bucket;
     standard_setup(8);
+    echo_bucket = 2 * 1024 + 40 * 16 + 9;
     foreach (buckets[i])
       for (int k = 0; k < 3; k++)
         segments.push_back(segment_in(i, 400 + 7 * k));
@@ -1004,6 +1101,73 @@ module l2p_tb;
     fabric.latency_max = 60;
     enable_after_reset(0);
 
+    // a second reset before controller 0 echoes, then that stale echo
+    program_owner(0, echo_bucket, 0);
+    fabric.set_holder(echo_bucket, 0);
+    fabric.latency_min = 200;
+    fabric.latency_max = 220;
+    fetches_before = fabric.fetches_seen;
+    for (int k = 0; k < 3; k++)
+      push_lookup(make_segment(2, 40, 9, 8600 + k), 4'(k));
+    for (int k = 0; k < 3; k++)
+      push_lookup(segment_in(k, 8650 + k), 4'd2);
+    guard = 0;
+    while (fabric.fetches_seen < fetches_before + 6 && guard < 400) begin
+      wait_cycles(1);
+      guard++;
+    end
+    if (guard >= 400)
+      fail("stale echo case: fetches before the first reset not seen");
+    fabric.echo_held = 0;
+    core_reset_pulse(16);
+    lookups_before_reset = lookups_accepted;
+    restore(0, 0, 0);
+    reg_write(REG_CTRL, 32'h1);
+    push_lookup(segments[4], 4'd5);
+    wait_cycles(60);
+    if (lookups_accepted != lookups_before_reset)
+      fail("lookup accepted before every controller echoed the first reset's sync");
+    fabric.mo_hold = 1;
+    core_reset_pulse(16);
+    lookups_before_reset = lookups_accepted;
+    stale_before = fabric.stale_echoes;
+    fabric.latency_min = 40;
+    fabric.latency_max = 60;
+    fabric.release_echo(cycle);
+    wait_cycles(60);
+    fabric.echo_held = 0;
+    fabric.mo_hold   = 0;
+    restore(0, 0, 0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(300);
+    $display("stale echo case: %0d stale echoes dropped, %0d of %0d controllers echoed, %0d lookups accepted",
+             fabric.stale_echoes - stale_before, fabric.echoes_delivered, CONTROLLERS,
+             lookups_accepted - lookups_before_reset);
+    if (fabric.echoes_delivered < CONTROLLERS) begin
+      reg_expect(REG_STATUS, 32'h10, 32'h00, "status with the new echo of controller 0 outstanding");
+      if (lookups_accepted != lookups_before_reset)
+        fail("lookup accepted with the new echo of controller 0 outstanding");
+    end
+    fabric.release_echo(cycle);
+    wait_synced();
+    reg_expect(REG_STATUS, 32'h19, 32'h19, "status once the new echoes are in");
+    drain(4000, "after the stale echo");
+    for (int k = 0; k < 3; k++)
+      push_lookup(make_segment(2, 40, 9, 8600 + k), 4'(k + 4));
+    drain(4000, "fetch after the stale echo");
+
+    // a register write raised during a core reset is performed once it ends
+    fork
+      core_reset_pulse(300);
+      begin
+        wait_cycles(12);
+        reg_access(1, REG_POINTER, 32'h1, unused);
+      end
+    join
+    wait_synced();
+    reg_expect(REG_POINTER, 32'h1FFF, 32'h1, "pointer written during a core reset");
+    enable_after_reset(1);
+
     // restored needs all three of EPOCH, POINTER and HANDOVER
     for (int missing = 0; missing < 3; missing++) begin
       core_reset_pulse(16);
@@ -1028,7 +1192,10 @@ module l2p_tb;
     reg_write(REG_OWNER_VALUE, 32'h5);
     model.set_owner(1, 0, 5);
     fork
-      reg_access(1, REG_POINTER, 32'h1, unused);
+      begin
+        reg_access(1, REG_POINTER, 32'h1, unused);
+        pointer_ack_time = reg_ack_time;
+      end
       begin
         @(posedge reg_req);
         #(12.0);
@@ -1038,6 +1205,8 @@ module l2p_tb;
     reg_read(REG_POINTER, data);
     if (data[12:0] > 1)
       fail($sformatf("pointer %0d after a pointer write of 1 repeated across a core reset", data[12:0]));
+    if (pointer_ack_time > core_release_time && data[12:0] != 1)
+      fail($sformatf("pointer %0d after a write of 1 acknowledged once the core reset ended", data[12:0]));
     enable_after_reset(1);
 
     // the enable rule at each phase of an enable write
@@ -1122,6 +1291,37 @@ module l2p_tb;
       reg_expect(REG_CTRL, 32'h1, 32'h1, "ctrl after register reset");
       wait_cycles(50);
     end
+
+    // two-edge resets at four phases of a read, then a read of another register
+    for (int phase = 0; phase < 4; phase++) begin
+      reg_queue.push_back('{write: 0, address: REG_ID, data: 0});
+      @(posedge reg_req);
+      #(2.0 + 6.5 * phase);
+      reg_rst_n = 1'b0;
+      #(20.0);
+      reg_rst_n = 1'b1;
+      reg_expect(REG_OWNER_VALUE, 32'hF, (3 + 5 * 2) % CONTROLLERS, $sformatf("first read after short reset %0d", phase));
+      reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, $sformatf("second read after short reset %0d", phase));
+      wait_cycles(20);
+    end
+
+    // a request held high across the reset is not a new request
+    for (int phase = 0; phase < 2; phase++) begin
+      reg_keep_request = 1;
+      reg_aborted      = 0;
+      reg_queue.push_back('{write: 0, address: REG_STATUS, data: 0});
+      @(posedge reg_req);
+      #(3.0 + 20.0 * phase);
+      reg_rst_n = 1'b0;
+      #(52.0);
+      reg_rst_n = 1'b1;
+      reg_expect(REG_OWNER_VALUE, 32'hF, (3 + 5 * 2) % CONTROLLERS, "read after a request held across reset");
+      reg_keep_request = 0;
+      if (!reg_aborted)
+        fail("held request was not dropped by the initiator");
+      wait_cycles(20);
+    end
+
     reg_expect(REG_EPOCH, 32'h1, 32'h0, "epoch after register reset");
     reg_expect(REG_POINTER, 32'h1FFF, 32'h0, "pointer after register reset");
     reg_expect(REG_HANDOVER, 32'h1FFF, 32'h0, "handover after register reset");
@@ -1142,15 +1342,45 @@ module l2p_tb;
         update_targets.push_back(resident[i]);
   endfunction
 
+  // A lookup whose fetch left before the POINTER write was resolved under the
+  // old pointer, so busy must stay set until its request has left.
+  task automatic wait_not_busy(logic [35:0] resolved_before, bit expect_busy, int limit, string what);
+    logic [31:0] data;
+    int          polls;
+    bit          busy_seen;
+    polls     = 0;
+    busy_seen = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      polls++;
+      if (data[STATUS_BUSY] === 1'b1)
+        busy_seen = 1;
+      else if (expect_busy && model.has_pending(resolved_before))
+        fail($sformatf("%s: busy clear while lookup of %h, resolved before the POINTER write, has no request",
+                       what, resolved_before));
+    end while (data[STATUS_BUSY] === 1'b1 && polls < limit);
+    if (polls >= limit)
+      fail($sformatf("%s: busy still set after %0d reads", what, polls));
+    if (expect_busy && !busy_seen)
+      fail($sformatf("%s: busy never read as set, so the case was not reached", what));
+  endtask
+
   task automatic run_rebalance();
     logic [35:0]    moving[$];
     logic [35:0]    others[$];
     logic [35:0]    fresh;
+    logic [35:0]    kept_segment;
+    logic [35:0]    dirty_segment;
+    longint         pointer_cycle;
+    int             early_moves;
+    longint         busy_clear_cycle;
     logic [31:0]    data;
     bucket_choice_t choice;
     int             old_owner[int];
     int             new_owner[int];
     int             polls;
+    int             kept_bucket;
+    early_moves = 0;
     power_up();
 
     // moving buckets and next-table buckets
@@ -1163,6 +1393,8 @@ module l2p_tb;
       for (int k = 0; k < 2; k++)
         moving.push_back(make_segment(3, 63, b % 16, 40 + 3 * k + b));
     end
+    program_owner(1, 3 * 1024 + 50 * 16, 6);
+    fabric.set_holder(3 * 1024 + 50 * 16, 6);
     for (int i = 0; i < 3; i++) begin
       choice.slice  = i;
       choice.set    = 10 + 9 * i;
@@ -1190,6 +1422,40 @@ module l2p_tb;
     wait_cycles(200);
 
     for (int b = 4092; b < 4096; b++) begin
+      fresh = make_segment(3, 63, b % 16, 900 + b);
+      dirty_segment = make_segment(3, 63, b % 16, 40 + b);
+      auto_lookups = 0;
+      wait_answered(4000, $sformatf("lookups before the advance past bucket %0d", b));
+      if (b % 2 == 0) begin
+        // A slow miss fetched before the advance, then a dirty segment that
+        // no later miss can evict, because lookups stop until the flush.
+        auto_lookups = 0;
+        fabric.latency_min = 500;
+        fabric.latency_max = 520;
+        push_lookup(fresh, 4'd6);
+        polls = 0;
+        while (!fabric.fetched.exists(fresh) && polls < 400) begin
+          wait_cycles(1);
+          polls++;
+        end
+        if (polls >= 400)
+          fail($sformatf("no fetch for the miss to bucket %0d", b));
+        fabric.latency_min = 40;
+        fabric.latency_max = 60;
+        push_lookup(dirty_segment, 4'd3);
+        polls = 0;
+        while ((host_queue.size() > 0 || host_lk_valid || model.has_pending(dirty_segment)) && polls < 1000) begin
+          wait_cycles(1);
+          polls++;
+        end
+        if (polls >= 1000)
+          fail($sformatf("lookup of the dirty segment of bucket %0d not answered", b));
+        fabric.send_update(dirty_segment, 4'd9, 26'(32'h2C0_0000 + b), cycle);
+        wait_cycles(20);
+        if (fabric.writeback_cycle.exists(dirty_segment))
+          fabric.writeback_cycle.delete(dirty_segment);
+      end
+
       // old owner stops once its updates are all taken
       fabric.stop_updates(b);
       refresh_update_targets();
@@ -1200,33 +1466,95 @@ module l2p_tb;
       end
       if (polls >= 2000)
         fail($sformatf("updates of bucket %0d not taken", b));
-      wait_cycles(20);
+      wait_cycles(10);
 
-      // advance with a miss in flight
-      fresh = make_segment(3, 63, b % 16, 900 + b);
-      push_lookup(fresh, 4'd6);
-      wait_cycles(6);
-      fabric.pointer_write(b, cycle);
+      // A miss resolved before the advance waits behind eight slow misses
+      // that hold every miss slot of the slice, so its way is allocated after
+      // the POINTER write.
+      if (b % 2 == 1) begin
+        auto_lookups = 0;
+        fabric.latency_min = 300;
+        fabric.latency_max = 320;
+        for (int k = 0; k < 8; k++)
+          push_lookup(make_segment(3, 50, 0, 3000 + 10 * b + k), 4'd0);
+        wait_cycles(10);
+        push_lookup(fresh, 4'd6);
+        polls = 0;
+        while (!model.has_pending(fresh) && polls < 200) begin
+          wait_cycles(1);
+          polls++;
+        end
+        if (polls >= 200)
+          fail($sformatf("miss to bucket %0d not accepted before the advance", b));
+        wait_cycles(10);
+        fabric.latency_min = 40;
+        fabric.latency_max = 60;
+      end
+
+      // advance, then write-backs go to the new owner
+      pointer_cycle = cycle;
+      fabric.pointer_write(b, new_owner[b], cycle);
       reg_write(REG_POINTER, b + 1);
-      polls = 0;
-      do begin
-        reg_read(REG_STATUS, data);
-        polls++;
-      end while (data[STATUS_BUSY] === 1'b1 && polls < 400);
-      if (polls >= 400)
-        fail($sformatf("busy stuck after the advance past bucket %0d", b));
+      auto_lookups = b % 2;
+      wait_not_busy(fresh, b % 2 == 0, 400, $sformatf("advance past bucket %0d", b));
+      fabric.busy_cleared(b);
+      busy_clear_cycle = cycle;
+
+      // a flush before the map moves sends the bucket's dirty segments to the new owner
+      if (b % 2 == 0) begin
+        flush_and_wait($sformatf("flush before the move of bucket %0d", b));
+        polls = 0;
+        while (fabric.writeback_expect != 0 && polls < 200) begin
+          wait_cycles(1);
+          polls++;
+        end
+        // A victim choice may have written the segment back before the advance.
+        if (fabric.writeback_cycle.exists(dirty_segment) && fabric.writeback_cycle[dirty_segment] < busy_clear_cycle)
+          $display("rebalance: bucket %0d lost its dirty segment to an eviction before busy cleared", b);
+        else if (fabric.write_through_cycle.exists({dirty_segment, 4'd9, 26'(32'h2C0_0000 + b)}))
+          $display("rebalance: bucket %0d had its segment evicted when its update arrived", b);
+        else if (fabric.early_returns[b].size() == 0)
+          fail($sformatf("no write-back of bucket %0d reached the new owner before the move", b));
+        else begin
+          $display("rebalance: bucket %0d written back to its new owner before its move", b);
+          early_moves++;
+        end
+        auto_lookups = 1;
+      end
+      wait_cycles(10);
 
       // map move, held miss, handover
       fabric.move_bucket(b, new_owner[b], cycle);
       push_lookup(fresh, 4'd7);
+      push_lookup(dirty_segment, 4'd9);
       push_lookup(make_segment(3, 63, b % 16, 1900 + b), 4'd8);
+      if (b % 2 == 1)
+        flush_and_wait($sformatf("flush after the move of bucket %0d", b));
       wait_cycles(30);
       fabric.handover_write(b);
       reg_write(REG_HANDOVER, b + 1);
+
+      // A held miss that went to the old owner was resolved before the
+      // write, however long it queued, so busy had to outlast its request.
+      if (b % 2 == 1) begin
+        wait_cycles(100);
+        if (!model.first_answer_cycle.exists(fresh))
+          fail($sformatf("advance past bucket %0d: the held miss was never answered", b));
+        else if (model.first_answer_dest[fresh] != old_owner[b])
+          $display("rebalance: bucket %0d held miss resolved after the POINTER write", b);
+        else if (model.first_answer_cycle[fresh] > busy_clear_cycle)
+          fail($sformatf("advance past bucket %0d: busy read clear at cycle %0d before the request at cycle %0d of a lookup resolved under the old pointer",
+                         b, busy_clear_cycle, model.first_answer_cycle[fresh]));
+        else
+          $display("rebalance: bucket %0d held miss resolved before the POINTER write", b);
+      end
       resident.push_back(fresh);
       refresh_update_targets();
       wait_cycles(100);
     end
+
+    if (early_moves == 0)
+      fail("no bucket was written back to its new owner before its move");
 
     // the flip
     wait_cycles(20);
@@ -1238,6 +1566,40 @@ module l2p_tb;
     wait_cycles(400);
     auto_lookups = 0;
     auto_updates = 0;
+    drain(20000, "after the flip");
+
+    // a kept update crosses a core reset and a move that the new owner's sync precedes
+    kept_bucket  = 0 * 1024 + 2 * 16 + 5;
+    kept_segment = make_segment(0, 2, 5, 77);
+    program_owner(1, kept_bucket, 9);
+    program_owner(0, kept_bucket, 2);
+    fabric.set_holder(kept_bucket, 9);
+    push_lookup(kept_segment, 4'd0);
+    drain(4000, "kept update warm-up");
+    fabric.send_update(kept_segment, 4'd4, 26'h2D1_2345, cycle);
+    wait_cycles(30);
+    push_lookup(kept_segment, 4'd4);
+    drain(4000, "kept update applied");
+    fabric.sync_hold_at = 3;
+    core_reset_pulse(16);
+    restore(1, kept_bucket, kept_bucket);
+    fabric.stop_updates(kept_bucket);
+    fabric.pointer_write(kept_bucket, 2, cycle);
+    reg_write(REG_POINTER, kept_bucket + 1);
+    wait_not_busy(kept_segment, 0, 100, "advance with the syncs held");
+    fabric.busy_cleared(kept_bucket);
+    if (fabric.sync_index != 3)
+      fail($sformatf("kept update case not reached: the next sync is to controller %0d", fabric.sync_index));
+    fabric.move_bucket(kept_bucket, 2, cycle);
+    fabric.sync_hold_at = -1;
+    wait_synced();
+    enable_lookups();
+    fabric.handover_write(kept_bucket);
+    reg_write(REG_HANDOVER, kept_bucket + 1);
+    push_lookup(kept_segment, 4'd4);
+    drain(4000, "kept update after the move");
+    fabric.send_update(kept_segment, 4'd4, 26'h2D6_789A, cycle);
+    wait_cycles(30);
     final_audit("rebalance");
   endtask
 

@@ -1,0 +1,7 @@
+--timescale 1ns/1ps
+rtl/l2p_pkg.sv
+rtl/l2p_slice_pkg.sv
+-y rtl
+-y models
++libext+.sv+.v
+tests/reset_x_tb.sv
