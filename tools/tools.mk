@@ -25,3 +25,20 @@ SYNTH_RUN      = $(SYNTH_EXE) tools/synth.tcl
 LAYOUT_EXE    := $(shell command -v laypnr)
 LAYOUT_RUN     = $(LAYOUT_EXE) -exit -no_init -threads 8
 export OPENROAD_EXE := $(LAYOUT_EXE)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The layout tool's tree builder spends skew on data paths unless it is
+# bounded, so every level gets the same skew limit (ps).
+export CTS_TOOL_ARGS := -max_skew 30
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+# Flat timing and the placed views run beside other work, on four threads.
+# The simulator and the equivalence checker are called through scripts that
+# hold their options.
+CHECK_LAYOUT_RUN  = $(LAYOUT_EXE) -exit -no_init -threads 4
+SIMULATE         := tools/simulate.sh
+EQUIV            := tools/equiv.sh
