@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis and placement of the slice and the top
+# flow.mk : layout flow of the slice and the top, to GDS
 # ============================================================================
 
 # A stage is redone when the content of its inputs changes: each stage
@@ -10,6 +10,7 @@ FLOW_BUILD   := build
 CONTENT_KEY  := scripts/content_key.sh
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_VARIANT := base
+FLOW_LEVELS  := l2p_slice l2p_top
 
 .PHONY: FORCE
 FORCE:
@@ -37,11 +38,13 @@ l2p_slice_MACRO_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram_256x128.li
 l2p_top_MACRO_LIBS   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # ----------------------------------------------------------------------------
-# Slice abstract for the top
+# Routed slice views for the top
 # ----------------------------------------------------------------------------
-SLICE_ABSTRACT := $(FLOW_BUILD)/l2p_slice/abstract
-l2p_top_VIEWS   = $(SLICE_ABSTRACT)/l2p_slice.lef $(SLICE_ABSTRACT)/l2p_slice_slow.lib $(SLICE_ABSTRACT)/l2p_slice_fast.lib
-SLICE_VIEWS     = $(l2p_top_VIEWS) $(SLICE_ABSTRACT)/l2p_slice_typical.lib
+SLICE_ABSTRACT := $(FLOW_BUILD)/l2p_slice/views
+l2p_top_VIEWS   = $(SLICE_ABSTRACT)/l2p_slice.lef $(SLICE_ABSTRACT)/l2p_slice_slow.lib \
+                  $(SLICE_ABSTRACT)/l2p_slice_fast.lib $(SLICE_ABSTRACT)/l2p_slice.gds
+SLICE_VIEWS     = $(SLICE_ABSTRACT)/l2p_slice.lef $(SLICE_ABSTRACT)/l2p_slice_slow.lib \
+                  $(SLICE_ABSTRACT)/l2p_slice_fast.lib $(SLICE_ABSTRACT)/l2p_slice_typical.lib
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -56,7 +59,7 @@ $(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
 $(1)_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
                   WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) FLOW_VARIANT=$(FLOW_VARIANT) \
-                  SDC_FILE=$(abspath $$($(1)_SDC)) \
+                  SDC_FILE=$(abspath $$($(1)_SDC)) LEVEL_SDC=$(abspath $$($(1)_SDC)) \
                   DONT_USE_CELLS="$(DONT_USE_LIST)"
 
 $$($(1)_DIR)/synth.key: FORCE
@@ -84,20 +87,59 @@ $$($(1)_DIR)/floorplan.done: $$($(1)_DIR)/floorplan.key
 
 $$($(1)_DIR)/place.key: $$($(1)_DIR)/floorplan.key FORCE
 	@$(CONTENT_KEY) $$@ $$< flow/$(1)/pins.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
-	  flow/common/place_report.tcl
+	  flow/common/stage_report.tcl
 
 $$($(1)_DIR)/place.done: $$($(1)_DIR)/place.key $$($(1)_DIR)/floorplan.done
-	rm -f $$($(1)_RESULTS)/3_*
+	rm -f $$($(1)_RESULTS)/[3-6]_*
 	$$($(1)_ORFS) do-place
-	$$($(1)_ORFS) PLACE_REPORT_DIR=$(abspath $$($(1)_DIR)) \
-	  run RUN_SCRIPT=$(abspath flow/common/place_report.tcl)
+	$$($(1)_ORFS) REPORT_STAGE=place REPORT_DIR=$(abspath $$($(1)_DIR)) \
+	  run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl)
 	cp $$($(1)_RESULTS)/scan_chains.txt $$($(1)_DIR)/scan_chains.txt
 	touch $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+# Clock tree with setup and hold repair, then global routing with its
+# repair. Each stage keeps its database in the results folder.
+$$($(1)_DIR)/cts.key: $$($(1)_DIR)/place.key FORCE
+	@$(CONTENT_KEY) $$@ $$< flow/common/cts_prepare.tcl flow/common/cts_repair.tcl tools/tools.mk
+
+$$($(1)_DIR)/cts.done: $$($(1)_DIR)/cts.key $$($(1)_DIR)/place.done
+	rm -f $$($(1)_RESULTS)/[4-6]_*
+	$$($(1)_ORFS) do-cts
+	touch $$@
+
+$$($(1)_DIR)/grt.done: $$($(1)_DIR)/cts.done
+	rm -f $$($(1)_RESULTS)/[5-6]_*
+	$$($(1)_ORFS) do-grt
+	touch $$@
+
+# Detailed routing and filler cells. The router's own report of the
+# violations left stays in the reports folder for the route check.
+$$($(1)_DIR)/route.done: $$($(1)_DIR)/grt.done
+	rm -f $$($(1)_RESULTS)/5_2_* $$($(1)_RESULTS)/5_3_* $$($(1)_RESULTS)/5_route* $$($(1)_RESULTS)/6_*
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+# Extraction, the final database and DEF, the GDS merge, and the routed
+# report. The routed DEF, netlist and SPEF are copied beside the reports,
+# where sign-off and the flat timing read them.
+$$($(1)_DIR)/gds.done: $$($(1)_DIR)/route.done
+	rm -f $$($(1)_RESULTS)/6_*
+	$$($(1)_ORFS) do-finish do-gds
+	$$($(1)_ORFS) REPORT_STAGE=route REPORT_DIR=$(abspath $$($(1)_DIR)) REPORT_VIEWS=$(abspath $(SLICE_ABSTRACT)) \
+	  run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl)
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_DIR)/routed.def
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_DIR)/routed.v
+	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_DIR)/routed.spef
+	touch $$@
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) gds-$(1)
 synth-$(1): $$($(1)_DIR)/synth.v
 floorplan-$(1): $$($(1)_DIR)/floorplan.done
 place-$(1): $$($(1)_DIR)/place.done
+cts-$(1): $$($(1)_DIR)/cts.done
+grt-$(1): $$($(1)_DIR)/grt.done
+route-$(1): $$($(1)_DIR)/route.done
+gds-$(1): $$($(1)_DIR)/gds.done
 endef
 
 $(eval $(call LEVEL_STAGES,l2p_slice))
@@ -106,25 +148,53 @@ $(eval $(call LEVEL_STAGES,l2p_top))
 $(l2p_top_DIR)/floorplan.key: $(l2p_top_VIEWS)
 
 # ----------------------------------------------------------------------------
-# Slice abstract
+# Slice views from the routed slice
 # ----------------------------------------------------------------------------
-# A LEF and one timing view a corner, each corner in a session of its own,
-# from the placed slice. The top's flow reads the slow and fast views, and
-# sign-off the typical one too. Views from the routed slice replace these
-# later.
+# A LEF abstract and one timing view a corner, each corner in a session of
+# its own, then the GDS, netlist and SPEF that the top and sign-off read.
+# The top's flow reads the slow and fast views, and sign-off the typical
+# one too.
 
-$(SLICE_ABSTRACT)/abstract.key: $(l2p_slice_DIR)/place.key FORCE
-	@$(CONTENT_KEY) $@ $< flow/common/abstract.tcl
+$(SLICE_ABSTRACT)/views.key: $(l2p_slice_DIR)/cts.key FORCE
+	@$(CONTENT_KEY) $@ $< flow/common/views.tcl
 
-$(SLICE_VIEWS) &: $(SLICE_ABSTRACT)/abstract.key $(l2p_slice_DIR)/place.done
+$(SLICE_VIEWS) $(SLICE_ABSTRACT)/l2p_slice.gds &: $(SLICE_ABSTRACT)/views.key $(l2p_slice_DIR)/gds.done
 	mkdir -p $(SLICE_ABSTRACT)
 	for corner in slow typical fast; do \
-	  $(l2p_slice_ORFS) CORNERS=$$corner ABSTRACT_DIR=$(abspath $(SLICE_ABSTRACT)) \
-	    run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) || exit 1; \
+	  $(l2p_slice_ORFS) CORNERS=$$corner VIEWS_DIR=$(abspath $(SLICE_ABSTRACT)) \
+	    run RUN_SCRIPT=$(abspath flow/common/views.tcl) || exit 1; \
+	done
+	cp $(l2p_slice_RESULTS)/6_final.gds $(SLICE_ABSTRACT)/l2p_slice.gds
+	cp $(l2p_slice_RESULTS)/6_final.v $(SLICE_ABSTRACT)/l2p_slice.v
+	cp $(l2p_slice_RESULTS)/6_final.spef $(SLICE_ABSTRACT)/l2p_slice.spef
+
+.PHONY: views-l2p_slice abstract-l2p_slice
+views-l2p_slice: $(SLICE_VIEWS) $(SLICE_ABSTRACT)/l2p_slice.gds
+abstract-l2p_slice: views-l2p_slice
+
+# ----------------------------------------------------------------------------
+# Route check
+# ----------------------------------------------------------------------------
+# Fails on an unrouted net, or on a violation that the router left and
+# signoff/pending does not list for that level.
+
+.PHONY: route-check route-check-bad
+route-check: gds-l2p_slice gds-l2p_top
+	for level in $(FLOW_LEVELS); do \
+	  CHECK_LEVEL=$$level CHECK_SUMMARY=$(FLOW_BUILD)/$$level/route_summary.txt CHECK_PENDING=signoff/pending \
+	    CHECK_DRC=$(FLOW_BUILD)/$$level/reports/asap7/$$level/$(FLOW_VARIANT)/5_route_drc.rpt \
+	    tclsh flow/common/route_check.tcl || exit 1; \
 	done
 
-.PHONY: abstract-l2p_slice
-abstract-l2p_slice: $(SLICE_VIEWS)
+# The check must fail on a summary with unrouted nets and unlisted
+# router violations.
+route-check-bad:
+	if CHECK_LEVEL=l2p_slice CHECK_SUMMARY=tests/cases/route_bad/route_summary.txt CHECK_PENDING=signoff/pending \
+	     CHECK_DRC=tests/cases/route_bad/5_route_drc.rpt tclsh flow/common/route_check.tcl; then \
+	  echo "route-check-bad: the check passed a bad route"; exit 1; \
+	else \
+	  echo "route-check-bad: the check failed as it must"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Floorplan check and pictures
@@ -154,7 +224,8 @@ check-floorplan-bad: place-l2p_slice
 	  echo "check-floorplan-bad: the check failed as it must"; \
 	fi
 
-pictures: doc/images/l2p_slice_placed.png doc/images/l2p_top_placed.png
+pictures: doc/images/l2p_slice_placed.png doc/images/l2p_top_placed.png \
+          doc/images/l2p_slice_routed.png doc/images/l2p_top_routed.png
 
 .PRECIOUS: $(FLOW_BUILD)/%/picture.key
 $(FLOW_BUILD)/%/picture.key: $(FLOW_BUILD)/%/place.key FORCE
@@ -163,5 +234,15 @@ $(FLOW_BUILD)/%/picture.key: $(FLOW_BUILD)/%/place.key FORCE
 doc/images/%_placed.png: $(FLOW_BUILD)/%/picture.key $(FLOW_BUILD)/%/place.done
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/$*/placed.def \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) $(wildcard $(SLICE_ABSTRACT)/l2p_slice.lef)" \
+	  PICTURE_FILE=$@ openroad -exit -no_init -threads 8 flow/common/picture.tcl
+
+.PRECIOUS: $(FLOW_BUILD)/%/routed_picture.key
+$(FLOW_BUILD)/%/routed_picture.key: $(FLOW_BUILD)/%/gds.done FORCE
+	@$(CONTENT_KEY) $@ $(FLOW_BUILD)/$*/routed.def flow/common/picture.tcl
+
+doc/images/%_routed.png: $(FLOW_BUILD)/%/routed_picture.key
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/$*/routed.def PICTURE_ROUTED=1 \
 	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) $(wildcard $(SLICE_ABSTRACT)/l2p_slice.lef)" \
 	  PICTURE_FILE=$@ openroad -exit -no_init -threads 8 flow/common/picture.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : layout picture of a placed level
+# picture.tcl : layout picture of a placed or routed level
 # ============================================================================
 
 foreach lef $::env(PICTURE_LEFS) {
@@ -7,8 +7,13 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros with their outlines; wires and the grid stay hidden.
+# A placed level shows cells and macros with their outlines. A routed one
+# shows its signal wiring too, with the supply grid and fill cells hidden
+# so that the wires stay readable.
 set hidden {Layers/* Nets/*}
+if { [info exists ::env(PICTURE_ROUTED)] } {
+  set hidden {Nets/Power Nets/Ground Misc/Instances/Physical}
+}
 set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]

@@ -58,4 +58,21 @@ export POST_DETAIL_PLACE_TCL = $(dir $(DESIGN_CONFIG))../common/place_repair.tcl
 export PLACE_DENSITY         = 0.65
 export TNS_END_PERCENT       = 100
 export SETUP_SLACK_MARGIN    = 0
-export HOLD_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN     = 20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Timing is repaired in POST_CTS_TCL, after the constraints are read again
+# so that the port budgets follow the tree.
+export PRE_CTS_TCL            = $(dir $(DESIGN_CONFIG))../common/cts_prepare.tcl
+export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))../common/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUFFERS            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list {$(CTS_BUFFERS)} $(CTS_TOOL_ARGS)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS    = 1

@@ -13,16 +13,19 @@ export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 
-# The slices come in as the placed slice's abstract, one view a corner.
+# The slices come in as the routed slice's views, one timing view a
+# corner, and its GDS is merged into the top's.
+SLICE_VIEWS_DIR        = $(WORK_HOME)/../l2p_slice/views
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(WORK_HOME)/../l2p_slice/abstract/l2p_slice_slow.lib
+                         $(SLICE_VIEWS_DIR)/l2p_slice_slow.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-                         $(WORK_HOME)/../l2p_slice/abstract/l2p_slice.lef
+                         $(SLICE_VIEWS_DIR)/l2p_slice.lef
+export ADDITIONAL_GDS  = $(SLICE_VIEWS_DIR)/l2p_slice.gds
 
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(WORK_HOME)/../l2p_slice/abstract/l2p_slice_slow.lib
+                         $(SLICE_VIEWS_DIR)/l2p_slice_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(WORK_HOME)/../l2p_slice/abstract/l2p_slice_fast.lib
+                         $(SLICE_VIEWS_DIR)/l2p_slice_fast.lib
 export ADDER_MAP_FILE  =
 
 export NUM_CORES       = 8
@@ -57,4 +60,26 @@ export POST_DETAIL_PLACE_TCL = $(dir $(DESIGN_CONFIG))../common/place_repair.tcl
 export PLACE_DENSITY         = 0.60
 export TNS_END_PERCENT       = 100
 export SETUP_SLACK_MARGIN    = 0
-export HOLD_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN     = 20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree balances each slice's clock pin against the top's registers by
+# the insertion delay in the slice's view, so the pin is reached early.
+# Timing is repaired in POST_CTS_TCL, after the constraints are read again
+# so that the port budgets follow the tree.
+export PRE_CTS_TCL            = $(dir $(DESIGN_CONFIG))../common/cts_prepare.tcl
+export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))../common/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUFFERS            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list {$(CTS_BUFFERS)} $(CTS_TOOL_ARGS)
+
+# ----------------------------------------------------------------------------
+# Routing and final report
+# ----------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, which stops the final
+# report's drop analysis, so the mesh layers get their values first.
+export PRE_FINAL_REPORT_TCL   = $(dir $(DESIGN_CONFIG))mesh_rc.tcl
+export SKIP_REPORT_METRICS    = 1

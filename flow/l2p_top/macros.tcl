@@ -16,13 +16,12 @@ proc macros_of { master_name } {
   return [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $found]
 }
 
-# Snap x to the site grid of the core and y to the M4 track pitch.
-proc place_at { inst x y orient } {
-  set core [[ord::get_db_block] getCoreArea]
-  set site_width 54
-  set m4_pitch 48
-  set x [expr { [$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width }]
-  set y [expr { ($y / $m4_pitch) * $m4_pitch }]
+# Snap x and y down to the given grids. Each level's tracks start at the
+# same offsets, so a macro whose origin lies on a multiple of its pin
+# layers' pitches keeps every pin on a track.
+proc place_at { inst x y orient x_grid y_grid } {
+  set x [expr { ($x / $x_grid) * $x_grid }]
+  set y [expr { ($y / $y_grid) * $y_grid }]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
@@ -38,7 +37,10 @@ if { [llength $slices] != 4 || [llength $owners] != 2 } {
 # Slice column
 # ----------------------------------------------------------------------------
 # u_slice0 southmost. The column is centred between the two strips, with
-# 10 um channels and the rest of the height shared above and below.
+# 10 um channels and the rest of the height shared above and below. The
+# slice's side pins are on M4 and M6 and its scan pins on M5, so its
+# origin keeps to 192 nm in y (the M4 and M6 pitches) and to 432 nm in x
+# (the M5 pitch and the site width).
 
 set channel      [expr { 10 * $dbu }]
 set slice_width  [[[lindex $slices 0] getMaster] getWidth]
@@ -48,7 +50,7 @@ set column_height [expr { 4 * $slice_height + 3 * $channel }]
 set slice_x [expr { [$core xMin] + ([$core dx] - $slice_width) / 2 }]
 set slice_y [expr { [$core yMin] + ([$core dy] - $column_height) / 2 }]
 foreach slice $slices {
-  place_at $slice $slice_x $slice_y R0
+  place_at $slice $slice_x $slice_y R0 432 192
   set slice_y [expr { $slice_y + $slice_height + $channel }]
 }
 
@@ -61,5 +63,5 @@ foreach slice $slices {
 set owner_height [[[lindex $owners 0] getMaster] getHeight]
 set gap          [expr { 2 * $dbu }]
 set middle       [expr { [$core yMin] + [$core dy] / 2 }]
-place_at [lindex $owners 0] [$core xMin] [expr { $middle - $gap / 2 - $owner_height }] MY
-place_at [lindex $owners 1] [$core xMin] [expr { $middle + $gap / 2 }] MY
+place_at [lindex $owners 0] [$core xMin] [expr { $middle - $gap / 2 - $owner_height }] MY 54 48
+place_at [lindex $owners 1] [$core xMin] [expr { $middle + $gap / 2 }] MY 54 48
