@@ -131,7 +131,11 @@ module l2p_slice_map_in (
 
     assign queue[i] = stored;
 
-    assign queued[i]     = 3'(2'(i) - read_pointer) < count;
+    // Distance from the head, modulo the depth
+    logic [1:0] offset;
+
+    assign offset        = 2'(i) - read_pointer;
+    assign queued[i]     = {1'b0, offset} < count;
     assign queued_row[i] = {stored.hash, stored.entry[3:2]};
   end
 

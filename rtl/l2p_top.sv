@@ -122,6 +122,7 @@ module l2p_top
   logic [3:0]                    mi_valid;
   logic [3:0][BEAT_W-1:0]        mi_data;
   logic [3:0][33:0]              mi_hash;
+  logic                          update_waiting;
   logic [3:0]                    mi_credit;
   logic [3:0]                    mo_valid;
   logic [3:0][BEAT_W-1:0]        mo_data;
@@ -158,40 +159,42 @@ module l2p_top
     .WIDTH (LOOKUP_W),
     .DEPTH (4)
   ) u_ingress (
-    .clk        (clk),
-    .reset      (core_reset),
-    .scan_en    (scan_en),
-    .accept     (lookups_open),
-    .in_valid   (host_lk_valid),
-    .in_ready   (host_lk_ready),
-    .in_data    (host_lk_data),
-    .pop        (go),
-    .head_valid (head_valid),
-    .head_data  (head_data)
+    .clk          (clk),
+    .reset        (core_reset),
+    .scan_en      (scan_en),
+    .accept       (lookups_open),
+    .in_valid     (host_lk_valid),
+    .in_ready     (host_lk_ready),
+    .in_data      (host_lk_data),
+    .pop          (go),
+    .head_valid   (head_valid),
+    .second_valid (),
+    .head_data    (head_data)
   );
 
   // Hash stage
   l2p_top_hash_stage u_hash_stage (
-    .clk           (clk),
-    .reset         (core_reset),
-    .scan_en       (scan_en),
-    .head_valid    (head_valid),
-    .head_data     (head_data),
-    .go            (go),
-    .pointer       (pointer),
-    .handover      (handover),
-    .epoch         (epoch),
-    .phase         (phase),
-    .table_hold    (table_hold),
-    .table_row     (table_row),
-    .lk_credit     (lk_credit),
-    .lk_valid      (lk_valid),
-    .lk_data       (lk_data),
-    .resolve_valid (resolve_valid),
-    .resolve_phase (resolve_phase),
-    .resolve_table (resolve_table),
-    .resolve_slice (resolve_slice),
-    .resolve_entry (resolve_entry)
+    .clk            (clk),
+    .reset          (core_reset),
+    .scan_en        (scan_en),
+    .head_valid     (head_valid),
+    .head_data      (head_data),
+    .go             (go),
+    .pointer        (pointer),
+    .handover       (handover),
+    .epoch          (epoch),
+    .phase          (phase),
+    .table_hold     (table_hold),
+    .update_waiting (update_waiting),
+    .table_row      (table_row),
+    .lk_credit      (lk_credit),
+    .lk_valid       (lk_valid),
+    .lk_data        (lk_data),
+    .resolve_valid  (resolve_valid),
+    .resolve_phase  (resolve_phase),
+    .resolve_table  (resolve_table),
+    .resolve_slice  (resolve_slice),
+    .resolve_entry  (resolve_entry)
   );
 
   // Owner tables
@@ -322,18 +325,19 @@ module l2p_top
   );
 
   l2p_top_mapin u_mapin (
-    .clk          (clk),
-    .reset        (core_reset),
-    .scan_en      (scan_en),
-    .fab_mi_valid (fab_mi_valid),
-    .fab_mi_ready (fab_mi_ready),
-    .fab_mi_data  (fab_mi_data),
-    .sync_sent    (sync_sent),
-    .synced       (synced),
-    .mi_credit    (mi_credit),
-    .mi_valid     (mi_valid),
-    .mi_data      (mi_data),
-    .mi_hash      (mi_hash)
+    .clk            (clk),
+    .reset          (core_reset),
+    .scan_en        (scan_en),
+    .fab_mi_valid   (fab_mi_valid),
+    .fab_mi_ready   (fab_mi_ready),
+    .fab_mi_data    (fab_mi_data),
+    .sync_sent      (sync_sent),
+    .synced         (synced),
+    .mi_credit      (mi_credit),
+    .mi_valid       (mi_valid),
+    .mi_data        (mi_data),
+    .mi_hash        (mi_hash),
+    .update_waiting (update_waiting)
   );
 
   l2p_top_mapout u_mapout (

@@ -20,6 +20,7 @@ module l2p_top_hash_stage
   input  logic                       epoch,
   input  logic                       phase,
   input  logic                       table_hold,
+  input  logic                       update_waiting,
   output logic [7:0]                 table_row,
 
   // Slice lookup ports
@@ -53,12 +54,24 @@ module l2p_top_hash_stage
   assign slice     = hash[35:34];
   assign table_row = hash[35:28];
 
+  // Map-in hold, registered again beside the ingress since the map-in
+  // buffer stands in the east strip
+  logic update_hold;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_hold <= 1'b0;
+    end else begin
+      update_hold <= update_waiting;
+    end
+  end
+
   // Hold window and table choice
   assign below_pointer  = ({1'b0, bucket} < pointer);
   assign below_handover = ({1'b0, bucket} < handover);
   assign held           = below_pointer && !below_handover;
 
-  assign go = head_valid && credit_available[slice] && !held && !table_hold;
+  assign go = head_valid && credit_available[slice] && !held && !table_hold && !update_hold;
 
   // Lookup credits
   for (genvar k = 0; k < 4; k++) begin : g_credit

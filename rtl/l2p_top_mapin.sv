@@ -22,10 +22,14 @@ module l2p_top_mapin
   input  logic [3:0]                mi_credit,
   output logic [3:0]                mi_valid,
   output logic [3:0][BEAT_W-1:0]    mi_data,
-  output logic [3:0][33:0]          mi_hash
+  output logic [3:0][33:0]          mi_hash,
+
+  // Lookup hold while an UPDATE waits
+  output logic                      update_waiting
 );
 
   logic              head_valid;
+  logic              second_valid;
   logic [BEAT_W-1:0] head;
   logic              pop;
   logic [3:0]        beat_type;
@@ -45,16 +49,17 @@ module l2p_top_mapin
     .WIDTH (BEAT_W),
     .DEPTH (2)
   ) u_skid (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .accept     (1'b1),
-    .in_valid   (fab_mi_valid),
-    .in_ready   (fab_mi_ready),
-    .in_data    (fab_mi_data),
-    .pop        (pop),
-    .head_valid (head_valid),
-    .head_data  (head)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .accept       (1'b1),
+    .in_valid     (fab_mi_valid),
+    .in_ready     (fab_mi_ready),
+    .in_data      (fab_mi_data),
+    .pop          (pop),
+    .head_valid   (head_valid),
+    .second_valid (second_valid),
+    .head_data    (head)
   );
 
   // Head decode
@@ -76,6 +81,18 @@ module l2p_top_mapin
 
   // Only an UPDATE waits, and only for its own slice's credit
   assign pop = head_valid && !(is_update && !credit_available[update_slice]);
+
+  // An UPDATE taken from the fabric that waits here for its slice's credit
+  // is not yet visible to the slice's row check, so lookups stop at the
+  // hash stage meanwhile. A beat behind a waiting head may be an UPDATE
+  // too, so the hold lasts one cycle past the head's pop.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_waiting <= 1'b0;
+    end else begin
+      update_waiting <= head_valid && is_update && (!credit_available[update_slice] || second_valid);
+    end
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     logic              gated_clk;

@@ -15,6 +15,7 @@ module l2p_top_skid #(
   input  logic [WIDTH-1:0] in_data,
   input  logic             pop,
   output logic             head_valid,
+  output logic             second_valid,
   output logic [WIDTH-1:0] head_data
 );
 
@@ -27,7 +28,8 @@ module l2p_top_skid #(
 
   assign push       = in_valid && in_ready;
   assign count_next = count + COUNT_W'(push) - COUNT_W'(pop);
-  assign head_valid = (count != '0);
+  assign head_valid   = (count != '0);
+  assign second_valid = (count > COUNT_W'(1));
   assign head_data  = entry[0];
 
   // Occupancy and ready
