@@ -37,6 +37,19 @@ are named by their ``+test`` argument.
      - Slot costs are stated, each slice has an eight-lookup queue with
        credits, and order is kept per segment only.
      - ``+test=workload`` (``lookups_per_cycle``)
+   * - 25
+     - While ``fab_mo`` is held, write-throughs stop the slice's UPDATE
+       queue and the next UPDATE waits for a credit in the top's map-in
+       buffer, where the slice's row check cannot see it. The row check
+       also missed an UPDATE in entry 0 of the queue once the read pointer
+       had passed entry 0. A lookup accepted 16 cycles after such an
+       UPDATE's transfer returned the old PPA.
+     - high
+     - The row check counts queue entries modulo the queue depth, and the
+       top holds all lookups at the hash stage while an UPDATE waits in
+       the map-in buffer and for one cycle after.
+     - ``+test=update`` (UPDATEs behind write-throughs with ``fab_mo``
+       held)
    * - 3
      - Two back-to-back misses to one segment both allocate, and the
        second's whole-row tag write restores the first victim's tag over
@@ -208,3 +221,46 @@ model was written. Each is fixed in the specification and the interface.
        sequence number lets the first fill answer the second refetch.
      - The refetch waits for every beat of the dropped fill.
      - ``+test=full``, message model
+
+4 Later architecture change
+==========================
+
+A later change gave each UPDATE one read slot that gives way to new
+lookups for up to 12 cycles, with a row write that waits for a free cycle
+of the data port (Holt-L2P specification, Section 2.2). The sustained
+workload run of that change showed fault 24, and a directed case with
+``fab_mo`` held showed fault 25. Table 4 gives both.
+
+.. list-table:: Table 4 Faults found after the later architecture change
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The plan's lookup queue of eight for each slice leaves four entries
+       for bursts after the four-cycle credit loop. Under the sustained
+       workload with sequential runs of whole segments it fills, and
+       ingress stalls. The ``+test=workload`` run measured 2,999 lookups
+       in 3,000 cycles.
+     - high
+     - The lookup credit and the slice lookup queue are sixteen deep,
+       which leaves twelve entries for bursts. The sign-off bench check of
+       commit 20e5457 measures 3,000 lookups in 3,000 cycles.
+     - ``+test=workload`` (``lookups_per_cycle``)
+   * - 25
+     - While ``fab_mo`` is held, write-throughs stop the slice's UPDATE
+       queue and the next UPDATE waits for a credit in the top's map-in
+       buffer, where the slice's row check cannot see it. The row check
+       also missed an UPDATE in entry 0 of the queue once the read pointer
+       had passed entry 0. A lookup accepted 16 cycles after such an
+       UPDATE's transfer returned the old PPA.
+     - high
+     - The row check counts queue entries modulo the queue depth, and the
+       top holds all lookups at the hash stage while an UPDATE waits in
+       the map-in buffer and for one cycle after.
+     - ``+test=update`` (UPDATEs behind write-throughs with ``fab_mo``
+       held)

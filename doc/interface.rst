@@ -415,7 +415,7 @@ Port              Dir   Bits  Edge  Use
 ``lk_credit``     out   1     W     one pulse for each lookup that leaves the slice's lookup queue
 ``adv_valid``     in    1     W     owner rewrite: one pulse
 ``adv_data``      in    14    W     [13:10] new owner, [9:6] bucket[3:0], [5:0] set
-``adv_done``      out   1     W     one pulse when the rewrite is written
+``adv_done``      out   1     W     one pulse after the rewrite, once earlier map-out beats have left
 ``flush_start``   in    1     W     one pulse starts a flush
 ``flush_busy``    out   1     W     1 while a flush runs
 ``rq_valid``      out   1     E     request valid
@@ -441,7 +441,7 @@ reset.
 ============  ===================  =====  ==============================================
 Credit        Held by              Depth  Returned when
 ============  ===================  =====  ==============================================
-lookup        top, for each slice  8      a lookup leaves the slice's lookup queue
+lookup        top, for each slice  16     a lookup leaves the slice's lookup queue
 update        top, for each slice  4      an UPDATE leaves the slice's update queue
 request       slice                4      a request leaves the top's capture queue
 map-out       slice                8      a beat leaves the top's map-out queue

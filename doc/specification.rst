@@ -95,18 +95,52 @@ data and tag SRAMs.
 Operation                       Slots
 ==============================  =====================================================
 Lookup or replayed lookup       1 read
-UPDATE of a cached segment      1 read, 1 write three cycles later
-Miss                            1 tag write two cycles after its read, and 4
-                                write-back reads if the victim is dirty
+UPDATE of a cached segment      1 read of the tag row and every way, then 1 write
+                                three or more cycles later
+Replayed UPDATE                 1 read of its way, then 1 write three or more
+                                cycles later
+Miss                            1 tag read to choose the victim, 1 tag write
+                                three cycles later, and 4 write-back reads if
+                                the victim is dirty
 FILL                            4 data writes, one for each beat
 ==============================  =====================================================
 
-The slot arbiter grants in this order: fill writes, which hold their slot
-from the cycle the beat is registered, write-back reads, UPDATEs, replays,
-and new lookups last. A fill write and an UPDATE write may share a cycle,
-because they always address different ways. A new lookup is issued only
-when a miss slot, a victim way and a hold entry are free, so that it can be
-placed whatever its compare finds.
+Fill writes take the data port first, in the cycle after the row is
+registered (Section 3.2), and a due UPDATE row write takes it next, so a
+fill write and an UPDATE write never share a cycle. The remaining slot is
+granted in this order: replays, victim choices for waiting miss slots,
+UPDATEs that have waited 12 cycles or that the next lookup must not pass,
+write-back reads, flush steps, owner rewrites, new lookups, and last any
+other UPDATE. A new lookup is issued only when the request queue, the miss
+slots and the hold SRAM have room for it and for every lookup ahead of it
+in the pipeline, with one hold entry kept back for an UPDATE, so that it
+can be placed whatever its compare finds.
+
+An UPDATE takes one read slot, like a lookup, and its merged row waits in
+the update row register for a free cycle of the data port. The read and
+the write both give way to new lookups, so that a sequential run into the
+slice loses no slot to them, but each waits for at most 12 cycles
+(``UPDATE_WAIT``) while lookups are ready. After that the UPDATE queue
+drains ahead of new lookups, and the row write takes the next cycle that no
+fill write holds. The write also goes at once when any operation other than
+a new lookup needs the data port or the update row register. A read issued
+while the write waits takes the merged row from the update row register.
+There is one update row register, so the next UPDATE is issued only after
+the last row write.
+
+A lookup whose row (segment and ``lba[3:2]``) a queued UPDATE names is not
+issued before that UPDATE. Once an UPDATE has entered the update queue of
+its slice, every lookup issued after it therefore returns the new entry,
+whatever the wait of its slot or its row write.
+
+An UPDATE can also wait in the top's map-in buffer, when its slice has no
+update credit. That happens while ``fab_mo`` is held and write-throughs
+fill the slice's map-out queue, since the slice then stops taking UPDATEs.
+While an UPDATE waits there, and for one cycle after it leaves, the top
+holds every lookup at the hash stage, so that no lookup reaches a slice
+ahead of it. The hold is registered twice on its way from the east strip
+to the hash stage, and an UPDATE reaches the slice's queue two cycles
+after it leaves the buffer, ahead of any lookup released with it.
 
 A miss takes a miss slot and a victim way that is neither pending nor held,
 writes back the victim if it is dirty and then fetches. The fill's slot,
@@ -160,28 +194,42 @@ since its write uses a later slot.
 
 Uniform lookups spread over four slices cost each slice 0.25 read slots a
 cycle. One UPDATE every four cycles gives each slice one in 16 cycles at two
-slots, which adds 0.125. The load is 0.375 slots a cycle against one.
+slots, its read and its row write, which adds 0.125. The load is 0.375
+slots a cycle against one.
 
 A sequential run sends the 16 lookups of one segment to one slice in 16
-cycles. About one UPDATE reaches that slice in the same window, so the slice
-needs 18 slots and ends the run two lookups behind. The lookup queue in the
-top holds eight lookups for each slice. Four of them cover the credit loop
-(the slice's credit register, the top's capture register, the counter and
-the issue register beside the slice), so four remain for bursts, which
-absorbs two back-to-back runs into one slice. Order is kept per segment, so
-a full queue holds up ingress only while that slice catches up.
+cycles, and about one UPDATE reaches that slice in the same window. The
+UPDATE and its row write give way to the run (Section 2.2), so they
+normally take idle slots after it. UPDATEs take slots ahead of the run only
+once the oldest queued UPDATE has waited 12 cycles with lookups still
+ready, or when the next lookup names a queued UPDATE's row, and then two
+for each UPDATE. Back-to-back runs into one slice therefore fall behind by
+at most two lookups for each UPDATE that reaches the slice while they
+last, and the slice catches up once the lookups turn to other slices.
 
-Lookups that all fall on one segment are served at 16 in 18 cycles (0.89 a
-cycle) while UPDATEs stay uniform, and at two in three cycles when every
-UPDATE reaches that slice.
+Each slice holds a lookup queue of 16 entries, and the top holds a credit
+counter of the same depth for each slice. Four credits cover the credit
+loop (the hash register beside the slice, the slice input register, the
+slice's credit register and the top's credit capture register), so 12
+entries remain for bursts, enough for six UPDATEs that take their slots
+ahead of lookups. Order is kept per segment, so a full queue holds up
+ingress only while that slice catches up. With eight entries, four of them
+for bursts, the ``+test=workload`` bench run measured 2,999 lookups in
+3,000 cycles. With 16 the sign-off bench check of commit 20e5457 measures
+3,000 in 3,000 (Holt-L2P design review, Section 4).
+
+Lookups that all fall on one segment go to one slice, which serves one of
+them in every slot that no UPDATE takes. With UPDATEs uniform over the
+slices it serves 14 lookups in 16 cycles (0.875 a cycle), and one lookup in
+two cycles when every UPDATE reaches that slice.
 
 Table 4 gives the credit depths and the reason for each.
 
 =============  =====  ===============================================================
 Credit         Depth  Reason
 =============  =====  ===============================================================
-lookup         8      four-cycle credit loop at one a cycle, plus four for bursts
-update         4      four-cycle credit loop at the full map-in rate
+lookup         16     four-cycle credit loop at one a cycle, plus 12 for bursts
+update         4      four UPDATEs in flight to one slice, against one in 16 cycles
 request        4      four-cycle credit loop at one request a cycle
 map-out        8      one five-beat write-back group plus the three-cycle loop
 =============  =====  ===============================================================
@@ -189,13 +237,14 @@ map-out        8      one five-beat write-back group plus the three-cycle loop
 3.2 Fill latency
 ----------------
 
-A FILL beat present at the slice pins in one cycle is captured by the slice
-input register at edge F. Its header (slice, slot, sequence bit and the
-sync state of its controller) is checked and registered at F+1, the row is
-registered in the fill row register at F+2, and the data SRAM takes address,
-data and write enable at edge F+3. The fill latency is therefore 3 cycles
-from the slice pins to the SRAM write, and it is fixed for the ECO of
-Section 12.
+A FILL beat is presented at the slice pins by the top's stage register
+beside the slice, which has already checked the beat's slice and the sync
+state of its controller. The slice input register captures it at edge F.
+The slot and sequence bit are checked in the next cycle, the row is
+registered in the fill row register at F+1, and the data SRAM takes
+address, data and write enable at edge F+2. The fill latency is therefore
+3 cycles from the edge that presents the beat at the slice pins to the SRAM
+write, and it is fixed for the ECO of Section 12.
 
 4 Memories
 ==========
@@ -570,3 +619,9 @@ as complete only when none of that owner's UPDATEs is still in the fabric,
 tells the new owner of the move no later than the ``POINTER`` write, and
 starts the move only when the old owner has taken every beat sent to it,
 all of which the firmware must ensure.
+
+The pipeline model writes every UPDATE row at t+3. It contains neither
+the wait of up to 12 cycles of an UPDATE's read and row write (Section 2.2)
+nor the rule that a lookup does not pass a queued UPDATE of its row, so it
+does not cover a row write that waits while later reads forward from the
+update row register.
