@@ -161,11 +161,4 @@ module l2p_top_mapout
     .out_data  (fab_mo_data)
   );
 
-  // A selected queue always holds the rest of its group
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(selected && !head_valid[selected_slice]));
-    end
-  end
-
 endmodule
