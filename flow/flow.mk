@@ -43,8 +43,6 @@ l2p_top_MACRO_LIBS   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 SLICE_ABSTRACT := $(FLOW_BUILD)/l2p_slice/views
 l2p_top_VIEWS   = $(SLICE_ABSTRACT)/l2p_slice.lef $(SLICE_ABSTRACT)/l2p_slice_slow.lib \
                   $(SLICE_ABSTRACT)/l2p_slice_fast.lib $(SLICE_ABSTRACT)/l2p_slice.gds
-SLICE_VIEWS     = $(SLICE_ABSTRACT)/l2p_slice.lef $(SLICE_ABSTRACT)/l2p_slice_slow.lib \
-                  $(SLICE_ABSTRACT)/l2p_slice_fast.lib $(SLICE_ABSTRACT)/l2p_slice_typical.lib
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -107,7 +105,10 @@ $$($(1)_DIR)/cts.done: $$($(1)_DIR)/cts.key $$($(1)_DIR)/place.done
 	$$($(1)_ORFS) do-cts
 	touch $$@
 
-$$($(1)_DIR)/grt.done: $$($(1)_DIR)/cts.done
+$$($(1)_DIR)/grt.key: $$($(1)_DIR)/cts.key FORCE
+	@$(CONTENT_KEY) $$@ $$< flow/common/grt_repair.tcl
+
+$$($(1)_DIR)/grt.done: $$($(1)_DIR)/grt.key $$($(1)_DIR)/cts.done
 	rm -f $$($(1)_RESULTS)/[5-6]_*
 	$$($(1)_ORFS) do-grt
 	touch $$@
@@ -148,29 +149,42 @@ $(eval $(call LEVEL_STAGES,l2p_top))
 $(l2p_top_DIR)/floorplan.key: $(l2p_top_VIEWS)
 
 # ----------------------------------------------------------------------------
-# Slice views from the routed slice
+# Hand-off views of a routed level
 # ----------------------------------------------------------------------------
 # A LEF abstract and one timing view a corner, each corner in a session of
-# its own, then the GDS, netlist and SPEF that the top and sign-off read.
-# The top's flow reads the slow and fast views, and sign-off the typical
-# one too.
+# its own, then the GDS, netlist, SPEF and constraints. The top's flow reads
+# the slice's slow and fast views, sign-off the typical one too, and chip
+# integration those of the top.
 
-$(SLICE_ABSTRACT)/views.key: $(l2p_slice_DIR)/cts.key FORCE
-	@$(CONTENT_KEY) $@ $< flow/common/views.tcl
+define LEVEL_VIEWS
+$(1)_VIEWS_DIR := $(FLOW_BUILD)/$(1)/views
+$(1)_HANDOFF   := $$($(1)_VIEWS_DIR)/$(1).lef $$($(1)_VIEWS_DIR)/$(1)_slow.lib \
+                  $$($(1)_VIEWS_DIR)/$(1)_typical.lib $$($(1)_VIEWS_DIR)/$(1)_fast.lib \
+                  $$($(1)_VIEWS_DIR)/$(1).gds
 
-$(SLICE_VIEWS) $(SLICE_ABSTRACT)/l2p_slice.gds &: $(SLICE_ABSTRACT)/views.key $(l2p_slice_DIR)/gds.done
-	mkdir -p $(SLICE_ABSTRACT)
+$$($(1)_VIEWS_DIR)/views.key: $$($(1)_DIR)/grt.key FORCE
+	@mkdir -p $$($(1)_VIEWS_DIR)
+	@$(CONTENT_KEY) $$@ $$< flow/common/views.tcl
+
+$$($(1)_HANDOFF) &: $$($(1)_VIEWS_DIR)/views.key $$($(1)_DIR)/gds.done
 	for corner in slow typical fast; do \
-	  $(l2p_slice_ORFS) CORNERS=$$corner VIEWS_DIR=$(abspath $(SLICE_ABSTRACT)) \
+	  $$($(1)_ORFS) CORNERS=$$$$corner VIEWS_DIR=$$(abspath $$($(1)_VIEWS_DIR)) \
 	    run RUN_SCRIPT=$(abspath flow/common/views.tcl) || exit 1; \
 	done
-	cp $(l2p_slice_RESULTS)/6_final.gds $(SLICE_ABSTRACT)/l2p_slice.gds
-	cp $(l2p_slice_RESULTS)/6_final.v $(SLICE_ABSTRACT)/l2p_slice.v
-	cp $(l2p_slice_RESULTS)/6_final.spef $(SLICE_ABSTRACT)/l2p_slice.spef
+	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_VIEWS_DIR)/$(1).gds
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_VIEWS_DIR)/$(1).v
+	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_VIEWS_DIR)/$(1).spef
+	cp $$($(1)_SDC) $$($(1)_VIEWS_DIR)/$(1).sdc
 
-.PHONY: views-l2p_slice abstract-l2p_slice
-views-l2p_slice: $(SLICE_VIEWS) $(SLICE_ABSTRACT)/l2p_slice.gds
-abstract-l2p_slice: views-l2p_slice
+.PHONY: views-$(1)
+views-$(1): $$($(1)_HANDOFF)
+endef
+
+$(eval $(call LEVEL_VIEWS,l2p_slice))
+$(eval $(call LEVEL_VIEWS,l2p_top))
+
+.PHONY: views
+views: views-l2p_slice views-l2p_top
 
 # ----------------------------------------------------------------------------
 # Route check
@@ -224,8 +238,10 @@ check-floorplan-bad: place-l2p_slice
 	  echo "check-floorplan-bad: the check failed as it must"; \
 	fi
 
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) $(wildcard $(SLICE_ABSTRACT)/l2p_slice.lef)
+
 pictures: doc/images/l2p_slice_placed.png doc/images/l2p_top_placed.png \
-          doc/images/l2p_slice_routed.png doc/images/l2p_top_routed.png
+          doc/images/l2p_slice_routed.png doc/images/l2p_top_routed.png doc/images/l2p_top_small.png
 
 .PRECIOUS: $(FLOW_BUILD)/%/picture.key
 $(FLOW_BUILD)/%/picture.key: $(FLOW_BUILD)/%/place.key FORCE
@@ -234,15 +250,21 @@ $(FLOW_BUILD)/%/picture.key: $(FLOW_BUILD)/%/place.key FORCE
 doc/images/%_placed.png: $(FLOW_BUILD)/%/picture.key $(FLOW_BUILD)/%/place.done
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/$*/placed.def \
-	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) $(wildcard $(SLICE_ABSTRACT)/l2p_slice.lef)" \
+	  PICTURE_LEFS="$(PICTURE_LEFS)" \
 	  PICTURE_FILE=$@ openroad -exit -no_init -threads 8 flow/common/picture.tcl
 
 .PRECIOUS: $(FLOW_BUILD)/%/routed_picture.key
 $(FLOW_BUILD)/%/routed_picture.key: $(FLOW_BUILD)/%/gds.done FORCE
 	@$(CONTENT_KEY) $@ $(FLOW_BUILD)/$*/routed.def flow/common/picture.tcl
 
+# The README's picture of the routed top
+doc/images/l2p_top_small.png: doc/images/l2p_top_routed.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/l2p_top/routed.def PICTURE_ROUTED=1 PICTURE_WIDTH=360 \
+	  PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  PICTURE_FILE=$@ openroad -exit -no_init -threads 8 flow/common/picture.tcl
+
 doc/images/%_routed.png: $(FLOW_BUILD)/%/routed_picture.key
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/$*/routed.def PICTURE_ROUTED=1 \
-	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) $(wildcard $(SLICE_ABSTRACT)/l2p_slice.lef)" \
+	  PICTURE_LEFS="$(PICTURE_LEFS)" \
 	  PICTURE_FILE=$@ openroad -exit -no_init -threads 8 flow/common/picture.tcl

@@ -97,6 +97,13 @@ estimate_parasitics -placement
 # Setup and hold repair
 # ----------------------------------------------------------------------------
 repair_timing_helper
+
+# Hold buffers and resized drivers can leave slews over the limit, and the
+# stock flow repairs those only at global route. The scan enable tree is
+# repaired with its case analysis lifted, since a constant net has no slew.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

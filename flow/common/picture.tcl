@@ -12,10 +12,14 @@ read_def $::env(PICTURE_DEF)
 # so that the wires stay readable.
 set hidden {Layers/* Nets/*}
 if { [info exists ::env(PICTURE_ROUTED)] } {
-  set hidden {Nets/Power Nets/Ground Misc/Instances/Physical}
+  set hidden {Nets/Power Nets/Ground {Instances/Physical/Fill cell}}
 }
 set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options $::env(PICTURE_FILE)
+set width 1600
+if { [info exists ::env(PICTURE_WIDTH)] } {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE_FILE)

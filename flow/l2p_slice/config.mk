@@ -33,8 +33,8 @@ export NUM_CORES       = 8
 # Floorplan
 # ----------------------------------------------------------------------------
 # Outline at 63 % of the core for cells after the scan swap and macros.
-export DIE_AREA             = 0 0 244.296 130.680
-export CORE_AREA            = 2.16 2.16 242.136 128.520
+export DIE_AREA             = 0 0 244.296 135.000
+export CORE_AREA            = 2.16 2.16 242.136 132.840
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
@@ -60,6 +60,16 @@ export TNS_END_PERCENT       = 100
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 20
 
+# The port buffer step leaves out ports whose outside the constraints give
+# unless both directions are named, and sign-off wants a buffer at each.
+export BUFFER_PORTS_ARGS     = -inputs -outputs
+
+# Slew and load are repaired to 80 % of their limits, since sign-off's
+# extraction read slews up to 0.369 ns against the 0.32 ns limit on nets
+# that the flow had left within it.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -75,4 +85,5 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = $(dir $(DESIGN_CONFIG))../common/grt_repair.tcl
 export SKIP_REPORT_METRICS    = 1

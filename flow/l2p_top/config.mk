@@ -26,6 +26,8 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_2
                          $(SLICE_VIEWS_DIR)/l2p_slice_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(SLICE_VIEWS_DIR)/l2p_slice_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(SLICE_VIEWS_DIR)/l2p_slice_typical.lib
 export ADDER_MAP_FILE  =
 
 export NUM_CORES       = 8
@@ -35,8 +37,8 @@ export NUM_CORES       = 8
 # ----------------------------------------------------------------------------
 # Four slices in a column with 10 um channels, strips of about 30 um on
 # the west and east sides.
-export DIE_AREA             = 0 0 308.88 568.08
-export CORE_AREA            = 2.16 2.16 306.72 565.92
+export DIE_AREA             = 0 0 308.88 585.36
+export CORE_AREA            = 2.16 2.16 306.72 583.20
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
@@ -62,6 +64,16 @@ export TNS_END_PERCENT       = 100
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 20
 
+# The port buffer step leaves out ports whose outside the constraints give
+# unless both directions are named, and sign-off wants a buffer at each.
+export BUFFER_PORTS_ARGS     = -inputs -outputs
+
+# Slew and load are repaired to 80 % of their limits, since sign-off's
+# extraction read slews up to 0.369 ns against the 0.32 ns limit on nets
+# that the flow had left within it.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -82,4 +94,5 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # The platform gives M8 and M9 no resistance, which stops the final
 # report's drop analysis, so the mesh layers get their values first.
 export PRE_FINAL_REPORT_TCL   = $(dir $(DESIGN_CONFIG))mesh_rc.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(dir $(DESIGN_CONFIG))../common/grt_repair.tcl
 export SKIP_REPORT_METRICS    = 1
