@@ -25,14 +25,15 @@ include $(FLOW_INCLUDES)
 # ----------------------------------------------------------------------------
 
 # The verdict's exit code stops make on SIGNOFF FAIL or ERROR. OPEN and
-# PARTIAL exit 0. Mutants run once the bench itself passes.
+# PARTIAL exit 0. Coverage runs from RTL freeze on, and mutants once the
+# bench itself passes.
 TEST_OUT    := $(SIGNOFF_OUT)/l2p_top.test
 MUTANTS_OUT := $(SIGNOFF_OUT)/l2p_top.mutants
 BENCH_PASSED = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")'
 
 .PHONY: test
 test:
-	$(SIGNOFF) signoff/l2p_top.toml --only lock,design,bench --out $(TEST_OUT)
+	$(SIGNOFF) signoff/l2p_top.toml --only lock,design,bench,coverage --out $(TEST_OUT)
 	$(SIGNOFF) signoff/l2p_slice.toml --only lock,design --out $(SIGNOFF_OUT)/l2p_slice.test
 	@if $(BENCH_PASSED) $(TEST_OUT)/report.json; then \
 	  echo "$(SIGNOFF) signoff/l2p_top.toml --only mutants --out $(MUTANTS_OUT)"; \
@@ -45,16 +46,16 @@ test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The flow runs at full size as far as it goes, level by level, and each
+# The flow runs at full size through routing, level by level, and each
 # placed level is then held to its constraints by an early sign-off run.
+# The project's own checks follow on the flow's last data.
 .PHONY: ci early
 ci: test
-	$(MAKE) place-l2p_slice
-	$(MAKE) abstract-l2p_slice
-	$(MAKE) place-l2p_top
+	$(MAKE) route-check
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) -k ci-checks
 
 early:
 	$(SIGNOFF) signoff/l2p_slice.toml --early build/l2p_slice/placed.def --out $(SIGNOFF_OUT)/l2p_slice.early
@@ -72,18 +73,288 @@ model:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level in turn, slice first, because the top's levels check reads the
-# slice's run. Both run even when the first fails. A whole run is held to
-# four jobs, since near 110,000 cells more jobs run out of memory.
+# The flow builds both levels to GDS. Sign-off then takes every level in
+# turn, slice first, because the top's levels check reads the slice's run. Both run even when the first fails, and the project's own
+# checks then run on the sign-off data. A whole run is held to four jobs,
+# since near 110,000 cells more jobs run out of memory.
 SIGNOFF_WHOLE_JOBS ?= 4
 
-.PHONY: signoff
+.PHONY: signoff signoff-levels
 signoff:
+	$(MAKE) gds-l2p_slice views-l2p_slice gds-l2p_top
+	status=0; \
+	$(MAKE) signoff-levels || status=1; \
+	$(MAKE) -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-levels:
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run -j $(SIGNOFF_WHOLE_JOBS) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+# Each check prints MISS lines and exits 1 on a miss or when it cannot run.
+# Each -bad target feeds its check a bad input and fails unless the check
+# fails for that reason.
+
+CHECKS_DIR  := build/checks
+NLDM_DIR    := $(PLATFORM_DIR)/lib/NLDM
+THRESHOLDS  := L R SL
+SRAM_NAMES  := fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeram_256x64
+SRAM_LIBS   := $(addprefix $(NLDM_DIR)/,$(addsuffix .lib,$(SRAM_NAMES)))
+SRAM_MODELS := $(addprefix models/,$(addsuffix .v,$(SRAM_NAMES)))
+CELL_MODELS := models/ICGx1_ASAP7_75t_R.v
+SLICE_LEF   ?= $(SLICE_ABSTRACT)/l2p_slice.lef
+
+# Cell Liberty of one process corner (SS or FF), every threshold voltage
+CELL_LIBS = $(foreach vt,$(THRESHOLDS),$(addprefix $(NLDM_DIR)/asap7sc7p5t_, \
+  AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz))
+CORNER_LIBS_slow = $(call CELL_LIBS,SS) $(SRAM_LIBS)
+CORNER_LIBS_fast = $(call CELL_LIBS,FF) $(SRAM_LIBS)
+
+# ----------------------------------------------------------------------------
+# Level data
+# ----------------------------------------------------------------------------
+
+# Newest first: a finished whole sign-off run's final netlist and
+# parasitics, the flow's routed ones, or views of the placed DEF with
+# estimated wires. A sign-off run writes its report last, and a routed
+# netlist older than the placed DEF is left from an earlier build.
+signoff_done   = $(wildcard $(SIGNOFF_OUT)/$(1)/report.json)
+routed_current = $(shell test $(FLOW_BUILD)/$(1)/routed.v -nt $(FLOW_BUILD)/$(1)/placed.def && echo yes)
+level_source   = $(if $(call signoff_done,$(1)),signoff,$(if $(call routed_current,$(1)),routed,placed))
+
+netlist_signoff = $(SIGNOFF_OUT)/$(1)/layout/final.v
+netlist_routed  = $(FLOW_BUILD)/$(1)/routed.v
+netlist_placed  = $(CHECKS_DIR)/$(1)/netlist.v
+spef_signoff    = $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+spef_routed     = $(FLOW_BUILD)/$(1)/routed.spef
+spef_placed     = $(CHECKS_DIR)/$(1)/estimate.spef
+
+SIGNOFF_CORNER_slow := SS
+SIGNOFF_CORNER_fast := FF
+
+level_netlist = $(call netlist_$(call level_source,$(1)),$(1))
+level_spef    = $(call spef_$(call level_source,$(1)),$(1),$(2))
+level_views   = $(if $(filter placed,$(call level_source,$(1))),$(CHECKS_DIR)/$(1)/netlist.v)
+
+CHECK_NETLISTS = $(call level_views,l2p_slice) $(call level_views,l2p_top)
+
+VIEWS_LEFS_l2p_slice = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_64x256.lef fakeram7_128x64.lef)
+VIEWS_LEFS_l2p_top = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_LEF)
+
+$(CHECKS_DIR)/%/netlist.v $(CHECKS_DIR)/%/estimate.spef: $(FLOW_BUILD)/%/placed.def scripts/placed_views.tcl
+	mkdir -p $(CHECKS_DIR)/$*
+	@echo "views: $* netlist and estimated parasitics from $<"
+	@VIEWS_DIR=$(CHECKS_DIR)/$* VIEWS_DEF=$< VIEWS_RC=$(PLATFORM_DIR)/setRC.tcl \
+	VIEWS_LEFS="$(VIEWS_LEFS_$*)" VIEWS_LIBS="$(CORNER_LIBS_slow)" \
+	  $(CHECK_LAYOUT_RUN) scripts/placed_views.tcl > $(CHECKS_DIR)/$*/views.log 2>&1 \
+	  || (tail -20 $(CHECKS_DIR)/$*/views.log; exit 1)
+
+.PHONY: checks-data
+checks-data: $(CHECK_NETLISTS)
+	@echo "checks: l2p_slice from its $(call level_source,l2p_slice) data, l2p_top from its $(call level_source,l2p_top) data"
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# One session for each mode and corner. Clocks are propagated once both
+# levels have a built tree.
+FLAT_DIR        := $(CHECKS_DIR)/flat_timing
+FLAT_MODES      := func shift
+FLAT_CORNERS    := slow fast
+FLAT_TIMEOUT_S  := 1800
+FLAT_PROPAGATED  = $(if $(filter placed,$(call level_source,l2p_slice) $(call level_source,l2p_top)),0,1)
+
+FLAT_PENDING    := signoff/pending
+
+# $(1) mode, $(2) corner, $(3) constraints, $(4) propagated clocks, $(5) log
+FLAT_SESSION = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_PROPAGATED=$(4) \
+  FLAT_LIBS="$(CORNER_LIBS_$(2))" FLAT_PENDING=$(FLAT_PENDING) FLAT_REPORT=$(5:.log=.rpt) \
+  FLAT_TOP_NETLIST=$(call level_netlist,l2p_top) FLAT_TOP_SPEF=$(call level_spef,l2p_top,$(2)) \
+  FLAT_SLICE_NETLIST=$(call level_netlist,l2p_slice) FLAT_SLICE_SPEF=$(call level_spef,l2p_slice,$(2)) \
+  timeout $(FLAT_TIMEOUT_S) $(CHECK_LAYOUT_RUN) scripts/flat_timing.tcl > $(5) 2>&1
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(CHECK_NETLISTS)
+	mkdir -p $(FLAT_DIR)
+	@echo "flat timing: top from its $(call level_source,l2p_top) data, slices from their $(call level_source,l2p_slice) data"
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  echo "flat timing: $(mode) at $(corner), report $(FLAT_DIR)/$(mode)_$(corner).rpt"; \
+	  $(call FLAT_SESSION,$(mode),$(corner),constraints/l2p_top.$(mode).sdc,$(FLAT_PROPAGATED),$(FLAT_DIR)/$(mode)_$(corner).log) \
+	    || status=1; \
+	  grep -E "^(MISS|Error|flat timing)" $(FLAT_DIR)/$(mode)_$(corner).log || status=1;)) \
+	exit $$status
+
+# Skew: the first slice's registers are clocked 60 ps late. The bad case
+# reads a pending list of its own, so that no row excuses it.
+flat-timing-bad: FLAT_PENDING := tests/cases/flat_timing_bad/pending
+flat-timing-bad: $(CHECK_NETLISTS)
+	mkdir -p $(FLAT_DIR)
+	@echo "flat-timing-bad: func at slow with tests/cases/flat_timing_bad/late_slice.sdc"
+	@if $(call FLAT_SESSION,func,slow,tests/cases/flat_timing_bad/late_slice.sdc,0,$(FLAT_DIR)/bad.log); then \
+	  echo "flat-timing-bad: the check passed a skewed slice"; exit 1; \
+	fi
+	grep "^MISS  flat_timing/skew/func/slow/u_slice0" $(FLAT_DIR)/bad.log
+	@echo "flat-timing-bad: the check failed as it must"
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+SLVT_DIR := $(CHECKS_DIR)/slvt_share
+
+.PHONY: slvt-share slvt-share-bad
+slvt-share: $(CHECK_NETLISTS)
+	mkdir -p $(SLVT_DIR)
+	python3 scripts/slvt_share.py --slice $(call level_netlist,l2p_slice) --top $(call level_netlist,l2p_top) \
+	  --report $(SLVT_DIR)/share.txt
+
+# Every RVT cell of the slice turned SLVT
+slvt-share-bad: $(CHECK_NETLISTS)
+	mkdir -p $(SLVT_DIR)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(call level_netlist,l2p_slice) > $(SLVT_DIR)/slice_all_slvt.v
+	if python3 scripts/slvt_share.py --slice $(SLVT_DIR)/slice_all_slvt.v --top $(call level_netlist,l2p_top) \
+	  > $(SLVT_DIR)/bad.log; then \
+	  cat $(SLVT_DIR)/bad.log; echo "slvt-share-bad: the check passed an all-SLVT slice"; exit 1; \
+	fi
+	grep "^MISS  l2p_slice: SLVT" $(SLVT_DIR)/bad.log
+	@echo "slvt-share-bad: the check failed as it must"
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# The slice alone, the top with each slice's chains wired through, and the
+# top flat with the slice netlists. The chain files are the flow's.
+SCAN_DIR    := $(CHECKS_DIR)/scan_shift
+SCAN_MODELS := $(CELL_MODELS) $(SRAM_MODELS)
+SCAN_SHIFT   = SIMULATE=$(SIMULATE) python3 scripts/scan_shift.py --models $(SCAN_MODELS)
+SCAN_SLICE   = --bench scan_shift_slice_tb --chains $(FLOW_BUILD)/l2p_slice/scan_chains.txt \
+               --netlist $(call level_netlist,l2p_slice)
+SCAN_TOP     = --bench scan_shift_top_tb --chains $(FLOW_BUILD)/l2p_top/scan_chains.txt \
+               --netlist $(call level_netlist,l2p_top) --slice-netlist $(call level_netlist,l2p_slice)
+
+.PHONY: scan-shift scan-shift-bad
+scan-shift: $(CHECK_NETLISTS)
+	@status=0; \
+	echo "scan shift: l2p_slice"; \
+	$(SCAN_SHIFT) $(SCAN_SLICE) --out $(SCAN_DIR)/l2p_slice || status=1; \
+	echo "scan shift: l2p_top with the slices wired through"; \
+	$(SCAN_SHIFT) $(SCAN_TOP) --slice-through --out $(SCAN_DIR)/l2p_top || status=1; \
+	echo "scan shift: l2p_top flat with the slice netlists"; \
+	$(SCAN_SHIFT) $(SCAN_TOP) --slice-chains $(FLOW_BUILD)/l2p_slice/scan_chains.txt --out $(SCAN_DIR)/flat || status=1; \
+	exit $$status
+
+# Flop 100 of slice chain 3 loses its scan input.
+scan-shift-bad: $(CHECK_NETLISTS)
+	mkdir -p $(SCAN_DIR)
+	@echo "scan-shift-bad: l2p_slice with a broken link in chain 3"
+	@if $(SCAN_SHIFT) $(SCAN_SLICE) --break-link 3:100 --out $(SCAN_DIR)/bad > $(SCAN_DIR)/bad.log 2>&1; then \
+	  cat $(SCAN_DIR)/bad.log; echo "scan-shift-bad: the check passed a broken chain"; exit 1; \
+	fi
+	grep "^MISS  chain 3 did not show its pattern" $(SCAN_DIR)/bad.log
+	@echo "scan-shift-bad: the check failed as it must"
+
+# ----------------------------------------------------------------------------
+# IR drop of both levels
+# ----------------------------------------------------------------------------
+
+IR_DIR := $(CHECKS_DIR)/ir_total
+
+.PHONY: ir-total ir-total-bad
+ir-total:
+	mkdir -p $(IR_DIR)
+	python3 scripts/ir_total.py --slice $(SIGNOFF_OUT)/l2p_slice/report.json \
+	  --top $(SIGNOFF_OUT)/l2p_top/report.json --report $(IR_DIR)/total.txt
+
+# A total over the limit, and a report without the figure
+ir-total-bad:
+	mkdir -p $(IR_DIR)
+	if python3 scripts/ir_total.py --slice tests/cases/ir_total_bad/l2p_slice.json \
+	  --top tests/cases/ir_total_bad/l2p_top.json > $(IR_DIR)/bad.log; then \
+	  cat $(IR_DIR)/bad.log; echo "ir-total-bad: the check passed 3.13 %"; exit 1; \
+	fi
+	grep "^MISS  static drop" $(IR_DIR)/bad.log
+	if python3 scripts/ir_total.py --slice tests/cases/ir_total_bad/l2p_slice.json \
+	  --top tests/cases/ir_total_bad/l2p_top_no_figure.json > $(IR_DIR)/bad.log; then \
+	  cat $(IR_DIR)/bad.log; echo "ir-total-bad: the check passed a missing figure"; exit 1; \
+	fi
+	grep "^MISS  l2p_top: .* has no figure" $(IR_DIR)/bad.log
+	@echo "ir-total-bad: the check failed as it must"
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The slice alone, then the top with the slices as black boxes, each
+# against its RTL with scan held off. A flat proof of the top with four
+# slice netlists had not finished after six minutes.
+EQUIV_DIR := $(CHECKS_DIR)/equiv
+EQUIV_RUN  = EQUIV_LIBS="$(CORNER_LIBS_slow)" $(EQUIV)
+
+.PHONY: equiv equiv-bad
+equiv: $(CHECK_NETLISTS)
+	@status=0; \
+	echo "equivalence: l2p_slice, $(call level_netlist,l2p_slice)"; \
+	$(EQUIV_RUN) l2p_slice $(call level_netlist,l2p_slice) $(EQUIV_DIR)/l2p_slice "clk" "" $(l2p_slice_RTL) || status=1; \
+	echo "equivalence: l2p_top, $(call level_netlist,l2p_top), slices boxed"; \
+	$(EQUIV_RUN) l2p_top $(call level_netlist,l2p_top) $(EQUIV_DIR)/l2p_top "clk reg_clk" "l2p_slice" $(l2p_top_RTL) || status=1; \
+	exit $$status
+
+# The slice's rq_valid output inverted
+equiv-bad: $(CHECK_NETLISTS)
+	mkdir -p $(EQUIV_DIR)/bad_netlist
+	python3 tests/cases/equiv_bad/invert_port.py $(call level_netlist,l2p_slice) $(EQUIV_DIR)/bad_netlist/l2p_slice.v rq_valid
+	@echo "equiv-bad: l2p_slice with rq_valid inverted"
+	@if $(EQUIV_RUN) l2p_slice $(EQUIV_DIR)/bad_netlist/l2p_slice.v $(EQUIV_DIR)/bad "clk" "" $(l2p_slice_RTL) \
+	  > $(EQUIV_DIR)/bad.log 2>&1; then \
+	  cat $(EQUIV_DIR)/bad.log; echo "equiv-bad: the proof passed an inverted output"; exit 1; \
+	fi
+	grep "^MISS  l2p_slice: the netlist is not equivalent" $(EQUIV_DIR)/bad.log
+	@echo "equiv-bad: the check failed as it must"
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+# No control output of the top may be unknown once both resets have acted.
+.PHONY: reset-x reset-x-bad
+reset-x:
+	bash scripts/check_reset_x.sh
+
+# Both resets released before any clock edge samples them
+reset-x-bad:
+	@if bash scripts/check_reset_x.sh --short-reset; then \
+	  echo "reset-x-bad: the check passed a design that was never reset"; exit 1; \
+	fi
+	@echo "reset-x-bad: the check failed as it must"
+
+# ----------------------------------------------------------------------------
+# Check groups
+# ----------------------------------------------------------------------------
+
+# CI runs the checks that its own flow data serves. Sign-off adds the IR
+# total, which needs both levels' whole runs.
+CI_CHECKS      := reset-x reset-x-bad equiv equiv-bad slvt-share slvt-share-bad scan-shift scan-shift-bad flat-timing flat-timing-bad
+SIGNOFF_CHECKS := $(CI_CHECKS) ir-total ir-total-bad
+
+.PHONY: ci-checks signoff-checks
+ci-checks: $(CI_CHECKS)
+signoff-checks: $(SIGNOFF_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Clean
@@ -93,4 +364,4 @@ signoff:
 # contents go.
 .PHONY: clean
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) signoff sdc model flow_scratch)
+	rm -rf $(addprefix build/,$(LEVELS) signoff sdc model flow_scratch checks)
