@@ -85,7 +85,7 @@ $$($(1)_DIR)/floorplan.done: $$($(1)_DIR)/floorplan.key
 
 $$($(1)_DIR)/place.key: $$($(1)_DIR)/floorplan.key FORCE
 	@$(CONTENT_KEY) $$@ $$< flow/$(1)/pins.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
-	  flow/common/stage_report.tcl
+	  flow/common/stage_report.tcl flow/common/slice_clock.tcl
 
 $$($(1)_DIR)/place.done: $$($(1)_DIR)/place.key $$($(1)_DIR)/floorplan.done
 	rm -f $$($(1)_RESULTS)/[3-6]_*
@@ -98,7 +98,7 @@ $$($(1)_DIR)/place.done: $$($(1)_DIR)/place.key $$($(1)_DIR)/floorplan.done
 # Clock tree with setup and hold repair, then global routing with its
 # repair. Each stage keeps its database in the results folder.
 $$($(1)_DIR)/cts.key: $$($(1)_DIR)/place.key FORCE
-	@$(CONTENT_KEY) $$@ $$< flow/common/cts_prepare.tcl flow/common/cts_repair.tcl tools/tools.mk
+	@$(CONTENT_KEY) $$@ $$< flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/common/slice_clock.tcl tools/tools.mk
 
 $$($(1)_DIR)/cts.done: $$($(1)_DIR)/cts.key $$($(1)_DIR)/place.done
 	rm -f $$($(1)_RESULTS)/[4-6]_*
@@ -126,7 +126,7 @@ $$($(1)_DIR)/route.done: $$($(1)_DIR)/grt.done
 $$($(1)_DIR)/gds.done: $$($(1)_DIR)/route.done
 	rm -f $$($(1)_RESULTS)/6_*
 	$$($(1)_ORFS) do-finish do-gds
-	$$($(1)_ORFS) REPORT_STAGE=route REPORT_DIR=$(abspath $$($(1)_DIR)) REPORT_VIEWS=$(abspath $(SLICE_ABSTRACT)) \
+	$$($(1)_ORFS) REPORT_STAGE=route REPORT_DIR=$(abspath $$($(1)_DIR)) \
 	  run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl)
 	cp $$($(1)_RESULTS)/6_final.def $$($(1)_DIR)/routed.def
 	cp $$($(1)_RESULTS)/6_final.v $$($(1)_DIR)/routed.v

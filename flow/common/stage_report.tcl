@@ -8,12 +8,17 @@ set out_dir $::env(REPORT_DIR)
 
 # A placed level is timed on estimated wires and ideal clocks, a routed
 # one on its extracted parasitics, read for each corner, with the
-# constraints read again so that the port budgets follow the tree.
+# constraints read again so that the port budgets follow the tree. The
+# budgets' reference register is chosen on the extracted wires, so these
+# are read first, and again after the constraints' port loads.
 if { $stage == "place" } {
   load_design 3_place.odb 3_place.sdc
   estimate_parasitics -placement
 } else {
   load_design 6_final.odb 6_final.sdc
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
   set ::clock_tree_built 1
   read_sdc $::env(LEVEL_SDC)
   set_propagated_clock [all_clocks]
@@ -22,6 +27,7 @@ if { $stage == "place" } {
   }
 }
 set block [ord::get_db_block]
+source [file dirname [info script]]/slice_clock.tcl
 
 # ----------------------------------------------------------------------------
 # Timing at SS and FF
@@ -157,24 +163,6 @@ puts $summary [format "%-20s %10d" router_violations $drc_lines]
 # ----------------------------------------------------------------------------
 # Routed level: clock arrival at registers
 # ----------------------------------------------------------------------------
-# Mean of early and late arrival of the rising edge at a pin, in ps.
-proc arrival { corner pin } {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if { ![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
-    return ""
-  }
-  return [expr { ($early + $late) / 2.0 }]
-}
-
-proc spread { values } {
-  set sum 0.0
-  foreach value $values {
-    set sum [expr { $sum + $value }]
-  }
-  set mean [expr { $sum / max(1, [llength $values]) }]
-  return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
-}
-
 # Clock pins of the core registers, clock gates and macros left out.
 set register_pins {}
 foreach pin [all_registers -clock_pins] {
@@ -183,60 +171,12 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-# Registers on paths to and from the ports of this level, or at the top,
-# to and from the slices' pins: found through up to eight levels of logic
-# on either side, and returned as clock pins.
-proc registers_near { nets forward } {
-  set found {}
-  set seen {}
-  for { set depth 0 } { $depth < 8 && [llength $nets] > 0 } { incr depth } {
-    set next {}
-    foreach net $nets {
-      if { [dict exists $seen $net] || [$net getSigType] == "CLOCK" } {
-        continue
-      }
-      dict set seen $net 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if { [$master isBlock] || [$iterm isOutputSignal] == $forward } {
-          continue
-        }
-        if { [string match SDFH* [$master getName]] } {
-          if { [$iterm getMTerm] != [$master findMTerm SE] } {
-            dict set found [$inst getName] 1
-          }
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if { [$other isOutputSignal] == $forward && [$other getNet] != "NULL" \
-                 && [$other getSigType] == "SIGNAL" } {
-            lappend next [$other getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return [lmap name [dict keys $found] { get_pins $name/CLK }]
-}
-
 proc port_nets { direction } {
   set nets {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if { [$bterm getIoType] == $direction && [$bterm getSigType] == "SIGNAL"
          && [$bterm getName] != "scan_en" && [$bterm getNet] != "NULL" } {
       lappend nets [$bterm getNet]
-    }
-  }
-  return $nets
-}
-
-proc slice_nets { slice direction } {
-  set nets {}
-  foreach iterm [$slice getITerms] {
-    if { [$iterm getIoType] == $direction && [$iterm getSigType] == "SIGNAL" && [$iterm getNet] != "NULL" } {
-      lappend nets [$iterm getNet]
     }
   }
   return $nets
@@ -269,40 +209,6 @@ foreach corner $::env(CORNERS) {
     puts $summary [format "%-20s %10.1f" clock_${name}_mean_${corner}_ps $mean]
     puts $summary [format "%-20s %10.1f" clock_${name}_spread_${corner}_ps [expr { $high - $low }]]
   }
-}
-
-# At the top each slice's registers are clocked at its pin plus the
-# insertion delay that its timing view of the corner gives. The view's
-# tables run over the clock's slew at the pin, and the registers' mean is
-# taken midway between the earliest and the latest tree path.
-proc view_insertion { corner slew } {
-  set view [open $::env(REPORT_VIEWS)/l2p_slice_$corner.lib]
-  set text [read $view]
-  close $view
-  set insertion 0.0
-  foreach side {min max} {
-    set table_pattern [string map [list @SIDE@ $side] \
-      {timing_type : @SIDE@_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}]
-    if { ![regexp $table_pattern $text -> template values]
-         || ![regexp [string map [list @NAME@ $template] {lu_table_template\(@NAME@\) \{[^\}]*index_1\("([^"]+)"\)}] \
-                $text -> index] } {
-      utl::error FLW 950 "no ${side}_clock_tree_path table in the $corner view"
-    }
-    set index  [split $index ,]
-    set values [split $values ,]
-    set at [lindex $values end]
-    for { set i 1 } { $i < [llength $index] } { incr i } {
-      set low [lindex $index [expr { $i - 1 }]]
-      set high [lindex $index $i]
-      if { $slew <= $high } {
-        set share [expr { ($slew - $low) / ($high - $low) }]
-        set at [expr { [lindex $values [expr { $i - 1 }]] * (1 - $share) + [lindex $values $i] * $share }]
-        break
-      }
-    }
-    set insertion [expr { $insertion + $at / 2.0 }]
-  }
-  return $insertion
 }
 
 foreach slice $slices {

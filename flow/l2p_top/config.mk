@@ -15,7 +15,7 @@ export CORNERS         = slow fast
 
 # The slices come in as the routed slice's views, one timing view a
 # corner, and its GDS is merged into the top's.
-SLICE_VIEWS_DIR        = $(WORK_HOME)/../l2p_slice/views
+export SLICE_VIEWS_DIR = $(WORK_HOME)/../l2p_slice/views
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(SLICE_VIEWS_DIR)/l2p_slice_slow.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
