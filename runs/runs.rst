@@ -2,13 +2,15 @@
 Flow runs
 ==========
 
-The runs below took the design through the layout flow. Timing
-is at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV, 27 ps of setup
-uncertainty and ideal clocks, on parasitics estimated from the placement.
-Hold is read before any clock tree exists, so it only shows the macro
-inputs' own hold requirement. Global routing and the router's checks are
-not part of the flow yet, so the DRC count is open. The SRAM views are
-typical only, so every figure here is an estimate.
+The runs below took the design through the layout flow. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5 % OCV and 27 ps of setup
+uncertainty. Placed runs are timed on parasitics estimated from the
+placement with ideal clocks, so their hold figure shows only the macro
+inputs' own hold requirement. Routed runs are timed by the flow's stage
+report on the extracted parasitics of each corner with propagated clocks,
+and their hold figure is the worst of SS and FF. The SRAM views are
+typical only, so every figure here is an estimate, and the sign-off
+command's own figures stand in the run records.
 
 Table 1 lists the runs.
 
@@ -26,6 +28,18 @@ T2     l2p_top    detailed placement  20,816     -102.6      -654.1       0.0   
 T3     l2p_top    detailed placement  20,790     -101.9      -429.8       0.0         not run   not run   4,310.8            (buffered scan inputs)
 T4     l2p_top    detailed placement  20,688     -165.5      -1,165.3     0.0         0         not run   4,306.2            First top placement
 T5     l2p_top    detailed placement  20,743     -157.5      -1,125.3     0.0         not run   not run   4,313.5            (macro backs abut)
+S8     l2p_slice  detailed routing    n/r        0.0         0.0          -3.1        0         0         n/r                First routed slice
+S9     l2p_slice  detailed routing    44,476     0.0         0.0          4.9         0         0         6,939.0            First routed slice
+S10    l2p_slice  detailed routing    45,933     0.0         0.0          11.4        0         0         7,294.1            First routed slice
+S11    l2p_slice  detailed routing    48,023     0.0         0.0          8.9         0         0         7,445.7            First routed slice
+S12    l2p_slice  detailed routing    47,913     0.0         0.0          16.1        0         0         7,462.9            First slice sign-off run
+T6     l2p_top    detailed routing    36,436     0.0         0.0          14.8        0         0         5,661.5            (first routed top)
+S13    l2p_slice  detailed routing    47,381     0.0         0.0          4.1         0         0         7,432.3            (outline 4.32 um taller)
+T7     l2p_top    detailed routing    34,897     0.0         0.0          12.7        0         0         5,522.0            (outline 17.28 um taller)
+S14    l2p_slice  detailed routing    48,153     0.0         0.0          0.7         0         0         7,500.4            First slice sign-off run
+T8     l2p_top    detailed routing    34,610     0.0         0.0          13.2        0         0         5,526.5            Slice clock delay at the top
+S15    l2p_slice  detailed routing    56,297     0.0         0.0          6.8         0         0         8,146.4            Slice clock delay at the top
+T9     l2p_top    detailed routing    33,136     0.0         0.0          13.6        0         0         5,406.0            Slice clock delay at the top
 =====  =========  ==================  =========  ==========  ===========  ==========  ========  ========  =================  ========================================
 
 Cells count every placed standard cell but the taps. Cell area leaves out
@@ -39,7 +53,13 @@ S5, so its worst path moved with the slice. In S6 the backs of
 neighbouring data macros abut exactly, where site snapping had left gaps
 of 14 to 20 nm, and T5 reads the abstract of S6.
 
-A trial global route of S5 and T4 outside the flow, with the platform's
-layer adjustment, left no edge without a free track (122 slice and 2 top
-edges over the adjusted capacity). The table therefore gives 0 for their
-overflow, and the router itself has not run.
+Global routing overflow is the count of gcell edges short of tracks at
+the end of global routing, and DRC the router's own violations after
+detailed routing. S8 to S11 each read a newer RTL than the run before, and
+S8's report counted filler cells, so its cells and area are not given
+(n/r). S12 and T6 read the RTL of commit 20e5457 on the first outline. In
+S13 and T7 only the outlines grew, for the slice's starting utilization. S14
+and T8 repair slews on the scan enable tree and keep a buffer at every port.
+S15 raised the slice's hold margin from 20 to 35 ps, which added 8,144
+cells for 6 ps of hold at FF, and was not kept. T9 adds the slice clock
+delay at the top to the S14 slice.
