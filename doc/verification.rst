@@ -162,12 +162,16 @@ Run               Stimulus and what it adds to the checks of Table 2
 ``latency``       Register map checks, a disable and re-enable, then 64 lookups of resident segments
                   one at a time. Prints ``FIGURE hit_latency_cycles`` (the worst) and fails above 11.
                   A lookup that misses fails the run.
-``miss``          Back-to-back lookups of one missing segment and of two missing segments of one set,
-                  then 2,500 cycles over 48 segments in four sets (12 to a set of 8 ways) with
-                  updates, so victims are dirty. Fails without a write-back. Every fetch is also
-                  answered by a spurious fill with the other seq bit before the real one and a
-                  repeated fill after it, both with inverted words, which must be dropped. Flush and
-                  audit.
+``miss``          Back-to-back lookups of one missing segment and of two missing segments of one set.
+                  Then eight rounds in slice 0 in which seven misses of set 20 hold the other miss
+                  slots, a miss of set 40 or 41 with a 300-cycle fill takes the last free slot, the
+                  last of the seven is looked up 48 times while its fill arrives (with gaps of 0 to 3
+                  lookups), and a second miss of the same set with a 20-cycle fill follows. Every
+                  entry of both segments of the set is then looked up. Then 2,500 cycles over 48
+                  segments in four sets (12 to a set of 8 ways) with updates, so victims are dirty.
+                  Fails without a write-back. Every fetch is also answered by a spurious fill with
+                  the other seq bit before the real one and a repeated fill after it, both with
+                  inverted words, which must be dropped. Flush and audit.
 ``update``        Four UPDATEs back to back on one row and two on one entry of a cached segment, the
                   same on a pending segment, pairs of UPDATEs of one entry on uncached segments
                   (written through), held-update overflow on eight pending segments with a first and
@@ -201,12 +205,21 @@ Run               Stimulus and what it adds to the checks of Table 2
                   owner by write-back. For odd buckets a miss is accepted behind eight slow misses that
                   hold every miss slot of the slice. If its request goes to the old owner, busy must
                   not have been read clear before it, and the bucket is flushed after the move. A miss
-                  is held between the move and ``HANDOVER`` in every bucket, then the flip. Last, an UPDATE of a cached segment of bucket 37 is followed by a core reset
-                  with ``fab_mo`` held after the SYNC to the new owner, the restore, the advance and
-                  the move, and the lookup after ``HANDOVER`` must return the update. Flush and audit.
+                  is held between the move and ``HANDOVER`` in every bucket, then the flip. After the
+                  flip, with no register access, 400 lookups of cached segments must be accepted in
+                  400 cycles. Buckets 0 to 3 then advance to the owner they already have, each with
+                  ``fab_rq`` held from 40 cycles before the ``POINTER`` write, 10 to 13 requests of
+                  slice 3 waiting and new lookups behind them at 25 % ready, and busy must clear
+                  within 100 reads. Last, an UPDATE of a cached segment of bucket 37 is followed by a
+                  core reset with ``fab_mo`` held after the SYNC to the new owner, the restore, the
+                  advance and the move, and the lookup after ``HANDOVER`` must return the update.
+                  Flush and audit.
 ``flush``         A flush after the fills alone must write nothing back. Then a flush under lookups
                   and updates, a second flush when quiet, then every flushed segment must hit and a
-                  last flush must write nothing back. Audit.
+                  last flush must write nothing back. Then the eight segments of sets 12 and 25 of
+                  slice 1 are made dirty and flushed with ``fab_mo`` held, and each is updated again
+                  100 cycles into the flush. The flush must write each of them back exactly once.
+                  Audit.
 ``ecc``           Starting maps with single errors at every bit position (data, check and parity
                   bits) and double errors, all entries looked up, then UPDATEs that make the rows
                   dirty and replace two entries. The flush must return the erroneous words
@@ -217,7 +230,9 @@ Run               Stimulus and what it adds to the checks of Table 2
                   Flush and audit.
 ``full``          Ten missing segments in slice 0 with fills 350 to 400 cycles late, 160 lookups of
                   them and 50 UPDATEs, so every miss slot, the hold SRAM and the held-update buffer are
-                  full. Every lookup must be answered. Flush and audit.
+                  full. Every lookup must be answered. Then 127 lookups of four missing segments of
+                  slice 1, which leave one hold entry, and two UPDATEs of one of them. The first must
+                  be held and the second written through. Flush and audit.
 ================  ===================================================================================
 
 Table 4 gives the design review fault and the second review case that each
@@ -298,27 +313,80 @@ fails as it must:
 5 Coverage
 ==========
 
-Table 6 gives the coverage of the RTL by all eleven runs, measured once by
-the sign-off command's coverage check on the RTL and bench as they stand.
-The target of 90 % applies from RTL freeze.
+Table 6 gives the coverage of the RTL by all eleven runs, from the
+sign-off command's coverage check (``signoff run signoff/l2p_top.toml
+--only coverage``, signoff 1.6d) on the RTL and bench as they stand. The
+target of 90 % applies from RTL freeze.
 
 =========  ==================  =========
 Measure    Covered             Share
 =========  ==================  =========
-Lines      1,406 of 1,410      99.7 %
-Branches   536 of 544          98.5 %
+Lines      1,382 of 1,386      99.7 %
+Branches   522 of 532          98.1 %
 =========  ==================  =========
 
 The points not reached are the default items of the miss slot and advance
 state machines, the branch of the victim choice in which no way is free,
-a refetch queued for another slot, the issue of a write-back read while the
-victim is clean or a write-back is running, one arm of the flush scan, the
-owner table port's grant to a register access in one cycle, and one arm of
-the register block's access. Reaching the victim and refetch branches needs
-a set whose ways are all pending or held together with hold overflow, and
-the register branches need owner table accesses timed against lookups.
+a refetch queued for another slot, an UPDATE that meets a replaying
+segment with no hold space, an UPDATE row write that waits the whole 12
+cycles, the issue of a write-back read while the victim is clean or a
+write-back is running, one arm of the flush scan, the owner table port's
+grant to a register access in one cycle, and one arm of the register
+block's access. Reaching the victim and refetch branches needs a set whose
+ways are all pending or held together with hold overflow, and the register
+branches need owner table accesses timed against lookups.
 
-6 Readings of the interface
+6 Mutation
+==========
+
+The sign-off command's mutation check draws 30 mutants over all modules
+and 20 more in control logic, and needs 26 and 14 of them caught. On the
+RTL and bench of commit b04c703 it caught 23 of 30 and 16 of 20. Each
+survivor was traced to its effect at the ports, and a case was added to a
+run wherever the specification fixes the outcome. Table 7 gives those
+survivors, numbered as the check numbers them, and the run that now fails
+on each.
+
+====  ======================================  =============================================  ===============
+No.   Change                                  Effect at the ports                            Caught by
+====  ======================================  =============================================  ===============
+2     ``l2p_slice_read.sv``, the busy mark    A second miss of a set takes the way that      ``miss``
+      of way 5 compares slot 7 with way 1     slot 7 still waits on, and a later lookup of
+                                              it returns the other segment's entries
+6     ``l2p_slice_hold_lists.sv``, the        The lists of different segments replay in      not forced
+      replay rotation stays on the slot       another order
+      just served
+9     ``l2p_slice_issue.sv``, a new lookup    127 lookups leave two hold entries, so the     ``full``
+      keeps two hold entries back             second of two UPDATEs is held, not written
+                                              through
+14    ``l2p_top_advance.sv``, the owner       A lookup is held at ingress every few cycles   ``rebalance``
+      table request stays set after the       after the first advance (336 in 400 cycles)
+      first advance
+15    ``l2p_slice_pkg.sv``, one bit of the    Another victim way                             not forced
+      pseudo-LRU update stuck at 0
+16    ``l2p_slice_owner_rewrite.sv``, the     Busy can clear while up to four more map-out   not forced
+      drain count is four short               descriptors wait in slice 0, none of them a
+                                              write-back of the moving bucket
+21    ``l2p_slice_cache_state.sv``, one       Another victim way                             not forced
+      pseudo-LRU bit stuck at 0
+91    ``l2p_slice_miss_slots.sv``, slot 6     A lookup that joins the list as it empties     ``miss``
+      goes idle during an append              is lost or leaves out of order
+93    ``l2p_slice_request_out.sv``, every     An older request waiting in entry 0 takes      ``rebalance``
+      push in slice 3 also writes the phase   the phase of a newer one, and busy never
+      of entry 0                              clears
+99    ``l2p_slice_write_back.sv``, the flush  The flush writes a segment back again when it  ``flush``
+      returns to way 0 after each             was updated while the flush stood in its set
+      write-back
+108   ``l2p_slice_issue.sv``, the wait count  The last UPDATE's row write waits for a pause  not forced
+      of an UPDATE row write stays at 0       in lookups or for the next UPDATE
+====  ======================================  =============================================  ===============
+
+With these cases the check (``signoff run signoff/l2p_top.toml --only
+mutants``, signoff 1.6d, on the RTL and bench as they stand) catches 26 of
+30 (86.7 %) and 19 of 20 (95 %). Section 8 gives the reason for each
+survivor that is not forced.
+
+7 Readings of the interface
 ===========================
 
 Where the interface leaves a choice to the bench, the bench reads it as
@@ -348,8 +416,19 @@ follows.
 * A register write cut by a core reset may take effect before the reset,
   after it, or both, so a ``POINTER`` of 0 or 1 is accepted after a cut
   write of 1.
+* A new lookup with room goes ahead of an UPDATE that has not waited 12
+  cycles, and one hold entry is kept back for an UPDATE (Holt-L2P
+  specification, Section 2.2). Lookups of pending segments therefore take
+  127 of the 128 hold entries before an UPDATE that follows them, and of
+  two such UPDATEs the second finds no hold space.
+* Only ``OWNER_VALUE`` accesses take the owner table port from lookups, so
+  with no register access a lookup is accepted in every cycle after an
+  advance, as before one.
+* A flush writes a segment back at most once. A segment that is dirty when
+  the flush reaches it is written back, and one updated after that stays
+  dirty until a later flush.
 
-7 What is not covered
+8 What is not covered
 =====================
 
 * A fabric that breaks Section 4.4 (case 3), UPDATEs from a controller that
@@ -358,7 +437,21 @@ follows.
 * A lookup rate above one per cycle is never offered, and a hot single
   segment with UPDATEs to its slice is not measured.
 * Which way is chosen as victim, the fill latency inside the block, and
-  the order of requests of different segments are not judged.
+  the order of requests of different segments are not judged. The
+  interface leaves the victim to the block and names no replacement order,
+  so mutants 15 and 21 of Table 7 survive. Mutant 6 changes only the order
+  in which the hold lists of different segments replay, and survives too.
+* Whether a WRITE_THROUGH of a moving bucket leaves before ``STATUS.busy``
+  clears is not judged. The interface ties busy to the requests of lookups
+  resolved before the ``POINTER`` write and to the owner rewrite, and a
+  write-back of the bucket in progress holds the rewrite back. Mutant 16
+  reports the rewrite done while up to four more map-out descriptors wait
+  in the slice. None of them can be a write-back of the moving bucket, so
+  it changes only when busy clears against WRITE_THROUGH, FETCH and other
+  write-back beats.
+* How long an UPDATE row write waits is not observable, because reads
+  forward from the update row register and the next UPDATE forces the
+  write after 12 cycles, so mutant 108 survives.
 * The scan ports and scan shift are left to a separate short simulation.
 * Whether a register access cut by a register port reset was performed is
   not observable, because every register write is idempotent.

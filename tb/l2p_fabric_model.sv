@@ -89,6 +89,7 @@ package l2p_fabric_pkg;
     longint       beats_out;
     longint       stale_echoes;
     longint       writeback_cycle[logic [35:0]];
+    longint       writebacks_of[logic [35:0]];
     longint       fetch_cycle[logic [35:0]];
     longint       write_through_cycle[logic [65:0]];
     longint       sync_cycle[CONTROLLERS];
@@ -440,6 +441,7 @@ package l2p_fabric_pkg;
         BEAT_WB_ADDR: begin
           int bucket;
           writebacks_seen++;
+          writebacks_of[payload[35:0]]++;
           writeback_segment = payload[35:0];
           writeback_target  = int'(target);
           writeback_expect  = 4;

@@ -641,6 +641,24 @@ module l2p_tb;
       fail($sformatf("%s: %0d lookups not answered after %0d cycles", what, model.outstanding, limit));
   endtask
 
+  function automatic bit any_pending(logic [35:0] segments[$]);
+    foreach (segments[i])
+      if (model.has_pending(segments[i]))
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_fetched(logic [35:0] segment, string what);
+    int guard;
+    guard = 0;
+    while (!fabric.fetched.exists(segment) && guard < 400) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard >= 400)
+      fail($sformatf("%s: no FETCH of %h", what, segment));
+  endtask
+
   task automatic flush_and_wait(string what);
     logic [31:0] data;
     int polls;
@@ -827,6 +845,9 @@ module l2p_tb;
     logic [35:0] crowded[$];
     logic [35:0] segment_a;
     logic [35:0] segment_b;
+    logic [35:0] blockers[$];
+    logic [35:0] spacer;
+    int          polls;
     standard_setup(8);
     fabric.spurious_fills = 1;
     fabric.latency_min = 30;
@@ -844,6 +865,72 @@ module l2p_tb;
       push_lookup(segment_b, 4'd5);
     end
     drain(4000, "back to back misses");
+
+    // A miss in the last free slot holds a way of its set while a second
+    // miss of that set takes its victim. The second fill lands first, so a
+    // way given to both misses shows in the lookups after the fills. Each
+    // round fills two more ways, and set 41 starts with one segment cached,
+    // so the rounds of the two sets meet different ways.
+    for (int k = 0; k < 2; k++) begin
+      program_owner(0, (40 + k) * 16 + 3, 7 + 4 * k);
+      fabric.set_holder((40 + k) * 16 + 3, 7 + 4 * k);
+    end
+    fabric.latency_min = 20;
+    fabric.latency_max = 20;
+    push_lookup(make_segment(0, 41, 3, 7400), 4'd0);
+    drain(2000, "last slot warm-up");
+    spacer = segment_in(1, 5001);
+    for (int round = 0; round < 8; round++) begin
+      segment_a = make_segment(0, 40 + round % 2, 3, 7500 + round);
+      segment_b = make_segment(0, 40 + round % 2, 3, 7600 + round);
+      fabric.latency_min = 60;
+      fabric.latency_max = 60;
+      blockers.delete();
+
+      // seven misses in set 20 hold the other slots
+      for (int j = 0; j < 7; j++) begin
+        blockers.push_back(segment_in(4, 7700 + 8 * round + j));
+        push_lookup(blockers[j], 4'd0);
+      end
+      foreach (blockers[j])
+        wait_fetched(blockers[j], "last slot blockers");
+
+      // first miss of the set, slow
+      fabric.latency_min = 300;
+      fabric.latency_max = 300;
+      push_lookup(segment_a, 4'd2);
+      wait_fetched(segment_a, "last slot miss");
+
+      // The last blocker is looked up while it replays, so lookups join its
+      // list as it empties. Gaps of up to three lookups of a cached segment
+      // in slice 1 move the stream against the replays.
+      for (int n = 0; n < 48; n++) begin
+        push_lookup(blockers[6], 4'(n));
+        for (int gap = 0; gap < round % 4; gap++)
+          push_lookup(spacer, 4'(gap));
+      end
+      polls = 0;
+      while (polls < 400 && any_pending(blockers)) begin
+        wait_cycles(1);
+        polls++;
+      end
+
+      // second miss, then both segments whole
+      fabric.latency_min = 20;
+      fabric.latency_max = 20;
+      push_lookup(segment_b, 4'd3);
+      wait_fetched(segment_b, "second miss of the set");
+      if (!model.has_pending(segment_a))
+        fail($sformatf("last slot round %0d: the first fill came before the second miss", round));
+      drain(2000, "last slot round");
+      for (int e = 0; e < 16; e++) begin
+        push_lookup(segment_a, 4'(e));
+        push_lookup(segment_b, 4'(e));
+      end
+      drain(2000, "both segments after their fills");
+    end
+    fabric.latency_min = 30;
+    fabric.latency_max = 70;
 
     // crowded sets with dirty victims
     for (int i = 4; i < 8; i++)
@@ -1380,6 +1467,9 @@ module l2p_tb;
     int             new_owner[int];
     int             polls;
     int             kept_bucket;
+    longint         lookups_before;
+    longint         window;
+    logic [35:0]    queued_segments[$];
     early_moves = 0;
     power_up();
 
@@ -1568,6 +1658,65 @@ module l2p_tb;
     auto_updates = 0;
     drain(20000, "after the flip");
 
+    // With no register access, the owner table port must be free again for
+    // a lookup in every cycle.
+    resident        = others;
+    sequential_left = 0;
+    window          = 400;
+    auto_lookups    = 1;
+    generate_lookup();
+    generate_lookup();
+    wait_cycles(1);
+    lookups_before = lookups_accepted;
+    wait_cycles(window);
+    auto_lookups = 0;
+    $display("rebalance: %0d lookups in %0d cycles after the flip", lookups_accepted - lookups_before, window);
+    if (lookups_accepted - lookups_before != window)
+      fail($sformatf("%0d lookups accepted in %0d cycles after the last advance, one per cycle expected",
+                     lookups_accepted - lookups_before, window));
+    drain(4000, "lookups after the flip");
+
+    // Requests of slice 3 resolved before a POINTER write wait on fab_rq
+    // while requests resolved after it join them, and busy must still clear
+    // once the older ones have left. Four advances with 10 to 13 older
+    // lookups put the older requests at every place of the slice queue.
+    // Buckets 0 to 3 move to the owner they have.
+    for (int k = 0; k < 4; k++)
+      queued_segments.push_back(make_segment(3, 63, 4092 % 16, 2100 + k));
+    warm(queued_segments);
+    sequential_left = 0;
+    for (int bucket = 0; bucket < 4; bucket++) begin
+      program_owner(0, bucket, 5);
+      program_owner(1, bucket, 5);
+      fabric.set_holder(bucket, 5);
+
+      // older requests held, then the advance
+      rq_hold = 1;
+      for (int n = 0; n < 10 + bucket; n++)
+        push_lookup(queued_segments[n % 4], 4'(n));
+      wait_cycles(40);
+      fabric.stop_updates(bucket);
+      fabric.pointer_write(bucket, 5, cycle);
+      reg_write(REG_POINTER, bucket + 1);
+
+      // newer lookups join them as fab_rq drains
+      resident         = queued_segments;
+      auto_lookups     = 1;
+      wait_cycles(10);
+      rq_hold          = 0;
+      rq_ready_percent = 25;
+      wait_not_busy(queued_segments[0], 0, 100, "advance with requests waiting on fab_rq");
+      fabric.busy_cleared(bucket);
+      rq_ready_percent = 100;
+      auto_lookups     = 0;
+
+      // move and handover
+      fabric.move_bucket(bucket, 5, cycle);
+      fabric.handover_write(bucket);
+      reg_write(REG_HANDOVER, bucket + 1);
+      drain(4000, "advance with requests waiting on fab_rq");
+    end
+
     // a kept update crosses a core reset and a move that the new owner's sync precedes
     kept_bucket  = 0 * 1024 + 2 * 16 + 5;
     kept_segment = make_segment(0, 2, 5, 77);
@@ -1611,6 +1760,10 @@ module l2p_tb;
     logic [35:0] segments[$];
     longint      fetches_before;
     longint      writebacks_before;
+    logic [35:0] flushed[$];
+    longint      flushed_before[int];
+    logic [31:0] data;
+    int          polls;
     standard_setup(8);
     foreach (buckets[i])
       for (int k = 0; k < 4; k++)
@@ -1651,6 +1804,43 @@ module l2p_tb;
     drain(4000, "idle flush");
     if (fabric.writebacks_seen != writebacks_before)
       fail($sformatf("%0d clean segments written back by a flush", fabric.writebacks_seen - writebacks_before));
+
+    // With fab_mo held, the flush of slice 1 fills the top's queue from
+    // sets 12 and 25 and then stands in a set with its last write-back
+    // waiting, while UPDATEs make every segment of both sets dirty again.
+    // Whether or not the flush had reached a segment, it writes it back once.
+    for (int i = 4; i < 8; i++) begin
+      flushed.push_back(segments[i]);
+      flushed.push_back(segments[i + 16]);
+    end
+    foreach (flushed[i])
+      fabric.send_update(flushed[i], 4'd1, 26'(32'h3C1_0000 + i), cycle);
+    wait_cycles(40);
+    foreach (flushed[i])
+      flushed_before[i] = fabric.writebacks_of.exists(flushed[i]) ? fabric.writebacks_of[flushed[i]] : 0;
+
+    // flush with map-out held, then the UPDATEs
+    fabric.mo_hold = 1;
+    reg_write(REG_FLUSH, 32'h1);
+    wait_cycles(100);
+    foreach (flushed[i])
+      fabric.send_update(flushed[i], 4'd2, 26'(32'h3C2_0000 + i), cycle);
+    wait_cycles(40);
+    fabric.mo_hold = 0;
+
+    // one write-back of each segment
+    polls = 0;
+    do begin
+      reg_read(REG_FLUSH, data);
+      polls++;
+    end while (data[0] === 1'b1 && polls < 200);
+    if (polls >= 200)
+      fail("flush with fab_mo held did not finish");
+    drain(4000, "flush with fab_mo held");
+    foreach (flushed[i])
+      if (!fabric.writebacks_of.exists(flushed[i]) || fabric.writebacks_of[flushed[i]] - flushed_before[i] != 1)
+        fail($sformatf("segment %h written back %0d times by one flush, once expected", flushed[i],
+                       fabric.writebacks_of.exists(flushed[i]) ? fabric.writebacks_of[flushed[i]] - flushed_before[i] : 0));
     final_audit("flush");
   endtask
 
@@ -1742,8 +1932,11 @@ module l2p_tb;
   // Miss slots and hold space full
   // ==========================================================================
 
+  localparam int HOLD_ENTRIES = 128;
+
   task automatic run_full();
     logic [35:0] pending_segments[$];
+    logic [35:0] last_entry_segments[$];
     standard_setup(8);
     fabric.latency_min = 350;
     fabric.latency_max = 400;
@@ -1770,6 +1963,34 @@ module l2p_tb;
     foreach (pending_segments[k])
       for (int e = 0; e < 16; e++)
         push_lookup(pending_segments[k], 4'(e));
+    drain(8000, "after the full hold space");
+
+    // Lookups may fill all but one of the 128 hold entries, and a new
+    // lookup goes ahead of an UPDATE that has not waited, so of two UPDATEs
+    // that follow 127 lookups the first is held and the second written
+    // through.
+    fabric.latency_min = 400;
+    fabric.latency_max = 400;
+    for (int k = 0; k < 4; k++)
+      last_entry_segments.push_back(segment_in(1 + 4 * (k % 2), 1400 + k));
+    for (int n = 0; n < HOLD_ENTRIES - 1; n++)
+      push_lookup(last_entry_segments[n % 4], 4'(n % 16));
+    wait_cycles(200);
+    if (model.outstanding != HOLD_ENTRIES - 1)
+      fail($sformatf("last hold entry: %0d lookups outstanding before the UPDATEs, expected %0d",
+                     model.outstanding, HOLD_ENTRIES - 1));
+
+    // two UPDATEs of one pending segment
+    fabric.send_update(last_entry_segments[0], 4'd1, 26'h271_0001, cycle);
+    fabric.send_update(last_entry_segments[0], 4'd2, 26'h271_0002, cycle);
+    wait_cycles(60);
+    if (fabric.write_through_cycle.exists({last_entry_segments[0], 4'd1, 26'h271_0001}))
+      fail("last hold entry: the first UPDATE was written through, not held");
+    if (!fabric.write_through_cycle.exists({last_entry_segments[0], 4'd2, 26'h271_0002}))
+      fail("last hold entry: the second UPDATE was not written through with the hold full");
+    drain(4000, "last hold entry");
+    fabric.latency_min = 20;
+    fabric.latency_max = 40;
     final_audit("full");
   endtask
 
