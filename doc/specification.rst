@@ -40,6 +40,11 @@ Routing layers                  slice M1 to M6, top M1 to M7, power M8 and M9
 Static IR drop                  3 % per rail, 0.5 % in the slice and 2.5 % at the top
 ==============================  ===============================================================
 
+The RTL is frozen at the state of commit 6c6c0b6, with the outlines of
+Table 6. From here on an RTL change needs a reason from a report, a
+review or a failing test. The late change that Section 12 prepares for
+will be taken as an ECO on the frozen slice.
+
 2 Function
 ==========
 
@@ -271,10 +276,14 @@ behind a project wrapper. The macro area is 13,153 um2 in each slice and
 5 Floorplan
 ===========
 
-The slice is a band about 240 um wide and 130 um high. The macros take
-13,153 um2 and the standard cells an estimated 6,500 um2 (55,000 cells), so
-63 % utilization needs about 31,200 um2. The eight data macros stand in one
-row along the north edge as four facing pairs, each pair sharing a channel
+The slice is a band of 244.296 x 135.000 um with a core inset of 2.16 um
+on every side (239.976 x 130.680 um, 31,360 um2). The macros take
+13,153 um2 and the synthesized cells after the scan swap about 6,570 um2,
+so the starting utilization is 62.9 % against the 63 % target. The width
+is set by the macro row and its channels. The height was first 130.68 um,
+which gave 65.1 % once the lookup queue grew to sixteen entries, and grew
+by 16 rows (4.32 um). The eight data macros stand in one row along the
+north edge as four facing pairs, each pair sharing a channel
 with its entry select and write-data drivers. The tag SRAM stands in the
 middle of that row with two pairs on each side, and the tag compare and way
 select sit at its pin edge. The logic band runs west to east under the
@@ -284,18 +293,27 @@ logic. Lookup pins are on the west edge and request and map pins on the
 east edge, on M4 and M6. Supply pins are M6 straps.
 
 The top is a column of the four slices with 10 um channels, so the column
-is 4 x 130 + 3 x 10 = 550 um high. A west strip of about 30 um holds
+is 4 x 135 + 3 x 10 = 570 um high. A west strip of about 30 um holds
 ingress, the hash, the owner SRAMs at mid-height and the register block
 with its crossing at the north end. An east strip of about 30 um holds the
 map-in fan-out, one capture and credit stage beside each slice, and the
 request and map-out arbiters at mid-height. Top signals may use M7 over the
-slices. With a 10 um margin at each end the die is about 300 x 570 um. All
-sizes are estimates until the first synthesis.
+slices. The die is 308.880 x 585.360 um, with the column centred in a
+core inset by 2.16 um, which leaves about 5.5 um above and below it.
+
+Table 6 gives the outlines that RTL freeze fixes.
+
+=============  =====================  =====================  ================
+Level          Die (um)               Core (um)              Signal layers
+=============  =====================  =====================  ================
+``l2p_slice``  244.296 x 135.000      239.976 x 130.680      M2 to M6
+``l2p_top``    308.880 x 585.360      304.560 x 581.040      M2 to M7
+=============  =====================  =====================  ================
 
 6 Clocks
 ========
 
-Table 6 gives the clocks.
+Table 7 gives the clocks.
 
 ============  ==========  ==========  =============================================
 Clock         func        shift       Source
@@ -354,7 +372,7 @@ points on the M9 straps under a 16 um pad. The 3 % static IR budget is
 shared as 0.5 % in the slice, whose own drop from its pins is small, and
 2.5 % at the top, because the drops of the two levels add.
 
-Table 7 gives the macro power used for the IR analysis. These are
+Table 8 gives the macro power used for the IR analysis. These are
 estimates for abstract models.
 
 ======================  ==========  ==========  ==========
@@ -379,7 +397,7 @@ The budgets below are the delays that the slice constraints give the top's
 side of each path, measured from the mean clock arrival at the slice
 registers.
 
-Table 8 gives the window of a boundary path at the slow corner. Cell
+Table 9 gives the window of a boundary path at the slow corner. Cell
 figures are those of the kit's SS Liberty for the RVT scan flop (SDFHx1)
 and buffer (BUFx4). The skew is the agreement that the clock plan requires
 between slice and top registers at each boundary.
@@ -407,7 +425,7 @@ the top's side also carries the 30 ps of skew, so every budget is 455 ps,
 half the period. The slice keeps 909 - 27 - 455 = 427 ps from a pin to its
 register, setup included, and the same from its clock to an output pin.
 
-Table 9 lists the budgets. They hold for every slice port in both modes,
+Table 10 lists the budgets. They hold for every slice port in both modes,
 the static ``slice_id`` and the registered core reset ``rst_n`` included.
 
 ================  ==========  ==========  ==========  ==========  =======  ========
@@ -436,7 +454,7 @@ shift mode it has the whole 10 ns period.
 11 Size
 =======
 
-Table 10 gives the cell counts of the first synthesis at full size, at the
+Table 11 gives the cell counts of the first synthesis at full size, at the
 slow corner with the flow's synthesis script, before scan insertion and
 layout.
 
@@ -452,6 +470,19 @@ nearest the estimate. Both levels are smaller than estimated. No logic was
 added or removed to move the counts, because every cell serves the
 function. With four slices the block holds about 156,000 cells before
 layout, against the estimate of 260,000.
+
+Table 12 gives the counts of the frozen RTL, synthesized by the same
+script, and the cells placed in the routed runs S14 and T9 (Holt-L2P flow
+runs), taps and filler cells left out. Layout adds the scan swap's
+buffers, the clock trees, port buffers and timing repair. With four slices
+the routed block holds 225,748 cells against the estimate of 260,000.
+
+============  ==================  ==========  ===============  ==========
+Level         Synthesized cells   Registers   Routed cells     Estimate
+============  ==================  ==========  ===============  ==========
+l2p_slice     37,506              9,823       48,153           55,000
+l2p_top       17,186              8,798       33,136           40,000
+============  ==================  ==========  ===============  ==========
 
 12 ECO provision
 ================
@@ -523,7 +554,7 @@ one slot, and that the pipeline drains.
 13.3 Results
 ------------
 
-Table 11 gives the runs of the models as they stand.
+Table 13 gives the runs of the models as they stand.
 
 =================  ==========  ========  ========
 Model              States      Time      Result
