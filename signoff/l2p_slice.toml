@@ -12,7 +12,7 @@ patience = 2
 
 [files]
 synth = "build/l2p_slice/synth.v"
-def   = "build/l2p_slice/placed.def"
+def   = "build/l2p_slice/routed.def"
 gds   = "build/l2p_slice/results/asap7/l2p_slice/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
