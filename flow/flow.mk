@@ -71,7 +71,7 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.key
 	grep -E "^Note: \[FLOW-04[0-2]\]" $$($(1)_DIR)/synth.log
 
 $$($(1)_DIR)/floorplan.key: $$($(1)_DIR)/synth.v FORCE
-	@$(CONTENT_KEY) $$@ $$< $$($(1)_SDC) flow/$(1)/config.mk flow/common/dont_use.tcl flow/common/scan_swap.tcl \
+	@$(CONTENT_KEY) $$@ $$< $$($(1)_SDC) flow/$(1)/config.mk flow/common/stages.mk flow/common/dont_use.tcl flow/common/scan_swap.tcl \
 	  flow/common/floorplan_def.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl $$($(1)_VIEWS)
 
 $$($(1)_DIR)/floorplan.done: $$($(1)_DIR)/floorplan.key
@@ -106,7 +106,7 @@ $$($(1)_DIR)/cts.done: $$($(1)_DIR)/cts.key $$($(1)_DIR)/place.done
 	touch $$@
 
 $$($(1)_DIR)/grt.key: $$($(1)_DIR)/cts.key FORCE
-	@$(CONTENT_KEY) $$@ $$< flow/common/grt_repair.tcl
+	@$(CONTENT_KEY) $$@ $$< flow/common/grt_repair.tcl flow/common/slice_clock.tcl
 
 $$($(1)_DIR)/grt.done: $$($(1)_DIR)/grt.key $$($(1)_DIR)/cts.done
 	rm -f $$($(1)_RESULTS)/[5-6]_*

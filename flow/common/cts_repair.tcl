@@ -94,41 +94,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Slice clock delay
-# ----------------------------------------------------------------------------
-# The tree balances a slice by the latest tree path of its timing view, so
-# the slice's registers were clocked up to 34 ps before the top registers
-# next to its pins at SS. Buffers at each slice clock pin delay it until
-# its registers are within 5 ps of those neighbours, at most six a slice.
-set slices {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "l2p_slice" } {
-    lappend slices $inst
-  }
-}
-if { [llength $slices] > 0 } {
-  source [file dirname [info script]]/slice_clock.tcl
-}
-foreach slice $slices {
-  set near [concat [registers_near [slice_nets $slice OUTPUT] 1] [registers_near [slice_nets $slice INPUT] 0]]
-  set box [[$slice findITerm clk] getBBox]
-  set x [expr { double([$box xMin]) / [$block getDbUnitsPerMicron] }]
-  set y [expr { double([$box yMin]) / [$block getDbUnitsPerMicron] }]
-  set before [slice_skew $slice slow $near]
-  set skew $before
-  set added 0
-  while { $skew < -10.0 && $added < 6 } {
-    insert_buffer -load_pins [list [$slice getName]/clk] -buffer_cell BUFx4_ASAP7_75t_L \
-      -buffer_name slice_clock_delay -net_name slice_clock_delay -location [list [expr { $x - 2.0 }] $y]
-    incr added
-    estimate_parasitics -placement
-    set skew [slice_skew $slice slow $near]
-  }
-  utl::info FLW 960 [format "%s: registers %.1f ps from their neighbours at SS, %.1f ps after %d delay buffers" \
-    [$slice getName] $before $skew $added]
-}
-
-# ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
 repair_timing_helper

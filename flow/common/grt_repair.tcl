@@ -1,13 +1,39 @@
 # ============================================================================
-# grt_repair.tcl : slew repair after global routing
+# grt_repair.tcl : slice clock delay and slew repair after global routing
 # ============================================================================
 
+global_route -start_incremental
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Slice clock delay
+# ----------------------------------------------------------------------------
+# The tree balances a slice by the latest tree path of its timing view, so
+# the slice's registers came out 15 to 28 ps before the top registers next
+# to their pins at SS. Each slice gets BUFx4 cells at its clock pin to bring
+# its registers about 5 ps after those neighbours, since an early slice
+# costs more flat skew than a late one. One buffer delayed the routed slice
+# by about 24.5 ps in the run that measured it, and the estimate on global
+# route wires fell within 5 ps of the routed figure for three of four
+# slices before any buffer was added.
+set slices {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] == "l2p_slice" } {
+    lappend slices $inst
+  }
+}
+if { [llength $slices] > 0 } {
+  source [file dirname [info script]]/slice_clock.tcl
+  delay_slice_clocks $slices 5.0 24.5
+}
+
+# ----------------------------------------------------------------------------
+# Slew and hold
+# ----------------------------------------------------------------------------
 # The functional constraints hold scan_en at 0, so no slew is computed on
 # its tree, and sign-off read up to 0.386 ns against the 0.32 ns limit
 # there. Slews are repaired last with the case analysis lifted, on global
 # route parasitics, and the routes follow.
-global_route -start_incremental
-estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]

@@ -206,22 +206,9 @@ proc keep_synchronizers_whole { chain } {
   return $result
 }
 
-# Last flop of a chain that belongs to no synchronizer, taken out of the
-# chain, which is returned without it after it.
-proc split_tail { chain } {
-  for { set i [expr { [llength $chain] - 1 }] } { $i >= 0 } { incr i -1 } {
-    set inst [lindex $chain $i]
-    if { ![regexp {\.stage[12]\$} [$inst getName]] } {
-      return [list $inst [lreplace $chain $i $i]]
-    }
-  }
-  utl::error FLW 924 "scan chain has no flop outside a synchronizer"
-}
-
-# Puts a scan port on the south edge below a flop.
-proc port_below { port_name inst } {
+# Puts a scan port on the south edge below a point given in database units.
+proc port_below { port_name x } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$inst getLocation] x y
   set x [expr { double($x) / $dbu }]
   while { [dict exists $::scan_port_x [expr { round($x * 10) }]] } {
     set x [expr { $x + 0.512 }]
@@ -292,41 +279,35 @@ if { [llength $register_flops] > 0 } {
 # Stitch
 # ----------------------------------------------------------------------------
 
-# At a level with slices, each core chain passes its top flops, then the
-# slices from the south, and ends on one top flop again, so that both scan
-# ports see a top flop beside them and no slice-to-port wire runs across
-# the die. The ports are placed beside the first and last flop.
+# At a level with slices, each core chain runs from its scan input through
+# the slices from the south and then through its top flops, as the RTL
+# joins the slices, so that every slice scan pin sees in the netlist the
+# driver that it has in the RTL. The input port stands below the first
+# slice's scan pin and the output port below the chain's last flop.
 set ::scan_port_x {}
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for { set k 0 } { $k < [llength $chains] } { incr k } {
   set chain [keep_synchronizers_whole [lindex $chains $k]]
   set through_slices [expr { $k < $core_chains && [llength $slices] > 0 }]
-  set tail {}
-  if { $through_slices } {
-    lassign [split_tail $chain] tail chain
-    port_below "scan_in\[$k\]" [lindex $chain 0]
-    port_below "scan_out\[$k\]" $tail
-  }
 
   set driver [$block findBTerm "scan_in\[$k\]"]
   puts $record "chain $k scan_in\[$k\]"
-  foreach inst $chain {
-    scan_link $driver [$inst findITerm SI]
-    set driver [$inst findITerm QN]
-    puts $record "  [$inst getName]"
-  }
   if { $through_slices } {
+    port_below "scan_in\[$k\]" [[[[lindex $slices 0] findITerm "scan_in\[$k\]"] getBBox] xMin]
+    port_below "scan_out\[$k\]" [lindex [[lindex $chain end] getLocation] 0]
     foreach slice $slices {
       scan_link $driver [$slice findITerm "scan_in\[$k\]"]
       set driver [$slice findITerm "scan_out\[$k\]"]
       puts $record "  [$slice getName] scan_in\[$k\] to scan_out\[$k\]"
     }
-    scan_link $driver [$tail findITerm SI]
-    set driver [$tail findITerm QN]
-    puts $record "  [$tail getName]"
+  }
+  foreach inst $chain {
+    scan_link $driver [$inst findITerm SI]
+    set driver [$inst findITerm QN]
+    puts $record "  [$inst getName]"
   }
   scan_link $driver [$block findBTerm "scan_out\[$k\]"]
-  set length [expr { [llength $chain] + [llength $tail] }]
+  set length [llength $chain]
   puts $record "scan_out\[$k\] length $length"
   utl::info FLW 923 "scan chain $k: $length flops, [expr { $through_slices ? [llength $slices] : 0 }] slices"
 }

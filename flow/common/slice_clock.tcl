@@ -111,3 +111,25 @@ proc slice_skew { slice corner neighbours } {
   lassign [spread [lmap pin $neighbours { arrival $corner $pin }]] low mean high
   return [expr { $slice_clock - $mean }]
 }
+
+# Puts BUFx4 cells in front of each slice's clock pin, as many as bring its
+# registers nearest the target (ps) after the clock of its neighbours at
+# SS, at the given delay a buffer, three at most.
+proc delay_slice_clocks { slices target step } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach slice $slices {
+    set near [concat [registers_near [slice_nets $slice OUTPUT] 1] [registers_near [slice_nets $slice INPUT] 0]]
+    set box [[$slice findITerm clk] getBBox]
+    set x [expr { double([$box xMin]) / $dbu - 2.0 }]
+    set y [expr { double([$box yMin]) / $dbu }]
+    set skew [slice_skew $slice slow $near]
+    set count [expr { max(0, min(3, round(($target - $skew) / $step))) }]
+    for { set added 0 } { $added < $count } { incr added } {
+      insert_buffer -load_pins [list [$slice getName]/clk] -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name slice_clock_delay -net_name slice_clock_delay -location [list $x $y]
+    }
+    utl::info FLW 960 [format "%s: registers %.1f ps from their neighbours at SS, %d delay buffers" \
+      [$slice getName] $skew $count]
+  }
+}

@@ -55,8 +55,8 @@ foreach net {VDD VSS} {
 # Bump array
 # ----------------------------------------------------------------------------
 # Bump columns stand midway between a VDD strap and the VSS strap beside
-# it, every second pair, so that both lie under the pad. Rows are centred
-# on the die height.
+# it, one pair in every bump pitch, so that both lie under the pad. Rows
+# are centred on the die height.
 set pairs {}
 foreach x [dict get $straps VDD] {
   foreach other [dict get $straps VSS] {
@@ -67,11 +67,16 @@ foreach x [dict get $straps VDD] {
 }
 set pairs [lsort -real $pairs]
 
-# Of the two ways to take every second pair, the one nearer the middle.
+# Of the ways to take one pair in every bump pitch, the one nearer the
+# middle.
+set step [expr { round($bump_pitch / ([lindex $pairs 1] - [lindex $pairs 0])) }]
 set columns {}
 set best_offset ""
-foreach first {0 1} {
-  set taken [lmap {x skipped} [lrange $pairs $first end] { set x }]
+for { set first 0 } { $first < $step } { incr first } {
+  set taken {}
+  for { set i $first } { $i < [llength $pairs] } { incr i $step } {
+    lappend taken [lindex $pairs $i]
+  }
   set offset [expr { abs(([lindex $taken 0] - $die_x0) - ($die_x1 - [lindex $taken end])) }]
   if { $best_offset == "" || $offset < $best_offset } {
     set columns $taken
