@@ -179,7 +179,10 @@ Run               Stimulus and what it adds to the checks of Table 2
                   UPDATE of it. Then a segment made dirty is evicted by misses to its set while
                   ``fab_mo`` is held, and an UPDATE of it is sent while its WB_ADDR waits on the port.
                   The WRITE_THROUGH must follow the four WB_DATA beats. The run fails if that state is
-                  not reached. Flush and audit.
+                  not reached. Last, with ``fab_mo`` held, 18 UPDATEs of uncached segments of one bucket
+                  and then one of a cached entry of that bucket must all be taken, and the entry is
+                  looked up every third cycle for 60 cycles. Two more rounds send 16 ahead of it.
+                  Flush and audit.
 ``reset_core``    Core reset in mid-traffic with dirty, held and in-flight UPDATEs. The first misses
                   after a reset are cut by a second reset while their fills are owed, and the block
                   is enabled before the old fills and the echoes arrive. A reset with one echo held
@@ -244,7 +247,8 @@ Run               Design review fault                        Second review case
 ``workload``      2 (sustained rate)
 ``latency``       7 (registers after reset)
 ``miss``          3 (tag write seen by the next lookup)
-``update``        4 (whole-row forwarding)                   1 (held update against written-through one)
+``update``        4 (whole-row forwarding),                  1 (held update against written-through one)
+                  25 (UPDATE behind held write-throughs)
 ``reset_core``    5 (stale fill), 7, 9 (repeated write)      4 (kept updates), 6 (enable rule)
 ``reset_reg``     7
 ``rebalance``     6 (stale owner), 8 (updates by owner)      2 (lookups held until ``HANDOVER``)

@@ -966,6 +966,8 @@ module l2p_tb;
     bit          taken_while_held;
     longint      updates_before;
     int          polls;
+    logic [35:0] target;
+    int          ahead_counts[3] = '{18, 16, 16};
     standard_setup(8);
     for (int i = 0; i < 4; i++)
       warm_list.push_back(segment_in(i, 700 + i));
@@ -1081,6 +1083,37 @@ module l2p_tb;
     else if (!fabric.write_through_cycle.exists({victim, 4'd0, 26'h11A_0002}) || !fabric.writeback_cycle.exists(victim) ||
              fabric.write_through_cycle[{victim, 4'd0, 26'h11A_0002}] < fabric.writeback_cycle[victim])
       fail("WRITE_THROUGH of the evicted segment did not follow its write-back");
+
+    // An UPDATE of a cached entry queued behind write-throughs while map-out
+    // is held, and lookups of that entry meanwhile. With map-out held the
+    // block takes 19 UPDATEs of uncached segments before it stops, so with 18
+    // ahead the UPDATE is the last one taken and with 16 it is taken further
+    // in. A round moves the block's queues on by its own count, so the two
+    // rounds of 16 find them at different places.
+    target = segment_in(5, 9900);
+    push_lookup(target, 4'd0);
+    drain(2000, "held map-out warm-up");
+    foreach (ahead_counts[round]) begin
+      fabric.mo_hold = 1;
+      updates_before = fabric.updates_delivered;
+      for (int k = 0; k < ahead_counts[round]; k++)
+        fabric.send_update(segment_in(5, 9910 + k), 4'(k), 26'(32'h250_0000 + 32 * round + k), cycle);
+      fabric.send_update(target, 4'd7, 26'(32'h25A_5A00 + round), cycle);
+      polls = 0;
+      while (fabric.updates_delivered - updates_before <= ahead_counts[round] && polls < 200) begin
+        wait_cycles(1);
+        polls++;
+      end
+      if (fabric.updates_delivered - updates_before <= ahead_counts[round])
+        fail($sformatf("held map-out case not reached: %0d of %0d UPDATEs taken while map-out was held",
+                       fabric.updates_delivered - updates_before, ahead_counts[round] + 1));
+      for (int n = 0; n < 20; n++) begin
+        push_lookup(target, 4'd7);
+        wait_cycles(3);
+      end
+      fabric.mo_hold = 0;
+      drain(2000, "UPDATE behind held write-throughs");
+    end
     final_audit("updates");
   endtask
 
