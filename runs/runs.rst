@@ -39,7 +39,8 @@ T7     l2p_top    detailed routing    34,897     0.0         0.0          12.7  
 S14    l2p_slice  detailed routing    48,153     0.0         0.0          0.7         0         0         7,500.4            First slice sign-off run
 T8     l2p_top    detailed routing    34,610     0.0         0.0          13.2        0         0         5,526.5            Slice clock delay at the top
 S15    l2p_slice  detailed routing    56,297     0.0         0.0          6.8         0         0         8,146.4            Slice clock delay at the top
-T9     l2p_top    detailed routing    33,136     0.0         0.0          13.6        0         0         5,406.0            Slice clock delay at the top
+T9     l2p_top    detailed routing    33,136     0.0         0.0          13.6        0         0         5,406.0            First top sign-off run
+T10    l2p_top    detailed routing    34,196     0.0         0.0          11.1        0         0         5,522.8            First top sign-off run
 =====  =========  ==================  =========  ==========  ===========  ==========  ========  ========  =================  ========================================
 
 Cells count every placed standard cell but the taps. Cell area leaves out
@@ -62,4 +63,6 @@ S13 and T7 only the outlines grew, for the slice's starting utilization. S14
 and T8 repair slews on the scan enable tree and keep a buffer at every port.
 S15 raised the slice's hold margin from 20 to 35 ps, which added 8,144
 cells for 6 ps of hold at FF, and was not kept. T9 adds the slice clock
-delay at the top to the S14 slice.
+delay at the top to the S14 slice. T10 stitches the top's chains through
+the slices first, doubles the density of the M8 and M9 mesh, and sets the
+slice clock delay after global routing.

@@ -63,3 +63,14 @@ The flat figures come from the project's flat timing script on the routed
 netlists and SPEF of both levels, in both modes, with the shift mode
 giving the same skew. The slice's SRAM views are typical only, so slacks
 through an SRAM are estimates.
+
+4 Later change
+==============
+
+With the scan chains stitched in a new order, the same step left the
+routed slices between -12 and 16 ps of their neighbours, and between 10
+and 22 ps when it ran at global routing with a fixed count of 24.5 ps
+buffers. The flat boundary skew at SS then stayed above 30 ps for three
+slices while setup and hold were met, and the pending list holds those
+items with their figures. The record of the first top sign-off run gives
+the step's present form.
