@@ -223,7 +223,7 @@ model was written. Each is fixed in the specification and the interface.
      - ``+test=full``, message model
 
 4 Later architecture change
-==========================
+===========================
 
 A later change gave each UPDATE one read slot that gives way to new
 lookups for up to 12 cycles, with a row write that waits for a free cycle

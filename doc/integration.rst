@@ -14,16 +14,15 @@ floorplan and budgets in the Holt-L2P specification. These notes give what
 the chip needs to place, clock, constrain, power and bring up the block.
 
 Sign-off of the levels is not complete, and the README gives its state.
-Every figure below that comes from a run is from the routed run of commit
-20e5457 (flow stage reports). The SRAM views are typical only, so the
+Every figure below that comes from a run is from the routed slice S14 and
+the routed top T10 (Holt-L2P flow runs, flow stage reports). The SRAM views are typical only, so the
 timing figures are estimates.
 
 2 Hand-off data
 ===============
 
-The command ``make gds-l2p_slice views-l2p_slice gds-l2p_top`` builds both
-levels from the checkout through routing and GDS, and the slice views that
-the top reads. Table 1 lists the data and where make puts it, below the
+The command ``make views`` builds both levels from the checkout through
+routing and GDS, and the views of each level. Table 1 lists the data and where make puts it, below the
 build folder.
 
 ==================================  =====================  ===================================================
@@ -39,8 +38,11 @@ Routed slice DEF, netlist, SPEF     ``gds-l2p_slice``      ``build/l2p_slice/rou
                                                            ``routed.spef``
 Routed top DEF, netlist, SPEF       ``gds-l2p_top``        ``build/l2p_top/routed.def``, ``routed.v``,
                                                            ``routed.spef``
-Top GDS with the slices merged      ``gds-l2p_top``        ``build/l2p_top/results/asap7/l2p_top/base/``
-                                                           ``6_final.gds``
+Top LEF abstract                    ``views-l2p_top``      ``build/l2p_top/views/l2p_top.lef``
+Top Liberty, SS, TT and FF          ``views-l2p_top``      ``build/l2p_top/views/l2p_top_slow.lib``,
+                                                           ``l2p_top_typical.lib``, ``l2p_top_fast.lib``
+Top GDS with the slices merged,     ``views-l2p_top``      ``build/l2p_top/views/l2p_top.gds``, ``.v``,
+netlist, SPEF and SDC                                      ``.spef``, ``.sdc``
 Scan chain order of each level      ``place-LEVEL``        ``build/LEVEL/scan_chains.txt``
 Constraints by mode                 in the checkout        ``constraints/l2p_top.func.sdc``,
                                                            ``l2p_top.shift.sdc``, ``l2p_slice.func.sdc``,
@@ -48,13 +50,14 @@ Constraints by mode                 in the checkout        ``constraints/l2p_top
 Sign-off reports                    ``signoff``            ``build/signoff/LEVEL/``
 ==================================  =====================  ===================================================
 
-Each slice timing view is written in a session of its own corner with
-propagated clocks, so it carries the slice's clock insertion delay, and
+Each timing view is written in a session of its own corner with
+propagated clocks, so it carries the level's clock insertion delay, and
 the LEF is written in the slow session. The slice pins are placed by the
 pin placer inside the regions of Section 3.2, so their order is a result
-of the run and stands in the LEF and the routed DEF. No abstract or timing
-view of ``l2p_top`` itself is built. The chip times the block from the
-routed netlists and SPEF of both levels, as the project's flat timing does.
+of the run and stands in the LEF and the routed DEF. The top's views hold
+the slices as timing views of their own, so a chip that needs the block's
+inside paths times it from the routed netlists and SPEF of both levels, as
+the project's flat timing does.
 
 The constraints source the SDC procedures of the sign-off installation
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which gives the mean
@@ -140,26 +143,30 @@ Clock          func        shift       Pin                        Tree
 ``reg_clk``    10 ns       10 ns       north                      local to the register block at the north end
 =============  ==========  ==========  =========================  ================================================
 
-Table 6 gives the insertion delay of ``clk`` in the routed run, measured
+Table 6 gives the insertion delay of ``clk`` in the routed runs, measured
 from the clock pin of each level to its registers.
 
 =============  ==================================  ==============
 Level          SS                                  FF
 =============  ==================================  ==============
-``l2p_slice``  269.7 ps mean, 25.5 ps spread       159.5 ps mean
-``l2p_top``    535.9 ps mean                       312.3 ps mean
+``l2p_slice``  289.3 ps mean, 29.1 ps spread       170.8 ps mean
+``l2p_top``    514.7 ps mean, 36.2 ps spread       303.4 ps mean
 =============  ==================================  ==============
 
 The top tree balances each slice's ``clk`` pin against the top's own
 registers by the insertion in the slice's timing view of that corner, so
-the pin is reached early by about the slice's own insertion. Slice and top
-registers at each boundary must then agree within 30 ps at SS and at FF,
-which the flat timing checks. SRAM clock pins hang on the register tree.
+the pin is reached early by about the slice's own insertion. After global
+routing, BUFx4 cells at each slice clock pin delay the slice until its
+registers are clocked about 5 ps after the top registers next to it. The
+clock plan asks slice and top registers at each boundary to agree within
+30 ps, which flat timing checks. At SS the flat boundary skew reached
+43.1 ps at three slices, while setup and hold are met, and these items
+stand in the pending list. SRAM clock pins hang on the register tree.
 
 The port budgets of both levels count from the mean arrival of the clock at
 the level's own registers. At the chip, the block's ports are therefore
-timed against ``clk`` as it reaches the block's registers, 535.9 ps (SS) and
-312.3 ps (FF) after the ``clk`` pin in the routed run. The chip clock must
+timed against ``clk`` as it reaches the block's registers, 514.7 ps (SS) and
+303.4 ps (FF) after the ``clk`` pin in the routed run. The chip clock must
 reach the host front end and the fabric registers late by the same amount,
 or the chip's side of each budget must absorb the difference.
 
@@ -314,21 +321,22 @@ Section    Rule
 10 Results of the routed run
 ============================
 
-Table 11 gives the results of the routed run of commit 20e5457 (flow stage
+Table 11 gives the results of the routed runs S14 and T10 (flow stage
 reports). Timing is with extracted parasitics and propagated clocks. The
-cells of the slice and its macros fill 68.0 % of its core.
+cells of the slice and its macros fill 65.9 % of its core.
 
 =================================  ================  ================
 Item                               ``l2p_slice``     ``l2p_top``
 =================================  ================  ================
-Cells                              47,913            36,436
-Setup slack at SS                  18.4 ps           31.9 ps
-Hold slack at FF                   16.1 ps           14.8 ps
+Cells                              48,153            34,196
+Setup slack at SS                  28.1 ps           36.3 ps
+Hold slack at FF                   0.7 ps            11.1 ps
 Unrouted nets                      0                 0
 Router violations                  0                 0
 =================================  ================  ================
 
-The clock insertion of the same run is given in Table 6. The SRAM views
-are typical only, so these figures are estimates. Sign-off of the levels,
-including flat timing, IR drop, DRC and LVS, is not complete, and the
-README gives its state.
+The clock insertion of the same runs is given in Table 6. The SRAM views
+are typical only, so these figures are estimates. The sign-off command's
+own figures, which differ from the stage reports by a few ps, stand in
+the README and the sign-off excerpts, which also give the state of
+sign-off.

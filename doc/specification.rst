@@ -472,16 +472,16 @@ function. With four slices the block holds about 156,000 cells before
 layout, against the estimate of 260,000.
 
 Table 12 gives the counts of the frozen RTL, synthesized by the same
-script, and the cells placed in the routed runs S14 and T9 (Holt-L2P flow
+script, and the cells placed in the routed runs S14 and T10 (Holt-L2P flow
 runs), taps and filler cells left out. Layout adds the scan swap's
 buffers, the clock trees, port buffers and timing repair. With four slices
-the routed block holds 225,748 cells against the estimate of 260,000.
+the routed block holds 226,808 cells against the estimate of 260,000.
 
 ============  ==================  ==========  ===============  ==========
 Level         Synthesized cells   Registers   Routed cells     Estimate
 ============  ==================  ==========  ===============  ==========
 l2p_slice     37,506              9,823       48,153           55,000
-l2p_top       17,186              8,798       33,136           40,000
+l2p_top       17,186              8,798       34,196           40,000
 ============  ==================  ==========  ===============  ==========
 
 12 ECO provision

@@ -65,14 +65,14 @@ Table 2 gives the clock arrival at the registers of S11, the mean of
 early and late arrival, for all registers and for those on paths to and
 from the slice's ports.
 
-======  ==========  ======  ========  ========  ========
-Corner  Registers   Count   Min (ps)  Mean (ps) Max (ps)
-======  ==========  ======  ========  ========  ========
-SS      all         9,823   249.2     260.7     297.9
-SS      port paths  632     250.9     257.1     289.7
-FF      all         9,823   146.1     155.0     173.9
-FF      port paths  632     146.5     154.8     169.7
-======  ==========  ======  ========  ========  ========
+======  ==========  ======  ========  =========  ========
+Corner  Registers   Count   Min (ps)  Mean (ps)  Max (ps)
+======  ==========  ======  ========  =========  ========
+SS      all         9,823   249.2     260.7      297.9
+SS      port paths  632     250.9     257.1      289.7
+FF      all         9,823   146.1     155.0      173.9
+FF      port paths  632     146.5     154.8      169.7
+======  ==========  ======  ========  =========  ========
 
 The mean insertion delay at SS, 260.7 ps, is inside the 300 ps budget,
 and the latest register, at 297.9 ps, just inside it. The slice
