@@ -81,7 +81,7 @@ SIGNOFF_WHOLE_JOBS ?= 4
 
 .PHONY: signoff signoff-levels
 signoff:
-	$(MAKE) gds-l2p_slice views-l2p_slice gds-l2p_top
+	$(MAKE) gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top
 	status=0; \
 	$(MAKE) signoff-levels || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
