@@ -554,20 +554,22 @@ one slot, and that the pipeline drains.
 13.3 Results
 ------------
 
-Table 13 gives the runs of the models as they stand.
+Table 13 gives the runs of the models as they stand, from a ``make model``
+run that shared the machine with layout and sign-off jobs.
 
 =================  ==========  ========  ========
 Model              States      Time      Result
 =================  ==========  ========  ========
-message            5,368,266   170 s     no error
-pipeline           1,785,319   108 s     no error
+message            5,368,266   197 s     no error
+pipeline           1,785,319   122 s     no error
 =================  ==========  ========  ========
 
 The whole of ``make model``, with the builds and the three variants below,
-takes 5 min 32 s.
+took 6 min 22 s there, and 5 min 32 s on an idle machine with the same
+state counts.
 
 Each check was seen to fail on a variant with one rule switched off. Table
-12 gives those runs and the variants that showed no failure. The first
+14 gives those runs and the variants that showed no failure. The first
 three run again in ``make model``, which fails if any of them passes.
 
 ============================================  ==========================================================
