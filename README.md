@@ -43,10 +43,10 @@ an SRAM are estimates.
 | Channels between slices | at most 12 um | 9.96 um |
 | Pin edges | host west, back end east, register port north | met (floorplan check) |
 | Routing layers | slice M1 to M6, top M1 to M7, power M8 and M9 | met (sign-off `routing`, floorplan check) |
-| Static IR drop | 3 % per rail, shared 0.5 % slice and 2.5 % top | slice 0.43 %, top 1.58 %, total 2.01 % (IR total script) |
+| Static IR drop | 3 % per rail, shared 0.5 % slice and 2.5 % top | slice 0.43 %, top 1.58 % in T10; top 4.84 % (VDD) and 5.10 % (VSS) once the slices' current counts (pending, `tool:`) |
 | Size | slice 55,000 cells, top 40,000, 260,000 placed, 42 SRAMs | slice 48,153, top 34,196, 226,808 placed, 42 SRAMs |
 | Slice clock insertion | 300 ps at SS | 292.4 ps mean at the registers |
-| Skew between slice and top registers | 30 ps (specification, Section 10) | up to 43.1 ps at SS, 28.3 ps at FF (flat); pending |
+| Skew between slice and top registers | 30 ps (specification, Section 10) | up to 43.1 ps at SS, 33.8 ps at FF (flat); pending |
 | Mutants caught | 85 % over all modules, 70 % in control logic | top bench: 86.7 % and 95 % |
 | RTL coverage | 90 % of lines and branches | 99.7 % of lines, 98.1 % of branches |
 
@@ -59,19 +59,24 @@ top's own views.
 
 * `l2p_slice`: the whole sign-off run of the routed slice S14 gives
   SIGNOFF PASS.
-* `l2p_top`: the whole sign-off run of the routed top T10 passes 28
-  checks, among them equivalence, LVS, DRC, setup and hold at every
-  corner in both modes, IR drop, the bench on the RTL and both netlists,
-  coverage and mutants. It fails one, `levels`: the top's run started
-  while the slice's run was being repeated on the GDS that the top reads
-  (the first slice run had judged an earlier stream of the same layout),
-  and found no slice run. The repeated slice run gives SIGNOFF PASS, and
-  the `levels` check run alone afterwards passes. The top is not signed
-  off until a whole run passes; the item stands in `signoff/pending`.
+* `l2p_top`: the top rebuilt from this checkout (the same DEF as T10) gives
+  SIGNOFF FAIL in its whole run with the installed sign-off command: 27
+  checks pass, among them equivalence, LVS, DRC, setup and hold at every
+  corner in both modes, the bench on the RTL and both netlists, coverage
+  and mutants. `ir` fails: the command now counts each slice copy with the
+  66.63 mW of its own run and puts that current at the middle of each
+  slice supply pin, which reads 4.84 % (VDD) and 5.10 % (VSS) against
+  2.5 %; a trial run of the same analysis with the current spread along
+  the slice pins read 1.83 % on VDD. The item stands in `signoff/pending`
+  with a `tool:` reason; no own check stands in for it yet. `record` fails
+  because the recorded top power (12.6 mW) predates that counting, and
+  `levels` failed only on the pending row that this run closed, which is
+  now removed.
 * Flat timing of both routed levels meets setup and hold in both modes at
   SS and FF. The skew between slice and top registers on boundary paths
-  reaches 43.1 ps at SS at three slices, against the 30 ps that the slice
-  port budgets assume; these items stand in `signoff/pending`.
+  reaches 43.1 ps at SS at three slices, and 33.8 ps at FF at one slice on
+  the sign-off parasitics of the rebuilt levels, against the 30 ps that the
+  slice port budgets assume; these items stand in `signoff/pending`.
 * The design is therefore not signed off as a whole. The late ECO of the
   requirements has not been started.
 
