@@ -563,12 +563,13 @@ l2p_top       17,186              8,798       34,196           40,000
 
 After the frozen design signs off, held UPDATEs must be merged into the fill
 rows before the data SRAM write, so that a write-back never carries a stale
-entry. The frozen slice prepares for this in three ways. Each fill row is
+entry. The frozen slice prepares for this in two ways. Each fill row is
 registered in the fill row register one cycle before its write (Section
 3.2), which is the merge point. Held UPDATEs already sit in the flip-flop
 buffer searched by miss slot and row, so the ECO adds only the match
-against the fill row and an entry merge of four 32-bit lanes. Spare cells
-are placed near the fill path. The fill latency of 3 cycles, the outline,
+against the fill row and an entry merge of four 32-bit lanes. The frozen
+layout holds no spare cells, so the ECO places its new cells in the free
+sites near the fill path with every frozen cell fixed. The fill latency of 3 cycles, the outline,
 the pins and the macro placement stay as they are, and the change must fit
 within 4,000 instances.
 

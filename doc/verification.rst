@@ -27,6 +27,8 @@ File                          Contents
                               history, and the scoreboard of outstanding lookups
 ``tb/l2p_fabric_model.sv``    package ``l2p_fabric_pkg``: the fabric and 16 controllers, each
                               with its own map, its kept updates and its own outbound queue
+``tb/l2p_dut.svh``            the instance of ``l2p_top`` with its port connections, included by
+                              the bench top and the four-state reset bench
 ``tb/l2p_tb.f``               file list for the simulator, run from the repository root
 ``tests/reset_x_tb.sv``       four-state reset bench (Section 4)
 ``tests/reset_x_tb.f``        its file list
