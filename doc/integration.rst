@@ -21,48 +21,64 @@ timing figures are estimates.
 2 Hand-off data
 ===============
 
-The command ``make views`` builds both levels from the checkout through
-routing and GDS, and the views of each level. Table 1 lists the data and where make puts it, below the
-build folder.
+The command ``make handoff`` collects the data of each routed design into
+``build/handoff/DESIGN``, where DESIGN is ``frozen`` or, once the ECO is
+routed, ``eco``. It runs no layout flow, so the levels must first be built
+(``make gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top``) and
+timed flat (``make flat-timing``). It copies the routed levels and their
+views, writes parasitics and constraints for chip use, and takes the flat
+timing reports. A missing input stops it with the file's name, and the
+folder is replaced only when every step has passed.
 
-==================================  =====================  ===================================================
-Data                                Make target            Location
-==================================  =====================  ===================================================
-Slice LEF abstract                  ``views-l2p_slice``    ``build/l2p_slice/views/l2p_slice.lef``
-Slice Liberty, slow corner          ``views-l2p_slice``    ``build/l2p_slice/views/l2p_slice_slow.lib``
-Slice Liberty, typical corner       ``views-l2p_slice``    ``build/l2p_slice/views/l2p_slice_typical.lib``
-Slice Liberty, fast corner          ``views-l2p_slice``    ``build/l2p_slice/views/l2p_slice_fast.lib``
-Slice GDS, netlist and SPEF         ``views-l2p_slice``    ``build/l2p_slice/views/l2p_slice.gds``, ``.v``,
-                                                           ``.spef``
-Routed slice DEF, netlist, SPEF     ``gds-l2p_slice``      ``build/l2p_slice/routed.def``, ``routed.v``,
-                                                           ``routed.spef``
-Routed top DEF, netlist, SPEF       ``gds-l2p_top``        ``build/l2p_top/routed.def``, ``routed.v``,
-                                                           ``routed.spef``
-Top LEF abstract                    ``views-l2p_top``      ``build/l2p_top/views/l2p_top.lef``
-Top Liberty, SS, TT and FF          ``views-l2p_top``      ``build/l2p_top/views/l2p_top_slow.lib``,
-                                                           ``l2p_top_typical.lib``, ``l2p_top_fast.lib``
-Top GDS with the slices merged,     ``views-l2p_top``      ``build/l2p_top/views/l2p_top.gds``, ``.v``,
-netlist, SPEF and SDC                                      ``.spef``, ``.sdc``
-Scan chain order of each level      ``place-LEVEL``        ``build/LEVEL/scan_chains.txt``
-Constraints by mode                 in the checkout        ``constraints/l2p_top.func.sdc``,
-                                                           ``l2p_top.shift.sdc``, ``l2p_slice.func.sdc``,
-                                                           ``l2p_slice.shift.sdc``
-Sign-off reports                    ``signoff``            ``build/signoff/LEVEL/``
-==================================  =====================  ===================================================
+Table 1 lists the files of one design. LEVEL is ``l2p_slice`` or
+``l2p_top``, MODE is ``func`` or ``shift``, and CORNER is ``slow`` (SS),
+``typical`` (TT) or ``fast`` (FF).
+
+=========================================  ============================================  ==============================================
+File                                       Content                                       Use at the chip
+=========================================  ============================================  ==============================================
+``LEVEL/LEVEL.def``                        routed layout                                 read with the kit's LEFs and ``l2p_slice.lef``
+``LEVEL/LEVEL.odb``                        routed database of the layout flow            the flow's own tool only (newer schema)
+``LEVEL/LEVEL.gds``                        layout, the top with the slices merged        merged into the chip GDS
+``LEVEL/LEVEL.v``                          routed netlist                                flat timing, equivalence, gate-level runs
+``LEVEL/LEVEL.lef``                        abstract, blocked over the outline up to M6   placement and routing of the chip
+                                           (slice) or M7 (top)
+``LEVEL/LEVEL_CORNER.lib``                 timing model with the clock insertion         block-level timing of the chip
+``LEVEL/LEVEL_CORNER.spef``                extracted parasitics                          with ``LEVEL.v`` for timing inside the block
+``LEVEL/LEVEL.MODE.sdc``                   stand-alone constraints                       with ``LEVEL.v`` and the SPEF
+``LEVEL/LEVEL.MODE.sdc_check.txt``         port delays and slacks of the written         evidence that it equals the project's
+                                           constraints against the project's             constraints
+``l2p_slice/l2p_slice_pins.csv``           edge, order, layer and offset of every        placement of the top's boundary registers
+                                           signal pin
+``l2p_slice/l2p_slice_port_budgets.txt``   slice port budgets and their limits           the top's side of each boundary
+``flat_timing/MODE_CORNER.rpt``            flat timing of the top with its slices        boundary slack and skew at SS and FF
+``README.txt``                             commit, source folders and notes              provenance
+=========================================  ============================================  ==============================================
 
 Each timing view is written in a session of its own corner with
-propagated clocks, so it carries the level's clock insertion delay, and
-the LEF is written in the slow session. The slice pins are placed by the
-pin placer inside the regions of Section 3.2, so their order is a result
-of the run and stands in the LEF and the routed DEF. The top's views hold
-the slices as timing views of their own, so a chip that needs the block's
-inside paths times it from the routed netlists and SPEF of both levels, as
-the project's flat timing does.
+propagated clocks, so it carries the level's clock insertion delay. The
+kit's extraction rules have one corner, so the three SPEF files of a level
+hold the same extraction, as the first line of each says. The
+constraints are written from the routed level with its parasitics and
+propagated clocks, and source no file. Their port delays count from the
+clock pin of one register near the mean clock arrival, so they hold for
+the routed netlist and not for the abstract. The driving cell names the
+SS library, which a session must load. Delays are in ps and loads in fF,
+and the reason for each timing exception stands in the project's
+constraints (``constraints/LEVEL.MODE.sdc``).
 
-The constraints source the SDC procedures of the sign-off installation
-(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which gives the mean
-clock arrival at the level's registers. A chip flow that reads these files
-must provide that procedure.
+The pin file is generated from the routed slice by
+``scripts/pin_order.py`` and is also kept in the checkout as
+``doc/l2p_slice_pins.csv``; every hand-off is compared with it, so a
+moved pin stops the run. It gives the offset of each pin centre in um
+from the south-west corner of the slice. The order runs south to north on
+the west and east edges and west to east on the south edge. Supply pins
+are M6 straps over the whole slice and stand in the LEF. The budget file
+lists the sign-off limits, the budget section of each mode's constraints
+and the delays written for every port. The budgets are derived in Section
+5 and in the Holt-L2P specification, Section 10. The scan chain order of
+each level stands in ``build/LEVEL/scan_chains.txt``, made by the
+placement stage.
 
 3 Physical data
 ===============

@@ -1,0 +1,211 @@
+# ============================================================================
+# handoff_sdc.tcl : stand-alone constraints of a routed level
+# ============================================================================
+
+set misses 0
+
+proc miss { text } {
+  puts "MISS  $text"
+  incr ::misses
+}
+
+proc setting { name } {
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    puts "MISS  $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+proc input_file { path } {
+  if { ![file isfile $path] } {
+    puts "MISS  $path is missing"
+    exit 1
+  }
+  return $path
+}
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set step         [setting HANDOFF_STEP]
+set level        [setting HANDOFF_LEVEL]
+set mode         [setting HANDOFF_MODE]
+set database     [input_file [setting HANDOFF_DB]]
+set sdc          [input_file [setting HANDOFF_SDC]]
+set figures_file [setting HANDOFF_FIGURES]
+set ports        [setting HANDOFF_PORTS]
+set corners      {slow fast}
+
+if { $step ni {write readback} } {
+  puts "MISS  HANDOFF_STEP must be write or readback, not $step"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [setting HANDOFF_LIBS_[string toupper $corner]] {
+    read_liberty -corner $corner [input_file $lib]
+  }
+}
+read_db $database
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------------
+
+# The project's constraints measure the port budgets against the routed
+# tree, so the clocks are propagated before they are read. Their loads are
+# set after the first parasitics, which are therefore read again.
+if { $step == "write" } {
+  set spef [input_file [setting HANDOFF_SPEF]]
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+}
+
+# The written file is read as a chip flow would read it, ahead of one
+# parasitics file for each corner.
+if { $step == "readback" } {
+  puts "handoff: reading constraints $sdc"
+  if { [catch { read_sdc $sdc } message] } {
+    puts "MISS  $sdc does not read back: $message"
+    exit 1
+  }
+  puts "handoff: constraints read"
+  foreach corner $corners {
+    read_spef -corner $corner [input_file [setting HANDOFF_SPEF_[string toupper $corner]]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port delay figures
+# ----------------------------------------------------------------------------
+
+# One line for each port and path type, from the worst path at either corner
+proc path_figures { port path_delay } {
+  set direction [get_property [get_ports $port] direction]
+  set side [expr { $direction == "input" ? "-from" : "-to" }]
+  sta::with_output_to_variable text \
+    [list report_checks $side [get_ports $port] -path_delay $path_delay -digits 3 -format full]
+  set line "$port $direction $path_delay"
+  if { ![regexp {Corner: (\S+)} $text -> corner] } {
+    return "$line no path"
+  }
+  # The report subtracts an output delay from the required time, so its
+  # sign is turned back to that of set_output_delay.
+  if { [regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]?\s*(?:input|output) external delay} $text -> external]
+       && $direction == "output" } {
+    set external [format %.3f [expr { 0.0 - $external }]]
+  }
+  regexp -line {^\s*(-?[0-9.]+)\s+data arrival time} $text -> arrival
+  regexp -line {^\s*(-?[0-9.]+)\s+data required time} $text -> required
+  regexp -line {^\s*(-?[0-9.]+)\s+slack} $text -> slack
+  foreach name {external arrival required slack} {
+    if { ![info exists $name] } {
+      set $name none
+    }
+  }
+  return "$line corner $corner delay $external arrival $arrival required $required slack $slack"
+}
+
+set figures {}
+foreach port $ports {
+  if { [llength [get_ports -quiet $port]] != 1 } {
+    miss "$level has no port $port"
+    continue
+  }
+  foreach path_delay {max min} {
+    lappend figures [path_figures $port $path_delay]
+  }
+}
+
+# The whole level, so that a constraint lost on the way shows too
+set to_ps 1e12
+foreach {check path_delay} {setup max hold min} {
+  lappend figures [format "design %s worst %.3f total %.3f" $check \
+    [expr { [sta::worst_slack_cmd $path_delay] * $to_ps }] \
+    [expr { [sta::total_negative_slack_cmd $path_delay] * $to_ps }]]
+}
+
+# ----------------------------------------------------------------------------
+# Written constraints
+# ----------------------------------------------------------------------------
+
+if { $step == "write" } {
+  set output  [setting HANDOFF_OUTPUT]
+  set written $output.written
+  write_sdc -digits 4 $written
+
+  set channel [open $output w]
+  puts $channel "# $level $mode constraints, generated by scripts/handoff_sdc.tcl from $sdc"
+  puts $channel "# on the routed database $database with its extracted parasitics and propagated clocks."
+  puts $channel "# Units ps and fF. Port delays count from the clock arrival at a reference pin, the clock"
+  puts $channel "# pin of a register near the mean arrival of its clock at the registers. Mean arrivals:"
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set means [lmap corner $corners { format "%.1f ps (%s)" [mean_clock_arrival $clock $corner] $corner }]
+    puts $channel [format "#   %-8s %s" $clock [join $means ", "]]
+  }
+  set source [open $written]
+  puts -nonewline $channel [read $source]
+  close $source
+  close $channel
+  file delete $written
+
+  # Stand-alone check
+  set channel [open $output]
+  set number 0
+  foreach line [split [read $channel] "\n"] {
+    incr number
+    if { [regexp {(^|[\[;])\s*source\s} $line] || [string match "*/opt/signoff*" $line] } {
+      miss "$output line $number still sources a file: $line"
+    }
+  }
+  close $channel
+
+  set channel [open $figures_file w]
+  puts $channel [join $figures "\n"]
+  close $channel
+  puts "handoff: $level $mode constraints written to $output"
+}
+
+# ----------------------------------------------------------------------------
+# Comparison with the original constraints
+# ----------------------------------------------------------------------------
+
+if { $step == "readback" } {
+  set channel [open [input_file $figures_file]]
+  set original [split [string trim [read $channel]] "\n"]
+  close $channel
+
+  set lines [list "# [file tail $sdc] against constraints/$level.$mode.sdc, read on the same routed database" \
+                  "# Port paths: port, direction, path type, corner of the worst path, port delay, arrival," \
+                  "# required time and slack (ps); then the worst and total slack of the level." ""]
+  set differ 0
+  foreach before $original after $figures {
+    if { $before != $after } {
+      miss "$level $mode: the written constraints give '$after' where the original gave '$before'"
+      lappend lines "original  $before" "written   $after"
+      incr differ
+    } else {
+      lappend lines "same      $after"
+    }
+  }
+  lappend lines "" "[llength $figures] figures compared, $differ differ"
+
+  set channel [open [setting HANDOFF_REPORT] w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  puts "handoff: $level $mode constraints read back, [llength $figures] figures compared, $differ differ"
+}
+
+if { $misses > 0 } {
+  exit 1
+}
