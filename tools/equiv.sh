@@ -52,7 +52,7 @@ gatesyn ref --top "$level" $lib_args $box_args --remove-port scan_out \
   || { tail -20 "$work/ref.log"; echo "MISS  $level: the reference could not be written"; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Netlist copy without scan outputs
+# Netlist copy without scan outputs or scan flops
 # ----------------------------------------------------------------------------
 
 # A black box's scan input is an output of the level's own chains, which
@@ -101,6 +101,43 @@ for box in boxes.split():
         text, count = re.subn(pattern, lambda match: match.group(1) + feed + match.group(3), text, count=1)
         if count != 1:
             sys.exit(f"MISS  {instance}: no scan input to rewire in {source}")
+
+# eqcheck 0.14.0 finds no relation between an SDFH and its RTL register,
+# though the same netlist with DFFHQN proves in under a minute. With SE at 0
+# both cells store the complement of D on QN, so the copy takes the DFFHQN
+# of the same drive and Vt. Every SE has to reach scan_en through buffers
+# and an even number of inverters, since only then does the held scan_en
+# keep it at 0.
+cell = re.compile(r"(?ms)^(\s*)(\w+_ASAP7_75t_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);")
+connection = re.compile(r"\.(\w+)\(([^()]*)\)")
+repeater_input = {}
+for match in cell.finditer(text):
+    if match.group(2).startswith(("BUF", "INV")):
+        pins = {pin: net.strip() for pin, net in connection.findall(match.group(4))}
+        repeater_input[pins.get("Y")] = (pins.get("A"), match.group(2).startswith("INV"))
+
+def held_by_scan_en(net):
+    inverted = False
+    for _ in range(len(repeater_input) + 1):
+        if net == "scan_en":
+            return not inverted
+        if net not in repeater_input:
+            return False
+        net, inverter = repeater_input[net]
+        inverted ^= inverter
+    return False
+
+def plain_flop(match):
+    scan_cell = re.fullmatch(r"SDFH(x\d)(_ASAP7_75t_\w+)", match.group(2))
+    if not scan_cell:
+        return match.group(0)
+    pins = dict(connection.findall(match.group(4)))
+    if not held_by_scan_en(pins.get("SE", "").strip()):
+        sys.exit(f"MISS  {match.group(3)}: SE does not follow scan_en through buffers and inverter pairs")
+    kept = ", ".join(f".{pin}({pins[pin].strip()})" for pin in ("CLK", "D", "QN") if pin in pins)
+    return f"{match.group(1)}DFFHQN{scan_cell.group(1)}{scan_cell.group(2)} {match.group(3)} ({kept});"
+
+text = cell.sub(plain_flop, text)
 open(target, "w").write(text)
 PY
 
