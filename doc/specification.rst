@@ -631,8 +631,8 @@ and one held while earlier beats of the fill are in flight. An UPDATE held
 at the row's write edge F+2 or later is a late UPDATE. It is not merged
 into that row, stays live, and replays after the fill from its place in
 the list, as every held UPDATE does in the frozen design. An UPDATE held
-after edge F+1 of the last row is always late, since the slot replays from
-that edge. When a fill is dropped, these edges are those of the refetch,
+after edge F+1 of the last row is always late, since no row of the fill is
+left to take it. When a fill is dropped, these edges are those of the refetch,
 whose rows merge every entry that is still live.
 
 Holding does not end with the fill. As in the frozen design, a lookup or

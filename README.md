@@ -78,10 +78,12 @@ top's own views.
   at global route and trimmed after routing ([runs/top_grid_and_skew.rst](runs/top_grid_and_skew.rst)).
 * Misses that stay listed: the mutant at `rtl/l2p_slice_hold_lists.sv:130`
   survives (doc/verification.rst gives why no check from the specification
-  catches it), and the project's own equivalence proof of the routed slice
-  (`make equiv`) ends with no answer, so it stands in `signoff/pending` as
-  `equiv/l2p_slice`; sign-off's own `equiv` and `rtl` checks of the slice
-  pass.
+  catches it).
+* The project's own equivalence proof (`make equiv`) proves both routed
+  levels equal to their RTL again: the equivalence checker relates no
+  ASAP7 scan flop to its RTL register, so the proof's copy of the netlist
+  takes each scan flop as the plain flop of the same drive, once every
+  scan enable is seen to follow the held `scan_en` (tools/README.rst).
 * The late ECO is specified (specification, Section 12) and its review
   is in doc/design_review.rst, rows 26 to 30. Its model, bench, RTL,
   layout ECO and sign-off, the hand-off views and release 1.0 are not
