@@ -17,16 +17,16 @@ l2p_slice,wire_length_um,484976
 l2p_top,bench_hit_latency_cycles,9
 l2p_top,bench_lookups_per_cycle,1
 l2p_top,bench_updates_per_cycle,0.25
-l2p_top,cell_area_um2,5522.76
+l2p_top,cell_area_um2,5509.23
 l2p_top,core_area_um2,176962
 l2p_top,die_area_um2,180806
 l2p_top,excepted_endpoints,272
 l2p_top,exceptions,14
-l2p_top,hold_slack_ns,0.002862
+l2p_top,hold_slack_ns,0.014992
 l2p_top,max_delays_ns,0.909
 l2p_top,period_ns,0.909
-l2p_top,power_mw,12.6039
-l2p_top,setup_slack_ns,0.033949
+l2p_top,power_mw,279.2
+l2p_top,setup_slack_ns,0.008122
 l2p_top,synth_cells,17180
 l2p_top,timed_endpoints,38368
-l2p_top,wire_length_um,449934
+l2p_top,wire_length_um,452975
