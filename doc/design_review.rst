@@ -270,8 +270,8 @@ not say that a write-through reaches its owner ahead of the refetch, which
 the specification states in its Table 16.
 
 Table 5 gives each fault. Its covering cases belong to the directed run
-``+test=eco_merge``, which is planned and not yet written, so none of them
-has run.
+``+test=eco_merge`` (Holt-L2P verification, Section 9), which fails on the
+frozen RTL and passes on the ECO RTL.
 
 .. list-table:: Table 5 Faults found in the review of the ECO
    :header-rows: 1
@@ -294,9 +294,8 @@ has run.
      - low
      - No change to the logic. The specification states the edge at which
        a replay reads ``live`` and that it follows the completion.
-     - ``+test=eco_merge`` case 1 (planned, not yet written): two UPDATEs
-       of one entry held before the last row, the older at the head of
-       the list, with held lookups behind them
+     - ``+test=eco_merge`` case 1: two UPDATEs each of entries 5 and 13
+       held before their rows, with lookups between them
    * - 27
      - An UPDATE of entry 5 is merged into row 1 and a second of entry 5
        is late. A third arrives after the completion while the late one
@@ -311,9 +310,8 @@ has run.
        the segment's miss slot is not idle, which lasts until its list has
        replayed, so the third UPDATE is held as a late UPDATE behind the
        entries still waiting.
-     - ``+test=eco_merge`` case 2 (planned, not yet written): UPDATE and
-       lookup of one entry arriving after the completion, behind a late
-       UPDATE of that entry
+     - ``+test=eco_merge`` case 3: UPDATEs after the last beat, with a
+       lookup behind a late UPDATE while the list is stalled
    * - 28
      - A segment's held UPDATEs fill the eight-entry buffer, and each
        further UPDATE of it, about one in every fetch round trip, finds no
@@ -331,9 +329,9 @@ has run.
        needs a change to the top, which the ECO keeps. The specification
        and the interface state that the drops have no limit and that the
        fill completes once a refetch meets no overflow.
-     - ``+test=eco_merge`` case 3 (planned, not yet written): overflows
-       at one in each fetch round trip, then stopped, with the drain check
-       on the frozen and the ECO RTL
+     - ``+test=eco_merge`` case 6: three overflows in three fetch round
+       trips, then none, with exactly four FETCHes and every lookup
+       answered
    * - 29
      - A flush reaches a way that is dirty after its fill while a late
        UPDATE still waits to replay. If the flush cleared the dirty bit
@@ -347,9 +345,8 @@ has run.
      - No change to the logic. The specification states the edge, and the
        interface refers the flush case of the ECO design to the rule of
        its Table 8.
-     - ``+test=eco_merge`` case 4 (planned, not yet written): flush
-       between the completion and a late UPDATE's replay, audited after a
-       second flush
+     - ``+test=eco_merge`` case 3: a flush while late UPDATEs wait to
+       replay, and a second flush after the replays
    * - 30
      - The row 1 beat of a fill arrives, the fill is then dropped for an
        overflow, and an UPDATE of entry 5 transferred after that beat is
@@ -361,6 +358,5 @@ has run.
        fill that completes, and its rule for a merged UPDATE names the
        update credit of its Table 10, held by the top when the UPDATE
        reaches the head of the map-in buffer.
-     - ``+test=eco_merge`` case 5 (planned, not yet written): overflow,
-       drop and refetch with an UPDATE transferred between the dropped and
-       the refetched beat of its row
+     - ``+test=eco_merge`` case 5: overflow, drop and refetch, with an
+       UPDATE sent after the dropped row merged into the refetched row

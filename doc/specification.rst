@@ -957,3 +957,63 @@ the wait of up to 12 cycles of an UPDATE's read and row write (Section 2.2)
 nor the rule that a lookup does not pass a queued UPDATE of its row, so it
 does not cover a row write that waits while later reads forward from the
 update row register.
+
+13.5 Pipeline model of the ECO
+------------------------------
+
+The ECO of Section 12 is modelled by ``eco/model.patch``, which make
+applies to a copy of the pipeline model (``make model-eco``). Each held
+UPDATE entry gets the live, superseded and merged flags of Table 15. A fill
+row takes the newest live candidate of each entry, the completion clears
+merged live entries to dead and makes the way dirty only when it cleared
+one, and a dead entry replays without a write. Overflow still cancels the
+older held UPDATEs of the entry and drops the fill. The model adds a flush
+step, which probes one way at any time and clears its dirty bit at its
+decision, and it leaves one free slot between two replays of a slot, as
+the hold SRAM reads the next link of the list. Its invariant is the ECO's
+aim: no write-back, by eviction or flush, carries an entry older than an
+UPDATE that the slice held before that entry's fill row was written. For
+the ECO design the same bound holds for every lookup answered after the
+completion. The frozen design answers a lookup held ahead of an UPDATE
+with the older entry (Table 16), so that check is not made there.
+
+To stay within five minutes the model holds two segments, two lookups,
+two UPDATEs, one flush, a hold list of three and a held-UPDATE buffer of
+two, and a fill is one row, so merge and completion fall on one edge. It
+therefore leaves out eviction, an UPDATE held between the beats of a fill,
+a third UPDATE of one entry (review fault 27), the rows of a dropped fill
+written before the drop (fault 30) and a drop in the cycle of the last
+beat. These cases are covered by the directed run ``eco_merge`` (Holt-L2P
+verification, Section 9). The variable ``MERGE`` set to false gives the
+frozen fill path with the same checks.
+
+Table 19 gives the runs of ``make model-eco``, which shared the machine
+with a sign-off run of the top. The run took 2 min 29 s in all.
+
+==================================  ==========  ========  ==========================================
+Model                               States      Time      Result
+==================================  ==========  ========  ==========================================
+ECO pipeline                        509,402     58 s      no error
+ECO pipeline, row forwarding off                          fails, as required: a lookup returns a value
+                                                          older than an UPDATE that reached the slice
+                                                          first
+ECO pipeline, ``MERGE`` false                             fails, as required: a write-back carries an
+                                                          entry older than an UPDATE held before its
+                                                          fill row was written
+==================================  ==========  ========  ==========================================
+
+On the frozen fill path the model finds the case that the ECO removes. A
+lookup misses segment 0, an UPDATE of entry 0 (version 1) is held, the
+beat arrives, and a second UPDATE of entry 0 (version 2) is held at F+1
+while the row stands in the fill row register. The row is written as
+received and the way is valid and clean. The first UPDATE replays and
+makes the way dirty, a flush takes the next free slot and writes the
+segment back with version 1, although version 2 was held before the row
+was written.
+
+The model leaves two points open in the text of Section 12. The rate at
+which a list replays after its first pop is not stated, and the stale
+flush of the frozen design needs a free slot between two replays. Neither
+Section 12.1 nor Table 15 says whether a row of a fill dropped in the
+cycle of its last beat marks its candidates merged. The refetch merges
+every live entry again, so the outcome does not depend on it.

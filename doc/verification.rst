@@ -529,3 +529,79 @@ follows.
   register port's acknowledge and one term of its idle condition
   uncaught, because no reset phase that the runs try shows a difference.
   A sweep of core resets over every phase of an access would be needed.
+
+9 Bench of the ECO
+==================
+
+The ECO of the Holt-L2P specification, Section 12, keeps the frozen bench
+and RTL as they are. Its bench is ``eco/bench.patch``, which make applies
+to a copy of ``tb/`` in ``build/eco/tb`` beside the ECO RTL
+(``eco/rtl.patch``, applied to a copy of ``rtl/``). The patch makes the
+reference model predict the ECO design in every run and adds the run
+``+test=eco_merge``. The fabric model can then space the four FILL beats
+of a fill, so that UPDATEs meet beats in flight, and it checks each
+write-back entry by entry against the newest UPDATE that the slice took
+before the entry's row was written. Every run also checks that lookups of
+one entry never return an older value after a newer one.
+
+The fill latency is checked by ``tb/l2p_fill_probe.sv``, which is bound
+into every slice. Every FILL row must reach the data SRAM pins exactly 3
+cycles after its beat reaches the slice pins, and the rows that a case
+names must carry the expected address and lanes, merged lanes included.
+The sign-off command runs the bench in a simulator that may not reach
+inside the design, so the probe is in the simulator's file list
+(``tb/l2p_tb.f`` of the copy) and not in the sign-off bench. With the
+latency of the probe set to 4 cycles, every row failed.
+
+Table 9 lists the cases of ``eco_merge``, all in slice 0.
+
+====  ======================================================================  ===================
+Case  Stimulus and check                                                      Review fault
+====  ======================================================================  ===================
+1     Two UPDATEs each of entries 5 and 13 held before their rows, with       26
+      lookups between them. The newest wins in the row and in the lookups.
+2     UPDATEs at the interface's bounds: one 16 cycles ahead of its row in a
+      quiet slice (merged), one just after its row (late).
+3     Beats 70 cycles apart: a late UPDATE after row 0 and a merged one       27, 29
+      ahead of row 2, UPDATEs after the last beat with a lookup behind a
+      late UPDATE while the list is stalled, a flush during the stall and a
+      second flush after the replays.
+4     A flush right after the fill with replays held back. The write-back
+      carries the merged entries with the check bits of the new PPA in
+      place of error lanes. An UPDATE with an unchanged PPA still makes
+      the way dirty, a fill with nothing merged stays clean, and the dead
+      replays do not make the way dirty again.
+5     Overflow while the fetch is outstanding. The older held UPDATE is       30
+      cancelled, the write-through reaches the owner ahead of the refetch,
+      and an UPDATE sent after the dropped row merges into the refetched
+      row.
+6     Three overflows in three fetch round trips, then none: exactly four     28
+      FETCHes, and every lookup is answered.
+7     A core reset between two rows of a fill.
+8     An eviction as soon as the slot is idle. The write-back carries the
+      merged entries.
+====  ======================================================================  ===================
+
+The run counts an UPDATE as merged only when it left at least 60 cycles
+ahead of its row, except in case 2, which uses the 16 cycles of the
+interface's rule (Holt-L2P interface, Section 7). Each case checks that
+its timing was reached and fails otherwise.
+
+Table 10 gives the outcome of ``eco_merge`` on both designs.
+
+==============  =================================================  ===========================================
+RTL             Command                                            Outcome
+==============  =================================================  ===========================================
+frozen          ``make eco-merge-frozen`` (the ECO bench on        18 checks fail, among them ``stale
+                ``rtl/``, in the simulator)                        write-back of segment 74cd710ce entry 2
+                                                                   carries 48a20001, expected 50a20002``
+ECO             ``make eco-test`` (sign-off ``lock``, ``design``,  ``BENCH PASS`` in all 12 runs, coverage
+                ``bench`` and ``coverage`` of                      passes; hit latency 9 cycles, 1.000
+                ``signoff/l2p_top_eco.toml``)                      lookups and 0.250 updates a cycle
+==============  =================================================  ===========================================
+
+In the simulator the ECO RTL passed all 12 runs, ``eco_merge`` also with
+seeds 2 to 4, with 78 fill rows written at the data SRAM pins 3 cycles
+after their beat, 32 of them judged by their lanes. The slice pipeline
+model of the ECO (``eco/model.patch``, ``make model-eco``) is described in
+the Holt-L2P specification, Section 13.
