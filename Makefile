@@ -13,7 +13,7 @@ SIGNOFF      := signoff run -j $(SIGNOFF_JOBS)
 # Tool and flow includes
 # ----------------------------------------------------------------------------
 
-FLOW_INCLUDES := tools/tools.mk flow/flow.mk flow/handoff.mk
+FLOW_INCLUDES := tools/tools.mk flow/flow.mk flow/handoff.mk flow/eco/eco.mk flow/eco/eco_bench.mk flow/eco/eco_top.mk
 MISSING_INCLUDES := $(filter-out $(wildcard $(FLOW_INCLUDES)),$(FLOW_INCLUDES))
 ifneq ($(MISSING_INCLUDES),)
 $(error Makefile: missing include $(MISSING_INCLUDES), so no target can run)
@@ -46,11 +46,13 @@ test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The flow runs at full size through routing, level by level, and each
+# The ECO bench runs on the ECO RTL and its eco_merge run on the frozen
+# RTL. The flow runs at full size through routing, level by level, and each
 # placed level is then held to its constraints by an early sign-off run.
 # The project's own checks follow on the flow's last data.
 .PHONY: ci early
 ci: test
+	$(MAKE) eco-test eco-merge-frozen
 	$(MAKE) route-check
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -73,23 +75,26 @@ model:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The flow builds both levels to GDS. Sign-off then takes every level in
-# turn, slice first, because the top's levels check reads the slice's run. Both run even when the first fails, and the project's own
-# checks then run on the sign-off data. A whole run is held to four jobs,
-# since near 110,000 cells more jobs run out of memory.
-SIGNOFF_WHOLE_JOBS ?= 4
+# The flow builds both levels to GDS, then the ECO on the routed slice and
+# the top that reads it. Sign-off takes every level in turn, each slice
+# before its top, because the top's levels check reads the slice's run.
+# Every level runs even when one fails, and the project's own checks then
+# run on the sign-off data. The top's drc takes most of its run, and with
+# 12 jobs the whole run took about 70 minutes in under 20 GB.
+SIGNOFF_WHOLE_JOBS ?= 12
+ECO_LEVELS         := l2p_slice_eco l2p_top_eco
 
 .PHONY: signoff signoff-levels
 signoff:
-	$(MAKE) gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top
+	$(MAKE) gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top eco eco-sources eco-top
 	status=0; \
 	$(MAKE) signoff-levels || status=1; \
-	$(MAKE) -k signoff-checks || status=1; \
+	$(MAKE) -k signoff-checks flat-timing-eco || status=1; \
 	exit $$status
 
 signoff-levels:
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(ECO_LEVELS); do \
 	  signoff run -j $(SIGNOFF_WHOLE_JOBS) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
@@ -126,9 +131,10 @@ CORNER_LIBS_fast = $(call CELL_LIBS,FF) $(SRAM_LIBS)
 # Newest first: a finished whole sign-off run's final netlist and
 # parasitics, the flow's routed ones, or views of the placed DEF with
 # estimated wires. A sign-off run writes its report last, and a routed
-# netlist older than the placed DEF is left from an earlier build.
+# netlist older than the placed DEF is left from an earlier build. The
+# ECO's levels have no placed DEF of their own.
 signoff_done   = $(wildcard $(SIGNOFF_OUT)/$(1)/report.json)
-routed_current = $(shell test $(FLOW_BUILD)/$(1)/routed.v -nt $(FLOW_BUILD)/$(1)/placed.def && echo yes)
+routed_current = $(shell test -f $(FLOW_BUILD)/$(1)/routed.v && { test ! -f $(FLOW_BUILD)/$(1)/placed.def || test $(FLOW_BUILD)/$(1)/routed.v -nt $(FLOW_BUILD)/$(1)/placed.def; } && echo yes)
 level_source   = $(if $(call signoff_done,$(1)),signoff,$(if $(call routed_current,$(1)),routed,placed))
 
 netlist_signoff = $(SIGNOFF_OUT)/$(1)/layout/final.v
@@ -173,24 +179,26 @@ checks-data: $(CHECK_NETLISTS)
 # One session for each mode and corner. Clocks are propagated once both
 # levels have a built tree.
 FLAT_DIR        := $(CHECKS_DIR)/flat_timing
+FLAT_SLICE      := l2p_slice
+FLAT_TOP        := l2p_top
 FLAT_MODES      := func shift
 FLAT_CORNERS    := slow fast
 FLAT_TIMEOUT_S  := 1800
-FLAT_PROPAGATED  = $(if $(filter placed,$(call level_source,l2p_slice) $(call level_source,l2p_top)),0,1)
+FLAT_PROPAGATED  = $(if $(filter placed,$(call level_source,$(FLAT_SLICE)) $(call level_source,$(FLAT_TOP))),0,1)
 
 FLAT_PENDING    := signoff/pending
 
 # $(1) mode, $(2) corner, $(3) constraints, $(4) propagated clocks, $(5) log
 FLAT_SESSION = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_PROPAGATED=$(4) \
   FLAT_LIBS="$(CORNER_LIBS_$(2))" FLAT_PENDING=$(FLAT_PENDING) FLAT_REPORT=$(5:.log=.rpt) \
-  FLAT_TOP_NETLIST=$(call level_netlist,l2p_top) FLAT_TOP_SPEF=$(call level_spef,l2p_top,$(2)) \
-  FLAT_SLICE_NETLIST=$(call level_netlist,l2p_slice) FLAT_SLICE_SPEF=$(call level_spef,l2p_slice,$(2)) \
+  FLAT_TOP_NETLIST=$(call level_netlist,$(FLAT_TOP)) FLAT_TOP_SPEF=$(call level_spef,$(FLAT_TOP),$(2)) \
+  FLAT_SLICE_NETLIST=$(call level_netlist,$(FLAT_SLICE)) FLAT_SLICE_SPEF=$(call level_spef,$(FLAT_SLICE),$(2)) \
   timeout $(FLAT_TIMEOUT_S) $(CHECK_LAYOUT_RUN) scripts/flat_timing.tcl > $(5) 2>&1
 
 .PHONY: flat-timing flat-timing-bad
 flat-timing: $(CHECK_NETLISTS)
 	mkdir -p $(FLAT_DIR)
-	@echo "flat timing: top from its $(call level_source,l2p_top) data, slices from their $(call level_source,l2p_slice) data"
+	@echo "flat timing: $(FLAT_TOP) from its $(call level_source,$(FLAT_TOP)) data, slices from the $(call level_source,$(FLAT_SLICE)) data of $(FLAT_SLICE)"
 	@status=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	  echo "flat timing: $(mode) at $(corner), report $(FLAT_DIR)/$(mode)_$(corner).rpt"; \
@@ -210,6 +218,11 @@ flat-timing-bad: $(CHECK_NETLISTS)
 	fi
 	grep "^MISS  flat_timing/skew/func/slow/u_slice0" $(FLAT_DIR)/bad.log
 	@echo "flat-timing-bad: the check failed as it must"
+
+# The ECO design: the top that reads four ECO slices
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	$(MAKE) flat-timing FLAT_SLICE=l2p_slice_eco FLAT_TOP=l2p_top_eco FLAT_DIR=$(CHECKS_DIR)/flat_timing_eco
 
 # ----------------------------------------------------------------------------
 # SLVT share

@@ -8,7 +8,7 @@
 # Nothing here runs a level flow, and a missing input stops the run.
 
 HANDOFF_OUT     := build/handoff
-HANDOFF_DESIGNS := frozen
+HANDOFF_DESIGNS := frozen eco
 HANDOFF_LEVELS  := l2p_slice l2p_top
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typical fast
@@ -29,6 +29,13 @@ HANDOFF_BUILD_frozen_l2p_top     = $(FLOW_BUILD)/l2p_top
 HANDOFF_VARIANT_frozen_l2p_top   = $(FLOW_VARIANT)
 HANDOFF_FLAT_frozen              = $(FLOW_BUILD)/checks/flat_timing
 HANDOFF_SIGNOFF_frozen           = signoff/l2p_slice.toml
+
+HANDOFF_BUILD_eco_l2p_slice      = $(ECO_BUILD)
+HANDOFF_VARIANT_eco_l2p_slice    = $(ECO_VARIANT)
+HANDOFF_BUILD_eco_l2p_top        = $(ECO_TOP_BUILD)
+HANDOFF_VARIANT_eco_l2p_top      = $(ECO_VARIANT)
+HANDOFF_FLAT_eco                 = $(FLOW_BUILD)/checks/flat_timing_eco
+HANDOFF_SIGNOFF_eco              = signoff/l2p_slice_eco.toml
 
 # $(1) design, $(2) level
 handoff_build   = $(HANDOFF_BUILD_$(1)_$(2))
