@@ -36,7 +36,8 @@ $(ECO_TOP_BUILD)/abstract.done: $(ECO_HANDOFF) $(l2p_slice_HANDOFF)
 
 $(ECO_TOP_BUILD)/gds.done: $(ECO_TOP_BUILD)/abstract.done $(l2p_top_DIR)/gds.done
 	rm -rf $(ECO_TOP_RESULTS)
-	mkdir -p $(ECO_TOP_RESULTS)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_BUILD)/logs/asap7/l2p_top/$(ECO_VARIANT) \
+	  $(ECO_TOP_BUILD)/reports/asap7/l2p_top/$(ECO_VARIANT)
 	cp $(addprefix $(l2p_top_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) $(ECO_TOP_RESULTS)/
 	$(ECO_TOP_ORFS) do-gds
 	cp $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP_BUILD)/routed.def
