@@ -792,10 +792,19 @@ The change adds the slot number to the fill row register (3 flops), the
 superseded and merged flags (16 flops), the candidate match of eight
 entries against the slot and row, the four lane selects of 32 bits, the
 clearing of merged entries at completion, and the dirty value of the
-completing way. By count of cells this is about 1,100 instances before
-timing repair, against the limit of 4,000 added, removed or resized
-instances on the routed slice. The figure is an estimate, not a synthesis
-result.
+completing way. By count of cells this was estimated at about 1,100
+instances before timing repair, against the limit of 4,000 added, removed
+or resized instances on the routed slice.
+
+The estimate left out the dirty value of the completing way, which
+changes the next-state logic of all 512 dirty flags. Synthesis of the ECO
+RTL adds 2,252 cells to the slice's 37,506, about 1,100 of them in the
+held-UPDATE buffer and 570 in the dirty flags. Copying each changed
+flag's logic into the routed slice changed 7,655 instances. The ECO
+therefore keeps each flag's frozen logic and adds one cell in front of it
+for the case that changes, from set and way decodes that all flags share.
+With that, the ECO of the routed slice adds 2,663 instances, removes 336
+and resizes 304, 3,303 in all (run E2 of the project's run records).
 
 13 Model-checked protocol
 =========================

@@ -1,0 +1,71 @@
+==================
+ECO of the slice
+==================
+
+1 Runs
+======
+
+The ECO of the Holt-L2P specification, Section 12, was applied to the
+signed-off routed slice S14 by the stage of ``flow/eco`` (``make eco``).
+The stage copies the fan-in cone of each changed endpoint from a synthesis
+of the ECO RTL into a copy of the routed database, reusing every net of
+the frozen layout that is proved to carry the same function, sweeps the
+dead logic, places the new cells with every frozen cell locked, repairs
+the changed cones and routes incrementally. Run E0 was a null ECO (the
+frozen RTL synthesized again, its data SRAM write pins and ``live`` flags
+copied), which routed clean and passed sign-off's ``equiv`` and ``frozen``
+checks, so the copy itself keeps the function. E1 and E2 are the ECO RTL.
+
+Table 1 gives the runs, from the stage's own count (``eco_cells.rpt``)
+and routed report.
+
+=====  =================================  ========  ========  ========  =========  =============  =========
+Run    Change                             Added     Removed   Resized   Total      Router DRC     WNS (ps)
+=====  =================================  ========  ========  ========  =========  =============  =========
+E0     null ECO, 1,032 endpoints copied   764       621       0         1,385      0              +23.8
+E1     ECO, cones copied at every         4,977     2,678     0         7,655      about 21,000,  -68.6
+       changed register                                                            nets unrouted  (placed)
+E2     ECO, dirty flags corrected in      2,663     336       304       3,303      0              -24.7
+       front of their frozen logic
+=====  =================================  ========  ========  ========  =========  =============  =========
+
+2 Causes and fixes
+==================
+
+E1 changed 7,655 cells against the limit of 4,000. Nearly all of the
+excess was the 512 dirty flags: a completing fill now writes the fill's
+dirty value in place of 0, which changes the next-state logic of every
+flag, and the ECO synthesis gives each flag about five gates of its own.
+Copying each flag's cone replaced the frozen per-flag logic one for one,
+and its cells crowded one 20 by 20 um window beside the flags, where the
+global route overflowed by 3,200 tracks and detailed routing left about
+21,000 violations.
+
+E2 keeps each flag's frozen next-state logic and puts one AO221 in front
+of its D pin, which adds the case that the ECO changes (the fill writes
+its dirty value unless the resolve stage evicts or cleans the same way in
+that cycle), from set and way decodes shared by all flags. The rule and
+the signals it reads stand in ``flow/eco/dirty_correction.txt``, and the
+signals are found in the frozen layout by matching the pins of the
+module in a reference synthesis (``tools/eco_reference.tcl``). New cells
+get one free site on each side at legalization, and each frozen signal
+that the correction reads gets a buffer of its own. The overflow fell to
+440 tracks and detailed routing reached 0 violations in 12 iterations,
+with 4,063 nets routed again.
+
+The count of E2 is 2,663 added cells (19 flops, 1,639 copied or
+correction cells, 400 buffers and 605 other repair cells), 336 removed and
+304 frozen buffers and inverters resized on late paths to the data SRAM
+write pins. The largest displacement was 20.7 um. The flow's routed
+report reads -24.7 ps at SS on ``dirty[503]`` and -0.5 ps on ``dirty[502]``,
+where the frozen logic arrives about 13 ps before the clock and the
+AO221 adds 38 ps. The sign-off command's ``slack`` check passed all 36
+mode and corner items on the same layout, so the two analyses differ on
+these two ends. Hold is 23.7 ps at SS and 5.9 ps at FF. The ECO slice's
+LEF is the frozen slice's, byte for byte.
+
+3 Not done
+==========
+
+The flow's -24.7 ps on the two flags was not repaired. Frozen cells that
+were resized are unlocked at legalization and may shift by a site.
