@@ -30,6 +30,12 @@ views, writes parasitics and constraints for chip use, and takes the flat
 timing reports. A missing input stops it with the file's name, and the
 folder is replaced only when every step has passed.
 
+The ECO keeps the slice's outline, pins, pin order and LEF abstract, and
+the top's layout is the frozen top's with its GDS merged again. A chip
+that has integrated the frozen design therefore takes from ``eco`` the
+GDS, netlists, SPEF and Liberty views of both levels, and keeps its
+placement and routing of the block.
+
 Table 1 lists the files of one design. LEVEL is ``l2p_slice`` or
 ``l2p_top``, MODE is ``func`` or ``shift``, and CORNER is ``slow`` (SS),
 ``typical`` (TT) or ``fast`` (FF).
