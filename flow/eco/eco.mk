@@ -160,6 +160,26 @@ eco-place: $(ECO_BUILD)/place.done
 eco-route: $(ECO_BUILD)/route.done
 
 # ----------------------------------------------------------------------------
+# Threshold voltage trim on the routed wires
+# ----------------------------------------------------------------------------
+
+# Cells on late paths take a faster threshold voltage of the same layout,
+# so the routes stand. The trimmed database becomes the routed one that the
+# finishing steps read.
+$(ECO_BUILD)/trim.key: $(ECO_BUILD)/route.key FORCE
+	@$(CONTENT_KEY) $@ $< flow/eco/eco_trim.tcl
+
+$(ECO_BUILD)/trim.done: $(ECO_BUILD)/trim.key $(ECO_BUILD)/route.done
+	rm -f $(ECO_RESULTS)/eco_4_* $(ECO_RESULTS)/[56]_*
+	ECO_TRIM_REPORT=$(abspath $(ECO_BUILD)/eco_trim.rpt) $(call ECO_STEP,eco_trim)
+	cp $(ECO_RESULTS)/eco_4_trim.odb $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_RESULTS)/eco.sdc $(ECO_RESULTS)/5_route.sdc
+	touch $@
+
+.PHONY: eco-trim
+eco-trim: $(ECO_BUILD)/trim.done
+
+# ----------------------------------------------------------------------------
 # Change count
 # ----------------------------------------------------------------------------
 
@@ -173,7 +193,7 @@ ECO_COUNT = ECO_COUNT_DB=$(1) ECO_COUNT_REPORT=$(abspath $(2)) $(call ECO_STEP,e
 # The frozen flow's own finishing steps run on the ECO's variant: the final
 # database, DEF, netlist and parasitics, the GDS merge, then the routed
 # report and the change count.
-$(ECO_BUILD)/gds.done: $(ECO_BUILD)/route.done
+$(ECO_BUILD)/gds.done: $(ECO_BUILD)/trim.done
 	rm -f $(ECO_RESULTS)/6_*
 	$(ECO_ORFS) do-finish do-gds
 	$(ECO_ORFS) REPORT_STAGE=route REPORT_DIR=$(abspath $(ECO_BUILD)) \
