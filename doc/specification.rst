@@ -803,8 +803,9 @@ held-UPDATE buffer and 570 in the dirty flags. Copying each changed
 flag's logic into the routed slice changed 7,655 instances. The ECO
 therefore keeps each flag's frozen logic and adds one cell in front of it
 for the case that changes, from set and way decodes that all flags share.
-With that, the ECO of the routed slice adds 2,663 instances, removes 336
-and resizes 304, 3,303 in all (run E2 of the project's run records).
+With that, and two cells moved to a faster threshold voltage after
+routing, the ECO of the routed slice adds 2,663 instances, removes 336 and
+resizes 306, 3,305 in all (run E3 of the project's run records).
 
 13 Model-checked protocol
 =========================

@@ -44,6 +44,7 @@ T10    l2p_top    detailed routing    34,196     0.0         0.0          11.1  
 TA     l2p_top    detailed routing    34,246     0.0         0.0          14.8        0         0         5,523.5            Top grid and slice clock trim
 T11    l2p_top    detailed routing    34,093     0.0         0.0          14.5        0         0         5,509.2            Top grid and slice clock trim
 E2     l2p_slice  ECO, routed         50,480     -24.7       -25.2        5.9         n/r       0         7,796.3            ECO of the slice
+E3     l2p_slice  ECO, trimmed        50,480     0.0         0.0          5.9         n/r       0         7,796.3            ECO of the slice
 =====  =========  ==================  =========  ==========  ===========  ==========  ========  ========  =================  ========================================
 
 Cells count every placed standard cell but the taps. Cell area leaves out
@@ -73,7 +74,8 @@ TA is T10 with the top grid of the specification, Section 9.2, alone, and
 T11 adds the slice clock delay chosen at global route and trimmed after
 detailed routing. In both, 12 gcell edges exceed the adjusted capacity at
 the end of global routing, all with free tracks.
-E2 is the ECO of the specification, Section 12, on the routed slice S14.
+E2 is the ECO of the specification, Section 12, on the routed slice S14,
+and E3 the same with two cells moved to a faster threshold voltage.
 Its global route overflow is not given by the stage, which reported 440
 tracks over capacity around the dirty flags before detailed routing,
 which then ended clean. Its cell count takes in 2,663 added and 336

@@ -27,6 +27,8 @@ E1     ECO, cones copied at every         4,977     2,678     0         7,655   
        changed register                                                            nets unrouted  (placed)
 E2     ECO, dirty flags corrected in      2,663     336       304       3,303      0              -24.7
        front of their frozen logic
+E3     E2 with a threshold-voltage trim   2,663     336       306       3,305      0              +14.0
+       after routing
 =====  =================================  ========  ========  ========  =========  =============  =========
 
 2 Causes and fixes
@@ -64,8 +66,32 @@ mode and corner items on the same layout, so the two analyses differ on
 these two ends. Hold is 23.7 ps at SS and 5.9 ps at FF. The ECO slice's
 LEF is the frozen slice's, byte for byte.
 
+E2's whole sign-off run gave SIGNOFF PASS, with 3.6 ps of setup slack on
+``dirty[503]``, but the slice's timing view, written from the flow's
+parasitics, carried the flow's -24.7 ps as a minimum period of 933.7 ps
+on ``clk``. The top that reads four such slices failed sign-off's
+``slack`` check on it (``min_period/func/SS: -0.024725 ns,
+u_slice0/clk``), and flat timing of the ECO design read -0.7 ps on the
+same path in slice 2. Flat timing reads a path inside a slice 4 to 6 ps
+worse than the slice alone.
+
+E3 adds a step after routing (``flow/eco/eco_trim.tcl``) that times the
+routed database as the flow's report does and moves cells on paths below
++5 ps at SS to a faster threshold voltage of the same layout, one cell at
+a time, the one that gains most, while hold at FF stays at 5 ps or more.
+It swapped two frozen AND2 cells of the set decode from RVT to LVT:
+
+.. code-block:: text
+
+   _63726_  AND2x2 RVT -> LVT   dirty[503]  -24.7 -> 17.0 ps   FF hold 5.9 ps
+   _63411_  AND2x2 RVT -> LVT   dirty[410]    0.8 -> 37.9 ps   FF hold 5.9 ps
+
+The wires are unchanged, the flow's report reads +14.0 ps of setup at SS,
+and the slow view's minimum period is 895.0 ps.
+
 3 Not done
 ==========
 
-The flow's -24.7 ps on the two flags was not repaired. Frozen cells that
-were resized are unlocked at legalization and may shift by a site.
+Frozen cells that were resized are unlocked at legalization and may shift
+by a site. The stage keys hash each input's path with its content, so the
+ECO run from a build folder of another name redoes every step.
