@@ -241,7 +241,8 @@ check-floorplan-bad: place-l2p_slice
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) $(wildcard $(SLICE_ABSTRACT)/l2p_slice.lef)
 
 pictures: doc/images/l2p_slice_placed.png doc/images/l2p_top_placed.png \
-          doc/images/l2p_slice_routed.png doc/images/l2p_top_routed.png doc/images/l2p_top_small.png
+          doc/images/l2p_slice_routed.png doc/images/l2p_top_routed.png doc/images/l2p_top_small.png \
+          doc/images/l2p_slice_eco_routed.png
 
 .PRECIOUS: $(FLOW_BUILD)/%/picture.key
 $(FLOW_BUILD)/%/picture.key: $(FLOW_BUILD)/%/place.key FORCE
