@@ -22,92 +22,114 @@ placed and routed levels in `doc/images/`).*
 ## Targets
 
 Table 1 holds the targets of the specification against the measured
-results. Slice figures come from the whole sign-off run of the routed
-slice S14 and top figures from the stopped whole run of the routed top T11 (Status), both built by
-the flow of commit 6941cbe on the RTL of commit 6c6c0b6 and run with the
-bench of commit 5631576; flat, SLVT and floorplan figures come from the
-project's own checks of the same data. The SRAM timing views are typical
-only, so slacks through an SRAM are estimates.
+results of the frozen design and of the ECO (specification, Section 12).
+Frozen slice figures come from the whole sign-off run of the routed slice
+S14, frozen top figures from the whole run of the routed top T11 that
+ended in SIGNOFF PASS at commit 4872dd0 (flow of commit 6941cbe, RTL of
+commit 6c6c0b6, bench of commit 5631576). ECO figures come from the whole
+sign-off run of the ECO slice E2 (SIGNOFF PASS at commit 301e29e, ECO
+scripts of commit 890fade, `eco/rtl.patch` of commit 994fdc1) and from
+flat timing of E2 with the top, except the change count, which is E3's
+(commit de9037f). Flat, SLVT and floorplan figures come
+from the project's own checks of the same data. The SRAM timing views are
+typical only, so slacks through an SRAM are estimates.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps |
-| Hold at SS and FF, 8 ps uncertainty | no violation | hold slack: slice 7.8 ps, top 15.0 ps, flat 6.4 ps |
-| Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) |
-| Port delays | west 410 ps, east 500 ps, register port 40 % | met at the top in both modes and corners (sign-off `slack`, `sdc`) |
-| Hit latency, without contention | at most 11 cycles | 9 cycles (`+test=latency`) |
-| Sustained rate | 1 lookup a cycle and 1 update in 4 | 1.000 and 0.250 (`+test=workload`) |
-| SLVT share | at most 28 % of cells | slice 3.86 %, top 1.17 %, flat 3.46 % |
-| Slice outline | rectangle, 63 % starting utilization | 244.296 x 135.000 um, 62.9 % |
-| Channels between slices | at most 12 um | 9.96 um |
-| Pin edges | host west, back end east, register port north | met (floorplan check) |
-| Routing layers | slice M1 to M6, top M1 to M7, power M8 and M9 | met (sign-off `routing`, floorplan check) |
-| Static IR drop | 3 % per rail, shared 0.5 % slice and 2.5 % top | slice 0.43 %, top 1.85 % (VDD) and 2.15 % (VSS) with each slice counted at 66.63 mW |
-| Size | slice 55,000 cells, top 40,000, 260,000 placed, 42 SRAMs | slice 48,153, top 34,093, 226,705 placed, 42 SRAMs |
-| Slice clock insertion | 300 ps at SS | 292.4 ps mean at the registers |
-| Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) |
-| Mutants caught | 85 % over all modules, 70 % in control logic | top bench: 96.7 % and 100 % (`--only mutants` run on the bench of commit 5631576; one survivor, listed) |
-| RTL coverage | 90 % of lines and branches | 99.7 % of lines, 98.1 % of branches |
+| Target | Specification | Frozen | ECO |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps | setup slack: slice 3.6 ps; top: the ECO slice's timing view carries a -24.7 ps internal path (Status); flat -0.7 ps, a listed miss |
+| Hold at SS and FF, 8 ps uncertainty | no violation | hold slack: slice 7.8 ps, top 15.0 ps, flat 6.4 ps | hold slack: slice 8.7 ps, flat 8.0 ps |
+| Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, flat 539 ps |
+| Port delays | west 410 ps, east 500 ps, register port 40 % | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice port budgets met (sign-off `slack` of the ECO slice) |
+| Hit latency, without contention | at most 11 cycles | 9 cycles (`+test=latency`) | 9 cycles |
+| Sustained rate | 1 lookup a cycle and 1 update in 4 | 1.000 and 0.250 (`+test=workload`) | 1.000 and 0.250 |
+| Fill latency | 3 cycles, kept by the ECO | 3 cycles | 3 cycles (`+test=eco_merge`, fill probe) |
+| ECO size | at most 4,000 instances added or changed | | 3,305: 2,663 added, 336 removed, 306 resized (sign-off goal `cells_changed`) |
+| SLVT share | at most 28 % of cells | slice 3.86 %, top 1.17 %, flat 3.46 % | slice 6.3 % (stage report) |
+| Slice outline | rectangle, 63 % starting utilization | 244.296 x 135.000 um, 62.9 % | unchanged, with pins, pin order and macro places (sign-off `frozen`) |
+| Channels between slices | at most 12 um | 9.96 um | unchanged |
+| Pin edges | host west, back end east, register port north | met (floorplan check) | unchanged |
+| Routing layers | slice M1 to M6, top M1 to M7, power M8 and M9 | met (sign-off `routing`, floorplan check) | met (sign-off `routing` of the ECO slice) |
+| Static IR drop | 3 % per rail, shared 0.5 % slice and 2.5 % top | slice 0.43 %, top 1.85 % (VDD) and 2.15 % (VSS) with each slice counted at 66.63 mW | slice 0.43 % (VDD), 0.37 % (VSS) with the slice at 66.73 mW |
+| Size | slice 55,000 cells, top 40,000, 260,000 placed, 42 SRAMs | slice 48,153, top 34,093, 226,705 placed, 42 SRAMs | slice 50,480 (with fill, stage report) |
+| Slice clock insertion | 300 ps at SS | 292.4 ps mean at the registers | 292.4 ps |
+| Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) | -20.5 to 21.6 ps at SS, -17.7 to 22.6 ps at FF (flat, both modes) |
+| Mutants caught | 85 % over all modules, 70 % in control logic | top bench: 96.7 % and 100 % (one survivor, listed) | slice bench: 93.3 % and 90 % (survivors at `l2p_slice_pkg.sv:135`, `l2p_ram_128x64.sv:14`, `l2p_slice_write_back.sv:71`, listed) |
+| RTL coverage | 90 % of lines and branches | 99.7 % of lines, 98.1 % of branches | 99.8 % of lines, 98.1 % of branches |
 
 ## Status
 
 The RTL is frozen (Holt-L2P specification, Section 1). Both levels are
-placed, routed and merged to GDS by the flow from this checkout, with the
-slice's LEF, netlist, SPEF and a Liberty view for SS, TT and FF, and the
-top's own views.
+placed, routed and merged to GDS by the flow from this checkout, and the
+ECO is a script on the routed slice.
 
-* `l2p_slice`: the whole sign-off run of the routed slice S14, rebuilt
-  from this checkout, gives SIGNOFF PASS (29 checks).
-* `l2p_top`: the whole sign-off run of the routed top T11, started after
-  the slice's SIGNOFF PASS on the same GDS, passed 25 checks, among them
-  `ir` (1.85 % on VDD and 2.15 % on VSS with each slice counted at
-  66.63 mW), equivalence, LVS, routing, setup and hold at every corner in
-  both modes, the bench on the RTL and both netlists, and coverage. It was
-  stopped in `drc` at the end of the working session: the deck ran 76 of
-  366 windows in 56 minutes, about four times slower a window than on T10,
-  since the wider M8 and M9 straps carry far more via cuts. `mutants`,
-  `drc`, `levels`, `goals` and `record` did not report, so the top is not
-  signed off, and `drc` and `record` stand in `signoff/pending`.
-* Flat timing of both levels on their sign-off parasitics meets setup,
-  hold and the 30 ps boundary skew in both modes at SS and FF
-  (`scripts/flat_timing.tcl`, the check of `make flat-timing`, run on the
-  netlists and parasitics that the two level runs wrote; excerpt in
-  `runs/signoff/flat.txt`).
-* The top grid was rebuilt for the slices' current (specification,
-  Sections 9.1 and 9.2), and the slice clock delay is now chosen per slice
-  at global route and trimmed after routing ([runs/top_grid_and_skew.rst](runs/top_grid_and_skew.rst)).
-* Misses that stay listed: the mutant at `rtl/l2p_slice_hold_lists.sv:130`
-  survives (doc/verification.rst gives why no check from the specification
-  catches it).
+* Frozen `l2p_slice`: the whole sign-off run of the routed slice S14 gives
+  SIGNOFF PASS (29 checks).
+* Frozen `l2p_top`: the whole sign-off run of the routed top T11, after
+  the slice's SIGNOFF PASS on the same GDS, gives SIGNOFF PASS (30
+  checks), with `ir` at 1.85 % (VDD) and 2.15 % (VSS) and `drc` clean on
+  its 366 windows ([runs/top_signoff.rst](runs/top_signoff.rst)).
+* Frozen flat timing on the sign-off data of both runs meets setup, hold
+  and the 30 ps boundary skew in both modes at SS and FF (`make
+  flat-timing`, excerpt in `runs/signoff/flat.txt`). The frozen design is
+  signed off at slice, top and flat.
+* ECO slice `l2p_slice_eco`: the scripted ECO E3 on the routed slice S14
+  changes 3,305 instances (2,663 added, 336 removed, 306 resized) against
+  the limit of 4,000, keeps the outline, pins, pin order, macro places and
+  the fill latency of 3 cycles. The whole sign-off run of E2, before the
+  trim, gave SIGNOFF PASS (29 checks, `frozen` and the change-count goal
+  among them;
+  [runs/slice_eco.rst](runs/slice_eco.rst), excerpt in
+  `runs/signoff/l2p_slice_eco.txt`). The ECO's `eco_merge` run fails on
+  the frozen RTL with a stale write-back and passes on the ECO RTL
+  (doc/verification.rst, Section 9).
+* ECO top `l2p_top_eco` (the frozen top's layout, its GDS merged again
+  with the ECO slice): a first whole run passed every
+  check it reached but `slack`, which failed on the ECO slice's timing
+  view (a -24.7 ps internal path that the flow's parasitics gave one
+  dirty flag, read as a minimum period on `clk`). The ECO stage now trims
+  that path (E3), and the whole runs of the ECO slice and top are to be
+  repeated on it.
+* ECO flat timing (`make flat-timing-eco`) on E2 met hold and the
+  boundary skew, and missed setup by 0.7 ps at SS in func on the same
+  dirty flag in slice 2 (listed in `signoff/pending`). The ECO design is
+  not signed off at top and flat.
+* `make handoff` builds the hand-off data of both designs
+  (doc/integration.rst, Section 2); the ECO's is that of a design that is
+  not signed off. Release 1.0 is not tagged.
 * The project's own equivalence proof (`make equiv`) proves both routed
-  levels equal to their RTL again: the equivalence checker relates no
-  ASAP7 scan flop to its RTL register, so the proof's copy of the netlist
-  takes each scan flop as the plain flop of the same drive, once every
-  scan enable is seen to follow the held `scan_en` (tools/README.rst).
-* The late ECO is specified (specification, Section 12) and its review
-  is in doc/design_review.rst, rows 26 to 30. Its model, bench, RTL,
-  layout ECO and sign-off, the hand-off views and release 1.0 are not
-  started.
+  levels equal to their RTL: the equivalence checker relates no ASAP7 scan
+  flop to its RTL register, so the proof's copy of the netlist takes each
+  scan flop as the plain flop of the same drive, once every scan enable is
+  seen to follow the held `scan_en` (tools/README.rst).
+* The mutant at `rtl/l2p_slice_hold_lists.sv:130` survives and stays
+  listed (doc/verification.rst gives why no check from the specification
+  catches it).
 
-The bench (11 runs), the mutation check, the four-state reset check, scan
-shift through every chain at both levels and flat, equivalence of both
-routed netlists with the RTL, the SLVT share and the floorplan check run
-in CI (`make ci`), each of the project's own checks also seen to fail on a
-bad input. `signoff/pending` lists every item that is not met, with its
-figure. The run table and the records of the runs that decided something
-are in [runs/](runs/runs.rst), and short excerpts of the sign-off reports
-in `runs/signoff/`.
+The bench (11 runs, 12 on the ECO), the mutation check, the four-state
+reset check, scan shift through every chain at both levels and flat,
+equivalence of both routed netlists with the RTL, the SLVT share and the
+floorplan check run in CI (`make ci`), each of the project's own checks
+also seen to fail on a bad input. `signoff/pending` lists every item that
+is not met, with its figure. The run table and the records of the runs
+that decided something are in [runs/](runs/runs.rst), and short excerpts
+of the sign-off reports in `runs/signoff/`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make test` | sign-off checks `lock`, `design`, `bench` and `coverage` of the RTL, then `mutants` once the bench passes; this is the test command, and CI runs it first |
-| `make ci` | what `.ci/run` runs: the test, the flow at full size through routing at both levels, `--early` sign-off of each placed level, and the project's own checks |
+| `make ci` | what `.ci/run` runs: the test, the ECO bench, the flow at full size through routing at both levels, `--early` sign-off of each placed level, and the project's own checks |
 | `make gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top` | both levels to GDS and their hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/LEVEL/views/` |
-| `make signoff` | both levels from the checkout to GDS, the whole sign-off run of each, then the project's own checks |
+| `make signoff` | both levels and the ECO from the checkout to GDS, the whole sign-off run of each, then the project's own checks |
 | `make model` | the two Murphi models of the protocol and the slice pipeline (outside CI; needs the Debian package `rumur`) |
 | `make pictures` | the layout pictures in `doc/images/` |
+| `make eco` | the ECO on the routed slice, to GDS and views, in `build/l2p_slice_eco` (`make eco-top` merges the top with it) |
+| `make eco-test` | sign-off `bench` and `coverage` of the ECO RTL and bench, which make patches into copies in `build/eco` |
+| `make eco-merge-frozen` | the ECO's `eco_merge` run on the frozen RTL, which must fail on a stale write-back |
+| `make model-eco` | the ECO's slice pipeline model (outside CI) |
+| `make flat-timing`, `make flat-timing-eco` | flat timing of the frozen design and of the ECO design |
+| `make handoff` | the hand-off data of both designs in `build/handoff/` (doc/integration.rst, Section 2) |
 
 Stages are keyed by the content of their inputs, so a second call redoes
 only what changed. `build/` may be a link to a cache folder.
