@@ -609,9 +609,12 @@ the Holt-L2P specification, Section 13.5.
 The whole sign-off run of the ECO slice drew its own 30 mutants from the
 ECO RTL and ran them against the ECO bench. It caught 28 of 30 (93.3 %)
 and 18 of 20 in control logic (90 %), above the 85 % and 70 % of the
-specification. Three survivors stand as misses, each without a case yet:
+specification. Four survivors, two in the draw over all modules and two
+in the draw over control logic, stand as misses, each without a case yet:
 
 * ``l2p_slice_pkg.sv:135``, bit 0 of ``1 + way[2]`` stuck at 1 in the
   pseudo-LRU update (``u_cache_state.next_plru``);
 * ``l2p_ram_128x64.sv:14``, the hold SRAM's write enable stuck at 1;
 * ``l2p_slice_write_back.sv:71``, the flush's claim condition inverted.
+* ``l2p_slice_read.sv:69``, the named-way match of the read stage stuck
+  at 1 (``u_read.named_ways``).

@@ -53,7 +53,7 @@ typical only, so slacks through an SRAM are estimates.
 | Size | slice 55,000 cells, top 40,000, 260,000 placed, 42 SRAMs | slice 48,153, top 34,093, 226,705 placed, 42 SRAMs | slice 50,480 (with fill, stage report) |
 | Slice clock insertion | 300 ps at SS | 292.4 ps mean at the registers | 292.4 ps |
 | Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) | -20.5 to 21.6 ps at SS, -17.7 to 22.6 ps at FF (flat, both modes) |
-| Mutants caught | 85 % over all modules, 70 % in control logic | top bench: 96.7 % and 100 % (one survivor, listed) | slice bench: 93.3 % and 90 % (survivors at `l2p_slice_pkg.sv:135`, `l2p_ram_128x64.sv:14`, `l2p_slice_write_back.sv:71`, listed) |
+| Mutants caught | 85 % over all modules, 70 % in control logic | top bench: 96.7 % and 100 % (one survivor, listed) | slice bench: 93.3 % and 90 % (four survivors, listed in doc/verification.rst, Section 9) |
 | RTL coverage | 90 % of lines and branches | 99.7 % of lines, 98.1 % of branches | 99.8 % of lines, 98.1 % of branches |
 
 ## Status
