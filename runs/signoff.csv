@@ -18,7 +18,7 @@ l2p_slice_eco,bench_hit_latency_cycles,9
 l2p_slice_eco,bench_lookups_per_cycle,1
 l2p_slice_eco,bench_updates_per_cycle,0.25
 l2p_slice_eco,cell_area_um2,7796.28
-l2p_slice_eco,cells_changed,3303
+l2p_slice_eco,cells_changed,3305
 l2p_slice_eco,core_area_um2,31360.1
 l2p_slice_eco,die_area_um2,32980
 l2p_slice_eco,excepted_endpoints,0
@@ -26,7 +26,7 @@ l2p_slice_eco,exceptions,2
 l2p_slice_eco,hold_slack_ns,0.008667
 l2p_slice_eco,period_ns,0.909
 l2p_slice_eco,power_mw,66.7289
-l2p_slice_eco,setup_slack_ns,0.00358
+l2p_slice_eco,setup_slack_ns,0.028356
 l2p_slice_eco,synth_cells,49699
 l2p_slice_eco,timed_endpoints,42792
 l2p_slice_eco,wire_length_um,532869

@@ -27,16 +27,16 @@ Frozen slice figures come from the whole sign-off run of the routed slice
 S14, frozen top figures from the whole run of the routed top T11 that
 ended in SIGNOFF PASS at commit 4872dd0 (flow of commit 6941cbe, RTL of
 commit 6c6c0b6, bench of commit 5631576). ECO figures come from the whole
-sign-off run of the ECO slice E2 (SIGNOFF PASS at commit 301e29e, ECO
-scripts of commit 890fade, `eco/rtl.patch` of commit 994fdc1) and from
-flat timing of E2 with the top, except the change count, which is E3's
-(commit de9037f). Flat, SLVT and floorplan figures come
+sign-off run of the ECO slice E3 (SIGNOFF PASS at commit de9037f,
+`eco/rtl.patch` and `eco/bench.patch` of commit 994fdc1) and from flat
+timing of E3 with the routed top that reads it (`make flat-timing-eco`,
+excerpt in `runs/signoff/flat_eco.txt`). Flat, SLVT and floorplan figures come
 from the project's own checks of the same data. The SRAM timing views are
 typical only, so slacks through an SRAM are estimates.
 
 | Target | Specification | Frozen | ECO |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps | setup slack: slice 3.6 ps; top: the ECO slice's timing view carries a -24.7 ps internal path (Status); flat -0.7 ps, a listed miss |
+| Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps | setup slack: slice 28.4 ps, flat 3.9 ps |
 | Hold at SS and FF, 8 ps uncertainty | no violation | hold slack: slice 7.8 ps, top 15.0 ps, flat 6.4 ps | hold slack: slice 8.7 ps, flat 8.0 ps |
 | Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, flat 539 ps |
 | Port delays | west 410 ps, east 500 ps, register port 40 % | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice port budgets met (sign-off `slack` of the ECO slice) |
@@ -75,9 +75,8 @@ ECO is a script on the routed slice.
 * ECO slice `l2p_slice_eco`: the scripted ECO E3 on the routed slice S14
   changes 3,305 instances (2,663 added, 336 removed, 306 resized) against
   the limit of 4,000, keeps the outline, pins, pin order, macro places and
-  the fill latency of 3 cycles. The whole sign-off run of E2, before the
-  trim, gave SIGNOFF PASS (29 checks, `frozen` and the change-count goal
-  among them;
+  the fill latency of 3 cycles. Its whole sign-off run gives SIGNOFF PASS
+  (29 checks, `frozen` and the change-count goal among them;
   [runs/slice_eco.rst](runs/slice_eco.rst), excerpt in
   `runs/signoff/l2p_slice_eco.txt`). The ECO's `eco_merge` run fails on
   the frozen RTL with a stale write-back and passes on the ECO RTL
@@ -87,12 +86,12 @@ ECO is a script on the routed slice.
   check it reached but `slack`, which failed on the ECO slice's timing
   view (a -24.7 ps internal path that the flow's parasitics gave one
   dirty flag, read as a minimum period on `clk`). The ECO stage now trims
-  that path (E3), and the whole runs of the ECO slice and top are to be
-  repeated on it.
-* ECO flat timing (`make flat-timing-eco`) on E2 met hold and the
-  boundary skew, and missed setup by 0.7 ps at SS in func on the same
-  dirty flag in slice 2 (listed in `signoff/pending`). The ECO design is
-  not signed off at top and flat.
+  that path (E3), and the whole run of the top on it was started at this
+  stop and has not reported, so the ECO top is not signed off yet.
+* ECO flat timing (`make flat-timing-eco`) of E3 with the routed top
+  meets setup (3.9 ps at SS), hold (8.0 ps at FF) and the boundary skew
+  (-20.5 to 21.6 ps at SS, -17.7 to 22.6 ps at FF) in both modes. On E2
+  it had missed setup by 0.7 ps on the trimmed path.
 * `make handoff` builds the hand-off data of both designs
   (doc/integration.rst, Section 2); the ECO's is that of a design that is
   not signed off. Release 1.0 is not tagged.
