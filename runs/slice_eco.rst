@@ -89,6 +89,11 @@ It swapped two frozen AND2 cells of the set decode from RVT to LVT:
 The wires are unchanged, the flow's report reads +14.0 ps of setup at SS,
 and the slow view's minimum period is 895.0 ps.
 
+The whole sign-off run of E3 gives SIGNOFF PASS (29 checks) with 28.4 ps
+of setup slack at SS and 8.7 ps of hold at FF, and flat timing of E3 with
+the routed top meets setup (3.9 ps, on the top's ``fab_mi_valid`` port
+path), hold (8.0 ps) and the boundary skew (``runs/signoff/flat_eco.txt``).
+
 3 Not done
 ==========
 
