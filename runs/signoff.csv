@@ -46,3 +46,19 @@ l2p_top,setup_slack_ns,0.008122
 l2p_top,synth_cells,17180
 l2p_top,timed_endpoints,38368
 l2p_top,wire_length_um,452975
+l2p_top_eco,bench_hit_latency_cycles,9
+l2p_top_eco,bench_lookups_per_cycle,1
+l2p_top_eco,bench_updates_per_cycle,0.25
+l2p_top_eco,cell_area_um2,5509.23
+l2p_top_eco,core_area_um2,176962
+l2p_top_eco,die_area_um2,180806
+l2p_top_eco,excepted_endpoints,272
+l2p_top_eco,exceptions,14
+l2p_top_eco,hold_slack_ns,0.014992
+l2p_top_eco,max_delays_ns,0.909
+l2p_top_eco,period_ns,0.909
+l2p_top_eco,power_mw,279.596
+l2p_top_eco,setup_slack_ns,0.008122
+l2p_top_eco,synth_cells,17180
+l2p_top_eco,timed_endpoints,38368
+l2p_top_eco,wire_length_um,452975

@@ -18,12 +18,10 @@ synth = "build/l2p_top/synth.v"
 def   = "build/l2p_top_eco/routed.def"
 gds   = "build/l2p_top_eco/results/asap7/l2p_top/eco/6_final.gds"
 
-# The ECO changes the slices' logic only, so the top's own cells, places,
-# pins and outline stay those of the frozen top.
-[frozen]
-start  = "build/l2p_top/routed.def"
-keep   = ["netlist", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO keeps the slice's outline, pins and port budgets, so the top's layout stands"
+# The ECO changes the slices' logic only, and the top's routed DEF is the
+# frozen top's, byte for byte, so there is no changed layout for a
+# [frozen] table to compare: sign-off refuses a start that is the final
+# layout itself.
 
 # ----------------------------------------------------------------------------
 # Slices

@@ -28,17 +28,19 @@ S14, frozen top figures from the whole run of the routed top T11 that
 ended in SIGNOFF PASS at commit 4872dd0 (flow of commit 6941cbe, RTL of
 commit 6c6c0b6, bench of commit 5631576). ECO figures come from the whole
 sign-off run of the ECO slice E3 (SIGNOFF PASS at commit de9037f,
-`eco/rtl.patch` and `eco/bench.patch` of commit 994fdc1) and from flat
-timing of E3 with the routed top that reads it (`make flat-timing-eco`,
-excerpt in `runs/signoff/flat_eco.txt`). Flat, SLVT and floorplan figures come
+`eco/rtl.patch` and `eco/bench.patch` of commit 994fdc1), from the whole
+run of the top that reads it (commit 5c4e2f8, failed only on `frozen`,
+Status) and from flat
+timing of E3 with the top that reads it, on the sign-off data of both
+(`make flat-timing-eco`, excerpt in `runs/signoff/flat_eco.txt`). Flat, SLVT and floorplan figures come
 from the project's own checks of the same data. The SRAM timing views are
 typical only, so slacks through an SRAM are estimates.
 
 | Target | Specification | Frozen | ECO |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps | setup slack: slice 28.4 ps, flat 3.9 ps |
-| Hold at SS and FF, 8 ps uncertainty | no violation | hold slack: slice 7.8 ps, top 15.0 ps, flat 6.4 ps | hold slack: slice 8.7 ps, flat 8.0 ps |
-| Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, flat 539 ps |
+| Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps | setup slack: slice 28.4 ps, top 8.1 ps, flat 0.4 ps |
+| Hold at SS and FF, 8 ps uncertainty | no violation | hold slack: slice 7.8 ps, top 15.0 ps, flat 6.4 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 5.2 ps |
+| Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps |
 | Port delays | west 410 ps, east 500 ps, register port 40 % | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice port budgets met (sign-off `slack` of the ECO slice) |
 | Hit latency, without contention | at most 11 cycles | 9 cycles (`+test=latency`) | 9 cycles |
 | Sustained rate | 1 lookup a cycle and 1 update in 4 | 1.000 and 0.250 (`+test=workload`) | 1.000 and 0.250 |
@@ -49,10 +51,10 @@ typical only, so slacks through an SRAM are estimates.
 | Channels between slices | at most 12 um | 9.96 um | unchanged |
 | Pin edges | host west, back end east, register port north | met (floorplan check) | unchanged |
 | Routing layers | slice M1 to M6, top M1 to M7, power M8 and M9 | met (sign-off `routing`, floorplan check) | met (sign-off `routing` of the ECO slice) |
-| Static IR drop | 3 % per rail, shared 0.5 % slice and 2.5 % top | slice 0.43 %, top 1.85 % (VDD) and 2.15 % (VSS) with each slice counted at 66.63 mW | slice 0.43 % (VDD), 0.37 % (VSS) with the slice at 66.73 mW |
+| Static IR drop | 3 % per rail, shared 0.5 % slice and 2.5 % top | slice 0.43 %, top 1.85 % (VDD) and 2.15 % (VSS) with each slice counted at 66.63 mW | slice 0.43 % (VDD), 0.37 % (VSS) with the slice at 66.73 mW; top 1.86 % (VDD), 2.15 % (VSS) |
 | Size | slice 55,000 cells, top 40,000, 260,000 placed, 42 SRAMs | slice 48,153, top 34,093, 226,705 placed, 42 SRAMs | slice 50,480 (with fill, stage report) |
 | Slice clock insertion | 300 ps at SS | 292.4 ps mean at the registers | 292.4 ps |
-| Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) | -20.5 to 21.6 ps at SS, -17.7 to 22.6 ps at FF (flat, both modes) |
+| Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) | -21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF (flat, both modes) |
 | Mutants caught | 85 % over all modules, 70 % in control logic | top bench: 96.7 % and 100 % (one survivor, listed) | slice bench: 93.3 % and 90 % (four survivors, listed in doc/verification.rst, Section 9) |
 | RTL coverage | 90 % of lines and branches | 99.7 % of lines, 98.1 % of branches | 99.8 % of lines, 98.1 % of branches |
 
@@ -86,11 +88,17 @@ ECO is a script on the routed slice.
   check it reached but `slack`, which failed on the ECO slice's timing
   view (a -24.7 ps internal path that the flow's parasitics gave one
   dirty flag, read as a minimum period on `clk`). The ECO stage now trims
-  that path (E3), and the whole run of the top on it was started at this
-  stop and has not reported, so the ECO top is not signed off yet.
-* ECO flat timing (`make flat-timing-eco`) of E3 with the routed top
-  meets setup (3.9 ps at SS), hold (8.0 ps at FF) and the boundary skew
-  (-20.5 to 21.6 ps at SS, -17.7 to 22.6 ps at FF) in both modes. On E2
+  that path (E3). The whole run of the top on E3 passed 29 checks,
+  `slack` (8.1 ps setup at SS, 15.0 ps hold at FF), `ir` (1.86 % and
+  2.15 %), `drc`, `lvs`, `levels` and `goals` among them, and failed only
+  on `frozen`, whose start, the frozen top's routed DEF, is the ECO top's
+  layout itself byte for byte (excerpt in `runs/signoff/l2p_top_eco.txt`).
+  That table is now out of `signoff/l2p_top_eco.toml`, and the whole run
+  on it is still to be made, so the ECO top is not signed off.
+* ECO flat timing (`make flat-timing-eco`) on the sign-off data of the
+  ECO slice and top meets setup (0.4 ps at SS, on the top's
+  `fab_mi_valid` port path), hold (5.2 ps at FF) and the boundary skew
+  (-21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF) in both modes. On E2
   it had missed setup by 0.7 ps on the trimmed path.
 * `make handoff` builds the hand-off data of both designs
   (doc/integration.rst, Section 2); the ECO's is that of a design that is
