@@ -100,3 +100,19 @@ path), hold (8.0 ps) and the boundary skew (``runs/signoff/flat_eco.txt``).
 Frozen cells that were resized are unlocked at legalization and may shift
 by a site. The stage keys hash each input's path with its content, so the
 ECO run from a build folder of another name redoes every step.
+
+4 Top with four ECO slices
+==========================
+
+The top that reads the ECO slice keeps the frozen top's routed layout, and
+``make eco-top`` merges its GDS again with the ECO slice's and writes its
+views from the ECO slice's. On E2 its whole run failed ``slack`` on the
+slice view's minimum period and was stopped in drc. On E3 it passed 29
+checks (setup 8.1 ps at SS, hold 15.0 ps at FF, IR 1.857 % and 2.153 %,
+drc clean on 366 windows) and failed ``frozen`` alone, which refused a
+start equal to the final layout: the ECO top's routed DEF is the frozen
+top's, byte for byte. The table was taken out; the whole run without it
+was not made. Flat timing of E3 with that top on both runs' sign-off data
+meets setup (0.4 ps at SS on the top's ``fab_mi_valid`` port path), hold
+(5.2 ps at FF) and the skew (-21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at
+FF).
