@@ -207,6 +207,13 @@ A ``POINTER`` write while ``busy`` is 1 is performed when ``busy`` clears,
 and acknowledged then. A write of ``POINTER`` with its own value does
 nothing. Firmware advances by one bucket per write.
 
+A flush ends, and ``FLUSH`` and ``STATUS.flushing`` read 0, once every
+slice has passed all its sets and the last write-back of the flush has left
+its slice. The map-out beats of a slice can then still wait in the top (up
+to the eight of its map-out credit, Table 10, and two in the east port's
+output buffer), so firmware that needs the write-backs at their owners must
+also wait for ``fab_mo`` to drain.
+
 A read of ``OWNER_VALUE`` returns the table entry, and a write updates that
 one entry. Both take the owner table's port for a cycle, which can delay a
 lookup at ingress by one cycle.
@@ -422,7 +429,7 @@ Port              Dir   Bits  Edge  Use
 ``adv_data``      in    14    W     [13:10] new owner, [9:6] bucket[3:0], [5:0] set
 ``adv_done``      out   1     W     one pulse after the rewrite, once earlier map-out beats have left
 ``flush_start``   in    1     W     one pulse starts a flush
-``flush_busy``    out   1     W     1 while a flush runs
+``flush_busy``    out   1     W     1 while a flush runs, until its last write-back has left
 ``rq_valid``      out   1     E     request valid
 ``rq_data``       out   96    E     request (Table 3)
 ``rq_phase``      out   1     E     the lookup's phase bit

@@ -606,15 +606,57 @@ after their beat, 32 of them judged by their lanes. The slice pipeline
 model of the ECO (``eco/model.patch``, ``make model-eco``) is described in
 the Holt-L2P specification, Section 13.5.
 
-The whole sign-off run of the ECO slice drew its own 30 mutants from the
-ECO RTL and ran them against the ECO bench. It caught 28 of 30 (93.3 %)
-and 18 of 20 in control logic (90 %), above the 85 % and 70 % of the
-specification. Four survivors, two in the draw over all modules and two
-in the draw over control logic, stand as misses, each without a case yet:
+The whole sign-off run of the ECO slice at commit de9037f drew its own 30
+mutants from the ECO RTL and ran them against the ECO bench. It caught 28
+of 30 (93.3 %) and 18 of 20 in control logic (90 %), above the 85 % and
+70 % of the specification. Each of the four survivors was applied by hand
+to a copy of the ECO RTL and run through every run of the ECO bench in the
+simulator, with a trace of every transfer and register acknowledge at the
+ports compared against the RTL as written. Table 11 gives them, numbered as
+the check numbers them.
 
-* ``l2p_slice_pkg.sv:135``, bit 0 of ``1 + way[2]`` stuck at 1 in the
-  pseudo-LRU update (``u_cache_state.next_plru``);
-* ``l2p_ram_128x64.sv:14``, the hold SRAM's write enable stuck at 1;
-* ``l2p_slice_write_back.sv:71``, the flush's claim condition inverted.
-* ``l2p_slice_read.sv:69``, the named-way match of the read stage stuck
-  at 1 (``u_read.named_ways``).
+====  ======================================  =============================================  ===============
+No.   Change                                  Effect at the ports                            Caught by
+====  ======================================  =============================================  ===============
+17    ``l2p_slice_pkg.sv:135``, bit 0 of the  After ways 6, 7 and 0 of one set are hit back  ``miss``
+      node index ``1 + way[2]`` stuck at 1    to back, the upper-half node keeps the
+      in the pseudo-LRU state forwarded       direction of an older use, and the next miss
+      between hits                            evicts way 6
+21    ``l2p_ram_128x64.sv:14``, the hold      None. The extra write reaches only the entry   equivalent
+      SRAM's write enable stuck at 1          being popped, whose old word is read out and
+                                              which is written again at its next append
+97    ``l2p_slice_write_back.sv:71``, the     ``FLUSH`` reads 0 once the scan ends, while    ``flush``
+      flush mark of a write-back loaded       the last write-back still waits in the slice
+      outside its claim, so it stays 0
+107   ``l2p_slice_read.sv:69``, ``named``     None. Only a flush step of way 7 selects a     equivalent
+      stuck at 1 in the term of way 7         row, and a flush step uses neither the row
+                                              nor the entry
+====  ======================================  =============================================  ===============
+
+Mutants 21 and 107 left the port trace of all 12 runs unchanged, with the
+old bench at seed 1 and the new one at seed 2, and the reasoning in the
+table shows why. Mutant 21 is equivalent only with the SRAM model used
+here, which returns the old word on a write. Table 12 gives the cases
+added for mutants 17 and 97. Both sit in the shared bench and run on both
+designs, and each fails under its mutant in the simulator (mutant 17 also
+in Verilator), with ``victim ... is among the three segments used last``
+and ``register 0018 reads 00000000, expected 00000001``.
+
+=======  ===============  ===================================================================
+No.      Run              Case
+=======  ===============  ===================================================================
+17       ``miss``         A ninth replacement round looks up way 4 of set 34 alone and then
+                          ways 6, 7 and 0 back to back. The victim of the next miss must be
+                          none of ways 6, 7 and 0.
+97       ``flush``        Three segments of slice 0 are made dirty (15 map-out beats), and
+                          ``fab_mo`` is held before ``FLUSH`` is written. After 600 cycles
+                          ``FLUSH`` and ``STATUS.flushing`` must still read 1, because the
+                          last write-back cannot leave the slice (Holt-L2P interface,
+                          Section 2). Once ``fab_mo`` is released the flush must end, with
+                          each segment written back exactly once.
+=======  ===============  ===================================================================
+
+The rule of mutant 97 was added to the interface with the case: a flush
+ends only once its last write-back has left its slice. The RTL of both
+designs already kept it. The next whole sign-off run of the ECO slice
+draws the same mutants again and is the run that scores these cases.

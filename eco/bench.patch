@@ -376,7 +376,7 @@ diff -ruN a/tb/l2p_tb.f b/tb/l2p_tb.f
 diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
 --- a/tb/l2p_tb.sv
 +++ b/tb/l2p_tb.sv
-@@ -2151,6 +2151,530 @@
+@@ -2187,6 +2187,530 @@
    endtask
  
    // ==========================================================================
@@ -907,7 +907,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
    // Run selection, watchdog and verdict
    // ==========================================================================
  
-@@ -2161,8 +2685,11 @@
+@@ -2197,8 +2721,11 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      random_seed(seed);
@@ -921,7 +921,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
  
      // hash and inverse of the interface agree
      for (int i = 0; i < 64; i++) begin
-@@ -2184,6 +2711,7 @@
+@@ -2220,6 +2747,7 @@
        "ecc":            run_ecc();
        "backpressure":   run_backpressure();
        "full":           run_full();
@@ -929,7 +929,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
        default:          fail($sformatf("unknown run %s", test_name));
      endcase
  
-@@ -2192,6 +2720,9 @@
+@@ -2228,6 +2756,9 @@
      $display("run %s: %0d lookups, %0d requests, %0d fetches, %0d write-backs, %0d write-throughs, %0d updates, %0d cycles",
               test_name, lookups_accepted, requests_seen, fabric.fetches_seen, fabric.writebacks_seen,
               fabric.write_throughs_seen, fabric.updates_delivered, cycle);

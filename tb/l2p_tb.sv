@@ -798,11 +798,14 @@ module l2p_tb;
   // ==========================================================================
 
   // Set 34 of each slice holds eight dirty segments, so every miss writes
-  // its victim back. Before each miss three ways are looked up, the last two
-  // back to back, and the binary-tree pseudo-LRU may then take none of them.
+  // its victim back. Before each miss one way is looked up alone and two or
+  // three more back to back, and the binary-tree pseudo-LRU may then take
+  // none of the three used last.
   task automatic replacement_rounds();
-    int          order[8][3] = '{'{3, 2, 4}, '{2, 3, 5}, '{7, 6, 0}, '{6, 7, 1},
-                                 '{6, 4, 0}, '{7, 5, 1}, '{0, 1, 2}, '{5, 4, 7}};
+    int          order[9][4]    = '{'{3, 2, 4, 0}, '{2, 3, 5, 0}, '{7, 6, 0, 0}, '{6, 7, 1, 0},
+                                    '{6, 4, 0, 0}, '{7, 5, 1, 0}, '{0, 1, 2, 0}, '{5, 4, 7, 0},
+                                    '{4, 6, 7, 0}};
+    int          back_to_back[9] = '{2, 2, 2, 2, 2, 2, 2, 2, 3};
     logic [35:0] held[4][8];
     logic [35:0] fresh[4];
     longint      written_before[4][8];
@@ -833,10 +836,9 @@ module l2p_tb;
       for (int s = 0; s < 4; s++)
         push_lookup(held[s][order[round][0]], 4'd2);
       drain(2000, "replacement first use");
-      for (int s = 0; s < 4; s++) begin
-        push_lookup(held[s][order[round][1]], 4'd3);
-        push_lookup(held[s][order[round][2]], 4'd4);
-      end
+      for (int s = 0; s < 4; s++)
+        for (int i = 1; i <= back_to_back[round]; i++)
+          push_lookup(held[s][order[round][i]], 4'(2 + i));
       drain(2000, "replacement last uses");
       for (int s = 0; s < 4; s++) begin
         foreach (held[s][k])
@@ -854,7 +856,7 @@ module l2p_tb;
           fail($sformatf("replacement round %0d slice %0d: the miss did not write back exactly one dirty segment",
                          round, s));
         else begin
-          foreach (order[round][i])
+          for (int i = back_to_back[round] - 2; i <= back_to_back[round]; i++)
             if (victim == order[round][i])
               fail($sformatf("replacement round %0d slice %0d: victim %h is among the three segments used last",
                              round, s, held[s][victim]));
@@ -1996,6 +1998,40 @@ module l2p_tb;
     foreach (flushed[i])
       if (!fabric.writebacks_of.exists(flushed[i]) || fabric.writebacks_of[flushed[i]] - flushed_before[i] != 1)
         fail($sformatf("segment %h written back %0d times by one flush, once expected", flushed[i],
+                       fabric.writebacks_of.exists(flushed[i]) ? fabric.writebacks_of[flushed[i]] - flushed_before[i] : 0));
+
+    // Three write-backs of slice 0 are 15 beats, more than the top's queue
+    // of 8 (Table 10 of the interface) and the port's two beats hold, so
+    // with fab_mo held the last one cannot leave the slice and the flush
+    // must still read as running.
+    drain(4000, "before the held flush");
+    flush_and_wait("before the held flush");
+    drain(4000, "before the held flush");
+    flushed.delete();
+    for (int i = 0; i < 3; i++) begin
+      flushed.push_back(segments[i]);
+      fabric.send_update(segments[i], 4'd6, 26'(32'h3C3_0000 + i), cycle);
+    end
+    wait_cycles(40);
+    foreach (flushed[i])
+      flushed_before[i] = fabric.writebacks_of.exists(flushed[i]) ? fabric.writebacks_of[flushed[i]] : 0;
+    fabric.mo_hold = 1;
+    reg_write(REG_FLUSH, 32'h1);
+    wait_cycles(600);
+    reg_expect(REG_FLUSH, 32'h1, 32'h1, "flush with three write-backs held in slice 0");
+    reg_expect(REG_STATUS, 32'h4, 32'h4, "flush with three write-backs held in slice 0");
+    fabric.mo_hold = 0;
+    polls = 0;
+    do begin
+      reg_read(REG_FLUSH, data);
+      polls++;
+    end while (data[0] === 1'b1 && polls < 200);
+    if (polls >= 200)
+      fail("flush of three write-backs held in slice 0 did not finish");
+    drain(4000, "flush of three write-backs held in slice 0");
+    foreach (flushed[i])
+      if (!fabric.writebacks_of.exists(flushed[i]) || fabric.writebacks_of[flushed[i]] - flushed_before[i] != 1)
+        fail($sformatf("segment %h written back %0d times by the held flush, once expected", flushed[i],
                        fabric.writebacks_of.exists(flushed[i]) ? fabric.writebacks_of[flushed[i]] - flushed_before[i] : 0));
     final_audit("flush");
   endtask
