@@ -80,8 +80,10 @@ model:
 # before its top, because the top's levels check reads the slice's run.
 # Every level runs even when one fails, and the project's own checks then
 # run on the sign-off data. The top's drc takes most of its run, and with
-# 12 jobs the whole run took about 70 minutes in under 20 GB.
+# 12 jobs the whole run took about 70 minutes in under 20 GB. The release
+# runs are made with SIGNOFF_FLAGS=--release.
 SIGNOFF_WHOLE_JOBS ?= 12
+SIGNOFF_FLAGS      ?=
 ECO_LEVELS         := l2p_slice_eco l2p_top_eco
 
 .PHONY: signoff signoff-levels
@@ -95,7 +97,7 @@ signoff:
 signoff-levels:
 	status=0; \
 	for level in $(LEVELS) $(ECO_LEVELS); do \
-	  signoff run -j $(SIGNOFF_WHOLE_JOBS) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  signoff run -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
 
