@@ -107,12 +107,23 @@ ECO run from a build folder of another name redoes every step.
 The top that reads the ECO slice keeps the frozen top's routed layout, and
 ``make eco-top`` merges its GDS again with the ECO slice's and writes its
 views from the ECO slice's. On E2 its whole run failed ``slack`` on the
-slice view's minimum period and was stopped in drc. On E3 it passed 29
-checks (setup 8.1 ps at SS, hold 15.0 ps at FF, IR 1.857 % and 2.153 %,
-drc clean on 366 windows) and failed ``frozen`` alone, which refused a
-start equal to the final layout: the ECO top's routed DEF is the frozen
-top's, byte for byte. The table was taken out; the whole run without it
-was not made. Flat timing of E3 with that top on both runs' sign-off data
-meets setup (0.4 ps at SS on the top's ``fab_mi_valid`` port path), hold
-(5.2 ps at FF) and the skew (-21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at
-FF).
+slice view's minimum period and was stopped in drc. On E3 (commit 5c4e2f8)
+it passed 29 checks and failed ``frozen`` alone, which refused a start
+equal to the final layout: the ECO top's routed DEF is the frozen top's,
+byte for byte. The table was taken out, and the whole run at commit
+ecadd61 gives SIGNOFF PASS (30 checks, ``record`` comparing with the
+figures of the first run): setup 8.1 ps at SS, hold 15.0 ps at FF, IR
+1.857 % (VDD) and 2.153 % (VSS), drc clean on 366 windows.
+
+Flat timing of E3 with that top on both runs' sign-off data meets setup
+(0.4 ps at SS), hold (5.2 ps at FF) and the skew (-21.9 to 18.2 ps at SS,
+-20.6 to 22.7 ps at FF). The worst setup path is the top's ``fab_mi_valid``
+input path, which the ECO does not touch and which has 2.0 ps in the
+frozen design. The path's cells and wires are the same in both reports,
+and the difference is in the launch reference alone. The port's input
+delay counts from the clock pin of the register nearest the mean clock
+arrival, and in flat timing the slices' registers count in that mean, so
+the reference arrives at 578.9 ps with the ECO slices and at 577.2 ps with
+the frozen ones. At the top alone,
+whose views hide the slices' registers, the path has 8.1 ps in both
+designs.

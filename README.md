@@ -29,8 +29,7 @@ ended in SIGNOFF PASS at commit 4872dd0 (flow of commit 6941cbe, RTL of
 commit 6c6c0b6, bench of commit 5631576). ECO figures come from the whole
 sign-off run of the ECO slice E3 (SIGNOFF PASS at commit de9037f,
 `eco/rtl.patch` and `eco/bench.patch` of commit 994fdc1), from the whole
-run of the top that reads it (commit 5c4e2f8, failed only on `frozen`,
-Status) and from flat
+run of the top that reads it (SIGNOFF PASS at commit ecadd61) and from flat
 timing of E3 with the top that reads it, on the sign-off data of both
 (`make flat-timing-eco`, excerpt in `runs/signoff/flat_eco.txt`). Flat, SLVT and floorplan figures come
 from the project's own checks of the same data. The SRAM timing views are
@@ -55,7 +54,7 @@ typical only, so slacks through an SRAM are estimates.
 | Size | slice 55,000 cells, top 40,000, 260,000 placed, 42 SRAMs | slice 48,153, top 34,093, 226,705 placed, 42 SRAMs | slice 50,480 (with fill, stage report) |
 | Slice clock insertion | 300 ps at SS | 292.4 ps mean at the registers | 292.4 ps |
 | Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) | -21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF (flat, both modes) |
-| Mutants caught | 85 % over all modules, 70 % in control logic | top bench: 96.7 % and 100 % (one survivor, listed) | slice bench: 93.3 % and 90 % (four survivors, listed in doc/verification.rst, Section 9) |
+| Mutants caught | 85 % over all modules, 70 % in control logic | top bench: 96.7 % and 100 % (one survivor, listed) | slice bench at de9037f: 93.3 % and 90 % (of the four survivors, two are caught by cases added since and two are equivalent, doc/verification.rst, Section 9) |
 | RTL coverage | 90 % of lines and branches | 99.7 % of lines, 98.1 % of branches | 99.8 % of lines, 98.1 % of branches |
 
 ## Status
@@ -84,25 +83,23 @@ ECO is a script on the routed slice.
   the frozen RTL with a stale write-back and passes on the ECO RTL
   (doc/verification.rst, Section 9).
 * ECO top `l2p_top_eco` (the frozen top's layout, its GDS merged again
-  with the ECO slice): a first whole run passed every
-  check it reached but `slack`, which failed on the ECO slice's timing
-  view (a -24.7 ps internal path that the flow's parasitics gave one
-  dirty flag, read as a minimum period on `clk`). The ECO stage now trims
-  that path (E3). The whole run of the top on E3 passed 29 checks,
-  `slack` (8.1 ps setup at SS, 15.0 ps hold at FF), `ir` (1.86 % and
-  2.15 %), `drc`, `lvs`, `levels` and `goals` among them, and failed only
-  on `frozen`, whose start, the frozen top's routed DEF, is the ECO top's
-  layout itself byte for byte (excerpt in `runs/signoff/l2p_top_eco.txt`).
-  That table is now out of `signoff/l2p_top_eco.toml`, and the whole run
-  on it is still to be made, so the ECO top is not signed off.
+  with the ECO slice): the whole sign-off run on E3 at commit ecadd61
+  gives SIGNOFF PASS (30 checks), with `slack` at 8.1 ps setup (SS) and
+  15.0 ps hold (FF), `ir` at 1.86 % and 2.15 %, and `drc` clean on its
+  366 windows (excerpt in `runs/signoff/l2p_top_eco.txt`). A first run on
+  E2 had failed `slack` on the ECO slice's timing view, which the ECO
+  stage's threshold-voltage trim mended (runs/slice_eco.rst).
 * ECO flat timing (`make flat-timing-eco`) on the sign-off data of the
   ECO slice and top meets setup (0.4 ps at SS, on the top's
   `fab_mi_valid` port path), hold (5.2 ps at FF) and the boundary skew
-  (-21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF) in both modes. On E2
-  it had missed setup by 0.7 ps on the trimmed path.
+  (-21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF) in both modes. The
+  setup margin is 1.7 ps below the frozen design's on a path that the ECO
+  does not touch, because the port budget's reference register, the one
+  nearest the mean clock arrival, arrives later with the ECO slices
+  (runs/slice_eco.rst, Section 4). The ECO design is signed off at slice,
+  top and flat.
 * `make handoff` builds the hand-off data of both designs
-  (doc/integration.rst, Section 2); the ECO's is that of a design that is
-  not signed off. Release 1.0 is not tagged.
+  (doc/integration.rst, Section 2). Release 1.0 is not tagged yet.
 * The project's own equivalence proof (`make equiv`) proves both routed
   levels equal to their RTL: the equivalence checker relates no ASAP7 scan
   flop to its RTL register, so the proof's copy of the netlist takes each
