@@ -151,7 +151,9 @@ A miss takes a miss slot and a victim way that is neither pending nor held,
 writes back the victim if it is dirty and then fetches. The fill's slot,
 way and write slots are reserved when the fetch is sent, so FILL beats are
 never refused. After the last fill row is written, the held entries replay
-in order. A lookup or UPDATE of a segment that is pending or still has held
+in order. When the lists of several slots are ready, they replay in turn,
+one entry of each, starting from the slot after the one served last, so a
+long list never holds another back. A lookup or UPDATE of a segment that is pending or still has held
 entries is appended to its list.
 
 An UPDATE of a cached segment is applied. An UPDATE of a pending segment

@@ -359,7 +359,7 @@ No.   Change                                  Effect at the ports               
 2     ``l2p_slice_read.sv``, the busy mark    A second miss of a set takes the way that      ``miss``
       of way 5 compares slot 7 with way 1     slot 7 still waits on, and a later lookup of
                                               it returns the other segment's entries
-6     ``l2p_slice_hold_lists.sv``, the        The lists of different segments replay in      not forced
+6     ``l2p_slice_hold_lists.sv``, the        The lists of different segments replay in      ``miss``
       replay rotation stays on the slot       another order
       just served
 9     ``l2p_slice_issue.sv``, a new lookup    127 lookups leave two hold entries, so the     ``full``
@@ -390,11 +390,19 @@ No.   Change                                  Effect at the ports               
                                               the run loses one slot instead of two
 ====  ======================================  =============================================  ===============
 
-Table 8 gives the cases added for mutants 15, 16, 21 and 108.
+Table 8 gives the cases added for mutants 6, 15, 16, 21 and 108.
 
 =======  ===============  ===================================================================
 No.      Run              Case
 =======  ===============  ===================================================================
+6        ``miss``         With map-in held, segment A of slice 1 gets 8 held lookups and a
+                          stream of its lookups for 80 cycles (about 90 entries), and
+                          segment B of the slice 8 held lookups. A's fill returns after
+                          20 cycles and B's after 200, while A's list still replays, and
+                          the stream goes on until 400 cycles after B's fill. B's lookups
+                          must all leave within 104 cycles of its fill completion: 16 pops
+                          of the two lists in turn at 4 cycles each, and 40 cycles of
+                          pipeline.
 15, 21   ``miss``         Set 34 of each slice is filled with eight segments, one miss at a
                           time, and all eight are made dirty, so every later miss shows its
                           victim as a write-back. In each of eight rounds three resident
@@ -444,21 +452,25 @@ cycles of waiting and its row write after 12 more. Under mutant 108 the
 row write waits until the run ends, and the 64 requests leave over 65
 cycles.
 
-Mutant 6 is the one survivor. It makes the hold lists serve the slot just
-served again before the next slot, so of two lists that replay together
-the first is emptied before the second starts. It is not equivalent. In a
-trial with eight held lookups in each of two lists of slice 1 and a stream
-of lookups of the first segment, the second list was answered 30 cycles
-later than on the RTL as written. With an UPDATE of the first segment added
-in every fourth cycle, both finished in the same cycle, so the stream did
-not keep the first list open. Every difference seen lies in the order and
-time of requests of different segments, which the interface leaves free
-(Table 8 of the interface), and the specification gives no bound on the
-wait of one list behind another, so no check was added.
+Mutant 6 makes the hold lists serve the slot just served again before the
+next slot, so of two lists that replay together the first is emptied
+before the second starts. It survived the cases above: the order of
+requests of different segments is free (Table 8 of the interface), and the
+specification then gave no bound on the wait of one list behind another.
+The Holt-L2P specification, Section 2.2, now states that ready lists replay
+in turn, one entry of each, which the RTL of both designs already did.
+New lookups of a segment with held entries are granted only when no replay
+waits, so a stream of them alone does not keep a list open (about three
+pops for two appends were seen). Its case in Table 8 therefore builds a
+long list first.
 
-With these cases the check (``signoff run signoff/l2p_top.toml --only
-mutants``, signoff 1.6d, on the RTL and bench as they stand) catches
-29 of 30 (96.7 %) and 20 of 20 (100 %).
+On the RTL as written B's lookups left 37 cycles after the fills in both
+designs, and under mutant 6 337 cycles after (``BENCH FAIL ... replay
+turns: held lookups of e579c9a66 answered 337 cycles after the fills, bound
+104``, in the simulator and in Verilator). Before this case the check
+(``signoff run signoff/l2p_top.toml --only mutants``, signoff 1.6d)
+caught 29 of 30 (96.7 %) and 20 of 20 (100 %). The next whole run of each
+level draws the same mutants and scores the case.
 
 7 Readings of the interface
 ===========================
@@ -511,8 +523,9 @@ follows.
 * A lookup rate above one per cycle is never offered, and a hot single
   segment with UPDATEs to its slice is not measured.
 * The victim is judged only against the three ways of its set used last
-  (Section 6). The fill latency inside the block and the order of requests
-  of different segments are not judged, so mutant 6 survives.
+  (Section 6). The fill latency inside the block is judged only by the
+  ECO's probe, and the order of requests of different segments only as
+  far as the replay rule of the specification, Section 2.2, bounds it.
 * A WRITE_THROUGH of a moving bucket that has left the slice and waits in
   the top's map-out queue does not hold busy. In a trial with ``fab_mo``
   held and the three write-throughs of the bucket all past the slice, busy

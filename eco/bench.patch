@@ -376,7 +376,7 @@ diff -ruN a/tb/l2p_tb.f b/tb/l2p_tb.f
 diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
 --- a/tb/l2p_tb.sv
 +++ b/tb/l2p_tb.sv
-@@ -2187,6 +2187,530 @@
+@@ -2267,6 +2267,530 @@
    endtask
  
    // ==========================================================================
@@ -907,7 +907,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
    // Run selection, watchdog and verdict
    // ==========================================================================
  
-@@ -2197,8 +2721,11 @@
+@@ -2277,8 +2801,11 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      random_seed(seed);
@@ -921,7 +921,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
  
      // hash and inverse of the interface agree
      for (int i = 0; i < 64; i++) begin
-@@ -2220,6 +2747,7 @@
+@@ -2300,6 +2827,7 @@
        "ecc":            run_ecc();
        "backpressure":   run_backpressure();
        "full":           run_full();
@@ -929,7 +929,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
        default:          fail($sformatf("unknown run %s", test_name));
      endcase
  
-@@ -2228,6 +2756,9 @@
+@@ -2308,6 +2836,9 @@
      $display("run %s: %0d lookups, %0d requests, %0d fetches, %0d write-backs, %0d write-throughs, %0d updates, %0d cycles",
               test_name, lookups_accepted, requests_seen, fabric.fetches_seen, fabric.writebacks_seen,
               fabric.write_throughs_seen, fabric.updates_delivered, cycle);

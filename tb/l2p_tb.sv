@@ -615,10 +615,9 @@ module l2p_tb;
       fail($sformatf("%s: no FETCH of %h", what, segment));
   endtask
 
-  task automatic flush_and_wait(string what);
+  task automatic wait_flush_end(string what);
     logic [31:0] data;
     int polls;
-    reg_write(REG_FLUSH, 32'h1);
     polls = 0;
     do begin
       reg_read(REG_FLUSH, data);
@@ -626,6 +625,11 @@ module l2p_tb;
     end while (data[0] === 1'b1 && polls < 200);
     if (polls >= 200)
       fail($sformatf("%s: flush did not finish", what));
+  endtask
+
+  task automatic flush_and_wait(string what);
+    reg_write(REG_FLUSH, 32'h1);
+    wait_flush_end(what);
     reg_expect(REG_STATUS, 32'h4, 32'h0, {what, ": status.flushing after flush"});
   endtask
 
@@ -868,6 +872,92 @@ module l2p_tb;
     end
   endtask
 
+  // Two lists of slice 1 replay together while a stream of lookups keeps
+  // joining the first, which also takes about 80 entries of the stream while
+  // its fill is held back. Served in turn, the second list gets every other
+  // pop. A pop can wait a cycle for an append to take the hold SRAM and a
+  // cycle for room in the replay buffer, so the eight entries of the second
+  // list leave within 16 pops of four cycles, and the pipeline to the request
+  // port adds less than 40 cycles. A first list served until it is empty
+  // holds the second back for some 300 cycles.
+  localparam int     TURN_HELD   = 8;
+  localparam longint TURN_BOUND  = 16 * 4 + 40;
+  localparam longint TURN_STREAM = 400;
+
+  function automatic bit fill_owed(logic [35:0] segment);
+    fetch_t owed[$];
+    foreach (fabric.fetches[key]) begin
+      owed = fabric.fetches[key];
+      foreach (owed[i])
+        if (owed[i].segment == segment && owed[i].beats_left > 0)
+          return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic replay_turns();
+    logic [35:0] streamed;
+    logic [35:0] waiting;
+    longint      filled_cycle;
+    longint      answered_cycle;
+    int          guard;
+    bit          spurious_before;
+    int          latency_before[2];
+    streamed = segment_in(1, 5300);
+    waiting  = segment_in(5, 5301);
+    spurious_before   = fabric.spurious_fills;
+    latency_before[0] = fabric.latency_min;
+    latency_before[1] = fabric.latency_max;
+    fabric.spurious_fills = 0;
+    fabric.latency_min    = 20;
+    fabric.latency_max    = 20;
+
+    // Both lists are filled with the first fill held back and the second
+    // fill due well after it, so the first list is replaying when the
+    // second becomes ready.
+    fabric.mi_hold = 1;
+    for (int n = 0; n < TURN_HELD; n++)
+      push_lookup(streamed, 4'(n));
+    wait_fetched(streamed, "replay turns");
+    fabric.latency_min = 200;
+    fabric.latency_max = 200;
+    for (int n = 0; n < TURN_HELD; n++)
+      push_lookup(waiting, 4'(n));
+    wait_fetched(waiting, "replay turns");
+
+    // stream of the first segment, then the fills
+    resident.delete();
+    resident.push_back(streamed);
+    sequential_percent = 0;
+    auto_lookups       = 1;
+    wait_cycles(80);
+    fabric.mi_hold = 0;
+    guard = 0;
+    while (fill_owed(waiting) && guard < 400) begin
+      wait_cycles(1);
+      guard++;
+    end
+    if (fill_owed(streamed))
+      fail("replay turns: the first fill came after the second");
+    filled_cycle = cycle;
+    while (model.has_pending(waiting) && cycle < filled_cycle + TURN_STREAM)
+      wait_cycles(1);
+    answered_cycle = cycle;
+    while (cycle < filled_cycle + TURN_STREAM)
+      wait_cycles(1);
+    auto_lookups = 0;
+    $display("replay turns: second list answered %0d cycles after the fills", answered_cycle - filled_cycle);
+    if (guard >= 400)
+      fail("replay turns: fills not delivered");
+    else if (answered_cycle - filled_cycle > TURN_BOUND)
+      fail($sformatf("replay turns: held lookups of %h answered %0d cycles after the fills, bound %0d",
+                     waiting, answered_cycle - filled_cycle, TURN_BOUND));
+    drain(4000, "replay turns");
+    fabric.spurious_fills = spurious_before;
+    fabric.latency_min    = latency_before[0];
+    fabric.latency_max    = latency_before[1];
+  endtask
+
   task automatic run_misses();
     logic [35:0] crowded[$];
     logic [35:0] segment_a;
@@ -960,6 +1050,7 @@ module l2p_tb;
     fabric.latency_max = 70;
 
     replacement_rounds();
+    replay_turns();
 
     // crowded sets with dirty victims
     for (int i = 4; i < 8; i++)
@@ -1914,14 +2005,21 @@ module l2p_tb;
   // Flush under traffic
   // ==========================================================================
 
+  task automatic expect_one_writeback(logic [35:0] flushed[$], longint flushed_before[int], string what);
+    longint count;
+    foreach (flushed[i]) begin
+      count = fabric.writebacks_of.exists(flushed[i]) ? fabric.writebacks_of[flushed[i]] - flushed_before[i] : 0;
+      if (count != 1)
+        fail($sformatf("%s: segment %h written back %0d times, once expected", what, flushed[i], count));
+    end
+  endtask
+
   task automatic run_flush();
     logic [35:0] segments[$];
     longint      fetches_before;
     longint      writebacks_before;
     logic [35:0] flushed[$];
     longint      flushed_before[int];
-    logic [31:0] data;
-    int          polls;
     standard_setup(8);
     foreach (buckets[i])
       for (int k = 0; k < 4; k++)
@@ -1987,18 +2085,9 @@ module l2p_tb;
     fabric.mo_hold = 0;
 
     // one write-back of each segment
-    polls = 0;
-    do begin
-      reg_read(REG_FLUSH, data);
-      polls++;
-    end while (data[0] === 1'b1 && polls < 200);
-    if (polls >= 200)
-      fail("flush with fab_mo held did not finish");
+    wait_flush_end("flush with fab_mo held");
     drain(4000, "flush with fab_mo held");
-    foreach (flushed[i])
-      if (!fabric.writebacks_of.exists(flushed[i]) || fabric.writebacks_of[flushed[i]] - flushed_before[i] != 1)
-        fail($sformatf("segment %h written back %0d times by one flush, once expected", flushed[i],
-                       fabric.writebacks_of.exists(flushed[i]) ? fabric.writebacks_of[flushed[i]] - flushed_before[i] : 0));
+    expect_one_writeback(flushed, flushed_before, "flush with fab_mo held");
 
     // Three write-backs of slice 0 are 15 beats, more than the top's queue
     // of 8 (Table 10 of the interface) and the port's two beats hold, so
@@ -2021,18 +2110,9 @@ module l2p_tb;
     reg_expect(REG_FLUSH, 32'h1, 32'h1, "flush with three write-backs held in slice 0");
     reg_expect(REG_STATUS, 32'h4, 32'h4, "flush with three write-backs held in slice 0");
     fabric.mo_hold = 0;
-    polls = 0;
-    do begin
-      reg_read(REG_FLUSH, data);
-      polls++;
-    end while (data[0] === 1'b1 && polls < 200);
-    if (polls >= 200)
-      fail("flush of three write-backs held in slice 0 did not finish");
+    wait_flush_end("flush of three write-backs held in slice 0");
     drain(4000, "flush of three write-backs held in slice 0");
-    foreach (flushed[i])
-      if (!fabric.writebacks_of.exists(flushed[i]) || fabric.writebacks_of[flushed[i]] - flushed_before[i] != 1)
-        fail($sformatf("segment %h written back %0d times by the held flush, once expected", flushed[i],
-                       fabric.writebacks_of.exists(flushed[i]) ? fabric.writebacks_of[flushed[i]] - flushed_before[i] : 0));
+    expect_one_writeback(flushed, flushed_before, "flush of three write-backs held in slice 0");
     final_audit("flush");
   endtask
 

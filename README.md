@@ -105,9 +105,10 @@ ECO is a script on the routed slice.
   flop to its RTL register, so the proof's copy of the netlist takes each
   scan flop as the plain flop of the same drive, once every scan enable is
   seen to follow the held `scan_en` (tools/README.rst).
-* The mutant at `rtl/l2p_slice_hold_lists.sv:130` survives and stays
-  listed (doc/verification.rst gives why no check from the specification
-  catches it).
+* The mutant at `rtl/l2p_slice_hold_lists.sv:130`, which survived the
+  top's draws, now fails a case of the `miss` run in the simulator, since
+  the specification states that ready hold lists replay in turn
+  (doc/verification.rst, Section 6).
 
 The bench (11 runs, 12 on the ECO), the mutation check, the four-state
 reset check, scan shift through every chain at both levels and flat,
