@@ -469,8 +469,41 @@ designs, and under mutant 6 337 cycles after (``BENCH FAIL ... replay
 turns: held lookups of e579c9a66 answered 337 cycles after the fills, bound
 104``, in the simulator and in Verilator). Before this case the check
 (``signoff run signoff/l2p_top.toml --only mutants``, signoff 1.6d)
-caught 29 of 30 (96.7 %) and 20 of 20 (100 %). The next whole run of each
-level draws the same mutants and scores the case.
+caught 29 of 30 (96.7 %) and 20 of 20 (100 %). With it, the release runs
+of the top and of the ECO top at commit 3a110f3 catch 30 of 30 and 20 of
+20.
+
+The slice's own draw (``signoff run signoff/l2p_slice.toml``, the release
+run at commit 3a110f3) catches 29 of 30 (96.7 %) and 18 of 20 in control
+logic (90 %). Its three survivors change no outcome that the specification
+fixes. Each was applied by hand to a copy of
+the frozen RTL and run through the 11 runs in the simulator at seeds 1, 2
+and 3, with a trace of every transfer and register acknowledge at the ports
+compared against the RTL as written.
+
+* Mutant 21, ``l2p_ram_128x64.sv:14``, the hold SRAM's write enable stuck
+  at 1. All 33 traces are unchanged. The extra write reaches only the entry
+  being popped, whose old word is read out and which is written again at
+  its next append. It is equivalent only with the SRAM model used here,
+  which returns the old word on a write.
+* Mutant 107, ``l2p_slice_read.sv:69``, ``named`` stuck at 1 in the term
+  of way 7. All 33 traces are unchanged. Only a flush step of way 7 selects
+  a row, and a flush step uses neither the row nor the entry.
+* Mutant 106, ``l2p_slice_miss_slots.sv:88``, ``drop_pending`` stuck at 0
+  in the fill acceptance. Each beat of a dropped fill that arrives after
+  the drop is written into the reserved way and takes a data SRAM cycle,
+  and the way turns valid at the dropped fill's last beat, while its miss
+  slot stays open until the refetch has rewritten all four rows. The miss
+  and rebalance traces differ at seed 1 and the miss trace at seeds 2 and
+  3, each from within 20 cycles after such a beat, in the order of
+  requests and map-out beats of different segments. Written with inverted
+  data, the late beats gave exactly the mutant's traces, so no row of a
+  dropped fill reaches a port. Whether such a beat takes a data SRAM cycle
+  is fixed neither by the interface nor by the specification, so no case
+  was added, and the mutant stays a listed survivor.
+
+Mutants 17 and 97 of the same draw are caught by the cases of Section 9
+(Table 12).
 
 7 Readings of the interface
 ===========================
@@ -671,5 +704,7 @@ No.      Run              Case
 
 The rule of mutant 97 was added to the interface with the case: a flush
 ends only once its last write-back has left its slice. The RTL of both
-designs already kept it. The next whole sign-off run of the ECO slice
-draws the same mutants again and is the run that scores these cases.
+designs already kept it. With these cases the release run of the ECO
+slice at commit 3a110f3 drew the same mutants and caught 29 of 30
+(96.7 %) and 19 of 20 in control logic (95 %), leaving only mutants 21 and
+107.

@@ -80,3 +80,8 @@ Its global route overflow is not given by the stage, which reported 440
 tracks over capacity around the dirty flags before detailed routing,
 which then ended clean. Its cell count takes in 2,663 added and 336
 removed cells.
+
+The release runs of commit 3a110f3 (``make signoff
+SIGNOFF_FLAGS=--release``) judged S14, T11, E3 and the top that reads E3,
+each SIGNOFF PASS with nothing open, and gave the figures of the runs
+before them.

@@ -23,17 +23,12 @@ placed and routed levels in `doc/images/`).*
 
 Table 1 holds the targets of the specification against the measured
 results of the frozen design and of the ECO (specification, Section 12).
-Frozen slice figures come from the whole sign-off run of the routed slice
-S14, frozen top figures from the whole run of the routed top T11 that
-ended in SIGNOFF PASS at commit 4872dd0 (flow of commit 6941cbe, RTL of
-commit 6c6c0b6, bench of commit 5631576). ECO figures come from the whole
-sign-off run of the ECO slice E3 (SIGNOFF PASS at commit de9037f,
-`eco/rtl.patch` and `eco/bench.patch` of commit 994fdc1), from the whole
-run of the top that reads it (SIGNOFF PASS at commit ecadd61) and from flat
-timing of E3 with the top that reads it, on the sign-off data of both
-(`make flat-timing-eco`, excerpt in `runs/signoff/flat_eco.txt`). Flat, SLVT and floorplan figures come
-from the project's own checks of the same data. The SRAM timing views are
-typical only, so slacks through an SRAM are estimates.
+Sign-off figures come from the release runs of `make signoff
+SIGNOFF_FLAGS=--release` at commit 3a110f3: the routed slice S14 and top
+T11 of the frozen design, and the ECO slice E3 with the top that reads it.
+Flat timing, SLVT and floorplan figures come from the project's own checks
+on the sign-off data of those runs. The SRAM timing views are typical
+only, so slacks through an SRAM are estimates.
 
 | Target | Specification | Frozen | ECO |
 |---|---|---|---|
@@ -54,70 +49,70 @@ typical only, so slacks through an SRAM are estimates.
 | Size | slice 55,000 cells, top 40,000, 260,000 placed, 42 SRAMs | slice 48,153, top 34,093, 226,705 placed, 42 SRAMs | slice 50,480 (with fill, stage report) |
 | Slice clock insertion | 300 ps at SS | 292.4 ps mean at the registers | 292.4 ps |
 | Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) | -21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF (flat, both modes) |
-| Mutants caught | 85 % over all modules, 70 % in control logic | top bench: 96.7 % and 100 % (one survivor, listed) | slice bench at de9037f: 93.3 % and 90 % (of the four survivors, two are caught by cases added since and two are equivalent, doc/verification.rst, Section 9) |
-| RTL coverage | 90 % of lines and branches | 99.7 % of lines, 98.1 % of branches | 99.8 % of lines, 98.1 % of branches |
+| Mutants caught | 85 % over all modules, 70 % in control logic | slice 96.7 % and 90 %, top 100 % and 100 % (three slice survivors, listed in doc/verification.rst, Section 6) | slice 96.7 % and 95 %, top 100 % and 100 % (two survivors, both equivalent, Section 9) |
+| RTL coverage | 90 % of lines and branches | slice 99.8 % of lines and 98.0 % of branches, top 99.7 % and 98.1 % | slice 99.8 % and 98.3 %, top 99.7 % and 98.3 % |
 
 ## Status
 
-The RTL is frozen (Holt-L2P specification, Section 1). Both levels are
-placed, routed and merged to GDS by the flow from this checkout, and the
-ECO is a script on the routed slice.
+Release 1.0 is the frozen design and the ECO, both signed off at slice,
+top and flat. The RTL is frozen (Holt-L2P specification, Section 1), the
+flow places, routes and merges both levels to GDS from this checkout, and
+the ECO is a scripted stage on the routed slice.
 
-* Frozen `l2p_slice`: the whole sign-off run of the routed slice S14 gives
-  SIGNOFF PASS (29 checks).
-* Frozen `l2p_top`: the whole sign-off run of the routed top T11, after
-  the slice's SIGNOFF PASS on the same GDS, gives SIGNOFF PASS (30
-  checks), with `ir` at 1.85 % (VDD) and 2.15 % (VSS) and `drc` clean on
-  its 366 windows ([runs/top_signoff.rst](runs/top_signoff.rst)).
-* Frozen flat timing on the sign-off data of both runs meets setup, hold
-  and the 30 ps boundary skew in both modes at SS and FF (`make
-  flat-timing`, excerpt in `runs/signoff/flat.txt`). The frozen design is
-  signed off at slice, top and flat.
-* ECO slice `l2p_slice_eco`: the scripted ECO E3 on the routed slice S14
-  changes 3,305 instances (2,663 added, 336 removed, 306 resized) against
-  the limit of 4,000, keeps the outline, pins, pin order, macro places and
-  the fill latency of 3 cycles. Its whole sign-off run gives SIGNOFF PASS
-  (29 checks, `frozen` and the change-count goal among them;
-  [runs/slice_eco.rst](runs/slice_eco.rst), excerpt in
-  `runs/signoff/l2p_slice_eco.txt`). The ECO's `eco_merge` run fails on
-  the frozen RTL with a stale write-back and passes on the ECO RTL
-  (doc/verification.rst, Section 9).
-* ECO top `l2p_top_eco` (the frozen top's layout, its GDS merged again
-  with the ECO slice): the whole sign-off run on E3 at commit ecadd61
-  gives SIGNOFF PASS (30 checks), with `slack` at 8.1 ps setup (SS) and
-  15.0 ps hold (FF), `ir` at 1.86 % and 2.15 %, and `drc` clean on its
-  366 windows (excerpt in `runs/signoff/l2p_top_eco.txt`). A first run on
-  E2 had failed `slack` on the ECO slice's timing view, which the ECO
-  stage's threshold-voltage trim mended (runs/slice_eco.rst).
-* ECO flat timing (`make flat-timing-eco`) on the sign-off data of the
-  ECO slice and top meets setup (0.4 ps at SS, on the top's
-  `fab_mi_valid` port path), hold (5.2 ps at FF) and the boundary skew
-  (-21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF) in both modes. The
-  setup margin is 1.7 ps below the frozen design's on a path that the ECO
-  does not touch, because the port budget's reference register, the one
-  nearest the mean clock arrival, arrives later with the ECO slices
-  (runs/slice_eco.rst, Section 4). The ECO design is signed off at slice,
-  top and flat.
+### Closed
+
+* Sign-off: `make signoff SIGNOFF_FLAGS=--release` at commit 3a110f3 ran
+  the release run of every level in turn, each SIGNOFF PASS with nothing
+  open: `l2p_slice` (29 checks), `l2p_top` (30), `l2p_slice_eco` (30,
+  `frozen` and the change-count goal among them) and `l2p_top_eco` (30).
+  Excerpts with the worst paths and IR are in `runs/signoff/`.
+* Flat timing (`make flat-timing`, `make flat-timing-eco`) on the
+  sign-off data of those runs meets setup, hold and the 30 ps boundary
+  skew in both modes at SS and FF, for both designs (`runs/signoff/flat.txt`,
+  `runs/signoff/flat_eco.txt`). The ECO's setup margin is 1.7 ps below the
+  frozen design's on a top port path that the ECO does not touch, because
+  the port budget's reference register, the one nearest the mean clock
+  arrival, arrives later with the ECO slices (runs/slice_eco.rst,
+  Section 4).
+* The ECO E3 changes 3,305 instances of the routed slice S14 (2,663 added,
+  336 removed, 306 resized) against the limit of 4,000, and keeps the
+  outline, pins, pin order, macro places, LEF and the fill latency of 3
+  cycles. Its `eco_merge` run fails on the frozen RTL with a stale
+  write-back and passes on the ECO RTL (doc/verification.rst, Section 9).
+* The project's own checks pass in CI and on the sign-off data: scan shift
+  through every chain at both levels and flat, the four-state reset check,
+  equivalence of both routed netlists with their RTL (`make equiv`, with
+  the scan-flop mapping of tools/README.rst), the SLVT share, the IR total
+  across the levels and the floorplan check, each also seen to fail on a
+  bad input.
 * `make handoff` builds the hand-off data of both designs
-  (doc/integration.rst, Section 2). Release 1.0 is not tagged yet.
-* The project's own equivalence proof (`make equiv`) proves both routed
-  levels equal to their RTL: the equivalence checker relates no ASAP7 scan
-  flop to its RTL register, so the proof's copy of the netlist takes each
-  scan flop as the plain flop of the same drive, once every scan enable is
-  seen to follow the held `scan_en` (tools/README.rst).
-* The mutant at `rtl/l2p_slice_hold_lists.sv:130`, which survived the
-  top's draws, now fails a case of the `miss` run in the simulator, since
-  the specification states that ready hold lists replay in turn
-  (doc/verification.rst, Section 6).
+  (doc/integration.rst, Section 2).
+* `signoff/pending` holds no row.
 
-The bench (11 runs, 12 on the ECO), the mutation check, the four-state
-reset check, scan shift through every chain at both levels and flat,
-equivalence of both routed netlists with the RTL, the SLVT share and the
-floorplan check run in CI (`make ci`), each of the project's own checks
-also seen to fail on a bad input. `signoff/pending` lists every item that
-is not met, with its figure. The run table and the records of the runs
-that decided something are in [runs/](runs/runs.rst), and short excerpts
-of the sign-off reports in `runs/signoff/`.
+### Open
+
+* A clean clone's `make signoff` from an empty build cache was not run.
+  The release runs used the cache, whose stages are keyed by the content
+  of their inputs, so they judged what this checkout builds, but the
+  rebuild itself (about four hours of machine time) was not timed here.
+* Mutants: three of the slice's draw survive (doc/verification.rst,
+  Section 6). Two leave every port trace unchanged, and one changes only
+  the cycle in which requests of different segments leave, which the
+  specification does not fix. The ECO slice's draw is listed in Section 9.
+* A WRITE_THROUGH of a moving bucket that already waits in the top's
+  map-out queue does not hold `STATUS.busy` (doc/verification.rst,
+  Section 8), and a segment whose UPDATEs keep overflowing its hold
+  buffer has its refetch dropped again each time, without limit (Holt-L2P
+  design review, fault 28, which the specification states). Neither has a
+  fix in the RTL or the ECO.
+* A flush ends once its last write-back has left its slice, while up to
+  ten map-out beats of each slice can still wait in the top (Holt-L2P
+  interface, Section 2).
+* The SRAM timing views are typical only, so slacks through an SRAM are
+  estimates, with twice the cells' derate.
+
+The run table and the records of the runs that decided something are in
+[runs/](runs/runs.rst).
 
 ## Use
 
@@ -126,7 +121,7 @@ of the sign-off reports in `runs/signoff/`.
 | `make test` | sign-off checks `lock`, `design`, `bench` and `coverage` of the RTL, then `mutants` once the bench passes; this is the test command, and CI runs it first |
 | `make ci` | what `.ci/run` runs: the test, the ECO bench, the flow at full size through routing at both levels, `--early` sign-off of each placed level, and the project's own checks |
 | `make gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top` | both levels to GDS and their hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/LEVEL/views/` |
-| `make signoff` | both levels and the ECO from the checkout to GDS, the whole sign-off run of each, then the project's own checks |
+| `make signoff` | both levels and the ECO from the checkout to GDS, the whole sign-off run of each, then the project's own checks; `SIGNOFF_FLAGS=--release` makes them release runs |
 | `make model` | the two Murphi models of the protocol and the slice pipeline (outside CI; needs the Debian package `rumur`) |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make eco` | the ECO on the routed slice, to GDS and views, in `build/l2p_slice_eco` (`make eco-top` merges the top with it) |
