@@ -360,3 +360,95 @@ frozen RTL and passes on the ECO RTL.
        reaches the head of the map-in buffer.
      - ``+test=eco_merge`` case 5: overflow, drop and refetch, with an
        UPDATE sent after the dropped row merged into the refetched row
+
+6 Review of release 1.1
+=======================
+
+The change of release 1.1 (Holt-L2P specification, Section 14) was
+reviewed before its RTL in the same way. A reviewer who had no part in it
+worked concrete cases through the change text and the requirements alone
+and reported faults 31 to 34. Each was then checked against the ECO
+design's slice, which release 1.1 keeps. Faults 31 and 32 hold against the
+change text, which left the cycle of the slice's last beat and the counting
+at a shared edge open, and the specification now states both. The cases of
+faults 33 and 34 do not arise or were already settled in the slice and the
+register port, and the specification now states the property and the
+outcomes that they turn on. Fault 35 was found when the existing runs were
+first made on the 1.1 RTL, and fault 36 by the message model of release
+1.1 (Holt-L2P specification, Section 14.6). The severity is given as found
+after that check.
+
+Table 6 gives each fault. Its covering cases belong to the runs of the
+bench of release 1.1 (Holt-L2P verification, Section 10).
+
+.. list-table:: Table 6 Faults found in the review of release 1.1
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - The change text let a slice present its last flush beat in the
+       first cycle in which ``flush_busy`` is 0. A flush tracker marked in
+       that cycle takes the queue's occupancy without that beat, and the
+       flush ends with the beat still in the output buffer.
+     - high
+     - The slice presents the last beat of a flush at least one cycle
+       before ``flush_busy`` is 0, and the last beat of a rewrite in the
+       cycle of ``adv_done``, and the top marks from its registered copies,
+       so the beat is in the queue at every mark. The specification states
+       the cycles (Section 14.2).
+     - ``+test=drain``, with ``fab_mo`` released one beat at a time
+   * - 32
+     - The text did not say whether a pop or a transfer at the mark edge,
+       or at the edge of the last counted pop, counts. One reading waits
+       for a beat that never comes, the other ends a beat early.
+     - medium
+     - The specification gives the load of each count at its edge and
+       counts from the next cycle (Section 14.2).
+     - ``+test=drain``, marks that meet a pop or a transfer
+   * - 33
+     - A write-back whose address beat is queued before the rewrite and
+       whose data beats follow it would be counted only in part.
+     - low
+     - None in the logic. A slice queues a write-back as one descriptor and
+       counts it as left only after its last beat, so a group is whole in
+       the top at the mark. The specification states this.
+     - ``+test=rebalance``, the rewrite drain rounds, and ``+test=drain``
+   * - 34
+     - With ``fab_mo`` held, a ``POINTER`` write issued while busy holds the
+       register port without limit, and the text gave no outcome for a
+       core reset or a register port reset in that time.
+     - low
+     - Table 20 of the specification gives both outcomes. The write is
+       performed after a core reset at most once, and after a register
+       port reset the next access waits until the core has finished it.
+     - ``+test=drain``, resets while a ``POINTER`` write waits
+   * - 35
+     - A tracker marked with its lane's queue empty waited for every beat
+       in the output buffer, SYNC beats included. After a core reset with
+       a controller's SYNC held by the fabric, the ``POINTER`` write of the
+       restore started an advance that waited for that SYNC, and the next
+       ``POINTER`` write stopped the register port.
+     - medium
+     - The top keeps for each lane the transfers that the lane's newest
+       beat in the buffer still needs, and a tracker waits only for those
+       (Section 14.2).
+     - ``+test=rebalance``, the kept update across a core reset with the
+       SYNC to controller 3 held
+   * - 36
+     - An UPDATE of the moving bucket that the old owner sent before the
+       ``POINTER`` write can still wait in the top's map-in buffer or in
+       the slice's update queue, and the slice grants no UPDATE while
+       three write-throughs wait for map-out credit. The rewrite can then
+       pass it, its WRITE_THROUGH is queued after the drain's mark, and it
+       reaches the old owner after the move, in both releases.
+     - high
+     - Release 1.1 adds a fence to the advance. Before the owner read it
+       waits until the slice has taken every UPDATE that was in the block
+       once the requests of earlier lookups had left (Section 14.2).
+     - message model of release 1.1, and ``+test=drain``, an UPDATE held in
+       the slice's update queue at the ``POINTER`` write

@@ -144,6 +144,9 @@ After the ``POINTER`` write, ``STATUS.busy`` is 1 until every request of a
 lookup that was resolved before the write has left on ``fab_rq``, and the
 owner field of every cached segment of ``b`` has then been rewritten to the
 next table's owner. Write-backs of those segments then go to the new owner.
+In release 1.1 busy also stays 1 until the map-out beats that the bucket's
+slice sent before the rewrite have been transferred on ``fab_mo``
+(Section 8).
 
 Lookups of a bucket ``b`` with ``HANDOVER <= b < POINTER`` are held at
 ingress until ``HANDOVER`` passes ``b``. They are not resolved, so they
@@ -209,10 +212,11 @@ nothing. Firmware advances by one bucket per write.
 
 A flush ends, and ``FLUSH`` and ``STATUS.flushing`` read 0, once every
 slice has passed all its sets and the last write-back of the flush has left
-its slice. The map-out beats of a slice can then still wait in the top (up
-to the eight of its map-out credit, Table 10, and two in the east port's
-output buffer), so firmware that needs the write-backs at their owners must
-also wait for ``fab_mo`` to drain.
+its slice. In release 1.0 the map-out beats of a slice can then still wait
+in the top (up to the eight of its map-out credit, Table 10, and two in the
+east port's output buffer), so firmware that needs the write-backs at their
+owners must also wait for ``fab_mo`` to drain. In release 1.1 the flush
+ends only once those beats have been transferred (Section 8).
 
 A read of ``OWNER_VALUE`` returns the table entry, and a write updates that
 one entry. Both take the owner table's port for a cycle, which can delay a
@@ -533,4 +537,65 @@ outstanding                            segment after its refetch has been      U
                                        lookups are answered only after a
                                        refetch that meets no overflow.
 Core reset during a fill               As in Section 4.3.                      As in Section 4.3.
+=====================================  ======================================  ======================================
+
+8 Release 1.1
+=============
+
+The 1.1 design has the ports, pin order, beat formats, registers, credits
+and latencies of the ECO design, and everything above holds for it except
+where this section says otherwise. It differs in when ``STATUS.busy``
+clears after a ``POINTER`` write and when a flush ends. A beat has been
+transferred when ``fab_mo_valid`` and ``fab_mo_ready`` are both 1 at a
+clock edge.
+
+After a ``POINTER`` write, ``STATUS.busy`` is 1 until the following have
+happened in order:
+
+1. every request of a lookup resolved before the write has left on
+   ``fab_rq``,
+2. every UPDATE transferred on ``fab_mi`` before step 1 completed has been
+   taken by the bucket's slice,
+3. the owner field of every cached segment of the bucket has been
+   rewritten, and every map-out beat that the bucket's slice queued before
+   the rewrite has left the slice,
+4. every map-out beat of that slice that waits in the block when step 3
+   completes has been transferred on ``fab_mo``.
+
+Every FETCH and write-back of the bucket decided with the old owner, and
+every WRITE_THROUGH of an UPDATE that the old owner sent before the
+``POINTER`` write, has therefore been transferred when busy reads 0, and
+step 3 of the rebalance can start once the old owner has taken them. Step
+4 of busy ends at most four cycles after the 130th beat transferred on
+``fab_mo`` after step 3 completed, whatever other traffic the block
+carries.
+
+A flush ends, and ``FLUSH`` and ``STATUS.flushing`` read 0, once every
+slice has passed all its sets, the last write-back of the flush has left
+the slice, and every map-out beat of the slice that waited in the block at
+that moment has been transferred on ``fab_mo``, with the same bound for
+each slice. Every write-back of the flush has then been transferred, and
+is at its owner once the owner has taken it.
+
+While ``fab_mo_ready`` is 0, busy and ``flushing`` stay 1 without a
+time-out. A ``POINTER`` write issued while busy is 1 is acknowledged only
+when busy clears, and the register port serves no other access meanwhile,
+so firmware reads busy as 0 before it writes ``POINTER`` again.
+
+Table 12 gives the outcomes that differ from the ECO design. Outcomes that
+Tables 8 and 11 give and this table does not name are the same.
+
+=====================================  ======================================  ======================================
+Case                                   ECO design (release 1.0)                1.1 design
+=====================================  ======================================  ======================================
+WRITE_THROUGH of the moving bucket     Busy can read 0 before the beat is      Busy reads 1 until the beat is
+waiting in the block when the slice    transferred, and the beat can reach     transferred.
+reports its rewrite done               the old owner after the move.
+Write-back of a flush waiting in the   ``FLUSH`` can read 0 before the beat    ``FLUSH`` reads 1 until the beat is
+block when the slice's scan ends       is transferred.                         transferred.
+``fab_mo`` held during an advance or   Busy and ``flushing`` can clear with    Busy and ``flushing`` stay 1 until
+a flush                                up to ten beats of the slice held in    those beats are transferred.
+                                       the block.
+Core reset during an advance or a      Busy and ``flushing`` clear, and the    The same.
+flush                                  beats in the block are lost.
 =====================================  ======================================  ======================================

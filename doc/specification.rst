@@ -64,7 +64,8 @@ A lookup is resolved once, in the cycle in which its owner row is read,
 with the ``EPOCH`` and ``POINTER`` of that cycle. A rebalance moves buckets
 one at a time by the firmware sequence of the Holt-L2P interface, Section
 2.2. After a ``POINTER`` write, ``STATUS.busy`` stays set until every
-request of a lookup resolved before the write has left the block. Only then
+request of a lookup resolved before the write has left the block, in
+release 1.1 including the map-out beats that wait in the top (Section 14). Only then
 is the owner field of the bucket's cached segments rewritten, so a segment
 allocated by such a lookup is rewritten too. Lookups of a bucket between
 ``HANDOVER`` and ``POINTER`` wait at ingress. The cached segments of such
@@ -1029,3 +1030,198 @@ flush of the frozen design needs a free slot between two replays. Neither
 Section 12.1 nor Table 15 says whether a row of a fill dropped in the
 cycle of its last beat marks its candidates merged. The refetch merges
 every live entry again, so the outcome does not depend on it.
+
+14 Release 1.1
+==============
+
+Release 1.1 moves the end of two completion signals from the slice
+boundary to the block's east ports. In release 1.0, ``STATUS.busy`` clears
+once the moving bucket's slice reports its owner rewrite done, which it
+does once the map-out beats that it queued before the rewrite have left the
+slice. A flush likewise ends once the last write-back of each slice has
+left the slice. Up to eight map-out beats of each slice can then still wait
+in the top's map-out queue beside the slice, and two in the east output
+buffer. A WRITE_THROUGH of the moving bucket that waits there reaches the
+old owner after firmware may already have moved the bucket, a controller
+that no longer holds the bucket then receives map data for it, and a later
+move back can apply that stale entry over a newer one.
+
+The 1.1 design is the ECO design of Section 12 with its four slices as
+they are and the top changed. The slices need no change, because every
+beat that a slice's completion covers has entered the top's queue by the
+cycle in which the top acts on that completion (Section 14.2).
+
+14.1 What must leave
+--------------------
+
+A beat has left the block when it is transferred on its east port, with
+valid and ready both 1 at a clock edge. After a ``POINTER`` write,
+``STATUS.busy`` stays set until the following have happened in order:
+
+1. every translated request of a lookup resolved before the write has left
+   on ``fab_rq``, as in release 1.0 (such a lookup's FETCH leaves on
+   ``fab_mo`` before its fill returns, so it has left too),
+2. every UPDATE that was in the block once step 1 completes, in the top's
+   map-in buffer, beside the slice or in the slice's update queue, has
+   been taken by the bucket's slice,
+3. the owner of every cached segment of the bucket has been rewritten in
+   its slice, and every map-out beat that the slice queued before the
+   rewrite has left the slice, as in release 1.0,
+4. every map-out beat of that slice that waits in the top when step 3
+   completes, in the slice's map-out queue or in the east output buffer,
+   has left on ``fab_mo``.
+
+Step 2 is needed because a WRITE_THROUGH returns to the controller that
+sent the UPDATE. The old owner sends its last UPDATE of the bucket before
+the ``POINTER`` write (Holt-L2P interface, Section 2.2), but the UPDATE can
+still wait in the block, behind the update credit or behind write-throughs
+that wait for map-out credit. Once the slice has taken it, its
+write-through is queued ahead of the rewrite and step 3 covers it.
+
+A flush ends, and ``FLUSH`` and ``STATUS.flushing`` read 0, once for every
+slice the scan has passed all sets, the last write-back of the flush has
+left the slice, and every map-out beat of that slice that waits in the top
+at that moment has left on ``fab_mo``.
+
+The top does not tell which of a slice's beats belong to the moving bucket
+or to the flush, so it waits for every beat of the slice that is in the
+top at the moment, at most ten. Beats that enter the top later are not
+waited for. Write-backs of the bucket decided after its rewrite carry the
+new owner, and no UPDATE of the old owner is decided after it.
+
+14.2 Drain of a map-out lane
+----------------------------
+
+For each lane the top keeps the number of transfers on ``fab_mo`` that
+the lane's newest beat in the output buffer still needs. The port's ready
+reaches only the output buffer, so the top registers each transfer and
+counts it one cycle late. A pop of the lane loads the number with the
+beats ahead of the popped one in the buffer, plus one, each registered
+transfer then decrements it, and it stays at zero once the beat has left.
+SYNC beats and beats of other lanes that enter the buffer later are
+therefore not waited for.
+
+The fence of step 2 counts in the same way. When step 1 completes it
+loads a buffer count with the map-in buffer's registered occupancy less
+that cycle's pop, and counts the buffer's pops down. The edge at which that
+count reaches zero loads a credit count with the update credits of the
+bucket's slice that are out after that edge, and each credit that the
+slice returns, one for each UPDATE taken from its update queue, counts it
+down. The map-in buffer and the path to the slice keep order, so the
+UPDATEs of the mark have then been taken.
+
+A drain tracker follows one lane with two counts. At the edge that ends
+the mark cycle it loads the queue count with the queue's registered
+occupancy in that cycle less that cycle's pop. From the next cycle each
+pop of the queue decrements it. The edge at which the queue count reaches
+zero, whether by the mark or by a pop, loads the buffer count with the
+lane's transfer count after that edge. From the next cycle each registered
+transfer decrements the buffer count, and the tracker stops draining at
+the edge after it reaches zero. It drains from the edge that ends the
+mark cycle.
+
+The queue's occupancy in the mark cycle already holds the last beat of the
+slice's completion, and each write-back group of that completion whole. A
+slice queues every map-out beat that it decides as one descriptor, in the
+cycle in which the decision resolves, and counts a descriptor as left once
+it has sent its last beat. It sends a group's beats in
+consecutive cycles. It presents the last beat of an owner rewrite in the
+cycle in which it raises ``adv_done``, and the last beat of a flush at
+least one cycle before the first cycle in which ``flush_busy`` is 0. The
+top's queue takes a beat at the end of the cycle in which it is presented.
+The advance's tracker is marked one cycle after ``adv_done``, from its
+registered copy, and a flush tracker in the first cycle in which
+``flush_busy`` is 0 while its registered copy is still 1, so the beat has
+entered the queue before either mark cycle.
+
+The top has five trackers and the fence. The advance's tracker follows the moving
+bucket's slice (bucket bits [11:10]). It is marked in the cycle in which
+the advance sees the rewrite done, the advance then waits in a state of
+its own until the tracker has drained, and busy clears at the next edge.
+Each slice also has a flush tracker, marked in the cycle in which the
+top's registered copy of the slice's ``flush_busy`` is 1 and the port
+itself is 0, and ``flushing`` is 1 while any flush tracker drains. A
+tracker marked again while it drains starts over from the new moment,
+which covers every beat of the earlier mark, because the lane is first in,
+first out.
+
+14.3 Bounds
+-----------
+
+At a mark the slice's lane holds at most eight beats, its map-out credit,
+in at most eight groups, and the output buffer holds at most two beats.
+The group arbiter serves the four queues round robin, and a group holds at
+most five beats (a write-back), so at most three groups of other slices,
+15 beats, leave ahead of each of the lane's groups. The last beat that a
+tracker waits for is therefore transferred no later than the 130th beat
+transferred on ``fab_mo`` after its mark (8 + 8 x 15 + 2). The tracker
+stops draining three edges after that transfer, one for the registered
+transfer, one for the count and one for the flag. A flush whose last
+tracker stops then ends at that edge, and busy clears at the next, at most
+four cycles after the transfer.
+
+The bound holds under continuous traffic, because beats of other slices
+that arrive later queue behind the round robin and the lane's own later
+beats queue behind the counted ones. While ``fab_mo_ready`` is 0 no beat
+leaves and busy and flushing stay 1, and they clear within the same count
+of transfers once it returns. Steps 1 and 3 of Section 14.1 are those of
+release 1.0. The fence of step 2 waits for at most six UPDATEs, two in the
+map-in buffer and the four of the slice's update credit. The slice takes
+an UPDATE that has waited 12 cycles ahead of owner rewrites and lookups
+(Section 2.2), but none while three of its write-throughs wait for
+map-out credit, so with ``fab_mo`` held the fence too waits until it is
+released.
+
+14.4 Cases
+----------
+
+Table 20 gives the outcome of the change where it meets other requests.
+
+======================================  ===========================================================
+Case                                    Outcome in release 1.1
+======================================  ===========================================================
+``POINTER`` write while busy            Performed and acknowledged when busy clears, as in release
+                                        1.0, which can now be up to the bound of Section 14.3
+                                        later, and starts the next advance at once. The register
+                                        port serves no other access meanwhile, so firmware that
+                                        must reach other registers during an advance reads busy as
+                                        0 before it writes ``POINTER`` again.
+Core reset while a ``POINTER`` write    Busy clears with the reset. The write is performed after the
+waits for busy                          reset at most once, as any access that a core reset cuts,
+                                        and is acknowledged then.
+Register port reset while a             The core keeps the write and performs it when busy clears.
+``POINTER`` write waits for busy        The first access after the reset starts only once the core
+                                        has finished it, because the port starts a request only
+                                        while the core is idle.
+Flush and ``POINTER`` write at once     Each has its own tracker and ends by its own bound. A
+                                        write-back of the moving bucket queued before the rewrite
+                                        holds busy, and one decided after it goes to the new owner.
+``FLUSH`` written during a flush's      ``flushing`` stays 1, and the new flush marks the trackers
+drain                                   again when each slice's scan ends.
+Core reset                              Busy, ``flushing``, the trackers and the top's map-out queues
+                                        and the east output buffer are cleared, and beats in them are
+                                        lost, as cached segments are (Holt-L2P interface, Section 4.3).
+Register port reset                     Busy, ``flushing`` and the trackers are core state and go
+                                        on.
+``fab_mo`` held                         Busy and ``flushing`` stay 1 while it is held, without a
+                                        time-out, and clear within the bound once it is released.
+======================================  ===========================================================
+
+14.5 Size and layout
+--------------------
+
+The change adds the five trackers, each a four-bit queue count, a two-bit
+buffer count and a drain flag (35 flops), a two-bit transfer count for
+each lane and the registered transfer (9 flops), the queue occupancies of
+the map-out queues, which the 1.0 top did not need and synthesis left out
+(16 flops), the fence (6 flops), the lane select of the advance's tracker
+and fence, two states of the advance and the drain terms of
+``flushing``. It reads the
+pops and output buffer state that the 1.0 top already holds, and is
+estimated at about 400 cells before timing repair.
+
+The 1.1 top is made by a functional ECO on the routed 1.0 top, as Section
+12 did for the slice. The outline, the pins and their order, the places of
+the slices and owner tables, the power grid and bumps, and the slices'
+clock delay cells stay as they are, and at most 1,000 instances are added,
+removed or resized.
