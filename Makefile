@@ -13,7 +13,7 @@ SIGNOFF      := signoff run -j $(SIGNOFF_JOBS)
 # Tool and flow includes
 # ----------------------------------------------------------------------------
 
-FLOW_INCLUDES := tools/tools.mk flow/flow.mk flow/handoff.mk flow/eco/eco.mk flow/eco/eco_bench.mk flow/eco/eco_top.mk
+FLOW_INCLUDES := tools/tools.mk flow/flow.mk flow/handoff.mk flow/eco/eco.mk flow/eco/eco_bench.mk flow/eco/eco_top.mk flow/v1.1/top_eco.mk
 MISSING_INCLUDES := $(filter-out $(wildcard $(FLOW_INCLUDES)),$(FLOW_INCLUDES))
 ifneq ($(MISSING_INCLUDES),)
 $(error Makefile: missing include $(MISSING_INCLUDES), so no target can run)

@@ -24,11 +24,21 @@ esac
 # Simulation
 # ----------------------------------------------------------------------------
 
+# RESET_X_RTL names another RTL folder, such as a patched copy
 log=$(mktemp)
-trap 'rm -f "$log"' EXIT
+list=$(mktemp)
+trap 'rm -f "$log" "$list"' EXIT
+
+rtl=${RESET_X_RTL:-rtl}
+if [ ! -f "$rtl/l2p_top.sv" ]; then
+  echo "check_reset_x: FAIL ($rtl holds no l2p_top.sv)"
+  exit 1
+fi
+sed -e "s#^rtl/#$rtl/#" -e "s#^-y rtl\$#-y $rtl#" tests/reset_x_tb.f > "$list"
+echo "check_reset_x: RTL from $rtl"
 
 status=0
-tools/simulate.sh reset_x_tb tests/reset_x_tb.f "$log" "${plusargs[@]}" || status=$?
+tools/simulate.sh reset_x_tb "$list" "$log" "${plusargs[@]}" || status=$?
 
 # ----------------------------------------------------------------------------
 # Verdict

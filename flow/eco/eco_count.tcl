@@ -70,9 +70,10 @@ proc cell_kind { name master } {
 }
 
 set total [expr { [llength $added] + [llength $removed] + [llength $resized] }]
-set limit 4000
+# The slice's ECO may change 4,000 instances, the top's of release 1.1 1,000
+set limit [expr { [info exists ::env(ECO_COUNT_LIMIT)] ? $::env(ECO_COUNT_LIMIT) : 4000 }]
 set report [open $::env(ECO_COUNT_REPORT) w]
-puts $report "ECO cell changes against the frozen slice, filler, decap and tap cells left out"
+puts $report "ECO cell changes against the start layout, filler, decap and tap cells left out"
 puts $report ""
 puts $report [format "%-10s %6d   %s" added   [llength $added]   [kinds $added]]
 puts $report [format "%-10s %6d   %s" removed [llength $removed] [kinds $removed]]

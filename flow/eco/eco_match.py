@@ -19,8 +19,12 @@ also found: the pins' nets in a netlist that kept those modules are matched,
 by simulation and, where the support is small enough, by proof, to a frozen
 net or else to an ECO net.
 
+With --macro-liberty, the cells of those views (a hardened partition, say)
+are macros too, and their output pins are shared points.
+
 usage: eco_match.py --frozen ROUTED.v --eco ECO.v --liberty LIB.. --out MATCH.txt
                     [--reference FLAT.v --reference-modules MODULES.v --signals DESCRIPTION]
+                    [--macro-liberty LIB..]
 """
 
 import argparse
@@ -68,6 +72,26 @@ def read_functions(paths):
             if compiled:
                 cells[name] = compiled
     return cells
+
+
+def read_macro_outputs(paths):
+    """{cell: output pin names, buses by their base name} of macro views."""
+    outputs = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as file:
+            text = file.read()
+        for cell in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            name = re.match(r"\s*\"?(\w+)", cell).group(1)
+            pins = set()
+            for group in re.finditer(r"\b(?:pin|bus)\s*\(\s*\"?(\w+)[^)]*\)\s*\{([^{}]*)", cell):
+                if re.search(r"direction\s*:\s*\"?output", group.group(2)):
+                    pins.add(group.group(1))
+            outputs[name] = pins
+    return outputs
+
+
+MACRO_OUTPUTS = {}
 
 
 # ----------------------------------------------------------------------------
@@ -121,7 +145,7 @@ class Design:
                         self.driver[pins[output]] = ("gate", (master, output, [pins.get(pin) for pin in used], function))
             elif kind in ("macro", "clock_gate"):
                 for pin, net in pins.items():
-                    if re.match(r"(rd_out|GCLK)", pin):
+                    if re.match(r"(rd_out|GCLK)", pin) or is_macro_output(master, pin):
                         self.driver[net] = ("leaf", f"pin:{name}/{pin}")
 
     def fanins(self, net):
@@ -138,9 +162,13 @@ def masters_of_kind(master):
         return "register"
     if master.startswith("ICG"):
         return "clock_gate"
-    if master.startswith("fakeram"):
+    if master.startswith("fakeram") or master in MACRO_OUTPUTS:
         return "macro"
     return "logic"
+
+
+def is_macro_output(master, pin):
+    return re.sub(r"\[\d+\]$", "", pin) in MACRO_OUTPUTS.get(master, ())
 
 
 # ----------------------------------------------------------------------------
@@ -457,11 +485,13 @@ def main():
     parser.add_argument("--reference")
     parser.add_argument("--reference-modules")
     parser.add_argument("--signals")
+    parser.add_argument("--macro-liberty", nargs="+", default=[])
     arguments = parser.parse_args()
     random.seed(arguments.seed)
     sys.setrecursionlimit(100000)
 
     functions = read_functions(arguments.liberty)
+    MACRO_OUTPUTS.update(read_macro_outputs(arguments.macro_liberty))
     frozen = Design(arguments.frozen, functions, masters_of_kind)
     eco = Design(arguments.eco, functions, masters_of_kind)
 
@@ -532,7 +562,7 @@ def main():
         if key not in frozen_keys:
             continue
         for pin, eco_net in pins.items():
-            if pin in ("CLK", "SE", "SI") or re.match(r"(QN|rd_out|GCLK)", pin):
+            if pin in ("CLK", "SE", "SI") or re.match(r"(QN|rd_out|GCLK)", pin) or is_macro_output(master, pin):
                 continue
             frozen_net = frozen_keys[key].get(pin)
             if frozen_net is None:

@@ -109,9 +109,12 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERC
 
 # Frozen buffers and inverters that carry the merged rows to the data SRAM
 # pins take most of the late paths' delay, so those on failing paths may
-# change size. Each such change counts against the ECO's limit.
+# change size. Each such change counts against the ECO's limit. An ECO
+# that must keep every frozen place (ECO_FIXED_PLACES) leaves them as they
+# are, since a larger cell may need to move.
 estimate_parasitics -placement
 set late_repeaters {}
+set fixed_places [expr { [info exists ::env(ECO_FIXED_PLACES)] && $::env(ECO_FIXED_PLACES) }]
 foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $setup_margin] {
   foreach point [get_property $path points] {
     set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
@@ -119,7 +122,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint
       continue
     }
     set master_name [[$inst getMaster] getName]
-    if { [is_repeater $master_name] && ![dict exists $kept_insts [$inst getName]] } {
+    if { !$fixed_places && [is_repeater $master_name] && ![dict exists $kept_insts [$inst getName]] } {
       dict set late_repeaters $inst 1
     }
   }

@@ -49,17 +49,32 @@ utl::info FLW 991 "[llength $changed] nets to route again"
 # ----------------------------------------------------------------------------
 
 # The old wires of a changed net go, and one pin of it is joined again, so
-# that the incremental global route takes the net up.
+# that the incremental global route takes the net up. A pin of a kept cell,
+# such as a port buffer, is joined again only when the net has no other.
 global_route -start_incremental
 foreach net $changed {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
   }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-    break
+  set iterms [$net getITerms]
+  set rejoin ""
+  foreach iterm $iterms {
+    if { ![[$iterm getInst] isDoNotTouch] } {
+      set rejoin $iterm
+      break
+    }
+  }
+  if { $rejoin == "" && [llength $iterms] > 0 } {
+    set rejoin [lindex $iterms 0]
+    set kept [$rejoin getInst]
+    $kept setDoNotTouch 0
+    $rejoin disconnect
+    $rejoin connect $net
+    $kept setDoNotTouch 1
+  } elseif { $rejoin != "" } {
+    $rejoin disconnect
+    $rejoin connect $net
   }
 }
 global_route -end_incremental
