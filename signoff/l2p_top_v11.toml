@@ -34,9 +34,10 @@ layers = ["M8", "M9", "V7", "V8"]
 except = ["u_mapout.u_advance_drain.*", "u_mapout.g_flush*", "u_mapout.behind*", "u_mapout.transfer*",
           "u_mapout.g_lane*.u_queue.count*", "u_mapin.u_fence.*",
           "_21768_", "_21769_", "_21771_", "_21772_", "_21775_", "_21776_", "_21777_", "_21778_",
-          "_21784_", "_21785_", "_21786_", "_26294_", "_26295_", "_26296_", "_26297_", "_26298_",
-          "_26299_", "_26300_", "_26301_", "_26302_", "_26310_", "_26311_"]
-reason = "the ECO changes logic only: its new registers join the 1.0 clock tree at its leaves, and the 22 cells of the advance's and the read data's old next-state logic, which nothing reads once the new cones drive those registers, are removed (the ECO's eco_cells.txt lists them)"
+          "_21784_", "_21785_", "_21786_", "_26283_", "_26286_", "_26288_", "_26289_", "_26290_",
+          "_26291_", "_26292_", "_26294_", "_26295_", "_26296_", "_26297_", "_26298_", "_26299_",
+          "_26300_", "_26301_", "_26302_", "_26310_", "_26311_", "_26327_"]
+reason = "the ECO changes logic only: its new registers join the 1.0 clock tree at its leaves, and the 30 cells of the advance's and the read data's old next-state logic, which nothing reads once the new cones drive those registers, are removed (the ECO's eco_cells.txt lists them)"
 
 # At most 1,000 instances added, removed or resized, as the specification
 # bounds the change of release 1.1

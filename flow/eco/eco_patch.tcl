@@ -773,13 +773,14 @@ proc netlist_clock_source { eco_net } {
   return icg:$name
 }
 
-# Chains as the frozen flow stitched them
+# Chains as the frozen flow stitched them. A line of a partition's chain
+# segment (INSTANCE scan_in[N] to scan_out[N]) is kept in its place.
 set chains {}
 set file [open $::env(ECO_FROZEN_CHAINS)]
 foreach line [split [read $file] "\n"] {
   if { [regexp {^chain (\d+) } $line -> chain] } {
     dict set chains $chain {}
-  } elseif { [regexp {^  (\S+)$} $line -> name] } {
+  } elseif { [regexp {^  (\S.*)$} $line -> name] } {
     dict lappend chains $chain $name
   }
 }
@@ -864,7 +865,7 @@ dict for {chain names} $chains {
   foreach name $names {
     puts $record "  $name"
   }
-  puts $record "scan_out\[$chain\] length [llength $names]"
+  puts $record "scan_out\[$chain\] length [llength [lsearch -all -inline -not $names {* *}]]"
 }
 close $record
 

@@ -132,7 +132,7 @@ while { [llength $swaps] < $swap_limit } {
       continue
     }
     set inst [$block findInst [get_full_name [$pin instance]]]
-    if { $inst != "NULL" && [faster_master [$inst getMaster]] != "" && $inst ni $cells } {
+    if { $inst != "NULL" && ![$inst isDoNotTouch] && [faster_master [$inst getMaster]] != "" && $inst ni $cells } {
       lappend cells $inst
     }
   }
