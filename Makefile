@@ -13,7 +13,7 @@ SIGNOFF      := signoff run -j $(SIGNOFF_JOBS)
 # Tool and flow includes
 # ----------------------------------------------------------------------------
 
-FLOW_INCLUDES := tools/tools.mk flow/flow.mk flow/handoff.mk flow/eco/eco.mk flow/eco/eco_bench.mk flow/eco/eco_top.mk flow/v1.1/top_eco.mk
+FLOW_INCLUDES := tools/tools.mk flow/flow.mk flow/patched.mk flow/handoff.mk flow/eco/eco.mk flow/eco/eco_bench.mk flow/eco/eco_top.mk flow/v1.1/top_eco.mk
 MISSING_INCLUDES := $(filter-out $(wildcard $(FLOW_INCLUDES)),$(FLOW_INCLUDES))
 ifneq ($(MISSING_INCLUDES),)
 $(error Makefile: missing include $(MISSING_INCLUDES), so no target can run)
@@ -389,7 +389,7 @@ signoff-checks: $(SIGNOFF_CHECKS)
 # ----------------------------------------------------------------------------
 
 # The build folder is a link to the build cache that CI also uses, so only its
-# contents go.
+# contents go, and the patched copies with them.
 .PHONY: clean
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) signoff sdc model flow_scratch checks)
+	rm -rf $(addprefix build/,$(LEVELS) signoff sdc model flow_scratch checks eco) $(PATCHED)

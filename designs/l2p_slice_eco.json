@@ -1,15 +1,15 @@
 {
   "top": "l2p_slice",
   "files": [
-    "build/eco/rtl/l2p_pkg.sv",
-    "build/eco/rtl/l2p_slice_pkg.sv",
-    "build/eco/rtl/l2p_slice*.sv",
-    "build/eco/rtl/l2p_ram_256x128.sv",
-    "build/eco/rtl/l2p_ram_64x256.sv",
-    "build/eco/rtl/l2p_ram_128x64.sv",
-    "build/eco/rtl/l2p_clock_gate.sv",
-    "build/eco/rtl/l2p_secded_*.sv",
-    "build/eco/rtl/l2p_unhash.sv"
+    "patched/eco/rtl/l2p_pkg.sv",
+    "patched/eco/rtl/l2p_slice_pkg.sv",
+    "patched/eco/rtl/l2p_slice*.sv",
+    "patched/eco/rtl/l2p_ram_256x128.sv",
+    "patched/eco/rtl/l2p_ram_64x256.sv",
+    "patched/eco/rtl/l2p_ram_128x64.sv",
+    "patched/eco/rtl/l2p_clock_gate.sv",
+    "patched/eco/rtl/l2p_secded_*.sv",
+    "patched/eco/rtl/l2p_unhash.sv"
   ],
   "inc": [],
   "clocks": [
@@ -19,13 +19,13 @@
   "bench": {
     "top": "l2p_tb",
     "files": [
-      "build/eco/rtl/l2p_top*.sv",
-      "build/eco/rtl/l2p_hash.sv",
-      "build/eco/rtl/l2p_ram_256x64.sv",
-      "build/eco/rtl/l2p_sync.sv",
-      "build/eco/tb/l2p_ref_model.sv",
-      "build/eco/tb/l2p_fabric_model.sv",
-      "build/eco/tb/l2p_tb.sv"
+      "patched/eco/rtl/l2p_top*.sv",
+      "patched/eco/rtl/l2p_hash.sv",
+      "patched/eco/rtl/l2p_ram_256x64.sv",
+      "patched/eco/rtl/l2p_sync.sv",
+      "patched/eco/tb/l2p_ref_model.sv",
+      "patched/eco/tb/l2p_fabric_model.sv",
+      "patched/eco/tb/l2p_tb.sv"
     ],
     "instance": "dut.u_slice0",
     "inc": [],
@@ -47,7 +47,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/tb/l2p_ref_model.sv",
+  "model": "patched/eco/tb/l2p_ref_model.sv",
   "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/l2p_slice/config.mk", "sdc": ["constraints/l2p_slice.func.sdc"]},

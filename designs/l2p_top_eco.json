@@ -1,6 +1,6 @@
 {
   "top": "l2p_top",
-  "files": ["build/eco/rtl/l2p_pkg.sv", "build/eco/rtl/l2p_slice_pkg.sv", "build/eco/rtl/*.sv"],
+  "files": ["patched/eco/rtl/l2p_pkg.sv", "patched/eco/rtl/l2p_slice_pkg.sv", "patched/eco/rtl/*.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk",     "period_ns": 0.909, "target_ns": 0.909},
@@ -12,7 +12,7 @@
   ],
   "bench": {
     "top": "l2p_tb",
-    "files": ["build/eco/tb/l2p_ref_model.sv", "build/eco/tb/l2p_fabric_model.sv", "build/eco/tb/l2p_tb.sv"],
+    "files": ["patched/eco/tb/l2p_ref_model.sv", "patched/eco/tb/l2p_fabric_model.sv", "patched/eco/tb/l2p_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -32,7 +32,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/tb/l2p_ref_model.sv",
+  "model": "patched/eco/tb/l2p_ref_model.sv",
   "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64", "fakeram_256x64", "l2p_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/l2p_top/config.mk", "sdc": ["constraints/l2p_top.func.sdc"]},

@@ -581,10 +581,10 @@ follows.
 
 The ECO of the Holt-L2P specification, Section 12, keeps the frozen bench
 and RTL as they are. Its bench is ``eco/bench.patch``, which make applies
-to a copy of ``tb/`` in ``build/eco/tb`` beside the ECO RTL
-(``eco/rtl.patch``, applied to a copy of ``rtl/``). The patch makes the
-reference model predict the ECO design in every run and adds the run
-``+test=eco_merge``. The fabric model can then space the four FILL beats
+to a copy of ``tb/`` in ``patched/eco/tb`` beside the ECO RTL
+(``eco/rtl.patch``, applied to a copy of ``rtl/`` in ``patched/eco/rtl``).
+The patch makes the reference model predict the ECO design in every run
+and adds the run ``+test=eco_merge``. The fabric model can then space the four FILL beats
 of a fill, so that UPDATEs meet beats in flight, and it checks each
 write-back entry by entry against the newest UPDATE that the slice took
 before the entry's row was written. Every run also checks that lookups of

@@ -7,7 +7,7 @@
 # is redone when the content of its inputs changes.
 
 ECO_BUILD     ?= $(FLOW_BUILD)/l2p_slice_eco
-ECO_SOURCE    ?= $(FLOW_BUILD)/eco
+ECO_SOURCE    ?= $(PATCHED)/eco
 ECO_RTL_DIR   ?= $(ECO_SOURCE)/rtl
 ECO_PATCH     ?= eco/rtl.patch
 ECO_VARIANT   ?= eco
@@ -32,15 +32,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Patched RTL
 # ----------------------------------------------------------------------------
 
-$(ECO_SOURCE)/rtl.key: FORCE
-	@$(CONTENT_KEY) $@ $(ECO_PATCH) $(sort $(wildcard rtl/*.sv))
-
-$(ECO_SOURCE)/rtl.done: $(ECO_SOURCE)/rtl.key
-	rm -rf $(ECO_SOURCE)/rtl
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl $(ECO_SOURCE)/rtl
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
-	touch $@
+$(eval $(call PATCHED_COPY,$(ECO_SOURCE)/rtl,rtl,$(ECO_PATCH)))
 
 .PHONY: eco-rtl
 eco-rtl: $(ECO_SOURCE)/rtl.done

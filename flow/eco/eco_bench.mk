@@ -4,27 +4,16 @@
 
 # The frozen bench and models stay as they are. The ECO's reference model,
 # its eco_merge run and its pipeline model are patches that make applies
-# to copies in build/eco, beside the ECO RTL.
+# to copies in patched/eco, beside the ECO RTL. The runs on them write
+# under build/eco.
 
 ECO_BENCH_PATCH := eco/bench.patch
 ECO_MODEL_PATCH := eco/model.patch
 ECO_BENCH_OUT   := $(SIGNOFF_OUT)/l2p_top_eco.test
+ECO_RUNS        := $(FLOW_BUILD)/eco
 
-# $(1) folder of the checkout, $(2) patch
-define ECO_COPY
-$(ECO_SOURCE)/$(1).key: FORCE
-	@$$(CONTENT_KEY) $$@ $(2) $$(sort $$(wildcard $(1)/*))
-
-$(ECO_SOURCE)/$(1).done: $(ECO_SOURCE)/$(1).key
-	rm -rf $(ECO_SOURCE)/$(1)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(1) $(ECO_SOURCE)/$(1)
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $(2)
-	touch $$@
-endef
-
-$(eval $(call ECO_COPY,tb,$(ECO_BENCH_PATCH)))
-$(eval $(call ECO_COPY,model,$(ECO_MODEL_PATCH)))
+$(eval $(call PATCHED_COPY,$(ECO_SOURCE)/tb,tb,$(ECO_BENCH_PATCH)))
+$(eval $(call PATCHED_COPY,$(ECO_SOURCE)/model,model,$(ECO_MODEL_PATCH)))
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCE)/rtl.done $(ECO_SOURCE)/tb.done $(ECO_SOURCE)/model.done
@@ -35,7 +24,7 @@ eco-sources: $(ECO_SOURCE)/rtl.done $(ECO_SOURCE)/tb.done $(ECO_SOURCE)/model.do
 
 # The ECO bench on the ECO RTL, as sign-off runs it, then the eco_merge run
 # on the frozen RTL, which must fail on a stale write-back.
-ECO_FROZEN_RUN := $(ECO_SOURCE)/frozen_rtl_eco_merge
+ECO_FROZEN_RUN := $(ECO_RUNS)/frozen_rtl_eco_merge
 ECO_FROZEN_LIST = $(ECO_FROZEN_RUN)/files.f
 
 .PHONY: eco-test eco-merge-frozen
@@ -61,4 +50,4 @@ eco-merge-frozen: $(ECO_SOURCE)/tb.done
 # frozen fill path (outside CI, like make model)
 .PHONY: model-eco
 model-eco: $(ECO_SOURCE)/model.done
-	MODELS=pipeline MODEL_OUT=$(abspath $(ECO_SOURCE)/model_out) bash $(ECO_SOURCE)/model/run.sh
+	MODELS=pipeline MODEL_OUT=$(abspath $(ECO_RUNS)/model_out) bash $(ECO_SOURCE)/model/run.sh

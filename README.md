@@ -125,14 +125,16 @@ The run table and the records of the runs that decided something are in
 | `make model` | the two Murphi models of the protocol and the slice pipeline (outside CI; needs the Debian package `rumur`) |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make eco` | the ECO on the routed slice, to GDS and views, in `build/l2p_slice_eco` (`make eco-top` merges the top with it) |
-| `make eco-test` | sign-off `bench` and `coverage` of the ECO RTL and bench, which make patches into copies in `build/eco` |
+| `make eco-test` | sign-off `bench` and `coverage` of the ECO RTL and bench, which make patches into copies in `patched/eco` |
 | `make eco-merge-frozen` | the ECO's `eco_merge` run on the frozen RTL, which must fail on a stale write-back |
 | `make model-eco` | the ECO's slice pipeline model (outside CI) |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of the frozen design and of the ECO design |
 | `make handoff` | the hand-off data of both designs in `build/handoff/` (doc/integration.rst, Section 2) |
 
 Stages are keyed by the content of their inputs, so a second call redoes
-only what changed. `build/` may be a link to a cache folder.
+only what changed. `build/` may be a link to a cache folder. The ECO's
+patched copies of `rtl/`, `tb/` and `model/` stand in `patched/eco/`
+inside the checkout, so that reports name them by their path there.
 
 ## Tools
 
