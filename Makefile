@@ -46,22 +46,64 @@ test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The ECO bench runs on the ECO RTL and its eco_merge run on the frozen
-# RTL. The flow runs at full size through routing, level by level, and each
-# placed level is then held to its constraints by an early sign-off run.
-# The project's own checks follow on the flow's last data.
-.PHONY: ci early
-ci: test
-	$(MAKE) eco-test eco-merge-frozen
-	$(MAKE) route-check
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
-	$(MAKE) -k ci-checks
+# CI starts from an empty build folder and runs its steps side by side on
+# the 15 cores of one machine. The test and the ECO bench start at once,
+# the flow goes level by level, and each level's early sign-off starts once
+# it is placed. The project's own checks run on the flow's routed data. The
+# top is routed but not merged to GDS, which CI does not read.
+CI_STEP_JOBS    := 8
+CI_TEST_JOBS    := 12
+CI_SIDE_JOBS    := 4
+CI_FLOW_THREADS := 6
 
-early:
-	$(SIGNOFF) signoff/l2p_slice.toml --early build/l2p_slice/placed.def --out $(SIGNOFF_OUT)/l2p_slice.early
-	$(SIGNOFF) signoff/l2p_top.toml --early build/l2p_top/placed.def --out $(SIGNOFF_OUT)/l2p_top.early
+CI_FLOW = NUM_CORES=$(CI_FLOW_THREADS) SYNTH_THREADS=$(CI_FLOW_THREADS)
+CI_SIDE = SIGNOFF_JOBS=$(CI_SIDE_JOBS)
+
+# $(1) step, $(2) steps before it, $(3) targets, $(4) settings
+#
+# Each step is a make call of its own without the steps' job slots, so that
+# the stock flow's make runs its stages in order. Only -n is handed on, so
+# that make -n ci still builds nothing. The step's line gives its start and
+# end in seconds from the start of CI.
+CI_DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
+
+define CI_STEP
+.PHONY: ci-$(1)
+ci-$(1): $(addprefix ci-,$(2))
+	@start=$$$$(date +%s); status=0; \
+	MAKEFLAGS= $$(MAKE) $$(CI_DRY_RUN) --no-print-directory $(3) $(4) || status=1; \
+	end=$$$$(date +%s); \
+	echo "ci: step $(1) from $$$$((start - $$(CI_START))) s to $$$$((end - $$(CI_START))) s, $$$$((end - start)) s, $$$$(test $$$$status = 0 && echo passed || echo FAILED)"; \
+	exit $$$$status
+endef
+
+$(eval $(call CI_STEP,test,,test,SIGNOFF_JOBS=$(CI_TEST_JOBS)))
+$(eval $(call CI_STEP,eco,,eco-test eco-merge-frozen,$(CI_SIDE)))
+$(eval $(call CI_STEP,slice-place,,place-l2p_slice,$(CI_FLOW)))
+$(eval $(call CI_STEP,top-synth,,synth-l2p_top,$(CI_FLOW)))
+$(eval $(call CI_STEP,slice-early,slice-place,early-l2p_slice,$(CI_SIDE)))
+$(eval $(call CI_STEP,slice-route,slice-place,views-l2p_slice,$(CI_FLOW)))
+$(eval $(call CI_STEP,top-place,slice-route top-synth,place-l2p_top,$(CI_FLOW)))
+$(eval $(call CI_STEP,top-early,top-place,early-l2p_top,$(CI_SIDE)))
+$(eval $(call CI_STEP,floorplan,top-place,check-floorplan check-floorplan-bad,))
+$(eval $(call CI_STEP,top-route,top-place,routed-l2p_top,$(CI_FLOW)))
+$(eval $(call CI_STEP,route-check,top-route,route-check,))
+$(eval $(call CI_STEP,checks,top-route,-k ci-checks,))
+
+CI_STEPS := test eco slice-place top-synth slice-early slice-route top-place top-early floorplan top-route route-check checks
+
+.PHONY: ci ci-steps
+ci:
+	$(MAKE) -k -j $(CI_STEP_JOBS) --output-sync=target ci-steps CI_START=$$(date +%s)
+
+ci-steps: $(addprefix ci-,$(CI_STEPS))
+
+# Early sign-off of each placed level
+.PHONY: early $(addprefix early-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%:
+	$(SIGNOFF) signoff/$*.toml --early build/$*/placed.def --out $(SIGNOFF_OUT)/$*.early
 
 # ----------------------------------------------------------------------------
 # Protocol models
@@ -388,8 +430,8 @@ signoff-checks: $(SIGNOFF_CHECKS)
 # Clean
 # ----------------------------------------------------------------------------
 
-# The build folder is a link to the build cache that CI also uses, so only its
-# contents go, and the patched copies with them.
+# The build folder may be a link to a cache folder, so only its contents go,
+# and the patched copies with them.
 .PHONY: clean
 clean:
 	rm -rf $(addprefix build/,$(LEVELS) signoff sdc model flow_scratch checks eco) $(PATCHED)

@@ -120,26 +120,34 @@ $$($(1)_DIR)/route.done: $$($(1)_DIR)/grt.done
 	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
-# Extraction, the final database and DEF, the GDS merge, and the routed
-# report. The routed DEF, netlist and SPEF are copied beside the reports,
-# where sign-off and the flat timing read them.
-$$($(1)_DIR)/gds.done: $$($(1)_DIR)/route.done
+# Extraction, the final database and DEF, and the routed report. The
+# routed DEF, netlist and SPEF are copied beside the reports, where the
+# route check, sign-off and the flat timing read them.
+$(1)_ROUTED := $$($(1)_DIR)/routed.def $$($(1)_DIR)/routed.v $$($(1)_DIR)/routed.spef
+
+$$($(1)_ROUTED) &: $$($(1)_DIR)/route.done
 	rm -f $$($(1)_RESULTS)/6_*
-	$$($(1)_ORFS) do-finish do-gds
+	$$($(1)_ORFS) do-finish
 	$$($(1)_ORFS) REPORT_STAGE=route REPORT_DIR=$(abspath $$($(1)_DIR)) \
 	  run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl)
 	cp $$($(1)_RESULTS)/6_final.def $$($(1)_DIR)/routed.def
 	cp $$($(1)_RESULTS)/6_final.v $$($(1)_DIR)/routed.v
 	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_DIR)/routed.spef
+
+# GDS merge, which CI leaves out
+$$($(1)_DIR)/gds.done: $$($(1)_ROUTED)
+	rm -f $$($(1)_RESULTS)/6_1_merged.gds $$($(1)_RESULTS)/6_final.gds
+	$$($(1)_ORFS) do-gds
 	touch $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) routed-$(1) gds-$(1)
 synth-$(1): $$($(1)_DIR)/synth.v
 floorplan-$(1): $$($(1)_DIR)/floorplan.done
 place-$(1): $$($(1)_DIR)/place.done
 cts-$(1): $$($(1)_DIR)/cts.done
 grt-$(1): $$($(1)_DIR)/grt.done
 route-$(1): $$($(1)_DIR)/route.done
+routed-$(1): $$($(1)_ROUTED)
 gds-$(1): $$($(1)_DIR)/gds.done
 endef
 
@@ -193,7 +201,7 @@ views: views-l2p_slice views-l2p_top
 # signoff/pending does not list for that level.
 
 .PHONY: route-check route-check-bad
-route-check: gds-l2p_slice gds-l2p_top
+route-check: routed-l2p_slice routed-l2p_top
 	for level in $(FLOW_LEVELS); do \
 	  CHECK_LEVEL=$$level CHECK_SUMMARY=$(FLOW_BUILD)/$$level/route_summary.txt CHECK_PENDING=signoff/pending \
 	    CHECK_DRC=$(FLOW_BUILD)/$$level/reports/asap7/$$level/$(FLOW_VARIANT)/5_route_drc.rpt \

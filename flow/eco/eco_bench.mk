@@ -28,7 +28,7 @@ ECO_FROZEN_RUN := $(ECO_RUNS)/frozen_rtl_eco_merge
 ECO_FROZEN_LIST = $(ECO_FROZEN_RUN)/files.f
 
 .PHONY: eco-test eco-merge-frozen
-eco-test: eco-sources
+eco-test: $(ECO_SOURCE)/rtl.done $(ECO_SOURCE)/tb.done
 	$(SIGNOFF) signoff/l2p_top_eco.toml --only lock,design,bench,coverage --out $(ECO_BENCH_OUT)
 
 eco-merge-frozen: $(ECO_SOURCE)/tb.done
