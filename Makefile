@@ -47,56 +47,70 @@ test:
 # ----------------------------------------------------------------------------
 
 # CI starts from an empty build folder and runs its steps side by side on
-# the 15 cores of one machine. The test and the ECO bench start at once,
-# the flow goes level by level, and each level's early sign-off starts once
-# it is placed. The project's own checks run on the flow's routed data. The
-# top is routed but not merged to GDS, which CI does not read.
-CI_STEP_JOBS    := 8
+# the 15 cores of one machine. The flow goes level by level and sets the
+# length of the run. The test, the ECO bench and each level's early
+# sign-off run beside it at a lower priority, so that they take only the
+# cores that the flow leaves idle. The project's own checks run on the
+# routed data. The top is routed but not merged to GDS, which CI does not
+# read.
+CI_STEP_JOBS    := 12
 CI_TEST_JOBS    := 12
 CI_SIDE_JOBS    := 4
-CI_FLOW_THREADS := 6
+CI_CHECK_JOBS   := 4
+CI_FLOW_THREADS := 8
+CI_LOGS         := build/ci
 
 CI_FLOW = NUM_CORES=$(CI_FLOW_THREADS) SYNTH_THREADS=$(CI_FLOW_THREADS)
 CI_SIDE = SIGNOFF_JOBS=$(CI_SIDE_JOBS)
+CI_LOW  = nice -n 10
 
-# $(1) step, $(2) steps before it, $(3) targets, $(4) settings
+# $(1) step, $(2) steps before it, $(3) targets, $(4) settings, $(5) prefix
 #
 # Each step is a make call of its own without the steps' job slots, so that
 # the stock flow's make runs its stages in order. Only -n is handed on, so
-# that make -n ci still builds nothing. The step's line gives its start and
-# end in seconds from the start of CI.
+# that make -n ci still builds nothing. The step writes its own log, which
+# is printed whole when it ends, and the log's last line gives its start
+# and end in seconds from the start of CI.
 CI_DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
 
 define CI_STEP
-.PHONY: ci-$(1)
-ci-$(1): $(addprefix ci-,$(2))
-	@start=$$$$(date +%s); status=0; \
-	MAKEFLAGS= $$(MAKE) $$(CI_DRY_RUN) --no-print-directory $(3) $(4) || status=1; \
+.PHONY: ci-step-$(1)
+ci-step-$(1): $(addprefix ci-step-,$(2))
+	@mkdir -p $(CI_LOGS); start=$$$$(date +%s); status=0; \
+	MAKEFLAGS= $(5) $$(MAKE) $$(CI_DRY_RUN) --no-print-directory $(3) $(4) > $(CI_LOGS)/$(1).log 2>&1 || status=1; \
 	end=$$$$(date +%s); \
-	echo "ci: step $(1) from $$$$((start - $$(CI_START))) s to $$$$((end - $$(CI_START))) s, $$$$((end - start)) s, $$$$(test $$$$status = 0 && echo passed || echo FAILED)"; \
-	exit $$$$status
+	echo "ci: step $(1) from $$$$((start - $$(CI_START))) s to $$$$((end - $$(CI_START))) s, $$$$((end - start)) s, $$$$(test $$$$status = 0 && echo passed || echo FAILED)" \
+	  >> $(CI_LOGS)/$(1).log; \
+	echo $$$$status > $(CI_LOGS)/$(1).status
+	@cat $(CI_LOGS)/$(1).log; exit $$$$(cat $(CI_LOGS)/$(1).status)
 endef
 
-$(eval $(call CI_STEP,test,,test,SIGNOFF_JOBS=$(CI_TEST_JOBS)))
-$(eval $(call CI_STEP,eco,,eco-test eco-merge-frozen,$(CI_SIDE)))
+$(eval $(call CI_STEP,test,,test,SIGNOFF_JOBS=$(CI_TEST_JOBS),$(CI_LOW)))
+$(eval $(call CI_STEP,eco,,eco-test eco-merge-frozen,$(CI_SIDE),$(CI_LOW)))
 $(eval $(call CI_STEP,slice-place,,place-l2p_slice,$(CI_FLOW)))
 $(eval $(call CI_STEP,top-synth,,synth-l2p_top,$(CI_FLOW)))
-$(eval $(call CI_STEP,slice-early,slice-place,early-l2p_slice,$(CI_SIDE)))
+$(eval $(call CI_STEP,slice-early,slice-place,early-l2p_slice,$(CI_SIDE),$(CI_LOW)))
 $(eval $(call CI_STEP,slice-route,slice-place,views-l2p_slice,$(CI_FLOW)))
 $(eval $(call CI_STEP,top-place,slice-route top-synth,place-l2p_top,$(CI_FLOW)))
-$(eval $(call CI_STEP,top-early,top-place,early-l2p_top,$(CI_SIDE)))
-$(eval $(call CI_STEP,floorplan,top-place,check-floorplan check-floorplan-bad,))
+$(eval $(call CI_STEP,top-early,top-place,early-l2p_top,$(CI_SIDE),$(CI_LOW)))
+$(eval $(call CI_STEP,floorplan,top-place,check-floorplan check-floorplan-bad))
 $(eval $(call CI_STEP,top-route,top-place,routed-l2p_top,$(CI_FLOW)))
-$(eval $(call CI_STEP,route-check,top-route,route-check,))
-$(eval $(call CI_STEP,checks,top-route,-k ci-checks,))
+$(eval $(call CI_STEP,route-check,top-route,route-check))
+$(eval $(call CI_STEP,checks,top-route,-k -j $(CI_CHECK_JOBS) --output-sync=target ci-checks))
 
-CI_STEPS := test eco slice-place top-synth slice-early slice-route top-place top-early floorplan top-route route-check checks
+CI_STEPS := test eco slice-place top-synth slice-early slice-route top-place top-early floorplan \
+            top-route route-check checks
 
+# The steps' lines again, in the order in which they started
 .PHONY: ci ci-steps
 ci:
-	$(MAKE) -k -j $(CI_STEP_JOBS) --output-sync=target ci-steps CI_START=$$(date +%s)
+	@status=0; \
+	$(MAKE) -k -j $(CI_STEP_JOBS) --output-sync=target ci-steps CI_START=$$(date +%s) || status=1; \
+	echo "ci: steps in the order they started"; \
+	grep -h "^ci: step" $(CI_LOGS)/*.log | sort -n -k 5,5; \
+	exit $$status
 
-ci-steps: $(addprefix ci-,$(CI_STEPS))
+ci-steps: $(addprefix ci-step-,$(CI_STEPS))
 
 # Early sign-off of each placed level
 .PHONY: early $(addprefix early-,$(LEVELS))
