@@ -119,7 +119,7 @@ The run table and the records of the runs that decided something are in
 | Command | What it does |
 |---|---|
 | `make test` | sign-off checks `lock`, `design`, `bench` and `coverage` of the RTL, then `mutants` once the bench passes; this is the test command, and CI runs it first |
-| `make ci` | what `.ci/run` runs: the test, the ECO bench, the flow at full size through routing at both levels, `--early` sign-off of each placed level, and the project's own checks |
+| `make ci` | what `.ci/run` runs, side by side: the test, the ECO bench, the flow at full size through routing at both levels, `--early` sign-off of each placed level, and the project's own checks |
 | `make gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top` | both levels to GDS and their hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/LEVEL/views/` |
 | `make signoff` | both levels and the ECO from the checkout to GDS, the whole sign-off run of each, then the project's own checks; `SIGNOFF_FLAGS=--release` makes them release runs |
 | `make model` | the two Murphi models of the protocol and the slice pipeline (outside CI; needs the Debian package `rumur`) |
@@ -135,6 +135,39 @@ Stages are keyed by the content of their inputs, so a second call redoes
 only what changed. `build/` may be a link to a cache folder. The ECO's
 patched copies of `rtl/`, `tb/` and `model/` stand in `patched/eco/`
 inside the checkout, so that reports name them by their path there.
+
+## Continuous integration
+
+`.ci/run` runs `make ci` in a fresh clone, in an empty `build/` folder of
+the clone's own, and refuses a clone that already holds one. The flow
+takes both levels at full size from synthesis through detailed routing and
+extraction, the slice before the top, and the top is not merged to GDS
+because nothing in CI reads it. The test (sign-off `lock`, `design`,
+`bench` and `coverage`, then `mutants`), the ECO bench with
+`eco-merge-frozen` and the `--early` sign-off of each placed level run
+beside the flow at a lower priority. The floorplan check, the route check
+and the project's own checks follow on the placed and routed data. Each
+step writes `build/ci/STEP.log`, and the run's log ends with the start and
+end of every step.
+
+The run of commit 9868e61 from an empty build folder on the 15-core
+machine passed in 493 s. Table 2 gives its steps, in seconds from the
+start of the run.
+
+| Step | Start | End | What it runs |
+|---|---|---|---|
+| `slice-place` | 0 | 61 | synthesis, floorplan and placement of the slice |
+| `top-synth` | 0 | 4 | synthesis of the top |
+| `test` | 0 | 431 | `make test`, with 342 s of mutants |
+| `eco` | 0 | 144 | `make eco-test eco-merge-frozen` |
+| `slice-route` | 61 | 164 | clock tree, routing, extraction, GDS and views of the slice |
+| `slice-early` | 61 | 393 | `--early` sign-off of the placed slice |
+| `top-place` | 164 | 215 | floorplan and placement of the top |
+| `floorplan` | 215 | 218 | floorplan check and its bad case |
+| `top-route` | 215 | 407 | clock tree, routing and extraction of the top |
+| `top-early` | 215 | 464 | `--early` sign-off of the placed top |
+| `route-check` | 408 | 409 | route check of both levels |
+| `checks` | 408 | 493 | the project's own checks and their bad cases |
 
 ## Tools
 
