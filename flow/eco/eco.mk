@@ -200,7 +200,12 @@ ECO_HANDOFF := $(ECO_VIEWS_DIR)/l2p_slice.lef $(ECO_VIEWS_DIR)/l2p_slice_slow.li
                $(ECO_VIEWS_DIR)/l2p_slice_typical.lib $(ECO_VIEWS_DIR)/l2p_slice_fast.lib \
                $(ECO_VIEWS_DIR)/l2p_slice.gds
 
-$(ECO_HANDOFF) &: $(ECO_BUILD)/gds.done flow/common/views.tcl
+# The views are written again when their script's content changes, not its date
+$(ECO_VIEWS_DIR)/views.key: FORCE
+	@mkdir -p $(ECO_VIEWS_DIR)
+	@$(CONTENT_KEY) $@ flow/common/views.tcl
+
+$(ECO_HANDOFF) &: $(ECO_BUILD)/gds.done $(ECO_VIEWS_DIR)/views.key
 	mkdir -p $(ECO_VIEWS_DIR)
 	for corner in slow typical fast; do \
 	  $(ECO_ORFS) CORNERS=$$corner VIEWS_DIR=$(abspath $(ECO_VIEWS_DIR)) \

@@ -53,7 +53,12 @@ ECO_TOP_HANDOFF := $(ECO_TOP_VIEWS)/l2p_top.lef $(ECO_TOP_VIEWS)/l2p_top_slow.li
                    $(ECO_TOP_VIEWS)/l2p_top_typical.lib $(ECO_TOP_VIEWS)/l2p_top_fast.lib \
                    $(ECO_TOP_VIEWS)/l2p_top.gds
 
-$(ECO_TOP_HANDOFF) &: $(ECO_TOP_BUILD)/gds.done flow/common/views.tcl
+# The views are written again when their script's content changes, not its date
+$(ECO_TOP_VIEWS)/views.key: FORCE
+	@mkdir -p $(ECO_TOP_VIEWS)
+	@$(CONTENT_KEY) $@ flow/common/views.tcl
+
+$(ECO_TOP_HANDOFF) &: $(ECO_TOP_BUILD)/gds.done $(ECO_TOP_VIEWS)/views.key
 	mkdir -p $(ECO_TOP_VIEWS)
 	for corner in slow typical fast; do \
 	  $(ECO_TOP_ORFS) CORNERS=$$corner VIEWS_DIR=$(abspath $(ECO_TOP_VIEWS)) \

@@ -7,7 +7,7 @@
 # top of release 1.0, which the frozen and ECO designs share. The 1.0 build
 # folders are only read.
 
-V11_SOURCE    := patched/v1.1
+V11_SOURCE    := $(PATCHED)/v1.1
 V11_BUILD     := $(FLOW_BUILD)/l2p_top_v11
 V11_VARIANT   := v11
 V11_THREADS   := 8
@@ -32,15 +32,7 @@ V11_STEP = $(V11_ORFS) ECO_DIR=$(abspath $(V11_BUILD)) run RUN_SCRIPT=$(abspath 
 # Patched RTL
 # ----------------------------------------------------------------------------
 
-$(V11_SOURCE)/rtl.key: $(ECO_SOURCE)/rtl.done FORCE
-	@$(CONTENT_KEY) $@ $(V11_RTL_PATCH) $(ECO_SOURCE)/rtl.key
-
-$(V11_SOURCE)/rtl.done: $(V11_SOURCE)/rtl.key
-	rm -rf $(V11_SOURCE)/rtl
-	mkdir -p $(V11_SOURCE)
-	cp -r $(ECO_SOURCE)/rtl $(V11_SOURCE)/rtl
-	patch -d $(V11_SOURCE) -p1 --no-backup-if-mismatch < $(V11_RTL_PATCH)
-	touch $@
+$(eval $(call PATCHED_COPY,$(V11_SOURCE)/rtl,$(ECO_SOURCE)/rtl,$(V11_RTL_PATCH)))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -156,7 +148,12 @@ V11_HANDOFF := $(V11_VIEWS_DIR)/l2p_top.lef $(V11_VIEWS_DIR)/l2p_top_slow.lib \
                $(V11_VIEWS_DIR)/l2p_top_typical.lib $(V11_VIEWS_DIR)/l2p_top_fast.lib \
                $(V11_VIEWS_DIR)/l2p_top.gds
 
-$(V11_HANDOFF) &: $(V11_BUILD)/gds.done flow/common/views.tcl
+# The views are written again when their script's content changes, not its date
+$(V11_VIEWS_DIR)/views.key: FORCE
+	@mkdir -p $(V11_VIEWS_DIR)
+	@$(CONTENT_KEY) $@ flow/common/views.tcl
+
+$(V11_HANDOFF) &: $(V11_BUILD)/gds.done $(V11_VIEWS_DIR)/views.key
 	mkdir -p $(V11_VIEWS_DIR)
 	for corner in slow typical fast; do \
 	  $(V11_ORFS) CORNERS=$$corner VIEWS_DIR=$(abspath $(V11_VIEWS_DIR)) \
@@ -176,21 +173,8 @@ v11: v11-gds v11-views
 # Bench and model copies
 # ----------------------------------------------------------------------------
 
-# $(1) folder, $(2) patch: a copy of the ECO's folder with the patch applied
-define V11_COPY
-$(V11_SOURCE)/$(1).key: $(ECO_SOURCE)/$(1).done FORCE
-	@$$(CONTENT_KEY) $$@ $(2) $(ECO_SOURCE)/$(1).key
-
-$(V11_SOURCE)/$(1).done: $(V11_SOURCE)/$(1).key
-	rm -rf $(V11_SOURCE)/$(1)
-	mkdir -p $(V11_SOURCE)
-	cp -r $(ECO_SOURCE)/$(1) $(V11_SOURCE)/$(1)
-	patch -d $(V11_SOURCE) -p1 --no-backup-if-mismatch < $(2)
-	touch $$@
-endef
-
-$(eval $(call V11_COPY,tb,eco/v1.1/bench.patch))
-$(eval $(call V11_COPY,model,eco/v1.1/model.patch))
+$(eval $(call PATCHED_COPY,$(V11_SOURCE)/tb,$(ECO_SOURCE)/tb,eco/v1.1/bench.patch))
+$(eval $(call PATCHED_COPY,$(V11_SOURCE)/model,$(ECO_SOURCE)/model,eco/v1.1/model.patch))
 
 .PHONY: v11-sources
 v11-sources: $(V11_SOURCE)/rtl.done $(V11_SOURCE)/tb.done $(V11_SOURCE)/model.done
@@ -224,7 +208,7 @@ v11-drain-eco: $(V11_SOURCE)/tb.done $(ECO_SOURCE)/rtl.done
 	@echo "v11-drain-eco: the ECO design's RTL fails the drain run, as it must"
 
 model-v11: $(V11_SOURCE)/model.done
-	MODEL_OUT=$(abspath $(V11_SOURCE)/model_out) bash $(V11_SOURCE)/model/run.sh
+	MODEL_OUT=$(abspath $(V11_BUILD)/model_out) bash $(V11_SOURCE)/model/run.sh
 
 # ----------------------------------------------------------------------------
 # Project checks of the 1.1 design
