@@ -8,7 +8,7 @@
 # Nothing here runs a level flow, and a missing input stops the run.
 
 HANDOFF_OUT     := build/handoff
-HANDOFF_DESIGNS := frozen eco
+HANDOFF_DESIGNS := frozen eco v11
 HANDOFF_LEVELS  := l2p_slice l2p_top
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typical fast
@@ -36,6 +36,16 @@ HANDOFF_BUILD_eco_l2p_top        = $(ECO_TOP_BUILD)
 HANDOFF_VARIANT_eco_l2p_top      = $(ECO_VARIANT)
 HANDOFF_FLAT_eco                 = $(FLOW_BUILD)/checks/flat_timing_eco
 HANDOFF_SIGNOFF_eco              = signoff/l2p_slice_eco.toml
+
+# Release 1.1: the ECO slice as released, and the top changed by the
+# functional ECO
+HANDOFF_BUILD_v11_l2p_slice      = $(ECO_BUILD)
+HANDOFF_VARIANT_v11_l2p_slice    = $(ECO_VARIANT)
+HANDOFF_BUILD_v11_l2p_top        = $(V11_BUILD)
+HANDOFF_VARIANT_v11_l2p_top      = $(V11_VARIANT)
+HANDOFF_FLAT_v11                 = $(FLOW_BUILD)/checks/flat_timing_v11
+HANDOFF_SIGNOFF_v11              = signoff/l2p_slice_eco.toml
+HANDOFF_NOTE_v11                 = The slice is the ECO slice of release 1.0, unchanged, with the frozen slice's abstract and pin order.
 
 # $(1) design, $(2) level
 handoff_build   = $(HANDOFF_BUILD_$(1)_$(2))
@@ -184,6 +194,7 @@ define handoff_readme
 	  echo "Built by make handoff from commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown) of the repository."; \
 	  $(foreach level,$(HANDOFF_LEVELS),echo "$(level): routed in $(call handoff_build,$(1),$(level)), flow variant $(HANDOFF_VARIANT_$(1)_$(level))";) \
 	  echo "Flat timing: $(HANDOFF_FLAT_$(1))"; \
+	  $(if $(HANDOFF_NOTE_$(1)),echo "$(HANDOFF_NOTE_$(1))";) \
 	  echo; \
 	  echo "The kit's extraction rules have one corner, so each level's SPEF at SS (slow), TT (typical)"; \
 	  echo "and FF (fast) is the same file, the flow's one extraction, as its first line says."; \
