@@ -28,8 +28,7 @@
       "+test=ecc",
       "+test=backpressure",
       "+test=full",
-      "+test=eco_merge",
-      "+test=drain"
+      "+test=eco_merge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -559,14 +559,15 @@ follows.
   (Section 6). The fill latency inside the block is judged only by the
   ECO's probe, and the order of requests of different segments only as
   far as the replay rule of the specification, Section 2.2, bounds it.
-* A WRITE_THROUGH of a moving bucket that has left the slice and waits in
-  the top's map-out queue does not hold busy. In a trial with ``fab_mo``
-  held and the three write-throughs of the bucket all past the slice, busy
-  cleared at once, and a firmware that moved the bucket on reading busy as
-  0 left the three updates kept by the new owner for good. The interface
-  does not say whether busy covers such beats. The rounds of Table 8 keep at
-  least one descriptor in the slice, so busy stays set there until
-  ``fab_mo`` is released, and the case is not judged.
+* In the frozen and ECO designs of release 1.0, a WRITE_THROUGH of a moving
+  bucket that has left the slice and waits in the top's map-out queue does
+  not hold busy. In a trial with ``fab_mo`` held and the three
+  write-throughs of the bucket all past the slice, busy cleared at once,
+  and a firmware that moved the bucket on reading busy as 0 left the three
+  updates kept by the new owner for good. The runs of Table 8 keep at least
+  one descriptor in the slice, so the 1.0 bench does not judge the case.
+  The bench of release 1.1 judges it, and its run ``drain`` fails on the
+  ECO design's RTL (Section 10).
 * The scan ports and scan shift are left to a separate short simulation.
 * Whether a register access cut by a register port reset was performed is
   not observable, because every register write is idempotent.
@@ -708,3 +709,290 @@ designs already kept it. With these cases the release run of the ECO
 slice at commit 3a110f3 drew the same mutants and caught 29 of 30
 (96.7 %) and 19 of 20 in control logic (95 %), leaving only mutants 21 and
 107.
+
+10 Bench of release 1.1
+=======================
+
+The 1.1 design (Holt-L2P specification, Section 14, and Holt-L2P
+interface, Section 8) clears ``STATUS.busy`` and ends a flush only once the
+slice's map-out beats that wait in the top have been transferred on
+``fab_mo``. Its bench is ``eco/v1.1/bench.patch``, which is applied to a
+copy of the ECO bench (Section 9) and adds the drain cases. Sign-off takes
+at most twelve runs, so the run ``+test=rebalance`` of the 1.1 bench runs
+them after its own cases, from a second power-up with fresh models, within
+a watchdog of 125 us. They also run alone as ``+test=drain``, which ``make
+v11-drain-eco`` runs on the ECO design's RTL, where it must fail. The other
+eleven runs are unchanged and run on both designs.
+
+The patch changes the models in three places. The fabric fails a
+WRITE_THROUGH that reaches a controller after the firmware has moved its
+bucket away, in every run, because the new owner then keeps the moved
+update for good. The fabric can let a set number of map-out beats leave and
+then hold ``fab_mo`` again, and it records every map-in beat with the cycle
+of its transfer. The reference model gives the oldest lookup that still has
+no request, so the bench sees when step 1 of busy can have completed.
+
+10.1 Checks
+-----------
+
+The run keeps, for each case, the beats that a clear must follow. For busy
+these are the WRITE_THROUGHs of every UPDATE that the old owner sent for the
+bucket before the ``POINTER`` write. For a flush they are the write-backs of
+the segments that were dirty when ``FLUSH`` was written. Table 13 lists the
+checks that the run adds to those of Table 2.
+
+===========================  ==========================================================================
+Item                         Check
+===========================  ==========================================================================
+read of 0                    a read of busy, ``flushing`` or ``FLUSH`` that returns 0 is acknowledged
+                             after the transfer of every beat that its clear must follow
+read of 1                    a read raised after the bound of Section 10.2 returns 0
+waiting ``POINTER`` write    a write raised while busy is 1 is acknowledged only after every beat of
+                             the earlier bucket has been transferred
+WRITE_THROUGH                never reaches a controller after its bucket has moved away (every run)
+flush write-backs            each dirty segment is written back exactly once
+core reset in a drain        busy and ``flushing`` read 0 after it, and no beat held in the top at
+                             the reset is sent afterwards
+timing of each case          the beats wait in the top (the head of the lane at ``fab_mo``, or busy
+                             read as 1 while ``fab_mo`` is held), other slices' beats leave between the
+                             lane's beats where the case needs them, and each write was raised while
+                             the state it tests held
+===========================  ==========================================================================
+
+Only the head of the output buffer is seen at the port. The bench takes a
+beat as waiting in the top when its slice has at most eight beats in the
+block, the depth of the slice's map-out credit, and they were decided more
+than 40 cycles before. Every case of this kind also shows its first beat at
+``fab_mo`` while the port is held.
+
+10.2 Bounds
+-----------
+
+Busy clears at most four cycles after the 130th beat transferred on
+``fab_mo`` after the tracker's mark, and a flush ends within the same
+bound for each slice (Holt-L2P interface, Section 8). The Holt-L2P
+specification, Section 14.3, gives three cycles for the flush. The bench
+keeps the interface's four for both.
+
+The mark follows steps 1 to 3 of busy, or the end of a slice's scan, and
+none of them is seen at the ports. The bench therefore counts from an
+anchor, a cycle by which the mark has certainly happened. Table 14 gives
+the allowances from which the anchors are built.
+
+=====================  ========  ===============================================================
+Allowance              Value     Covers
+=====================  ========  ===============================================================
+fence                  32        an UPDATE entering its slice's update queue and being taken,
+                                 after the 12 cycles that it can give way to lookups
+rewrite                64        the advance of the top, one read and one write of the tag row
+                                 three cycles apart, and the slots ahead of owner rewrites
+completion             8         the slice's completion register and the top's registered copy
+scan                   1,100     512 flush steps at one slot each, when at least every second
+                                 slot is free for them
+=====================  ========  ===============================================================
+
+For busy, step 1 is complete once every lookup accepted before the write's
+acknowledge has its request. The fence (step 2) then waits for at most the
+two beats of the map-in buffer and the four UPDATEs of the slice's update
+credit. The bench bounds the entry of each such UPDATE into its slice by
+its own transfer when fewer than eleven WRITE_THROUGHs of its slice (the
+eight of the top's queue and three waiting in the slice) are still in the
+block ahead of it, and otherwise by the transfer of those WRITE_THROUGHs.
+A beat of the map-in buffer that waits for its own slice's credit counts
+that slice's UPDATEs the same way. The fence allowance and then the
+rewrite allowance follow.
+
+When every beat of the slice in the case fits in the top's queue, step 3
+ends with the rewrite, and the anchor is the later of that and the release
+of ``fab_mo``. Otherwise the slice's older beats must first leave it, and
+the anchor is also no earlier than the completion allowance after the last
+transfer of a beat of the slice decided before the rewrite. For a flush
+with every write-back in the top, the anchor is the later of the scan
+allowance after the ``FLUSH`` acknowledge and the release. Otherwise it is
+the scan allowance after the later of the acknowledge and the last
+write-back of the flush.
+
+From the anchor the bound is the cycle four cycles after the 130th
+transfer. Where the slice's lane carries only beats that the bench knows,
+a tighter bound applies, four cycles after the later of the lane's last
+beat and the beats that stood in the output buffer at the anchor. Those
+have left by the second transfer after the anchor, or by the first cycle
+after it without ``fab_mo_valid``, in which the buffer is empty.
+
+A read returns the value of some cycle between its request and its
+acknowledge. A read of 0 is therefore judged at its acknowledge and a read
+of 1 at the cycle in which ``reg_req`` rose. Reads follow each other about
+55 cycles apart, so a late clear is seen only when a read is raised after
+the bound and before the clear. For this, cases 1 and 2 let all but the
+last owed beat leave, hold ``fab_mo`` again, read, and raise the next read
+12 cycles after the final release.
+
+10.3 Cases
+----------
+
+Table 15 lists the cases of ``drain``. All moving buckets are in set 0 of
+slice 0 and advance one at a time, each from its own old owner to its own
+new one. Lookups of the moving buckets are never made between the
+``POINTER`` and ``HANDOVER`` writes.
+
+====  ===========================================================  ==================================
+Case  Stimulus                                                     Check
+====  ===========================================================  ==================================
+1     The trial of Section 8. With ``fab_mo`` held, three          Busy reads 1 while ``fab_mo`` is
+      WRITE_THROUGHs of bucket 0 pass the slice and the first      held and while the last
+      waits at the port. The firmware moves the bucket as soon     WRITE_THROUGH is held alone, and
+      as busy reads 0. Two beats leave, the port is held again,    clears within the lane bound. No
+      then released.                                               update reaches the old owner
+                                                                   after the move.
+2     One dirty segment in each slice (20 beats), ``FLUSH``        ``FLUSH`` reads 1 through the
+      written with ``fab_mo`` held over eight reads 150 cycles     hold and with the last beat held,
+      apart, then 19 beats released.                               and reads 0 within the lane bound
+                                                                   once all 20 have left.
+3     At 35 % map-out ready, lookups and UPDATEs of slice 0's      Busy clears within the lane
+      cached segments go on while 12 WRITE_THROUGHs of each        bound, after the eight. At least
+      other slice fill their lanes and eight of bucket 1 wait in   16 beats of other slices leave
+      slice 0's lane. The port is held until the ``POINTER``       while slice 0's lane drains.
+      write.
+4     As case 3, with a stream of WRITE_THROUGHs of other          Busy clears after the four, and
+      buckets of slice 0 behind the four of bucket 2 at 15 %       the 130-transfer bound is judged
+      ready, so the lane is unknown to the bench.                  from the anchor. Write-throughs of
+                                                                   other buckets of slice 0 leave
+                                                                   while busy is set.
+5     Every cached segment made dirty, ``FLUSH`` and the           Both clear after their own beats
+      ``POINTER`` write past bucket 3 under traffic at 35 %,       and within their bounds. Each
+      with three WRITE_THROUGHs of the bucket queued behind        segment is written back once.
+      write-backs of slice 0 and one dirty segment of the
+      bucket.
+6     ``POINTER`` past bucket 5 written while busy waits for       The second write is acknowledged
+      three WRITE_THROUGHs of bucket 4, both buckets with beats    after the release and after the
+      held in the top, ``fab_mo`` released 500 cycles later.       three beats. Busy of bucket 5
+                                                                   clears within the lane bound.
+7     ``FLUSH`` and the ``POINTER`` write past bucket 6 at once,   Busy and ``flushing`` read 1 for
+      ``fab_mo`` held for 3,000 cycles with lookups going on.      3,000 cycles and clear within the
+      Slice 0's lane holds the bucket's write-back and three       lane bound once released.
+      WRITE_THROUGHs, eight beats.
+8     Core reset with busy and ``flushing`` set and their beats    Both read 0 after the reset, and
+      in the top.                                                  the held beats are never sent.
+                                                                   The advance is then made again.
+9     Register port reset during a ``STATUS`` read while busy      Both still read 1 after the port
+      and ``flushing`` wait for beats in the top.                  reset, and clear within the lane
+                                                                   bound once released.
+10    A second ``FLUSH`` once the first has passed every set       ``flushing`` stays 1 and covers
+      with its write-back held in the top, and a new dirty         both write-backs.
+      segment.
+11    Core reset while a ``POINTER`` write waits for busy          The waiting write is acknowledged
+      (buckets 12 and 13).                                         after the reset and reads back,
+                                                                   and the held beats are never sent.
+12    Register port reset while a ``POINTER`` write waits for      The first read after the reset is
+      busy (buckets 14 and 15), then a read of ``POINTER``.        acknowledged after the beats of
+                                                                   bucket 14 and reads the written
+                                                                   value.
+13    With ``fab_mo`` held, 18 UPDATEs written through by slice    Busy clears only after that
+      1 leave the last of them in the map-in buffer waiting for    WRITE_THROUGH has left, and the
+      credit, and the UPDATE of bucket 9 is taken behind it.       firmware, which moves the bucket
+      Slice 0 is idle when the ``POINTER`` write is made.          at once, loses no update.
+14    Buckets 10 and 11 each get four UPDATEs in a stream that     Busy clears after the four
+      saturates slice 0's lane at 15 % ready, and the              WRITE_THROUGHs.
+      ``POINTER`` write follows the last transfer.
+====  ===========================================================  ==================================
+
+Case 13 tests the fence of step 2 of busy. Without it the slice rewrites
+the owners at once and busy clears with the UPDATE still in the map-in
+buffer. Its WRITE_THROUGH returns to the old owner after the move.
+
+10.4 Outcome
+------------
+
+Table 16 gives the outcome of the run in the simulator on both designs.
+The 1.1 RTL is ``eco/v1.1/rtl.patch`` applied to the ECO RTL, and the 1.0
+runs use the 1.1 bench with the ECO RTL, as ``make eco-merge-frozen``
+does for the ECO bench.
+
+=================  ==========  =========================================================================
+RTL                Runs        Outcome
+=================  ==========  =========================================================================
+1.1                all 13,     ``BENCH PASS`` in every run. ``drain`` takes 50,312 cycles (45.7 us of the
+                   seed 1      60 us watchdog) in about 2 s
+1.1                ``drain``,  ``BENCH PASS``
+                   seeds 2-5
+ECO (1.0)          the other   ``BENCH PASS``
+                   12 runs,
+                   seed 1
+ECO (1.0)          ``drain``,  44 checks fail at seed 1 (39 to 46 at seeds 2 to 5), among them
+                   seeds 1-5   ``write-throughs in the top: busy read 0 at cycle 14657 before the
+                               WRITE_THROUGH of segment 966ebb8cf entry 0 and 2 more owed beats
+                               were transferred`` and ``WRITE_THROUGH of segment 966ebb8cf entry 0
+                               reached controller 3 after bucket 0 moved to 8, so its update is lost``
+=================  ==========  =========================================================================
+
+On the ECO design every case fails except cases 4 and 5, where busy and
+the flush happened to clear after their beats. Those two judge the bound
+rather than the order.
+
+Table 17 gives the figures of the 1.1 run at seed 1 for the cases with a
+known lane, in cycles of the run. A clear is placed by the acknowledge of
+the first read of 0, so it lies up to one read spacing after the actual
+clear.
+
+====  ============  ===============  ======  =========  ==========
+Case  Bit           Last owed beat   Bound   Read of 0  Reads of 1
+====  ============  ===============  ======  =========  ==========
+1     busy          16,612           16,617  16,704     12
+2     ``FLUSH``     20,022           20,027  20,114     10
+3     busy          21,128           21,275  21,280     2
+6     busy          26,581           26,959  26,946     1
+7     busy          32,054           32,078  32,138     12
+7     flushing      32,074           32,078  32,138     13
+9     busy          36,368           36,372  36,450     3
+9     flushing      36,373           36,377  36,450     3
+10    flushing      39,673           39,677  39,751     2
+13    busy          45,927           46,032  46,142     7
+====  ============  ===============  ======  =========  ==========
+
+In case 6 the row is that of bucket 5, whose own beats had left before
+its ``POINTER`` write was performed, so the bound is that of the anchor.
+
+Each new kind of check was seen to fail on a design that breaks it. Table
+18 gives the three changed copies of the 1.1 top that were run at seeds 1
+to 3. The first two change the drain tracker, the first to stay draining 40
+cycles longer and the second to count one buffer transfer too few. The third is
+the 1.1 RTL as first issued, before the fence was added.
+
+===========================  ====================================================================
+Change                       Failing checks
+===========================  ====================================================================
+tracker drains 40 cycles     cases 1, 2 and 9: ``busy read 1 at a read raised at cycle 16627, 10
+                             cycles after its bound``
+tracker buffer count short   cases 1 and 2: ``busy read 0 at cycle 16296 before the WRITE_THROUGH
+                             of segment 104f3db41 entry 2``, the last beat being held
+no fence (first 1.1 RTL)     case 13: ``busy read 0 at cycle 44514 before the WRITE_THROUGH of
+                             segment bd161b27e``, the WRITE_THROUGH reaches the old owner after the
+                             move, and the audit finds the update kept
+===========================  ====================================================================
+
+With an earlier form of this run, case 14 also failed on the first 1.1 RTL
+at some seeds, with the UPDATE of the moving bucket waiting in the slice's
+stream. That is the same fault, which case 13 now reaches every time.
+
+10.5 What the bench cannot judge
+--------------------------------
+
+* The mark, the fence, the rewrite and the end of a slice's scan are not
+  seen at the ports, so every bound counts from an anchor built from the
+  allowances of Table 14. Where the lane is not known to the bench (cases 4,
+  5 and 14), the anchor waits for the slice's older beats and fell after the
+  clear in every run, so the 130-transfer bound was not exercised there.
+  It was exercised only in its tighter form for a known lane.
+* A late clear is seen only if a read is raised between the bound and the
+  clear. Reads come about 55 cycles apart, so a clear up to that much late
+  can pass in the cases without a stepped release.
+* The flush bound is judged at four cycles, the interface's figure, not the
+  three of the specification.
+* The bench's register initiator is serial, so the rule that the port serves
+  no other access while a ``POINTER`` write waits is seen only through the
+  read that follows a register port reset (case 12).
+* That beats held in the top are lost at a core reset was checked on both
+  designs, and no design that keeps them was tried.
+* Which write-backs of the moving bucket were decided after the rewrite is
+  not seen. The destination rule of Section 1.3 accepts either owner until
+  busy reads 0 and only the new one after.
