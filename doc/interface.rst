@@ -144,9 +144,9 @@ After the ``POINTER`` write, ``STATUS.busy`` is 1 until every request of a
 lookup that was resolved before the write has left on ``fab_rq``, and the
 owner field of every cached segment of ``b`` has then been rewritten to the
 next table's owner. Write-backs of those segments then go to the new owner.
-In release 1.1 busy also stays 1 until the map-out beats that the bucket's
-slice sent before the rewrite have been transferred on ``fab_mo``
-(Section 8).
+In release 1.1 busy also stays 1 until the bucket's slice has taken the
+UPDATEs already in the block and the map-out beats that it sent before the
+rewrite have been transferred on ``fab_mo`` (Section 8).
 
 Lookups of a bucket ``b`` with ``HANDOVER <= b < POINTER`` are held at
 ingress until ``HANDOVER`` passes ``b``. They are not resolved, so they
@@ -554,8 +554,9 @@ happened in order:
 
 1. every request of a lookup resolved before the write has left on
    ``fab_rq``,
-2. every UPDATE transferred on ``fab_mi`` before step 1 completed has been
-   taken by the bucket's slice,
+2. every UPDATE transferred on ``fab_mi`` before step 1 completed has left
+   the top's map-in buffer, and each one for the bucket's slice has been
+   taken by it,
 3. the owner field of every cached segment of the bucket has been
    rewritten, and every map-out beat that the bucket's slice queued before
    the rewrite has left the slice,

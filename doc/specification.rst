@@ -1063,7 +1063,8 @@ valid and ready both 1 at a clock edge. After a ``POINTER`` write,
    ``fab_mo`` before its fill returns, so it has left too),
 2. every UPDATE that was in the block once step 1 completes, in the top's
    map-in buffer, beside the slice or in the slice's update queue, has
-   been taken by the bucket's slice,
+   left the map-in buffer, and each one for the bucket's slice has been
+   taken by it,
 3. the owner of every cached segment of the bucket has been rewritten in
    its slice, and every map-out beat that the slice queued before the
    rewrite has left the slice, as in release 1.0,
@@ -1225,3 +1226,158 @@ The 1.1 top is made by a functional ECO on the routed 1.0 top, as Section
 the slices and owner tables, the power grid and bumps, and the slices'
 clock delay cells stay as they are, and at most 1,000 instances are added,
 removed or resized.
+
+14.6 Model of release 1.1
+--------------------------
+
+The message model of Section 13.1 checks release 1.1 with three parts
+added: the top's map-out stage, the path of an UPDATE through the block,
+and the fence of Section 14.1, step 2. It is the ECO's copy of the models
+with ``eco/v1.1/model.patch`` applied. The ECO's own patch leaves the
+message model as Section 13.1 describes it.
+
+The slice's map-out queue in the top and the east output buffer are
+modelled as one first-in, first-out stage of two beats between the slice
+and the fabric, in place of the ten beats of the design. Every FETCH,
+write-back and WRITE_THROUGH of the slice enters the stage, and the slice's
+map-out credit is its depth. A beat is transferred on ``fab_mo`` when it
+leaves the stage for its controller's fabric queue. SYNC enters the fabric
+queue directly, because it leaves ahead of every slice beat after a core
+reset and no tracker waits for it.
+
+An UPDATE transferred on ``fab_mi`` enters a first-in, first-out queue of
+two UPDATEs, which stands for the top's map-in buffer, the stage beside
+the slice and the slice's update queue (six UPDATEs in the design). The
+slice takes the UPDATE at the head of the queue and decides it in the same
+step, so a WRITE_THROUGH enters the map-out stage in the step in which its
+UPDATE is taken. The slice takes no UPDATE while the map-out stage is
+full, and it can leave an UPDATE in the queue while any other step runs,
+an owner rewrite included. This covers both the slice's priority of an
+owner rewrite over an UPDATE that has waited less than 12 cycles and the
+hold on UPDATEs while three write-throughs wait for map-out credit. FILL
+and SYNC_ECHO beats pass the queued UPDATEs, which allows more orders than
+the design's shared map-in buffer does. A core reset empties the queue, the
+stage and the counts, and the UPDATEs and beats in them are lost.
+
+Two constants select the release. With ``TOP_DRAIN`` true, the owner
+rewrite and the flush's last step each take the stage's occupancy at that
+step and count transfers down. Busy clears, or the flush ends, at the
+transfer of the last counted beat, or at once when the stage is empty.
+With ``UPDATE_FENCE`` true, the advance takes the update queue's occupancy
+once the requests of lookups resolved before the ``POINTER`` write have
+left, counts the slice's takes down, and rewrites the owner only when the
+count is zero. Release 1.1 has both constants true, and release 1.0 has
+both false.
+
+The firmware starts the move (step 3 of the rebalance, Holt-L2P interface,
+Section 2.2) once the old owner has taken every beat that stood in its
+fabric queue when busy cleared. This is the rule of the interface. The
+model of Section 13.1 waited instead for that queue to be empty, which is
+stricter.
+
+The added queues enlarge the search, so the 1.1 model sends two UPDATEs in
+all in place of three, and each fabric queue to a controller holds one
+beat in place of two. With three UPDATEs and the map-out stage alone, the
+search took 27,722,834 states and 814 s on four threads, most of it in the
+liveness check, which runs on one thread. With the update queue and two
+beats in each fabric queue, a run by hand found no error in 11,982,428
+states and 260 s, too close to the limit of five minutes for ``make
+model``. The 1.1 model's own run uses four threads and the variants one.
+
+Table 21 gives the runs of the message model's part of the run script on
+the 1.1 copy. The whole script, with both models and their builds, took
+6 min 44 s on a machine with little other load.
+
+.. list-table:: Table 21 Runs of the message model of release 1.1
+   :header-rows: 1
+   :widths: 34 8 12 8 38
+
+   * - Model
+     - Threads
+     - States
+     - Time
+     - Result
+   * - release 1.1
+     - 4
+     - 8,512,240
+     - 199 s
+     - no error
+   * - release 1.1 without the fence (``UPDATE_FENCE`` false)
+     - 1
+     - 464,545
+     - 5 s
+     - fails, as required: a WRITE_THROUGH reaches a controller that no
+       longer holds the bucket
+   * - release 1.0 (``TOP_DRAIN`` and ``UPDATE_FENCE`` false)
+     - 1
+     - 455,691
+     - 6 s
+     - fails, as required: a WRITE_THROUGH reaches a controller that no
+       longer holds the bucket
+   * - cancel older held UPDATEs off
+     - 1
+     - 1,308,497
+     - 22 s
+     - fails, as required: a lookup returns a value older than an UPDATE
+       taken before it
+   * - new owner takes early write-backs off
+     - 1
+     - 1,164,836
+     - 16 s
+     - fails, as required: a write-back reaches a controller that does not
+       hold the bucket
+
+Without the fence, controller 0 holds the bucket and sends UPDATE 1 of
+segment 0, which is neither cached nor pending. The UPDATE is transferred
+on ``fab_mi`` and waits in the update queue. The firmware counts
+controller 0 as stopped, because none of its UPDATEs is left on the
+fabric, and writes ``POINTER``. No lookup is in flight and the map-out
+stage is empty, so the rewrite runs at once and busy clears. The slice then
+takes UPDATE 1 and returns it to its sender, controller 0, as a
+WRITE_THROUGH. The beat is transferred, the firmware moves the bucket to
+controller 1, since no beat to controller 0 stood on the fabric when busy
+cleared, and controller 0 takes the WRITE_THROUGH after the move. With the
+fence, the advance waits until the slice has taken UPDATE 1, its
+WRITE_THROUGH is in the map-out stage at the rewrite, and busy stays set
+until it is transferred.
+
+In the release 1.0 counterexample the slice takes UPDATE 1 before the
+``POINTER`` write, and its WRITE_THROUGH still waits in the map-out stage
+when the rewrite clears busy. The fence alone does not cover this case. A
+run by hand with ``UPDATE_FENCE`` true and ``TOP_DRAIN`` false fails in the
+same way in 454,493 states.
+
+The value of UPDATE 1 survives in both traces, because controller 0 still
+keeps the update and the move carries it to controller 1 (Holt-L2P
+interface, Section 4.4). The fault is the late beat. If it waits in the
+fabric until the bucket has moved back to controller 0, it overwrites a
+newer PPA there, as Section 14 states. A run by hand of the release 1.0
+variant of the model without the update queue, in which a controller that
+does not hold the bucket drops such a beat instead of failing the check,
+shows this in 561,752 states. UPDATE 2 from controller 1 is lost when the
+WRITE_THROUGH of UPDATE 1 reaches controller 0 after the bucket has
+returned to it.
+
+No firmware action in the model depends on the end of a flush. The model
+contains the flush's drain but does not show it to be needed. A run by
+hand of the model without the update queue, in which the flush ends at the
+slice and busy drains as in release 1.1, found no error in 4,550,514
+states.
+
+The model leaves out the following:
+
+* other slices, so no UPDATE for another slice passes through the map-in
+  buffer, and neither the fence's count of buffer pops, the round robin of
+  the lanes nor the bounds of Section 14.3 are checked,
+* the cycles of Section 14.2 (the marks, the registered transfer and the
+  load of each count at its edge), because every step is atomic, so faults
+  31 and 32 of the Holt-L2P design review, Section 6, are not covered here,
+* the gap between the slice's take of an UPDATE and the queueing of its
+  WRITE_THROUGH, which are one step, so the model assumes that the slice
+  queues the WRITE_THROUGH of every UPDATE that it took before a rewrite
+  ahead of that rewrite (Section 14.1),
+* the ten map-out beats and six UPDATEs of the design, the second beat of
+  each fabric queue and the five beats of a write-back, which is one
+  message as in Section 13.1,
+* a third UPDATE, so findings of Section 13.4 that need one rest on the
+  model of Section 13.1.
