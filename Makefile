@@ -87,6 +87,7 @@ endef
 
 $(eval $(call CI_STEP,test,,test,SIGNOFF_JOBS=$(CI_TEST_JOBS),$(CI_LOW)))
 $(eval $(call CI_STEP,eco,,eco-test eco-merge-frozen,$(CI_SIDE),$(CI_LOW)))
+$(eval $(call CI_STEP,v11,,v11-test v11-drain-eco v11-mutants,$(CI_SIDE),$(CI_LOW)))
 $(eval $(call CI_STEP,slice-place,,place-l2p_slice,$(CI_FLOW)))
 $(eval $(call CI_STEP,top-synth,,synth-l2p_top,$(CI_FLOW)))
 $(eval $(call CI_STEP,slice-early,slice-place,early-l2p_slice,$(CI_SIDE),$(CI_LOW)))
@@ -98,7 +99,7 @@ $(eval $(call CI_STEP,top-route,top-place,routed-l2p_top,$(CI_FLOW)))
 $(eval $(call CI_STEP,route-check,top-route,route-check))
 $(eval $(call CI_STEP,checks,top-route,-k -j $(CI_CHECK_JOBS) --output-sync=target ci-checks))
 
-CI_STEPS := test eco slice-place top-synth slice-early slice-route top-place top-early floorplan \
+CI_STEPS := test eco v11 slice-place top-synth slice-early slice-route top-place top-early floorplan \
             top-route route-check checks
 
 # The steps' lines again, in the order in which they started
@@ -134,20 +135,21 @@ model:
 # The flow builds both levels to GDS, then the ECO on the routed slice and
 # the top that reads it. Sign-off takes every level in turn, each slice
 # before its top, because the top's levels check reads the slice's run.
-# Every level runs even when one fails, and the project's own checks then
-# run on the sign-off data. The top's drc takes most of its run, and with
-# 12 jobs the whole run took about 70 minutes in under 20 GB. The release
-# runs are made with SIGNOFF_FLAGS=--release.
+# Release 1.1 follows: the 1.1 top from the routed 1.0 top and its
+# sign-off. Every level runs even when one fails, and the project's own
+# checks then run on the sign-off data. The top's drc takes most of its
+# run, and with 12 jobs the whole run took about 70 minutes in under 20 GB.
+# The release runs are made with SIGNOFF_FLAGS=--release.
 SIGNOFF_WHOLE_JOBS ?= 12
 SIGNOFF_FLAGS      ?=
-ECO_LEVELS         := l2p_slice_eco l2p_top_eco
+ECO_LEVELS         := l2p_slice_eco l2p_top_eco l2p_top_v11
 
 .PHONY: signoff signoff-levels
 signoff:
-	$(MAKE) gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top eco eco-sources eco-top
+	$(MAKE) gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top eco eco-sources eco-top v11 v11-sources
 	status=0; \
 	$(MAKE) signoff-levels || status=1; \
-	$(MAKE) -k signoff-checks flat-timing-eco || status=1; \
+	$(MAKE) -k signoff-checks flat-timing-eco checks-v11 || status=1; \
 	exit $$status
 
 signoff-levels:

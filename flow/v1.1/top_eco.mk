@@ -183,16 +183,19 @@ v11-sources: $(V11_SOURCE)/rtl.done $(V11_SOURCE)/tb.done $(V11_SOURCE)/model.do
 # Bench, and the new run on the ECO design's RTL
 # ----------------------------------------------------------------------------
 
-# The bench of release 1.1 on its RTL, as sign-off runs it. The run drain
-# on the RTL of release 1.0's ECO design must fail where busy or the
-# flush's end leave beats in the top.
+# The bench of release 1.1 on its RTL, as sign-off runs it, and its
+# mutants. The run drain on the RTL of release 1.0's ECO design must fail
+# where busy or the flush's end leave beats in the top.
 V11_TEST_OUT    := $(SIGNOFF_OUT)/l2p_top_v11.test
 V11_ON_ECO_RUN  := $(V11_BUILD)/drain_on_eco_rtl
 V11_ON_ECO_LIST  = $(V11_ON_ECO_RUN)/files.f
 
-.PHONY: v11-test v11-drain-eco model-v11
+.PHONY: v11-test v11-mutants v11-drain-eco model-v11
 v11-test: v11-sources
 	$(SIGNOFF) signoff/l2p_top_v11.toml --only lock,design,bench,coverage --out $(V11_TEST_OUT)
+
+v11-mutants: v11-sources
+	$(SIGNOFF) signoff/l2p_top_v11.toml --only mutants --out $(SIGNOFF_OUT)/l2p_top_v11.mutants
 
 v11-drain-eco: $(V11_SOURCE)/tb.done $(ECO_SOURCE)/rtl.done
 	mkdir -p $(V11_ON_ECO_RUN)
