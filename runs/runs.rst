@@ -45,6 +45,7 @@ TA     l2p_top    detailed routing    34,246     0.0         0.0          14.8  
 T11    l2p_top    detailed routing    34,093     0.0         0.0          14.5        0         0         5,509.2            Top grid and slice clock trim
 E2     l2p_slice  ECO, routed         50,480     -24.7       -25.2        5.9         n/r       0         7,796.3            ECO of the slice
 E3     l2p_slice  ECO, trimmed        50,480     0.0         0.0          5.9         n/r       0         7,796.3            ECO of the slice
+F3     l2p_top    ECO, trimmed        34,806     0.0         0.0          14.5        n/r       0         5,595.6            Functional ECO of the top
 =====  =========  ==================  =========  ==========  ===========  ==========  ========  ========  =================  ========================================
 
 Cells count every placed standard cell but the taps. Cell area leaves out
@@ -80,6 +81,10 @@ Its global route overflow is not given by the stage, which reported 440
 tracks over capacity around the dirty flags before detailed routing,
 which then ended clean. Its cell count takes in 2,663 added and 336
 removed cells.
+
+F3 is the functional ECO of release 1.1 (specification, Section 14) on the
+routed top T11, with four E3 slices. Its cell count takes in 743 added and
+30 removed cells.
 
 The release runs of commit 3a110f3 (``make signoff
 SIGNOFF_FLAGS=--release``) judged S14, T11, E3 and the top that reads E3,
