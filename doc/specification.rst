@@ -1286,7 +1286,9 @@ model``. The 1.1 model's own run uses four threads and the variants one.
 
 Table 21 gives the runs of the message model's part of the run script on
 the 1.1 copy. The whole script, with both models and their builds, took
-6 min 44 s on a machine with little other load.
+6 min 44 s on a machine with little other load. ``make model-v11`` at
+commit 8ebb343 gave the same states and results, the 1.1 model in 227 s
+beside a sign-off run.
 
 .. list-table:: Table 21 Runs of the message model of release 1.1
    :header-rows: 1
