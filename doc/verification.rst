@@ -830,9 +830,9 @@ last owed beat leave, hold ``fab_mo`` again, read, and raise the next read
 10.3 Cases
 ----------
 
-Table 15 lists the cases of ``drain``. All moving buckets are in set 0 of
-slice 0 and advance one at a time, each from its own old owner to its own
-new one. Lookups of the moving buckets are never made between the
+Table 15 lists the cases of ``drain``. All moving buckets are in slice 0,
+buckets 0 to 15 in set 0 and bucket 16 in set 1, and advance one at a
+time, each from its own old owner to its own new one. Lookups of the moving buckets are never made between the
 ``POINTER`` and ``HANDOVER`` writes.
 
 ====  ===========================================================  ==================================
@@ -894,11 +894,25 @@ Case  Stimulus                                                     Check
 14    Buckets 10 and 11 each get four UPDATEs in a stream that     Busy clears after the four
       saturates slice 0's lane at 15 % ready, and the              WRITE_THROUGHs.
       ``POINTER`` write follows the last transfer.
+15    With ``fab_mo`` held, ten WRITE_THROUGHs of bucket 0 fill    Busy reads 1 after every single
+      slice 0's lane and the output buffer, and three of bucket    release until the three
+      16 (set 1) then wait in the slice. ``FLUSH`` is written      WRITE_THROUGHs of bucket 16 have
+      with one dirty segment of slice 0, and the ``POINTER``       left, and clears within the lane
+      write past bucket 16 follows the scan allowance. The port    bound. The bucket's beats leave
+      is then released one beat at a time, each release            after the tenth transfer that
+      followed by a ``STATUS`` read.                               follows the write.
 ====  ===========================================================  ==================================
 
 Case 13 tests the fence of step 2 of busy. Without it the slice rewrites
 the owners at once and busy clears with the UPDATE still in the map-in
 buffer. Its WRITE_THROUGH returns to the old owner after the move.
+
+Case 15 places four map-out descriptors in slice 0 when the rewrite of
+bucket 16 resolves. The slice takes no UPDATE while three of its
+WRITE_THROUGHs wait for credit, so the fourth is the flush write-back. The
+slice must report the rewrite done only once all four have left it, and
+busy stays set until the write-back has left too. A trial with a probe on
+the slice's queue counted four descriptors at the rewrite.
 
 10.4 Outcome
 ------------
@@ -911,14 +925,15 @@ does for the ECO bench.
 =================  ==========  =========================================================================
 RTL                Runs        Outcome
 =================  ==========  =========================================================================
-1.1                all 13,     ``BENCH PASS`` in every run. ``drain`` takes 50,312 cycles (45.7 us of the
-                   seed 1      60 us watchdog) in about 2 s
+1.1                all 12 and  ``BENCH PASS`` in every run. ``drain`` takes 56,176 cycles (51.1 us of the
+                   ``drain``,  60 us watchdog), and ``rebalance`` with the drain cases 87,529 cycles
+                   seed 1      (79.6 us of its 125 us)
 1.1                ``drain``,  ``BENCH PASS``
-                   seeds 2-5
+                   seeds 2-13
 ECO (1.0)          the other   ``BENCH PASS``
                    12 runs,
                    seed 1
-ECO (1.0)          ``drain``,  44 checks fail at seed 1 (39 to 46 at seeds 2 to 5), among them
+ECO (1.0)          ``drain``,  50 checks fail at seed 1 (before case 15, 44, and 39 to 46 at seeds 2 to 5), among them
                    seeds 1-5   ``write-throughs in the top: busy read 0 at cycle 14657 before the
                                WRITE_THROUGH of segment 966ebb8cf entry 0 and 2 more owed beats
                                were transferred`` and ``WRITE_THROUGH of segment 966ebb8cf entry 0
@@ -947,10 +962,27 @@ Case  Bit           Last owed beat   Bound   Read of 0  Reads of 1
 9     flushing      36,373           36,377  36,450     3
 10    flushing      39,673           39,677  39,751     2
 13    busy          45,927           46,032  46,142     7
+15    busy          54,571           55,409  55,493     18
 ====  ============  ===============  ======  =========  ==========
 
 In case 6 the row is that of bucket 5, whose own beats had left before
 its ``POINTER`` write was performed, so the bound is that of the anchor.
+In case 15 the bound follows the flush write-back, the last beat of the
+lane (55,396), and not the last owed beat. Case 15 was added after the
+other cases, which run ahead of it, and their figures were taken before.
+
+Mutant 17 of the sign-off draw of the 1.1 design
+(``l2p_slice_owner_rewrite.sv:71``, bit 2 of slice 0's map-out queue count
+stuck at 0 in the drain count) lets slice 0 report the rewrite done with
+four descriptors still in it. The top then counts only the ten beats that
+it holds, and busy clears after their transfer. With the port released at
+once the slice's beats follow within a few cycles, before the next read,
+so cases 1 to 14 pass under it and it survived the draw. Applied by hand
+to a copy of the 1.1 RTL in slice 0 alone, it fails case 15 in ``drain``
+and ``rebalance`` at seeds 1 to 5 (``beats of the moving bucket in the
+slice: busy read 0 at cycle 54173 before the WRITE_THROUGH of segment
+aeafbfdc7 entry 0 and 2 more owed beats were transferred``), and the bench
+without case 15 passes under it.
 
 Each new kind of check was seen to fail on a design that breaks it. Table
 18 gives the three changed copies of the 1.1 top that were run at seeds 1
@@ -993,6 +1025,14 @@ stream. That is the same fault, which case 13 now reaches every time.
   read that follows a register port reset (case 12).
 * That beats held in the top are lost at a core reset was checked on both
   designs, and no design that keeps them was tried.
+* ``rebalance`` at seed 5 fails in case 3 (``busy under traffic: case not
+  reached, 2 UPDATEs not taken``) with and without case 15, while
+  ``drain`` alone passes at seeds 1 to 13. The cause was not found, and the
+  miss stays listed. Sign-off runs seed 1. The second power-up of
+  ``rebalance`` also empties the working set and stops the generators,
+  since without that a sequential run of lookups left over from the first
+  run reached bucket 4092, which the fresh fabric does not know, and
+  ``rebalance`` failed at seeds 2 to 4.
 * Which write-backs of the moving bucket were decided after the rewrite is
   not seen. The destination rule of Section 1.3 accepts either owner until
   busy reads 0 and only the new one after.
