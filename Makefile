@@ -48,14 +48,15 @@ test:
 
 # CI starts from an empty build folder and runs its steps side by side on
 # the 15 cores of one machine. The flow goes level by level and sets the
-# length of the run. The test, the ECO bench and each level's early
-# sign-off run beside it at a lower priority, so that they take only the
-# cores that the flow leaves idle. The project's own checks run on the
+# length of the run. The test, the ECO bench, the bench and mutants of
+# release 1.1 and each level's early sign-off run beside it at a lower
+# priority, so that they take only the cores that the flow leaves idle. The project's own checks run on the
 # routed data. The top is routed but not merged to GDS, which CI does not
 # read.
 CI_STEP_JOBS    := 12
 CI_TEST_JOBS    := 12
 CI_SIDE_JOBS    := 4
+CI_V11_JOBS     := 6
 CI_CHECK_JOBS   := 4
 CI_FLOW_THREADS := 8
 CI_LOGS         := build/ci
@@ -87,7 +88,8 @@ endef
 
 $(eval $(call CI_STEP,test,,test,SIGNOFF_JOBS=$(CI_TEST_JOBS),$(CI_LOW)))
 $(eval $(call CI_STEP,eco,,eco-test eco-merge-frozen,$(CI_SIDE),$(CI_LOW)))
-$(eval $(call CI_STEP,v11,,v11-test v11-drain-eco v11-mutants,$(CI_SIDE),$(CI_LOW)))
+$(eval $(call CI_STEP,v11,,v11-test v11-drain-eco,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
+$(eval $(call CI_STEP,v11-mutants,,v11-mutants,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
 $(eval $(call CI_STEP,slice-place,,place-l2p_slice,$(CI_FLOW)))
 $(eval $(call CI_STEP,top-synth,,synth-l2p_top,$(CI_FLOW)))
 $(eval $(call CI_STEP,slice-early,slice-place,early-l2p_slice,$(CI_SIDE),$(CI_LOW)))
@@ -99,7 +101,7 @@ $(eval $(call CI_STEP,top-route,top-place,routed-l2p_top,$(CI_FLOW)))
 $(eval $(call CI_STEP,route-check,top-route,route-check))
 $(eval $(call CI_STEP,checks,top-route,-k -j $(CI_CHECK_JOBS) --output-sync=target ci-checks))
 
-CI_STEPS := test eco v11 slice-place top-synth slice-early slice-route top-place top-early floorplan \
+CI_STEPS := test eco v11 v11-mutants slice-place top-synth slice-early slice-route top-place top-early floorplan \
             top-route route-check checks
 
 # The steps' lines again, in the order in which they started
