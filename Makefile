@@ -87,9 +87,12 @@ ci-step-$(1): $(addprefix ci-step-,$(2))
 endef
 
 $(eval $(call CI_STEP,test,,test,SIGNOFF_JOBS=$(CI_TEST_JOBS),$(CI_LOW)))
-$(eval $(call CI_STEP,eco,,eco-test eco-merge-frozen,$(CI_SIDE),$(CI_LOW)))
-$(eval $(call CI_STEP,v11,,v11-test v11-drain-eco,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
-$(eval $(call CI_STEP,v11-mutants,,v11-mutants,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
+# The patched copies are made once, before the steps that read them, so
+# that no two steps write them at once.
+$(eval $(call CI_STEP,sources,,eco-sources v11-sources))
+$(eval $(call CI_STEP,eco,sources,eco-test eco-merge-frozen,$(CI_SIDE),$(CI_LOW)))
+$(eval $(call CI_STEP,v11,sources,v11-test v11-drain-eco,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
+$(eval $(call CI_STEP,v11-mutants,sources,v11-mutants,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
 $(eval $(call CI_STEP,slice-place,,place-l2p_slice,$(CI_FLOW)))
 $(eval $(call CI_STEP,top-synth,,synth-l2p_top,$(CI_FLOW)))
 $(eval $(call CI_STEP,slice-early,slice-place,early-l2p_slice,$(CI_SIDE),$(CI_LOW)))
@@ -101,7 +104,7 @@ $(eval $(call CI_STEP,top-route,top-place,routed-l2p_top,$(CI_FLOW)))
 $(eval $(call CI_STEP,route-check,top-route,route-check))
 $(eval $(call CI_STEP,checks,top-route,-k -j $(CI_CHECK_JOBS) --output-sync=target ci-checks))
 
-CI_STEPS := test eco v11 v11-mutants slice-place top-synth slice-early slice-route top-place top-early floorplan \
+CI_STEPS := test sources eco v11 v11-mutants slice-place top-synth slice-early slice-route top-place top-early floorplan \
             top-route route-check checks
 
 # The steps' lines again, in the order in which they started
