@@ -86,3 +86,45 @@ gave the following.
   was not traced.
 
 The sign-off runs of the 1.1 design are recorded in ``runs/signoff/``.
+
+4 Release run of F3 and the clock leaves
+========================================
+
+The release run of F3 at commit 8ebb343 (``signoff run -j 12 --release
+signoff/l2p_top_v11.toml``) ended SIGNOFF FAIL with 29 checks passed,
+``frozen``, ``goals`` (774 cells changed), ``equiv``, ``drc``, ``ir``,
+``bench``, ``coverage`` and ``mutants`` among them. Two checks failed.
+
+* ``clocks``: the clock slew at TT reached 92.5 ps against 60 ps at
+  ``u_mapin.u_fence.buffer_left[0]``, with 68 of 8,864 clock pins over.
+  The patch step joins each new register to the clock net of the nearest
+  frozen register of its clock, and 23 of the 66 new registers took the
+  leaf net of ``u_hash_stage.update_hold``.
+* ``record``: ``runs/signoff.csv`` has no row for ``l2p_top_v11``, which a
+  first whole run with ``--record`` writes.
+
+Two trials bounded the new sinks of one leaf net in the patch step, so
+that the next nearest leaf with room took the register. Table 2 gives
+them, each rebuilt from the patch step and judged by the stage's trim
+report, the project's flat timing and, for F5, sign-off's ``clocks``
+check alone.
+
+=====  =====================  =========  ==========  ==========  ===============================  ====================
+Run    New sinks of a leaf    Changes    Setup (ps)  Hold (ps)   Flat timing                      Clock slew at TT
+=====  =====================  =========  ==========  ==========  ===============================  ====================
+F3     no bound               774        +5.9        14.5        pass                             92.5 ps, 68 pins over
+F4     at most 2              1,023      -82.6       9.6         not run                          not run
+F5     at most 6              840        +6.1        10.7        boundary skew of u_slice3 30.4   129.4 ps, 54 pins
+                                                                 ps at SS, limit 30 ps            over
+=====  =====================  =========  ==========  ==========  ===============================  ====================
+
+A bound of 2 put new registers on leaves far from them, whose clock
+arrives at another time, and left setup at -82.6 ps with more changes than
+the limit. F5 meets setup and the change limit, but a new register near
+slice 3 on a later leaf takes the boundary skew 0.4 ps past the limit of
+the specification, Section 10, and the worst slew grew, now at the
+fence's ``credit_left[1]``. The slew is therefore not set by the count of
+sinks on a leaf alone, and the wire from the leaf driver to a new register
+placed away from it is the next suspect; it was not traced. Neither bound
+was kept, and the committed stage builds F3 again. Neither F4 nor F5 had a
+whole sign-off run.

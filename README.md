@@ -13,6 +13,13 @@ the requests that meet a missing segment replay in order after the fill.
 The block is built in ASAP7 at 1.1 GHz as the top level `l2p_top` and the
 partition `l2p_slice`, placed four times, with 42 SRAMs in all.
 
+## Releases
+
+| Release | Tag | Designs | Release runs |
+|---|---|---|---|
+| 1.0 | `v1.0` at commit 46e25fc | frozen design (slice S14, top T11) and ECO design (slice E3, with T11 merged again) | `make signoff SIGNOFF_FLAGS=--release` at commit 3a110f3, all four levels SIGNOFF PASS |
+| 1.1 | not tagged yet | the ECO slice E3 as released, with the top changed by a functional ECO on T11 (run F3, Holt-L2P specification, Section 14) | ECO slice: SIGNOFF PASS at commit 4e656b1; 1.1 top: the release run of commit 8ebb343 failed (Status below) |
+
 <img src="doc/images/l2p_top_small.png" alt="Routed l2p_top" width="180">
 
 *Routed top level: the west strip with the two owner tables, the column of
@@ -89,6 +96,51 @@ the ECO is a scripted stage on the routed slice.
   (doc/integration.rst, Section 2).
 * `signoff/pending` holds no row.
 
+### Release 1.1, in progress
+
+Release 1.1 makes `STATUS.busy` and the flush's end wait for the map-out
+beats of the slice that wait in the top, and adds a fence that lets the
+slice take the old owner's UPDATEs before the owner rewrite (Holt-L2P
+specification, Section 14; Holt-L2P interface, Section 8; Holt-L2P design
+review, Section 6, faults 31 to 36). Its RTL, bench and model are patches
+in `eco/v1.1/` on the ECO's copies, and its top is a scripted functional
+ECO on the routed 1.0 top (`make v11`, runs/top_eco_v11.rst).
+
+Done and seen to pass:
+
+* The bench of release 1.1 passes sign-off `bench` and `coverage` (top
+  99.7 % of lines, 98.6 % of branches) and `mutants` (96.7 % and 100 %).
+  Its only survivor of that draw, mutant 17, is caught by drain case 15,
+  which was added after the runs below (doc/verification.rst, Section 10).
+  `make v11-drain-eco` shows the drain cases failing on the ECO design's
+  RTL, and CI runs it.
+* The message model of release 1.1 passes in 8,512,240 states, and release
+  1.0 and the 1.1 design without its fence fail it (`make model-v11`).
+* The routed 1.1 top F3 changes 774 instances (743 added, 30 removed, 1
+  resized) against the limit of 1,000, proves equivalent to its RTL,
+  shifts every scan chain at top and flat, passes the four-state reset
+  check, and meets flat timing in both modes at SS and FF (setup 1.6 ps,
+  hold 14.5 ps at FF, on the routed top with the ECO slice's sign-off
+  data).
+* The ECO slice's release run at commit 4e656b1, rebuilt with the revised
+  ECO scripts, is SIGNOFF PASS with 30 checks and the figures of release
+  1.0 to the digit (runs/signoff/l2p_slice_eco.txt).
+
+Not done:
+
+* The release run of the 1.1 top F3 at commit 8ebb343 ended SIGNOFF FAIL
+  with 29 checks passed (`frozen`, `goals`, `equiv`, `drc`, `ir`, `bench`
+  and `mutants` among them). `clocks` failed on the clock slew at TT,
+  92.5 ps against 60 ps on 68 clock pins, because the ECO joined 23 new
+  registers to one leaf net of the clock tree. `record` failed because
+  `runs/signoff.csv` has no row for the 1.1 top, which a first run with
+  `--record` writes. Two trials that bounded the new sinks of a leaf net
+  made the slew worse or broke setup and the boundary skew, and were not
+  kept, so the committed stage still builds F3 (runs/top_eco_v11.rst,
+  Section 4).
+* Flat timing on the 1.1 top's sign-off data, `make handoff-v11`, a clean
+  clone's `make signoff` and the `v1.1` tag wait for a passing top run.
+
 ### Open
 
 * A clean clone's `make signoff` from an empty build cache was not run.
@@ -121,7 +173,7 @@ The run table and the records of the runs that decided something are in
 | `make test` | sign-off checks `lock`, `design`, `bench` and `coverage` of the RTL, then `mutants` once the bench passes; this is the test command, and CI runs it first |
 | `make ci` | what `.ci/run` runs, side by side: the test, the ECO bench, the flow at full size through routing at both levels, `--early` sign-off of each placed level, and the project's own checks |
 | `make gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top` | both levels to GDS and their hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/LEVEL/views/` |
-| `make signoff` | both levels and the ECO from the checkout to GDS, the whole sign-off run of each, then the project's own checks; `SIGNOFF_FLAGS=--release` makes them release runs |
+| `make signoff` | both levels, the ECO and the 1.1 top from the checkout to GDS, the whole sign-off run of each, then the project's own checks; `SIGNOFF_FLAGS=--release` makes them release runs |
 | `make model` | the two Murphi models of the protocol and the slice pipeline (outside CI; needs the Debian package `rumur`) |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make eco` | the ECO on the routed slice, to GDS and views, in `build/l2p_slice_eco` (`make eco-top` merges the top with it) |
@@ -129,7 +181,12 @@ The run table and the records of the runs that decided something are in
 | `make eco-merge-frozen` | the ECO's `eco_merge` run on the frozen RTL, which must fail on a stale write-back |
 | `make model-eco` | the ECO's slice pipeline model (outside CI) |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of the frozen design and of the ECO design |
-| `make handoff` | the hand-off data of both designs in `build/handoff/` (doc/integration.rst, Section 2) |
+| `make handoff` | the hand-off data of the frozen, ECO and 1.1 designs in `build/handoff/` (doc/integration.rst, Section 2) |
+| `make v11` | the functional ECO of release 1.1 on the routed top, to GDS and views, in `build/l2p_top_v11` |
+| `make v11-test`, `make v11-mutants` | sign-off `bench` and `coverage`, and `mutants`, of the 1.1 RTL and bench, patched into copies in `patched/v1.1` |
+| `make v11-drain-eco` | the drain cases of the 1.1 bench on the ECO design's RTL, which must fail |
+| `make model-v11` | the models with the message model of release 1.1 (outside CI) |
+| `make checks-v11` | flat timing, equivalence, scan shift and the four-state reset check of the 1.1 design |
 
 Stages are keyed by the content of their inputs, so a second call redoes
 only what changed. `build/` may be a link to a cache folder. The ECO's
@@ -144,30 +201,36 @@ takes both levels at full size from synthesis through detailed routing and
 extraction, the slice before the top, and the top is not merged to GDS
 because nothing in CI reads it. The test (sign-off `lock`, `design`,
 `bench` and `coverage`, then `mutants`), the ECO bench with
-`eco-merge-frozen` and the `--early` sign-off of each placed level run
-beside the flow at a lower priority. The floorplan check, the route check
+`eco-merge-frozen`, the bench, mutants and drain run of release 1.1 and
+the `--early` sign-off of each placed level run beside the flow at a lower
+priority. The floorplan check, the route check
 and the project's own checks follow on the placed and routed data. Each
 step writes `build/ci/STEP.log`, and the run's log ends with the start and
 end of every step.
 
-The run of commit 9868e61 from an empty build folder on the 15-core
-machine passed in 493 s. Table 2 gives its steps, in seconds from the
-start of the run.
+The run of commit 61e2995 from an empty build folder on the 15-core
+machine passed in 1,254 s, while a sign-off check and flat timing of the
+1.1 top ran beside it. Table 2 gives its steps, in seconds from the start
+of the run. The mutants of the 1.1 design set its length. An earlier run
+of commit 9868e61, before the 1.1 steps, passed in 493 s.
 
 | Step | Start | End | What it runs |
 |---|---|---|---|
-| `slice-place` | 0 | 61 | synthesis, floorplan and placement of the slice |
+| `sources` | 0 | 0 | the patched copies of the ECO and of release 1.1 |
+| `slice-place` | 0 | 113 | synthesis, floorplan and placement of the slice |
 | `top-synth` | 0 | 4 | synthesis of the top |
-| `test` | 0 | 431 | `make test`, with 342 s of mutants |
-| `eco` | 0 | 144 | `make eco-test eco-merge-frozen` |
-| `slice-route` | 61 | 164 | clock tree, routing, extraction, GDS and views of the slice |
-| `slice-early` | 61 | 393 | `--early` sign-off of the placed slice |
-| `top-place` | 164 | 215 | floorplan and placement of the top |
-| `floorplan` | 215 | 218 | floorplan check and its bad case |
-| `top-route` | 215 | 407 | clock tree, routing and extraction of the top |
-| `top-early` | 215 | 464 | `--early` sign-off of the placed top |
-| `route-check` | 408 | 409 | route check of both levels |
-| `checks` | 408 | 493 | the project's own checks and their bad cases |
+| `test` | 0 | 772 | `make test`, with the mutants of the frozen top |
+| `eco` | 0 | 368 | `make eco-test eco-merge-frozen` |
+| `v11` | 0 | 972 | `make v11-test v11-drain-eco` |
+| `v11-mutants` | 0 | 1,254 | `make v11-mutants` |
+| `slice-route` | 113 | 305 | clock tree, routing, extraction, GDS and views of the slice |
+| `slice-early` | 113 | 754 | `--early` sign-off of the placed slice |
+| `top-place` | 305 | 423 | floorplan and placement of the top |
+| `floorplan` | 423 | 429 | floorplan check and its bad case |
+| `top-route` | 423 | 668 | clock tree, routing and extraction of the top |
+| `top-early` | 423 | 765 | `--early` sign-off of the placed top |
+| `route-check` | 668 | 670 | route check of both levels |
+| `checks` | 668 | 767 | the project's own checks and their bad cases |
 
 ## Tools
 
