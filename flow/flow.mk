@@ -54,7 +54,7 @@ l2p_top_VIEWS   = $(SLICE_ABSTRACT)/l2p_slice.lef $(SLICE_ABSTRACT)/l2p_slice_sl
 define LEVEL_STAGES
 $(1)_DIR     := $(FLOW_BUILD)/$(1)
 $(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
-$(1)_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(1)_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
                   WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) FLOW_VARIANT=$(FLOW_VARIANT) \
                   SDC_FILE=$(abspath $$($(1)_SDC)) LEVEL_SDC=$(abspath $$($(1)_SDC)) \

@@ -22,7 +22,7 @@ ECO_VIEWS_DIR := $(ECO_BUILD)/views
 
 # The stock flow runs on the ECO's own work folder and variant, with the
 # frozen slice's settings, on four threads.
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(abspath flow/l2p_slice/config.mk) \
              WORK_HOME=$(abspath $(ECO_BUILD)) FLOW_VARIANT=$(ECO_VARIANT) \
              SDC_FILE=$(abspath $(l2p_slice_SDC)) LEVEL_SDC=$(abspath $(l2p_slice_SDC)) \
@@ -69,7 +69,7 @@ eco-synth: $(ECO_BUILD)/synth_full.v
 
 # The frozen routed DEF is the start of the frozen-layout comparison of
 # sign-off.
-$(ECO_BUILD)/frozen.done: $(ECO_FROZEN)/6_final.odb $(ECO_FROZEN)/6_final.sdc
+$(ECO_BUILD)/frozen.done: $(l2p_slice_DIR)/gds.done
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_FROZEN)/6_final.odb $(ECO_RESULTS)/eco_0_frozen.odb
 	cp $(ECO_FROZEN)/6_final.sdc $(ECO_RESULTS)/eco.sdc

@@ -11,7 +11,7 @@ ECO_TOP_BUILD   ?= $(FLOW_BUILD)/l2p_top_eco
 ECO_TOP_RESULTS := $(ECO_TOP_BUILD)/results/asap7/l2p_top/$(ECO_VARIANT)
 ECO_TOP_VIEWS   := $(ECO_TOP_BUILD)/views
 
-ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(abspath flow/l2p_top/config.mk) \
                  WORK_HOME=$(abspath $(ECO_TOP_BUILD)) FLOW_VARIANT=$(ECO_VARIANT) \
                  SLICE_VIEWS_DIR=$(abspath $(ECO_VIEWS_DIR)) \

@@ -18,7 +18,7 @@ V11_VIEWS_DIR := $(V11_BUILD)/views
 
 # The stock flow on the 1.1 work folder, with the top's settings and the
 # ECO slice's views
-V11_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+V11_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(abspath flow/l2p_top/config.mk) \
              WORK_HOME=$(abspath $(V11_BUILD)) FLOW_VARIANT=$(V11_VARIANT) \
              SLICE_VIEWS_DIR=$(abspath $(ECO_VIEWS_DIR)) \
