@@ -103,6 +103,15 @@ report_worst_slack -min
 # than the placement estimate, so setup repair keeps 30 ps in hand.
 set setup_margin [expr { max($::env(SETUP_SLACK_MARGIN), 30) }]
 
+# An ECO that must keep every frozen place (ECO_FIXED_PLACES) also holds
+# the frozen cells locked through the repair: the repair places each new
+# buffer at once and, beside a crowded row, shifts an untouchable frozen
+# neighbour by a site (the 1.1 top's hold16391 moved 0.054 um so).
+set fixed_places [expr { [info exists ::env(ECO_FIXED_PLACES)] && $::env(ECO_FIXED_PLACES) }]
+if { $fixed_places } {
+  set held [lock_frozen]
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT) \
   -skip_cell_moves -skip_placing_again
@@ -114,7 +123,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERC
 # are, since a larger cell may need to move.
 estimate_parasitics -placement
 set late_repeaters {}
-set fixed_places [expr { [info exists ::env(ECO_FIXED_PLACES)] && $::env(ECO_FIXED_PLACES) }]
 foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $setup_margin] {
   foreach point [get_property $path points] {
     set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
@@ -137,6 +145,9 @@ foreach inst [dict keys $late_repeaters] {
 }
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
+if { $fixed_places } {
+  unlock $held
+}
 legalize
 
 foreach inst [$block getInsts] {

@@ -80,9 +80,10 @@ $(V11_BUILD)/match.txt: $(V11_BUILD)/match.key $(V11_BUILD)/synth_full.v $(l2p_t
 	  --liberty $(ECO_MATCH_LIBS) --macro-liberty $(ECO_VIEWS_DIR)/l2p_slice_slow.lib --out $@.part
 	mv $@.part $@
 
-# No correction: every change is a copied cone.
+# No correction: every change is a copied cone. The new registers' clock
+# leaves are then split where they outgrow the tree's largest leaf.
 $(V11_BUILD)/patch.key: $(V11_BUILD)/match.key FORCE
-	@$(CONTENT_KEY) $@ $< $(V11_ENDPOINTS) flow/eco/eco_patch.tcl flow/eco/eco_netlist.tcl
+	@$(CONTENT_KEY) $@ $< $(V11_ENDPOINTS) flow/eco/eco_patch.tcl flow/eco/eco_netlist.tcl flow/v1.1/clock_leaves.tcl
 
 $(V11_BUILD)/patch.done: $(V11_BUILD)/patch.key $(V11_BUILD)/match.txt $(V11_BUILD)/frozen.done
 	rm -f $(V11_RESULTS)/eco_[1-4]_* $(V11_RESULTS)/[56]_*
@@ -91,6 +92,8 @@ $(V11_BUILD)/patch.done: $(V11_BUILD)/patch.key $(V11_BUILD)/match.txt $(V11_BUI
 	ECO_FROZEN_CHAINS=$(abspath $(l2p_top_DIR)/scan_chains.txt) ECO_REUSE=1 \
 	  $(call V11_STEP,eco_patch)
 	test -f $(V11_RESULTS)/eco_1_patch.odb
+	$(V11_ORFS) ECO_DIR=$(abspath $(V11_BUILD)) run RUN_SCRIPT=$(abspath flow/v1.1/clock_leaves.tcl) \
+	  RUN_LOG_NAME_STEM=clock_leaves
 	touch $@
 
 $(V11_BUILD)/place.key: $(V11_BUILD)/patch.key FORCE
