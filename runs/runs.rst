@@ -46,6 +46,7 @@ T11    l2p_top    detailed routing    34,093     0.0         0.0          14.5  
 E2     l2p_slice  ECO, routed         50,480     -24.7       -25.2        5.9         n/r       0         7,796.3            ECO of the slice
 E3     l2p_slice  ECO, trimmed        50,480     0.0         0.0          5.9         n/r       0         7,796.3            ECO of the slice
 F3     l2p_top    ECO, trimmed        34,806     0.0         0.0          14.5        n/r       0         5,595.6            Functional ECO of the top
+F6     l2p_top    ECO, trimmed        34,807     0.0         0.0          14.5        n/r       0         5,595.0            Functional ECO of the top
 =====  =========  ==================  =========  ==========  ===========  ==========  ========  ========  =================  ========================================
 
 Cells count every placed standard cell but the taps. Cell area leaves out
@@ -84,7 +85,9 @@ removed cells.
 
 F3 is the functional ECO of release 1.1 (specification, Section 14) on the
 routed top T11, with four E3 slices. Its cell count takes in 743 added and
-30 removed cells.
+30 removed cells. F6 is F3 with two leaf buffers of the clock tree for the
+new registers and the frozen cells locked through the repair; its count
+takes in 744 added and 30 removed cells, and 2 frozen cells resized.
 
 The release runs of commit 3a110f3 (``make signoff
 SIGNOFF_FLAGS=--release``) judged S14, T11, E3 and the top that reads E3,

@@ -29,9 +29,12 @@ F2     transfer registered, frozen        550       23        32        605     
        repeaters resized
 F3     every start cell kept in place,    743       30        1         774       0           +5.9
        UPDATE fence added
+F6     new clock leaf buffers, frozen     744       30        2         776       0           +7.2
+       cells locked through repair
 =====  =================================  ========  ========  ========  ========  ==========  ===========
 
-F3 is the committed stage. It adds 66 registers (35 in the five drain
+F6 is the committed stage (Section 5); F4 and F5 were trials on the clock
+leaves (Section 4). F3 adds 66 registers (35 in the five drain
 trackers, 8 of lane transfer counts and the registered transfer, 16 of
 map-out queue occupancy that the 1.0 top did not need and synthesis left
 out, 6 of the fence, one more in the advance), 482 gates of copied logic
@@ -128,3 +131,60 @@ sinks on a leaf alone, and the wire from the leaf driver to a new register
 placed away from it is the next suspect; it was not traced. Neither bound
 was kept, and the committed stage builds F3 again. Neither F4 nor F5 had a
 whole sign-off run.
+
+5 Leaf buffers for the new registers (F6)
+=========================================
+
+The places of F3's new registers, read from its routed database, explain
+the slew. The patch step starts each new cell at the mean of the pins
+that it connects to, and the new cones read all four slices and the
+east strip, so all 66 new registers start in the channel between slices
+1 and 2 (x from 122 to 196 um, y about 290 um). The nearest frozen
+registers of their clock there are ``u_reset.u_core_sync.stage2`` and
+``u_hash_stage.update_hold``, both on ``clknet_leaf_39_port_net5860``,
+a leaf of 3 registers whose buffer stands at x = 133 um. F3 left 68
+registers on that one BUFx8, spread over 68 um of the channel, while no
+leaf of the 1.0 tree drives more than 25. A bound on the new sinks of a
+leaf (F4, F5) could only send registers to other leaves, outside the
+channel and far from them.
+
+F6 adds a step after the patch (``flow/v1.1/clock_leaves.tcl``). Where
+a leaf net that gained new registers holds more than the tree's largest
+leaf, its new registers are split by place into groups of equal size;
+the group nearest the leaf buffer stays on it, and each other group gets
+a buffer of the leaf buffer's own cell, driven from the leaf buffer's
+input net and placed among its registers. For F6 that gave
+``eco_clock_buffer_1`` (22 registers) and ``eco_clock_buffer_2`` (21),
+both BUFx8 on ``clknet_12_1__f_port_net5860``, with 25 registers left on
+leaf 39. The sign-off configuration lists the two buffers under
+``[frozen] except``.
+
+The first build of F6 failed sign-off's ``frozen`` check (``--only
+frozen``): ``hold16391``, a frozen buffer in the same channel rows, had
+moved by one site (0.054 um). The ECO's setup repair places each new
+buffer at once and shifted that untouchable neighbour. With every frozen
+place kept (``ECO_FIXED_PLACES``), the placement step now holds the frozen
+cells locked through the repair as well as through legalization; a
+comparison of every instance's place between the start database and the
+placed one then found none moved. The slice's ECO does not set
+``ECO_FIXED_PLACES``, and its rebuild with the revised script gave the
+same routed DEF, netlist, parasitics, LEF, timing views and change and
+trim reports, byte for byte. Its merged GDS differs from the one judged
+before (its header carries the time of the merge, and the rest was not
+compared), so the ECO slice's release run was made again on it.
+
+Table 3 gives F6 against F3, from the stage's reports and sign-off's
+``clocks`` and ``frozen`` checks run alone on F6 (``--only``).
+
+==================================  ====================  ====================
+Figure                              F3                    F6
+==================================  ====================  ====================
+Changes (added, removed, resized)   774 (743, 30, 1)      776 (744, 30, 2)
+Setup at SS after the trim (ps)     +5.9                  +7.2
+Hold at FF (ps)                     14.5                  14.5
+Router violations                   0                     0
+Clock slew at TT (sign-off)         92.5 ps, 68 pins      38.0 ps, 0 pins over
+                                    over 60 ps            60 ps
+``frozen`` (sign-off)               pass                  pass
+==================================  ====================  ====================
+
