@@ -22,8 +22,8 @@ timing figures are estimates.
 ===============
 
 The command ``make handoff`` collects the data of each routed design into
-``build/handoff/DESIGN``, where DESIGN is ``frozen`` or, once the ECO is
-routed, ``eco``. It runs no layout flow, so the levels must first be built
+``build/handoff/DESIGN``, where DESIGN is ``frozen``, ``eco`` once the
+ECO is routed, or ``v11`` once the top of release 1.1 is routed. It runs no layout flow, so the levels must first be built
 (``make gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top``) and
 timed flat (``make flat-timing``). It copies the routed levels and their
 views, writes parasitics and constraints for chip use, and takes the flat
@@ -35,6 +35,17 @@ the top's layout is the frozen top's with its GDS merged again. A chip
 that has integrated the frozen design therefore takes from ``eco`` the
 GDS, netlists, SPEF and Liberty views of both levels, and keeps its
 placement and routing of the block.
+
+Release 1.1 (``v11``) keeps the ECO slice as released, with the frozen
+slice's outline, pins, pin order and LEF abstract, and changes the top by
+a functional ECO on its routed layout that keeps the top's outline, pins
+and their order, ports, every start cell's place and the power grid on
+M8 and M9 (Holt-L2P specification, Section 14). A chip that has
+integrated release 1.0 therefore keeps its placement and routing of the
+block and takes from ``v11`` the GDS, netlist, SPEF and Liberty views of
+the top, and those of the slice as in ``eco``. The register map gains no
+register; ``STATUS.busy`` and the flush's end change as the Holt-L2P
+interface, Section 8, gives.
 
 Table 1 lists the files of one design. LEVEL is ``l2p_slice`` or
 ``l2p_top``, MODE is ``func`` or ``shift``, and CORNER is ``slow`` (SS),

@@ -62,3 +62,20 @@ l2p_top_eco,setup_slack_ns,0.008122
 l2p_top_eco,synth_cells,17180
 l2p_top_eco,timed_endpoints,38368
 l2p_top_eco,wire_length_um,452975
+l2p_top_v11,bench_hit_latency_cycles,9
+l2p_top_v11,bench_lookups_per_cycle,1
+l2p_top_v11,bench_updates_per_cycle,0.25
+l2p_top_v11,cell_area_um2,5595
+l2p_top_v11,cells_changed,776
+l2p_top_v11,core_area_um2,176962
+l2p_top_v11,die_area_um2,180806
+l2p_top_v11,excepted_endpoints,272
+l2p_top_v11,exceptions,14
+l2p_top_v11,hold_slack_ns,0.014979
+l2p_top_v11,max_delays_ns,0.909
+l2p_top_v11,period_ns,0.909
+l2p_top_v11,power_mw,279.752
+l2p_top_v11,setup_slack_ns,0.006356
+l2p_top_v11,synth_cells,34629
+l2p_top_v11,timed_endpoints,38632
+l2p_top_v11,wire_length_um,473800
