@@ -208,29 +208,30 @@ and the project's own checks follow on the placed and routed data. Each
 step writes `build/ci/STEP.log`, and the run's log ends with the start and
 end of every step.
 
-The run of commit 61e2995 from an empty build folder on the 15-core
-machine passed in 1,254 s, while a sign-off check and flat timing of the
-1.1 top ran beside it. Table 2 gives its steps, in seconds from the start
-of the run. The mutants of the 1.1 design set its length. An earlier run
-of commit 9868e61, before the 1.1 steps, passed in 493 s.
+The run of commit a4e90f0 from an empty build folder of a fresh clone, on
+the 15-core machine with an empty HOME, passed in 1,053 s, at the lowest
+priority while the release run of the 1.1 top ran beside it. Table 2 gives
+its steps, in seconds from the start of the run. The mutants of the 1.1
+design set its length. An earlier run of commit 61e2995 passed in 1,254 s,
+and one of commit 9868e61, before the 1.1 steps, in 493 s.
 
 | Step | Start | End | What it runs |
 |---|---|---|---|
-| `sources` | 0 | 0 | the patched copies of the ECO and of release 1.1 |
-| `slice-place` | 0 | 113 | synthesis, floorplan and placement of the slice |
-| `top-synth` | 0 | 4 | synthesis of the top |
-| `test` | 0 | 772 | `make test`, with the mutants of the frozen top |
-| `eco` | 0 | 368 | `make eco-test eco-merge-frozen` |
-| `v11` | 0 | 972 | `make v11-test v11-drain-eco` |
-| `v11-mutants` | 0 | 1,254 | `make v11-mutants` |
-| `slice-route` | 113 | 305 | clock tree, routing, extraction, GDS and views of the slice |
-| `slice-early` | 113 | 754 | `--early` sign-off of the placed slice |
-| `top-place` | 305 | 423 | floorplan and placement of the top |
-| `floorplan` | 423 | 429 | floorplan check and its bad case |
-| `top-route` | 423 | 668 | clock tree, routing and extraction of the top |
-| `top-early` | 423 | 765 | `--early` sign-off of the placed top |
-| `route-check` | 668 | 670 | route check of both levels |
-| `checks` | 668 | 767 | the project's own checks and their bad cases |
+| `sources` | 0 | 5 | the patched copies of the ECO and of release 1.1 |
+| `slice-place` | 0 | 124 | synthesis, floorplan and placement of the slice |
+| `top-synth` | 0 | 9 | synthesis of the top |
+| `test` | 0 | 593 | `make test`, with the mutants of the frozen top |
+| `eco` | 5 | 242 | `make eco-test eco-merge-frozen` |
+| `v11` | 5 | 786 | `make v11-test v11-drain-eco` |
+| `v11-mutants` | 5 | 1,053 | `make v11-mutants` |
+| `slice-route` | 124 | 370 | clock tree, routing, extraction, GDS and views of the slice |
+| `slice-early` | 124 | 593 | `--early` sign-off of the placed slice |
+| `top-place` | 370 | 456 | floorplan and placement of the top |
+| `floorplan` | 456 | 463 | floorplan check and its bad case |
+| `top-route` | 456 | 682 | clock tree, routing and extraction of the top |
+| `top-early` | 456 | 661 | `--early` sign-off of the placed top |
+| `route-check` | 682 | 683 | route check of both levels |
+| `checks` | 682 | 745 | the project's own checks and their bad cases |
 
 ## Tools
 
