@@ -982,7 +982,10 @@ to a copy of the 1.1 RTL in slice 0 alone, it fails case 15 in ``drain``
 and ``rebalance`` at seeds 1 to 5 (``beats of the moving bucket in the
 slice: busy read 0 at cycle 54173 before the WRITE_THROUGH of segment
 aeafbfdc7 entry 0 and 2 more owed beats were transferred``), and the bench
-without case 15 passes under it.
+without case 15 passes under it. The release run of the 1.1 top F6 at
+commit 23a64d2, with case 15 in the bench, caught all 30 mutants of the
+same draw (20 of 20 in control logic), mutant 17 in the run
+``rebalance``.
 
 Each new kind of check was seen to fail on a design that breaks it. Table
 18 gives the three changed copies of the 1.1 top that were run at seeds 1
