@@ -188,3 +188,34 @@ Clock slew at TT (sign-off)         92.5 ps, 68 pins      38.0 ps, 0 pins over
 ``frozen`` (sign-off)               pass                  pass
 ==================================  ====================  ====================
 
+
+6 Sign-off of F6
+================
+
+Sign-off ran on F6 as committed, after the ECO slice's release run at
+commit 98dfac9 (SIGNOFF PASS, 30 checks, ``runs/signoff/l2p_slice_eco.txt``).
+A run with ``--record`` of every check but ``drc`` and ``mutants`` (28
+passed) wrote the top's row of ``runs/signoff.csv``, since sign-off
+refuses ``--record`` together with ``--release``. The release run at
+commit 23a64d2 (``signoff run -j 12 --release signoff/l2p_top_v11.toml``)
+then ended SIGNOFF PASS with 31 checks, among them ``frozen`` (no change
+outside the listed names), ``goals`` (776 cells changed, at most 1,000),
+``clocks``, ``equiv``, ``drc``, ``ir`` (1.857 % on VDD and 2.153 % on VSS),
+``bench``, ``coverage`` (99.7 % of lines, 98.6 % of branches), ``mutants``
+(30 of 30, 20 of 20 in control logic) and ``levels``. Its setup slack is
+6.4 ps at SS on ``fab_mi_valid`` into ``u_mapin.u_skid.count[1]`` and its
+hold slack 15.0 ps at FF (``runs/signoff/l2p_top_v11.txt``).
+
+``make checks-v11`` on the data of those two release runs passed:
+equivalence of the routed top with the 1.1 RTL, scan shift through the 9
+chains with the slices wired through and flat, the four-state reset check,
+and flat timing in both modes at SS and FF (``runs/signoff/flat_v11.txt``).
+The flat setup slack is 7.9 ps at SS, on the ``fab_mi_valid`` input path
+into ``u_mapin.u_skid.count[1]`` that limited the ECO design of release
+1.0 at 0.4 ps. The port's input delay counts from the clock of a
+reference register near the mean arrival of the top's port registers
+(581.0 ps at SS), while the capturing register's clock arrives at
+508.7 ps, so the path has 72 ps less than its budget; its cells are those
+of release 1.0, none of them resized or moved. Flat hold is 15.0 ps at FF, and
+the boundary skew lies between -25.2 and 27.4 ps at SS (``u_slice3``) and
+between -14.0 and 20.8 ps at FF, against the limit of 30 ps.
