@@ -18,7 +18,7 @@ partition `l2p_slice`, placed four times, with 42 SRAMs in all.
 | Release | Tag | Designs | Release runs |
 |---|---|---|---|
 | 1.0 | `v1.0` at commit 46e25fc | frozen design (slice S14, top T11) and ECO design (slice E3, with T11 merged again) | `make signoff SIGNOFF_FLAGS=--release` at commit 3a110f3, all four levels SIGNOFF PASS |
-| 1.1 | not tagged yet | the ECO slice E3 as released, with the top changed by a functional ECO on T11 (run F3, Holt-L2P specification, Section 14) | ECO slice: SIGNOFF PASS at commit 4e656b1; 1.1 top: the release run of commit 8ebb343 failed (Status below) |
+| 1.1 | `v1.1` | the ECO slice E3 as released, with the top changed by a functional ECO on T11 (run F6, Holt-L2P specification, Section 14) | `signoff run --release`: ECO slice at commit 98dfac9, SIGNOFF PASS (30 checks); 1.1 top F6 at commit 23a64d2, SIGNOFF PASS (31 checks) |
 
 <img src="doc/images/l2p_top_small.png" alt="Routed l2p_top" width="180">
 
@@ -34,30 +34,33 @@ Sign-off figures come from the release runs of `make signoff
 SIGNOFF_FLAGS=--release` at commit 3a110f3: the routed slice S14 and top
 T11 of the frozen design, and the ECO slice E3 with the top that reads it.
 Flat timing, SLVT and floorplan figures come from the project's own checks
-on the sign-off data of those runs. The SRAM timing views are typical
+on the sign-off data of those runs. The 1.1 column comes from the release
+runs of the ECO slice at commit 98dfac9 and of the 1.1 top F6 at commit
+23a64d2, and from flat timing on their data (`runs/signoff/flat_v11.txt`);
+the slice of 1.1 is the ECO slice. The SRAM timing views are typical
 only, so slacks through an SRAM are estimates.
 
-| Target | Specification | Frozen | ECO |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps | setup slack: slice 28.4 ps, top 8.1 ps, flat 0.4 ps |
-| Hold at SS and FF, 8 ps uncertainty | no violation | hold slack: slice 7.8 ps, top 15.0 ps, flat 6.4 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 5.2 ps |
-| Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps |
-| Port delays | west 410 ps, east 500 ps, register port 40 % | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice port budgets met (sign-off `slack` of the ECO slice) |
-| Hit latency, without contention | at most 11 cycles | 9 cycles (`+test=latency`) | 9 cycles |
-| Sustained rate | 1 lookup a cycle and 1 update in 4 | 1.000 and 0.250 (`+test=workload`) | 1.000 and 0.250 |
-| Fill latency | 3 cycles, kept by the ECO | 3 cycles | 3 cycles (`+test=eco_merge`, fill probe) |
-| ECO size | at most 4,000 instances added or changed | | 3,305: 2,663 added, 336 removed, 306 resized (sign-off goal `cells_changed`) |
-| SLVT share | at most 28 % of cells | slice 3.86 %, top 1.17 %, flat 3.46 % | slice 6.3 % (stage report) |
-| Slice outline | rectangle, 63 % starting utilization | 244.296 x 135.000 um, 62.9 % | unchanged, with pins, pin order and macro places (sign-off `frozen`) |
-| Channels between slices | at most 12 um | 9.96 um | unchanged |
-| Pin edges | host west, back end east, register port north | met (floorplan check) | unchanged |
-| Routing layers | slice M1 to M6, top M1 to M7, power M8 and M9 | met (sign-off `routing`, floorplan check) | met (sign-off `routing` of the ECO slice) |
-| Static IR drop | 3 % per rail, shared 0.5 % slice and 2.5 % top | slice 0.43 %, top 1.85 % (VDD) and 2.15 % (VSS) with each slice counted at 66.63 mW | slice 0.43 % (VDD), 0.37 % (VSS) with the slice at 66.73 mW; top 1.86 % (VDD), 2.15 % (VSS) |
-| Size | slice 55,000 cells, top 40,000, 260,000 placed, 42 SRAMs | slice 48,153, top 34,093, 226,705 placed, 42 SRAMs | slice 50,480 (with fill, stage report) |
-| Slice clock insertion | 300 ps at SS | 292.4 ps mean at the registers | 292.4 ps |
-| Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) | -21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF (flat, both modes) |
-| Mutants caught | 85 % over all modules, 70 % in control logic | slice 96.7 % and 90 %, top 100 % and 100 % (three slice survivors, listed in doc/verification.rst, Section 6) | slice 96.7 % and 95 %, top 100 % and 100 % (two survivors, both equivalent, Section 9) |
-| RTL coverage | 90 % of lines and branches | slice 99.8 % of lines and 98.0 % of branches, top 99.7 % and 98.1 % | slice 99.8 % and 98.3 %, top 99.7 % and 98.3 % |
+| Target | Specification | Frozen | ECO | 1.1 |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps | setup slack: slice 28.4 ps, top 8.1 ps, flat 0.4 ps | setup slack: slice 28.4 ps, top 6.4 ps, flat 7.9 ps |
+| Hold at SS and FF, 8 ps uncertainty | no violation | hold slack: slice 7.8 ps, top 15.0 ps, flat 6.4 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 5.2 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 15.0 ps |
+| Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps |
+| Port delays | west 410 ps, east 500 ps, register port 40 % | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice port budgets met (sign-off `slack` of the ECO slice) | met at the top in both modes and corners (sign-off `slack`, `sdc`) |
+| Hit latency, without contention | at most 11 cycles | 9 cycles (`+test=latency`) | 9 cycles | 9 cycles |
+| Sustained rate | 1 lookup a cycle and 1 update in 4 | 1.000 and 0.250 (`+test=workload`) | 1.000 and 0.250 | 1.000 and 0.250 |
+| Fill latency | 3 cycles, kept by the ECO | 3 cycles | 3 cycles (`+test=eco_merge`, fill probe) | 3 cycles (slice unchanged) |
+| ECO size | at most 4,000 instances added or changed | | 3,305: 2,663 added, 336 removed, 306 resized (sign-off goal `cells_changed`) | 776 against the 1.1 limit of 1,000: 744 added, 30 removed, 2 resized (sign-off goal `cells_changed`) |
+| SLVT share | at most 28 % of cells | slice 3.86 %, top 1.17 %, flat 3.46 % | slice 6.3 % (stage report) | top 1.8 % (stage report of F6) |
+| Slice outline | rectangle, 63 % starting utilization | 244.296 x 135.000 um, 62.9 % | unchanged, with pins, pin order and macro places (sign-off `frozen`) | unchanged |
+| Channels between slices | at most 12 um | 9.96 um | unchanged | unchanged |
+| Pin edges | host west, back end east, register port north | met (floorplan check) | unchanged | unchanged: top pins and pin order kept (sign-off `frozen`) |
+| Routing layers | slice M1 to M6, top M1 to M7, power M8 and M9 | met (sign-off `routing`, floorplan check) | met (sign-off `routing` of the ECO slice) | met (sign-off `routing`); M8 and M9 kept (sign-off `frozen`) |
+| Static IR drop | 3 % per rail, shared 0.5 % slice and 2.5 % top | slice 0.43 %, top 1.85 % (VDD) and 2.15 % (VSS) with each slice counted at 66.63 mW | slice 0.43 % (VDD), 0.37 % (VSS) with the slice at 66.73 mW; top 1.86 % (VDD), 2.15 % (VSS) | top 1.86 % (VDD), 2.15 % (VSS), each slice at 66.73 mW |
+| Size | slice 55,000 cells, top 40,000, 260,000 placed, 42 SRAMs | slice 48,153, top 34,093, 226,705 placed, 42 SRAMs | slice 50,480 (with fill, stage report) | top 34,807 (stage report of F6) |
+| Slice clock insertion | 300 ps at SS | 292.4 ps mean at the registers | 292.4 ps | 292.4 ps (slice unchanged) |
+| Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) | -21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF (flat, both modes) | -25.2 to 27.4 ps at SS, -14.0 to 20.8 ps at FF (flat, both modes) |
+| Mutants caught | 85 % over all modules, 70 % in control logic | slice 96.7 % and 90 %, top 100 % and 100 % (three slice survivors, listed in doc/verification.rst, Section 6) | slice 96.7 % and 95 %, top 100 % and 100 % (two survivors, both equivalent, Section 9) | top 100 % and 100 % (30 of 30, 20 of 20 in control logic) |
+| RTL coverage | 90 % of lines and branches | slice 99.8 % of lines and 98.0 % of branches, top 99.7 % and 98.1 % | slice 99.8 % and 98.3 %, top 99.7 % and 98.3 % | top 99.7 % and 98.6 % |
 
 ## Status
 
@@ -96,7 +99,7 @@ the ECO is a scripted stage on the routed slice.
   (doc/integration.rst, Section 2).
 * `signoff/pending` holds no row.
 
-### Release 1.1, in progress
+### Release 1.1
 
 Release 1.1 makes `STATUS.busy` and the flush's end wait for the map-out
 beats of the slice that wait in the top, and adds a fence that lets the
@@ -104,62 +107,71 @@ slice take the old owner's UPDATEs before the owner rewrite (Holt-L2P
 specification, Section 14; Holt-L2P interface, Section 8; Holt-L2P design
 review, Section 6, faults 31 to 36). Its RTL, bench and model are patches
 in `eco/v1.1/` on the ECO's copies, and its top is a scripted functional
-ECO on the routed 1.0 top (`make v11`, runs/top_eco_v11.rst).
+ECO on the routed 1.0 top (`make v11`, runs/top_eco_v11.rst). The 1.0
+designs keep their RTL, bench and layouts as released.
 
-Done and seen to pass:
+Closed:
 
-* The bench of release 1.1 passes sign-off `bench` and `coverage` (top
-  99.7 % of lines, 98.6 % of branches) and `mutants` (96.7 % and 100 %).
-  Its only survivor of that draw, mutant 17, is caught by drain case 15,
-  which was added after the runs below (doc/verification.rst, Section 10).
-  `make v11-drain-eco` shows the drain cases failing on the ECO design's
-  RTL, and CI runs it.
-* The message model of release 1.1 passes in 8,512,240 states, and release
-  1.0 and the 1.1 design without its fence fail it (`make model-v11`).
-* The routed 1.1 top F3 changes 774 instances (743 added, 30 removed, 1
-  resized) against the limit of 1,000, proves equivalent to its RTL,
-  shifts every scan chain at top and flat, passes the four-state reset
-  check, and meets flat timing in both modes at SS and FF (setup 1.6 ps,
-  hold 14.5 ps at FF, on the routed top with the ECO slice's sign-off
-  data).
-* The ECO slice's release run at commit 4e656b1, rebuilt with the revised
-  ECO scripts, is SIGNOFF PASS with 30 checks and the figures of release
-  1.0 to the digit (runs/signoff/l2p_slice_eco.txt).
+* Sign-off: the release run of the ECO slice at commit 98dfac9 is
+  SIGNOFF PASS with 30 checks and the figures of release 1.0, and the
+  release run of the 1.1 top F6 at commit 23a64d2, which reads it, is
+  SIGNOFF PASS with 31 checks, `frozen`, `goals`, `clocks`, `equiv`,
+  `drc`, `ir`, `bench`, `coverage`, `mutants` (30 of 30) and `levels`
+  among them (`runs/signoff/l2p_slice_eco.txt`,
+  `runs/signoff/l2p_top_v11.txt`). Its row of `runs/signoff.csv` was
+  written by a run with `--record` of every check but `drc` and
+  `mutants`, since sign-off refuses `--record` with `--release`.
+* F6 changes 776 instances of the routed top (744 added, 30 removed, 2
+  resized) against the limit of 1,000, and keeps the outline, pins and
+  their order, ports, every start cell's place, the 1.0 clock tree (to
+  which only the new registers and two leaf buffers are added) and the
+  power grid on M8 and M9. Its new registers start in the
+  channel between slices 1 and 2, and two new leaf buffers beside the
+  leaf that they would have outgrown keep the clock slew at TT to 38.0 ps
+  against 60 ps (runs/top_eco_v11.rst, Sections 4 and 5).
+* `make checks-v11` on the data of those release runs passes: flat
+  timing in both modes at SS and FF (setup 7.9 ps at SS on the
+  `fab_mi_valid` input path, which limited the 1.0 ECO design at 0.4 ps;
+  hold 15.0 ps at FF; boundary skew -25.2 to 27.4 ps against 30 ps,
+  `runs/signoff/flat_v11.txt`), equivalence of the routed top with the
+  1.1 RTL, scan shift through every chain at top and flat, and the
+  four-state reset check.
+* The drain cases of the 1.1 bench fail on the ECO design's RTL and pass
+  on 1.1 (`make v11-drain-eco`, which CI runs; doc/verification.rst,
+  Section 10). The message model of release 1.1 passes in 8,512,240
+  states, and release 1.0 and the 1.1 design without its fence fail it
+  (`make model-v11`).
+* `make handoff-v11` writes the 1.1 hand-off (doc/integration.rst,
+  Section 2), with the ECO slice's abstract and pin order unchanged.
+* Every layout of both releases was built again from an empty build
+  folder on this checkout's machine: the ECO slice gave its 3,305 changes
+  and trim figures and the 1.1 top F6 its figures above, and a second
+  build of each from the same inputs gave the same routed DEF, netlist
+  and parasitics.
 
 Not done:
 
-* The release run of the 1.1 top F3 at commit 8ebb343 ended SIGNOFF FAIL
-  with 29 checks passed (`frozen`, `goals`, `equiv`, `drc`, `ir`, `bench`
-  and `mutants` among them). `clocks` failed on the clock slew at TT,
-  92.5 ps against 60 ps on 68 clock pins, because the ECO joined 23 new
-  registers to one leaf net of the clock tree. `record` failed because
-  `runs/signoff.csv` has no row for the 1.1 top, which a first run with
-  `--record` writes. Two trials that bounded the new sinks of a leaf net
-  made the slew worse or broke setup and the boundary skew, and were not
-  kept, so the committed stage still builds F3 (runs/top_eco_v11.rst,
-  Section 4).
-* Flat timing on the 1.1 top's sign-off data, `make handoff-v11`, a clean
-  clone's `make signoff` and the `v1.1` tag wait for a passing top run.
+* A clean clone's `make signoff`, which rebuilds and signs off every level
+  of every design in turn (five whole sign-off runs after the layouts),
+  was not run for release 1.1, so the README's verdicts for 1.1 rest on
+  the runs above in this checkout's build folder.
 
 ### Open
 
-* A clean clone's `make signoff` from an empty build cache was not run.
-  The release runs used the cache, whose stages are keyed by the content
-  of their inputs, so they judged what this checkout builds, but the
-  rebuild itself (about four hours of machine time) was not timed here.
+* A clean clone's `make signoff` from an empty build folder was not run
+  with this checkout (Release 1.1, Not done).
 * Mutants: three of the slice's draw survive (doc/verification.rst,
   Section 6). Two leave every port trace unchanged, and one changes only
   the cycle in which requests of different segments leave, which the
   specification does not fix. The ECO slice's draw is listed in Section 9.
-* A WRITE_THROUGH of a moving bucket that already waits in the top's
-  map-out queue does not hold `STATUS.busy` (doc/verification.rst,
-  Section 8), and a segment whose UPDATEs keep overflowing its hold
-  buffer has its refetch dropped again each time, without limit (Holt-L2P
-  design review, fault 28, which the specification states). Neither has a
-  fix in the RTL or the ECO.
-* A flush ends once its last write-back has left its slice, while up to
-  ten map-out beats of each slice can still wait in the top (Holt-L2P
-  interface, Section 2).
+* A segment whose UPDATEs keep overflowing its hold buffer has its
+  refetch dropped again each time, without limit (Holt-L2P design review,
+  fault 28, which the specification states). No release fixes it.
+* In the 1.0 designs as released, a WRITE_THROUGH of a moving bucket that
+  already waits in the top's map-out queue does not hold `STATUS.busy`,
+  and a flush ends while up to ten map-out beats of each slice can still
+  wait in the top (doc/verification.rst, Section 8; Holt-L2P interface,
+  Section 2). Release 1.1 closes both (Release 1.1 above).
 * The SRAM timing views are typical only, so slacks through an SRAM are
   estimates, with twice the cells' derate.
 
