@@ -18,7 +18,7 @@ partition `l2p_slice`, placed four times, with 42 SRAMs in all.
 | Release | Tag | Designs | Release runs |
 |---|---|---|---|
 | 1.0 | `v1.0` at commit 46e25fc | frozen design (slice S14, top T11) and ECO design (slice E3, with T11 merged again) | `make signoff SIGNOFF_FLAGS=--release` at commit 3a110f3, all four levels SIGNOFF PASS |
-| 1.1 | `v1.1` | the ECO slice E3 as released, with the top changed by a functional ECO on T11 (run F6, Holt-L2P specification, Section 14) | `signoff run --release`: ECO slice at commit 98dfac9, SIGNOFF PASS (30 checks); 1.1 top F6 at commit 23a64d2, SIGNOFF PASS (31 checks) |
+| 1.1 | `v1.1` at commit d460975 | the ECO slice E3 as released, with the top changed by a functional ECO on T11 (run F6, Holt-L2P specification, Section 14) | `signoff run --release`: ECO slice at commit 98dfac9, SIGNOFF PASS (30 checks); 1.1 top F6 at commit 23a64d2, SIGNOFF PASS (31 checks) |
 
 <img src="doc/images/l2p_top_small.png" alt="Routed l2p_top" width="180">
 
