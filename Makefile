@@ -145,21 +145,41 @@ model:
 # checks then run on the sign-off data. The top's drc takes most of its
 # run, and with 12 jobs the whole run took about 70 minutes in under 20 GB.
 # The release runs are made with SIGNOFF_FLAGS=--release.
+# SIGNOFF_DESIGNS names the designs to build and sign off: frozen, eco
+# and v11 (release 1.1), all three by default. Each level is signed off
+# once, in the order of SIGNOFF_ORDER.
 SIGNOFF_WHOLE_JOBS ?= 12
 SIGNOFF_FLAGS      ?=
+SIGNOFF_DESIGNS    ?= frozen eco v11
 ECO_LEVELS         := l2p_slice_eco l2p_top_eco l2p_top_v11
+SIGNOFF_ORDER      := $(LEVELS) $(ECO_LEVELS)
+
+SIGNOFF_BUILD_frozen  := gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top
+SIGNOFF_BUILD_eco     := $(SIGNOFF_BUILD_frozen) eco eco-sources eco-top
+SIGNOFF_BUILD_v11     := $(SIGNOFF_BUILD_frozen) eco eco-sources v11 v11-sources
+SIGNOFF_LEVELS_frozen := l2p_slice l2p_top
+SIGNOFF_LEVELS_eco    := l2p_slice_eco l2p_top_eco
+SIGNOFF_LEVELS_v11    := l2p_slice_eco l2p_top_v11
+SIGNOFF_CHECKS_frozen := signoff-checks
+SIGNOFF_CHECKS_eco    := flat-timing-eco
+SIGNOFF_CHECKS_v11    := checks-v11
+
+SIGNOFF_UNKNOWN := $(filter-out frozen eco v11,$(SIGNOFF_DESIGNS))
+SIGNOFF_RUN_LEVELS = $(filter $(foreach design,$(SIGNOFF_DESIGNS),$(SIGNOFF_LEVELS_$(design))),$(SIGNOFF_ORDER))
 
 .PHONY: signoff signoff-levels
 signoff:
-	$(MAKE) gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top eco eco-sources eco-top v11 v11-sources
+	@if [ -n "$(SIGNOFF_UNKNOWN)" ] || [ -z "$(strip $(SIGNOFF_DESIGNS))" ]; then \
+	  echo "signoff: SIGNOFF_DESIGNS must name frozen, eco or v11, not '$(SIGNOFF_DESIGNS)'"; exit 1; fi
+	$(MAKE) $(foreach design,$(SIGNOFF_DESIGNS),$(SIGNOFF_BUILD_$(design)))
 	status=0; \
 	$(MAKE) signoff-levels || status=1; \
-	$(MAKE) -k signoff-checks flat-timing-eco checks-v11 || status=1; \
+	$(MAKE) -k $(foreach design,$(SIGNOFF_DESIGNS),$(SIGNOFF_CHECKS_$(design))) || status=1; \
 	exit $$status
 
 signoff-levels:
 	status=0; \
-	for level in $(LEVELS) $(ECO_LEVELS); do \
+	for level in $(SIGNOFF_RUN_LEVELS); do \
 	  signoff run -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	exit $$status

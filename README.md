@@ -185,7 +185,7 @@ The run table and the records of the runs that decided something are in
 | `make test` | sign-off checks `lock`, `design`, `bench` and `coverage` of the RTL, then `mutants` once the bench passes; this is the test command, and CI runs it first |
 | `make ci` | what `.ci/run` runs, side by side: the test, the ECO bench, the flow at full size through routing at both levels, `--early` sign-off of each placed level, and the project's own checks |
 | `make gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top` | both levels to GDS and their hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/LEVEL/views/` |
-| `make signoff` | both levels, the ECO and the 1.1 top from the checkout to GDS, the whole sign-off run of each, then the project's own checks; `SIGNOFF_FLAGS=--release` makes them release runs |
+| `make signoff` | both levels, the ECO and the 1.1 top from the checkout to GDS, the whole sign-off run of each, then the project's own checks; `SIGNOFF_FLAGS=--release` makes them release runs, and `SIGNOFF_DESIGNS` names the designs to take (`frozen`, `eco`, `v11`; all three by default) |
 | `make model` | the two Murphi models of the protocol and the slice pipeline (outside CI; needs the Debian package `rumur`) |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make eco` | the ECO on the routed slice, to GDS and views, in `build/l2p_slice_eco` (`make eco-top` merges the top with it) |
