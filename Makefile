@@ -13,6 +13,11 @@ SIGNOFF      := signoff run -j $(SIGNOFF_JOBS)
 # Tool and flow includes
 # ----------------------------------------------------------------------------
 
+# The machine's flow scripts and kits, where the environment names none
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 FLOW_INCLUDES := tools/tools.mk flow/flow.mk flow/patched.mk flow/handoff.mk flow/eco/eco.mk flow/eco/eco_bench.mk flow/eco/eco_top.mk flow/v1.1/top_eco.mk
 MISSING_INCLUDES := $(filter-out $(wildcard $(FLOW_INCLUDES)),$(FLOW_INCLUDES))
 ifneq ($(MISSING_INCLUDES),)
