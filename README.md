@@ -220,30 +220,31 @@ and the project's own checks follow on the placed and routed data. Each
 step writes `build/ci/STEP.log`, and the run's log ends with the start and
 end of every step.
 
-The run of commit a4e90f0 from an empty build folder of a fresh clone, on
-the 15-core machine with an empty HOME, passed in 1,053 s, at the lowest
-priority while the release run of the 1.1 top ran beside it. Table 2 gives
+The run of commit 332ab8c from an empty build folder of a fresh clone, on
+the 15-core machine with an empty HOME, passed in 1,082 s, at the lowest
+priority while a clean clone's `make signoff` ran beside it. Table 2 gives
 its steps, in seconds from the start of the run. The mutants of the 1.1
-design set its length. An earlier run of commit 61e2995 passed in 1,254 s,
-and one of commit 9868e61, before the 1.1 steps, in 493 s.
+design set its length. Earlier runs of commit a4e90f0 and 61e2995 passed
+in 1,053 s and 1,254 s, and one of commit 9868e61, before the 1.1 steps,
+in 493 s.
 
 | Step | Start | End | What it runs |
 |---|---|---|---|
-| `sources` | 0 | 5 | the patched copies of the ECO and of release 1.1 |
-| `slice-place` | 0 | 124 | synthesis, floorplan and placement of the slice |
-| `top-synth` | 0 | 9 | synthesis of the top |
-| `test` | 0 | 593 | `make test`, with the mutants of the frozen top |
-| `eco` | 5 | 242 | `make eco-test eco-merge-frozen` |
-| `v11` | 5 | 786 | `make v11-test v11-drain-eco` |
-| `v11-mutants` | 5 | 1,053 | `make v11-mutants` |
-| `slice-route` | 124 | 370 | clock tree, routing, extraction, GDS and views of the slice |
-| `slice-early` | 124 | 593 | `--early` sign-off of the placed slice |
-| `top-place` | 370 | 456 | floorplan and placement of the top |
-| `floorplan` | 456 | 463 | floorplan check and its bad case |
-| `top-route` | 456 | 682 | clock tree, routing and extraction of the top |
-| `top-early` | 456 | 661 | `--early` sign-off of the placed top |
-| `route-check` | 682 | 683 | route check of both levels |
-| `checks` | 682 | 745 | the project's own checks and their bad cases |
+| `sources` | 0 | 1 | the patched copies of the ECO and of release 1.1 |
+| `slice-place` | 0 | 79 | synthesis, floorplan and placement of the slice |
+| `top-synth` | 0 | 4 | synthesis of the top |
+| `test` | 0 | 441 | `make test`, with the mutants of the frozen top |
+| `eco` | 1 | 180 | `make eco-test eco-merge-frozen` |
+| `v11` | 1 | 651 | `make v11-test v11-drain-eco` |
+| `v11-mutants` | 1 | 1,082 | `make v11-mutants` |
+| `slice-route` | 79 | 258 | clock tree, routing, extraction, GDS and views of the slice |
+| `slice-early` | 79 | 419 | `--early` sign-off of the placed slice |
+| `top-place` | 258 | 326 | floorplan and placement of the top |
+| `floorplan` | 326 | 330 | floorplan check and its bad case |
+| `top-route` | 326 | 506 | clock tree, routing and extraction of the top |
+| `top-early` | 326 | 491 | `--early` sign-off of the placed top |
+| `route-check` | 506 | 507 | route check of both levels |
+| `checks` | 506 | 566 | the project's own checks and their bad cases |
 
 ## Tools
 
