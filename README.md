@@ -143,23 +143,27 @@ Closed:
   (`make model-v11`).
 * `make handoff-v11` writes the 1.1 hand-off (doc/integration.rst,
   Section 2), with the ECO slice's abstract and pin order unchanged.
-* Every layout of both releases was built again from an empty build
-  folder on this checkout's machine: the ECO slice gave its 3,305 changes
-  and trim figures and the 1.1 top F6 its figures above, and a second
-  build of each from the same inputs gave the same routed DEF, netlist
-  and parasitics.
+* A clean clone of commit 332ab8c, with no build folder, no locked copy
+  beside it and an environment of PATH and an empty HOME alone, ran
+  `make signoff SIGNOFF_DESIGNS=v11 SIGNOFF_FLAGS=--release` to exit 0 in
+  4,946 s: the slice, top, ECO slice and 1.1 top to GDS in 12 minutes,
+  the ECO slice SIGNOFF PASS (29 checks, `lock` not applicable without
+  the locked copy) and the 1.1 top SIGNOFF PASS (30 checks, the same),
+  then `make checks-v11` passing. Its routed DEF, netlist and parasitics
+  of the ECO slice and the 1.1 top equal those of the runs above byte for
+  byte, and its sign-off figures and flat timing are those given above.
 
 Not done:
 
-* A clean clone's `make signoff`, which rebuilds and signs off every level
-  of every design in turn (five whole sign-off runs after the layouts),
-  was not run for release 1.1, so the README's verdicts for 1.1 rest on
-  the runs above in this checkout's build folder.
+* The frozen and ECO designs of release 1.0 were not signed off again in
+  a clean clone with this checkout (`make signoff` with all three
+  designs); their release runs at commit 3a110f3 stand, and their layouts
+  were built again from an empty build folder this release.
 
 ### Open
 
-* A clean clone's `make signoff` from an empty build folder was not run
-  with this checkout (Release 1.1, Not done).
+* A clean clone's `make signoff` of all three designs was not run with
+  this checkout; that of release 1.1 alone was (Release 1.1).
 * Mutants: three of the slice's draw survive (doc/verification.rst,
   Section 6). Two leave every port trace unchanged, and one changes only
   the cycle in which requests of different segments leave, which the
