@@ -8,12 +8,20 @@
 
 FLOW_BUILD   := build
 CONTENT_KEY  := scripts/content_key.sh
+GDS_DATES    := python3 scripts/gds_dates.py
+GDS_KEY      := $(FLOW_BUILD)/gds_dates.key
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_VARIANT := base
 FLOW_LEVELS  := l2p_slice l2p_top
 
 .PHONY: FORCE
 FORCE:
+
+# Every merged GDS gets fixed dates in its headers, so that the same
+# layout gives the same bytes; each merge is redone when that script
+# changes.
+$(GDS_KEY): FORCE
+	@$(CONTENT_KEY) $@ scripts/gds_dates.py
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -135,9 +143,10 @@ $$($(1)_ROUTED) &: $$($(1)_DIR)/route.done
 	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_DIR)/routed.spef
 
 # GDS merge, which CI leaves out
-$$($(1)_DIR)/gds.done: $$($(1)_ROUTED)
+$$($(1)_DIR)/gds.done: $$($(1)_ROUTED) $(GDS_KEY)
 	rm -f $$($(1)_RESULTS)/6_1_merged.gds $$($(1)_RESULTS)/6_final.gds
 	$$($(1)_ORFS) do-gds
+	$(GDS_DATES) $$($(1)_RESULTS)/6_1_merged.gds $$($(1)_RESULTS)/6_final.gds
 	touch $$@
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) routed-$(1) gds-$(1)

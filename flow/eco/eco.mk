@@ -185,9 +185,10 @@ ECO_COUNT = ECO_COUNT_DB=$(1) ECO_COUNT_REPORT=$(abspath $(2)) $(call ECO_STEP,e
 # The frozen flow's own finishing steps run on the ECO's variant: the final
 # database, DEF, netlist and parasitics, the GDS merge, then the routed
 # report and the change count.
-$(ECO_BUILD)/gds.done: $(ECO_BUILD)/trim.done
+$(ECO_BUILD)/gds.done: $(ECO_BUILD)/trim.done $(GDS_KEY)
 	rm -f $(ECO_RESULTS)/6_*
 	$(ECO_ORFS) do-finish do-gds
+	$(GDS_DATES) $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	$(ECO_ORFS) REPORT_STAGE=route REPORT_DIR=$(abspath $(ECO_BUILD)) \
 	  run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl)
 	$(call ECO_COUNT,6_final.odb,$(ECO_BUILD)/eco_cells.rpt)

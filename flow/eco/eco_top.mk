@@ -34,12 +34,13 @@ $(ECO_TOP_BUILD)/abstract.done: $(ECO_HANDOFF) $(l2p_slice_HANDOFF)
 # GDS merge
 # ----------------------------------------------------------------------------
 
-$(ECO_TOP_BUILD)/gds.done: $(ECO_TOP_BUILD)/abstract.done $(l2p_top_DIR)/gds.done
+$(ECO_TOP_BUILD)/gds.done: $(ECO_TOP_BUILD)/abstract.done $(l2p_top_DIR)/gds.done $(GDS_KEY)
 	rm -rf $(ECO_TOP_RESULTS)
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_BUILD)/logs/asap7/l2p_top/$(ECO_VARIANT) \
 	  $(ECO_TOP_BUILD)/reports/asap7/l2p_top/$(ECO_VARIANT)
 	cp $(addprefix $(l2p_top_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) $(ECO_TOP_RESULTS)/
 	$(ECO_TOP_ORFS) do-gds
+	$(GDS_DATES) $(ECO_TOP_RESULTS)/6_1_merged.gds $(ECO_TOP_RESULTS)/6_final.gds
 	cp $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP_BUILD)/routed.def
 	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_BUILD)/routed.v
 	cp $(ECO_TOP_RESULTS)/6_final.spef $(ECO_TOP_BUILD)/routed.spef

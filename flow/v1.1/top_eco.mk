@@ -136,9 +136,10 @@ v11-trim: $(V11_BUILD)/trim.done
 # Extraction, GDS, change count and views
 # ----------------------------------------------------------------------------
 
-$(V11_BUILD)/gds.done: $(V11_BUILD)/trim.done $(ECO_HANDOFF)
+$(V11_BUILD)/gds.done: $(V11_BUILD)/trim.done $(ECO_HANDOFF) $(GDS_KEY)
 	rm -f $(V11_RESULTS)/6_*
 	$(V11_ORFS) do-finish do-gds
+	$(GDS_DATES) $(V11_RESULTS)/6_1_merged.gds $(V11_RESULTS)/6_final.gds
 	$(V11_ORFS) REPORT_STAGE=route REPORT_DIR=$(abspath $(V11_BUILD)) \
 	  run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl)
 	ECO_COUNT_LIMIT=1000 ECO_COUNT_DB=6_final.odb ECO_COUNT_REPORT=$(abspath $(V11_BUILD)/eco_cells.rpt) $(call V11_STEP,eco_count)
