@@ -185,9 +185,42 @@ signoff:
 signoff-levels:
 	status=0; \
 	for level in $(SIGNOFF_RUN_LEVELS); do \
-	  signoff run -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  if signoff run -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level; then \
+	    $(if $(filter --release,$(SIGNOFF_FLAGS)),$(MANIFEST) write $(SIGNOFF_OUT)/$$level/report.json build/$$level $(MANIFEST_DIR)/$$level.txt || status=1;) true; \
+	  else status=1; fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release manifests
+# ----------------------------------------------------------------------------
+
+# A release run of a level writes runs/manifests/LEVEL.txt: the content
+# hash of each layout file that it signed off. manifest-check builds the
+# designs of MANIFEST_DESIGNS from the checkout and fails on any file that
+# differs from its manifest, so that a later release shows its earlier
+# designs still build as they were signed off. manifest-check-bad changes
+# one file under a manifest and fails unless the check fails on it.
+MANIFEST         := python3 scripts/release_manifest.py
+MANIFEST_DIR     := runs/manifests
+MANIFEST_DESIGNS ?= frozen eco v11
+MANIFEST_LEVELS   = $(filter $(foreach design,$(MANIFEST_DESIGNS),$(SIGNOFF_LEVELS_$(design))),$(SIGNOFF_ORDER))
+
+.PHONY: manifest-check manifest-check-bad
+manifest-check:
+	$(MAKE) $(foreach design,$(MANIFEST_DESIGNS),$(SIGNOFF_BUILD_$(design)))
+	$(MANIFEST) check $(addprefix $(MANIFEST_DIR)/,$(addsuffix .txt,$(MANIFEST_LEVELS)))
+
+manifest-check-bad:
+	rm -rf build/checks/manifest_bad && mkdir -p build/checks/manifest_bad
+	printf 'routed\n' > build/checks/manifest_bad/routed.def
+	printf 'build %s build/checks/manifest_bad/routed.def\n' \
+	  $$(sha256sum build/checks/manifest_bad/routed.def | cut -d' ' -f1) > build/checks/manifest_bad/good.txt
+	$(MANIFEST) check build/checks/manifest_bad/good.txt
+	printf 'rerouted\n' > build/checks/manifest_bad/routed.def
+	if $(MANIFEST) check build/checks/manifest_bad/good.txt; then \
+	  echo "manifest-check-bad: the check passed a changed file"; exit 1; fi
+	@echo "manifest-check-bad: the check fails on a changed file, as it must"
 
 # ----------------------------------------------------------------------------
 # Project checks
@@ -465,7 +498,7 @@ reset-x-bad:
 
 # CI runs the checks that its own flow data serves. Sign-off adds the IR
 # total, which needs both levels' whole runs.
-CI_CHECKS      := reset-x reset-x-bad equiv equiv-bad slvt-share slvt-share-bad scan-shift scan-shift-bad flat-timing flat-timing-bad
+CI_CHECKS      := reset-x reset-x-bad equiv equiv-bad slvt-share slvt-share-bad scan-shift scan-shift-bad flat-timing flat-timing-bad manifest-check-bad
 SIGNOFF_CHECKS := $(CI_CHECKS) ir-total ir-total-bad
 
 .PHONY: ci-checks signoff-checks
