@@ -41,4 +41,5 @@ export CTS_TOOL_ARGS := -max_skew 30
 # hold their options.
 CHECK_LAYOUT_RUN  = $(LAYOUT_EXE) -exit -no_init -threads 4
 SIMULATE         := tools/simulate.sh
+SEED_SWEEP       := tools/seed_sweep.sh
 EQUIV            := tools/equiv.sh
