@@ -79,6 +79,7 @@ def write(report_path, level_dir, out_path):
     for name in corners:
         path = os.path.join(parasitics, name)
         entries.append(("signoff", sha256(path), path))
+    os.makedirs(os.path.dirname(out_path) or ".", exist_ok=True)
     with open(out_path, "w") as stream:
         stream.write(f"# Manifest of the release run {report['name']} (top {report['top']}), "
                      f"sign-off {report['version']}, verdict {report['verdict']}\n")
