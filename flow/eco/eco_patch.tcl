@@ -34,6 +34,15 @@ proc net_signature { net } {
   join [lsort $pins] " "
 }
 
+# New cells and nets are numbered past those of an earlier ECO, whose
+# names the layout keeps.
+set ::eco_count 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if { [regexp {^eco_(cell|net)_(\d+)$} [$object getName] -> - number] && $number > $::eco_count } {
+    set ::eco_count $number
+  }
+}
+
 set record [open $out_dir/frozen_nets.txt w]
 foreach net [$block getNets] {
   if { [$net getSigType] in {SIGNAL CLOCK} } {
@@ -230,6 +239,15 @@ proc load_net { net } {
   return $net
 }
 
+# The match names a net as the ECO netlist spells it without its escape.
+# Netlists with escaped net names (ports of kept modules) set
+# ECO_MATCH_ESCAPED, and the flows of netlists without them keep their
+# lookups as they were.
+set ::match_escaped [expr { [info exists ::env(ECO_MATCH_ESCAPED)] && $::env(ECO_MATCH_ESCAPED) }]
+proc match_key { eco_net } {
+  expr { $::match_escaped ? [string trimleft $eco_net "\\"] : $eco_net }
+}
+
 # Database net, behind buffers, that carries a net of the ECO netlist
 proc database_net { eco_net } {
   if { [info exists ::net_of($eco_net)] } {
@@ -254,8 +272,8 @@ proc database_net { eco_net } {
     set net [root_net [[[database_instance $name] findITerm $pin] getNet]]
   } elseif { [is_buffer_cell $master_name] } {
     set net [database_net [dict get $::netlist_pins($name) A]]
-  } elseif { [info exists ::match($eco_net)] } {
-    lassign $::match($eco_net) frozen_name inverted
+  } elseif { [info exists ::match([match_key $eco_net])] } {
+    lassign $::match([match_key $eco_net]) frozen_name inverted
     set net [root_net [$block findNet $frozen_name]]
     if { $inverted } {
       set net [inverse_of $net]
@@ -328,9 +346,62 @@ proc copy_gate { name pin } {
   return $result
 }
 
+# ----------------------------------------------------------------------------
+# Redriven module pins
+# ----------------------------------------------------------------------------
+
+# A module pin that the change drives anew keeps its module's logic: every
+# frozen load of the net that carries the pin's old signal, or of the first
+# nets behind the pin that the layout holds, moves to the new signal. Scan
+# inputs stay, since the chains are kept. This comes before any other new
+# logic is made, so that only frozen loads move, and new logic that reads
+# the old signal finds it on the old net with its old driver.
+set ::new_registers_made {}
+set redriven 0
+set ::redrive_dropped {}
+if { [info exists ::env(ECO_REDRIVE)] && $::env(ECO_REDRIVE) != "" } {
+  set file [open $::env(ECO_REDRIVE)]
+  foreach line [split [read $file] "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if { [lindex $fields 0] != "redrive" } {
+      continue
+    }
+    lassign $fields - new_net frozen_name inverted
+    set pin_name [join [lrange $fields 4 end]]
+    set frozen [$block findNet $frozen_name]
+    if { $frozen == "NULL" } {
+      utl::error FLW 965 "routed net $frozen_name of $pin_name is not in the database"
+    }
+    set frozen [root_net $frozen]
+    set loads {}
+    foreach iterm [$frozen getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] != "SI" } {
+        lappend loads $iterm
+      }
+    }
+    if { [catch { database_net $new_net } target] } {
+      utl::error FLW 968 "new signal $new_net of $pin_name could not be made: $target"
+    }
+    if { $inverted } {
+      set target [inverse_of $target]
+    }
+    if { [signal_class $target] == [signal_class $frozen] } {
+      continue
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect [load_net $target]
+    }
+    lappend ::redrive_dropped [$frozen getName]
+    utl::info FLW 966 "$pin_name: [llength $loads] loads of [$frozen getName] moved to [$target getName]"
+    incr redriven
+  }
+  close $file
+  utl::info FLW 967 "$redriven module pins redriven, [llength $::new_cells] cells made"
+}
+
 # Map every endpoint first, so that frozen nets that the new logic reads
 # are loaded before any old driver is taken away.
-set ::new_registers_made {}
 set changes {}
 set unchanged 0
 set record [open $out_dir/eco_endpoints.txt w]
@@ -543,7 +614,7 @@ dict for {root moves} $changes {
   }
 }
 
-set dropped {}
+set dropped [expr { [info exists ::redrive_dropped] ? $::redrive_dropped : {} }]
 set swapped_roots 0
 set moved_pins 0
 dict for {root moves} $changes {
@@ -797,6 +868,9 @@ set source_of {}
 set frozen_flops {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $::new_registers_made $inst] < 0 } {
+    if { [[$inst findITerm CLK] getNet] == "NULL" } {
+      utl::error FLW 969 "frozen register [$inst getName] has no clock net"
+    }
     lappend frozen_flops $inst
     dict set source_of $inst [clock_source [[$inst findITerm CLK] getNet]]
   }
