@@ -94,10 +94,12 @@ endef
 $(eval $(call CI_STEP,test,,test,SIGNOFF_JOBS=$(CI_TEST_JOBS),$(CI_LOW)))
 # The patched copies are made once, before the steps that read them, so
 # that no two steps write them at once.
-$(eval $(call CI_STEP,sources,,eco-sources v11-sources))
+$(eval $(call CI_STEP,sources,,eco-sources v11-sources v12-sources))
 $(eval $(call CI_STEP,eco,sources,eco-test eco-merge-frozen,$(CI_SIDE),$(CI_LOW)))
 $(eval $(call CI_STEP,v11,sources,v11-test v11-drain-eco,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
 $(eval $(call CI_STEP,v11-mutants,sources,v11-mutants,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
+$(eval $(call CI_STEP,v12,sources,v12-test v12-fill-bound-v11 seeds-v12-ci,SIGNOFF_JOBS=$(CI_V11_JOBS) SEEDS_JOBS=$(CI_SIDE_JOBS),$(CI_LOW)))
+$(eval $(call CI_STEP,v12-mutants,sources,v12-mutants,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
 $(eval $(call CI_STEP,slice-place,,place-l2p_slice,$(CI_FLOW)))
 $(eval $(call CI_STEP,top-synth,,synth-l2p_top,$(CI_FLOW)))
 $(eval $(call CI_STEP,slice-early,slice-place,early-l2p_slice,$(CI_SIDE),$(CI_LOW)))
@@ -109,7 +111,7 @@ $(eval $(call CI_STEP,top-route,top-place,routed-l2p_top,$(CI_FLOW)))
 $(eval $(call CI_STEP,route-check,top-route,route-check))
 $(eval $(call CI_STEP,checks,top-route,-k -j $(CI_CHECK_JOBS) --output-sync=target ci-checks))
 
-CI_STEPS := test sources eco v11 v11-mutants slice-place top-synth slice-early slice-route top-place top-early floorplan \
+CI_STEPS := test sources eco v11 v11-mutants v12 v12-mutants slice-place top-synth slice-early slice-route top-place top-early floorplan \
             top-route route-check checks
 
 # The steps' lines again, in the order in which they started
@@ -146,36 +148,41 @@ model:
 # the top that reads it. Sign-off takes every level in turn, each slice
 # before its top, because the top's levels check reads the slice's run.
 # Release 1.1 follows: the 1.1 top from the routed 1.0 top and its
-# sign-off. Every level runs even when one fails, and the project's own
+# sign-off, then release 1.2: the slice E4 from the routed ECO slice and
+# the 1.1 top merged again with it. Every level runs even when one fails, and the project's own
 # checks then run on the sign-off data. The top's drc takes most of its
 # run, and with 12 jobs the whole run took about 70 minutes in under 20 GB.
 # The release runs are made with SIGNOFF_FLAGS=--release.
-# SIGNOFF_DESIGNS names the designs to build and sign off: frozen, eco
-# and v11 (release 1.1), all three by default. Each level is signed off
+# SIGNOFF_DESIGNS names the designs to build and sign off: frozen, eco,
+# v11 (release 1.1) and v12 (release 1.2). The default is the three
+# released designs, since the layout of release 1.2 does not build yet. Each level is signed off
 # once, in the order of SIGNOFF_ORDER.
 SIGNOFF_WHOLE_JOBS ?= 12
 SIGNOFF_FLAGS      ?=
 SIGNOFF_DESIGNS    ?= frozen eco v11
-ECO_LEVELS         := l2p_slice_eco l2p_top_eco l2p_top_v11
+ECO_LEVELS         := l2p_slice_eco l2p_top_eco l2p_top_v11 l2p_slice_v12 l2p_top_v12
 SIGNOFF_ORDER      := $(LEVELS) $(ECO_LEVELS)
 
 SIGNOFF_BUILD_frozen  := gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top
 SIGNOFF_BUILD_eco     := $(SIGNOFF_BUILD_frozen) eco eco-sources eco-top
 SIGNOFF_BUILD_v11     := $(SIGNOFF_BUILD_frozen) eco eco-sources v11 v11-sources
+SIGNOFF_BUILD_v12     := $(SIGNOFF_BUILD_v11) v12 v12-sources
 SIGNOFF_LEVELS_frozen := l2p_slice l2p_top
 SIGNOFF_LEVELS_eco    := l2p_slice_eco l2p_top_eco
 SIGNOFF_LEVELS_v11    := l2p_slice_eco l2p_top_v11
+SIGNOFF_LEVELS_v12    := l2p_slice_v12 l2p_top_v12
 SIGNOFF_CHECKS_frozen := signoff-checks
 SIGNOFF_CHECKS_eco    := flat-timing-eco
 SIGNOFF_CHECKS_v11    := checks-v11
+SIGNOFF_CHECKS_v12    := checks-v12
 
-SIGNOFF_UNKNOWN := $(filter-out frozen eco v11,$(SIGNOFF_DESIGNS))
+SIGNOFF_UNKNOWN := $(filter-out frozen eco v11 v12,$(SIGNOFF_DESIGNS))
 SIGNOFF_RUN_LEVELS = $(filter $(foreach design,$(SIGNOFF_DESIGNS),$(SIGNOFF_LEVELS_$(design))),$(SIGNOFF_ORDER))
 
 .PHONY: signoff signoff-levels
 signoff:
 	@if [ -n "$(SIGNOFF_UNKNOWN)" ] || [ -z "$(strip $(SIGNOFF_DESIGNS))" ]; then \
-	  echo "signoff: SIGNOFF_DESIGNS must name frozen, eco or v11, not '$(SIGNOFF_DESIGNS)'"; exit 1; fi
+	  echo "signoff: SIGNOFF_DESIGNS must name frozen, eco, v11 or v12, not '$(SIGNOFF_DESIGNS)'"; exit 1; fi
 	$(MAKE) $(foreach design,$(SIGNOFF_DESIGNS),$(SIGNOFF_BUILD_$(design)))
 	status=0; \
 	$(MAKE) signoff-levels || status=1; \

@@ -29,3 +29,19 @@ $(1).done: $(1).key
 	patch -d $(dir $(1)) -p1 --no-backup-if-mismatch < $(3)
 	touch $$@
 endef
+
+# ----------------------------------------------------------------------------
+# Bench file lists
+# ----------------------------------------------------------------------------
+
+# $(1) output folder, $(2) RTL folder, $(3) bench folder
+#
+# The bench's own file list, with its rtl/ and tb/ paths moved to the copies
+define BENCH_FILE_LIST
+	mkdir -p $(1)
+	sed -e 's#^rtl/#$(2)/#' -e 's#^-y rtl#-y $(2)#' \
+	    -e 's#^tb/#$(3)/#' -e 's#^+incdir+tb#+incdir+$(3)#' \
+	    $(3)/l2p_tb.f > $(1)/files.f
+	grep -q "^$(2)/l2p_pkg.sv" $(1)/files.f
+	grep -q "^$(3)/l2p_tb.sv" $(1)/files.f
+endef

@@ -17,18 +17,6 @@ SEEDS_TESTS := rebalance drain reset_core workload miss reset_reg update flush l
 # Sweep of one design
 # ----------------------------------------------------------------------------
 
-# $(1) output folder, $(2) RTL folder, $(3) bench folder
-#
-# The bench's own file list, with its rtl/ and tb/ paths moved to the copies
-define SEEDS_FILE_LIST
-	mkdir -p $(1)
-	sed -e 's#^rtl/#$(2)/#' -e 's#^-y rtl#-y $(2)#' \
-	    -e 's#^tb/#$(3)/#' -e 's#^+incdir+tb#+incdir+$(3)#' \
-	    $(3)/l2p_tb.f > $(1)/files.f
-	grep -q "^$(2)/l2p_pkg.sv" $(1)/files.f
-	grep -q "^$(3)/l2p_tb.sv" $(1)/files.f
-endef
-
 # $(1) name, $(2) RTL copy, $(3) bench copy, $(4) tests, $(5) seeds (N, A-B
 # or a comma list), $(6) file of expected misses (TEST,SEED a line) or
 # nothing
@@ -38,7 +26,7 @@ endef
 define SEEDS_SWEEP
 .PHONY: seeds-$(1)
 seeds-$(1): $(2).done $(3).done
-	$(call SEEDS_FILE_LIST,$(SEEDS_OUT)/$(1),$(2),$(3))
+	$(call BENCH_FILE_LIST,$(SEEDS_OUT)/$(1),$(2),$(3))
 	$(SEEDS_NICE) $(SEED_SWEEP) --top l2p_tb --files $(SEEDS_OUT)/$(1)/files.f --tests "$(4)" --seeds $(5) \
 	  --jobs $(SEEDS_JOBS) --timeout $(SEEDS_TIMEOUT) --out $(SEEDS_OUT)/$(1) $(if $(strip $(6)),--expected $(6))
 endef
@@ -67,7 +55,7 @@ SEEDS_BAD := $(SEEDS_OUT)/bad
 
 .PHONY: seeds-bad
 seeds-bad: $(V11_SOURCE)/rtl.done $(V11_SOURCE)/tb.done
-	$(call SEEDS_FILE_LIST,$(SEEDS_BAD),$(V11_SOURCE)/rtl,$(V11_SOURCE)/tb)
+	$(call BENCH_FILE_LIST,$(SEEDS_BAD),$(V11_SOURCE)/rtl,$(V11_SOURCE)/tb)
 	printf 'ecc,2\n' > $(SEEDS_BAD)/expected.csv
 	@echo "seeds-bad: ecc at seeds 1 and 2, with a miss expected at seed 2"
 	@if $(SEEDS_NICE) $(SEED_SWEEP) --top l2p_tb --files $(SEEDS_BAD)/files.f --tests ecc --seeds 1-2 \
@@ -82,5 +70,14 @@ seeds-bad: $(V11_SOURCE)/rtl.done $(V11_SOURCE)/tb.done
 # ----------------------------------------------------------------------------
 
 # The 1.1 RTL with the 1.2 bench, whose drain case 3 of rebalance waits for
-# map-out to drain before it holds fab_mo
-$(eval $(call SEEDS_SWEEP,v11-bench-v12,$(V11_SOURCE)/rtl,$(V12_SOURCE)/tb,$(SEEDS_TESTS),1-32,))
+# map-out to drain before it holds fab_mo. The run full is left out, since
+# the 1.2 bench expects release 1.2's room for UPDATEs there.
+$(eval $(call SEEDS_SWEEP,v11-bench-v12,$(V11_SOURCE)/rtl,$(V12_SOURCE)/tb,$(filter-out full,$(SEEDS_TESTS)),1-32,))
+
+# The 1.2 RTL and bench, with the run fill_bound of release 1.2, at seeds 1
+# to 32, and at four seeds in CI
+SEEDS_TESTS_v12    := $(SEEDS_TESTS) fill_bound
+SEEDS_EXPECTED_v12 ?=
+
+$(eval $(call SEEDS_SWEEP,v12,$(V12_SOURCE)/rtl,$(V12_SOURCE)/tb,$(SEEDS_TESTS_v12),1-32,$(SEEDS_EXPECTED_v12)))
+$(eval $(call SEEDS_SWEEP,v12-ci,$(V12_SOURCE)/rtl,$(V12_SOURCE)/tb,$(SEEDS_TESTS_v12),1-4,$(SEEDS_EXPECTED_v12)))
