@@ -452,3 +452,149 @@ bench of release 1.1 (Holt-L2P verification, Section 10).
        once the requests of earlier lookups had left (Section 14.2).
      - message model of release 1.1, and ``+test=drain``, an UPDATE held in
        the slice's update queue at the ``POINTER`` write
+
+7 Review of release 1.2
+=======================
+
+Release 1.2 (Holt-L2P specification, Section 15) was reviewed before its
+RTL in the same way. A reviewer who had no part in the change worked
+concrete cases through the change text, with the requirements, the
+specification and the interface beside it, and reported faults 37 to 41.
+Each was then checked against the specification and the interface. All
+five hold against the first change text, which had no wait for a
+replaying slot, no flush wait, a bound counted from the FETCH, and no
+statement of the superseded flag or the node layout. Faults 37, 39, 40
+and 41 are fixed in the specification. Fault 38 is fixed only in part,
+and what remains is listed as a limit of the bound (Section 15.3). The
+severity is given as found after that check.
+
+The review also worked cases that came out right, and the specification
+now states each of them: a buffered UPDATE followed by a spilled one of
+the same entry, a spilled UPDATE followed by a write-through during the
+fetch, a flush before a spilled replay at a controller that keeps its
+updates, eviction after idle, a core reset, a register port reset, the
+fence of release 1.1, a replaying slot with no node free, and ``fab_mo``
+held with no UPDATE waiting for a fill.
+
+Faults 42 and 43 were found when the 1.2 RTL was first built and run,
+against the specification as fixed after the review. Both change figures
+and statements of the specification, not its rules. Fault 44 was found by
+the message model of release 1.2 (Holt-L2P specification, Section 15.5).
+It holds in releases 1.0 and 1.1 as well, with a late buffered UPDATE in
+place of a spilled one, and release 1.2 fixes it in the slice.
+
+Design review fault 28, which no earlier release fixes, is fixed in
+release 1.2 within the bound of Section 15.3.
+
+Table 7 gives each fault. Its covering cases belong to the run
+``+test=fill_bound`` of the bench of release 1.2 and to the message model
+of release 1.2 (Holt-L2P verification, Section 11).
+
+.. list-table:: Table 7 Faults found in the review of release 1.2
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - A pending slot with spilled UPDATEs finds no node free, so an
+       UPDATE of entry 5 is written through and kills the entry. The
+       refetch completes and the slot replays. A later UPDATE of entry 5
+       was then written through as well, since the entry stayed killed. It
+       never reached the cache, a lookup held after it returned the older
+       entry, and the controller retired it, so a later write-back carried
+       the older entry over it.
+     - high
+     - No UPDATE is written through once the slot has written its last
+       fill row. An UPDATE of a killed entry of a replaying slot waits at
+       the head of the update queue until the slot is idle (Section 15.1,
+       Table 22).
+     - ``+test=fill_bound``, the case that uses up the hold list
+   * - 38
+     - One excursion beyond the bound kills an entry. Round trips return to
+       normal, and the entry is updated once in each. Each UPDATE of it is
+       written through and drops the refetch again, and the slot is never
+       idle, so the mask is never cleared and the segment never completes.
+       The kill was also set for entries with no spilled UPDATE.
+     - medium
+     - In part. A node that records its kill would need a generation count
+       for each entry of each slot (256 flops), which the size of the
+       change does not allow. The specification states the fallback to
+       release 1.1's behaviour after a drop at a full list as a limit of
+       the bound (Section 15.3), and the README lists it.
+     - none; listed as a limit
+   * - 39
+     - UPDATE U0 takes the last buffer entry and U1 of another entry is
+       spilled. The fill merges U0 and writes U1's row as received. A
+       flush that reaches the way before U1 replays writes back the
+       received entry, which is older than an UPDATE held before its row
+       was written, against the rule of Section 12.1.
+     - high
+     - A flush step that reaches a valid, dirty way whose slot still owes
+       an UPDATE spilled during the fetch waits until it has replayed
+       (Section 15.2).
+     - ``+test=fill_bound``, the flush case
+   * - 40
+     - The bound was counted from the FETCH, but UPDATEs are held from the
+       miss, so a dirty victim's write-back that delays the FETCH breaks a
+       bound given for the round trip alone. The 32 nodes kept back are
+       shared with the late and spilled UPDATEs of replaying slots, the
+       slot that missed always holds its own lookup, and the replay cost
+       was left open.
+     - medium
+     - The bound counts from the miss to the last fill row, for every
+       UPDATE held in the slice, gives 127 and not 128 nodes with no other
+       lookup held, and gives a replayed UPDATE's cost of at least four
+       cycles (Section 15.3).
+     - ``+test=fill_bound``, the rate-A and rate-B cases
+   * - 41
+     - The superseded flag of Table 15 is set when a newer UPDATE of the
+       entry is held. Read so, a spilled UPDATE marks an older buffered one
+       superseded, and the lane keeps the received entry. The change text
+       also gave no layout of a spilled node, which needs 36 bits against
+       27 spare bits of the word.
+     - low
+     - A spill sets no superseded or merged flag, and the specification
+       gives the node layout over the lookup fields (Section 15.1).
+     - ``+test=fill_bound``, buffered and spilled UPDATEs of one entry
+   * - 42
+     - The specification said that a list fed at the sustained rate keeps
+       its length and that no map-in beat waits on a spilled UPDATE. A
+       replayed UPDATE holds the update row register for four cycles and
+       replays are granted first, so while 99 early spills replayed in 409
+       cycles the slice took 6 new UPDATEs, ``fab_mi`` stalled for 381
+       cycles and lookups for the other three slices waited 383 cycles at
+       the hash stage.
+     - medium
+     - None in the logic: a stall, not a deadlock, since replays need no
+       fill. The specification gives the stall and its size (Section
+       15.3, Table 23), and the README lists it.
+     - ``+test=fill_bound``, the rate-B case (the stall is printed)
+   * - 43
+     - A flush that waits for a slot's early spilled UPDATEs waits for the
+       held lookups ahead of them too, whose requests need ``fab_rq``. With
+       ``fab_rq_ready`` held, a flush waited 372 cycles.
+     - low
+     - None in the logic. Table 23 states that ``flushing`` then stays 1
+       while ``fab_rq_ready`` is held.
+     - ``+test=fill_bound``, the flush case
+   * - 44
+     - A fill merges UPDATE 1 and the slot starts to replay. UPDATE 2 of
+       the same entry arrives and is held late. The firmware writes
+       ``POINTER``, the slice rewrites the segment's owner and busy clears.
+       A flush writes the segment back with UPDATE 1's entry to the new
+       owner, which keeps it in place of the moved copy, and the move drops
+       the old owner's kept UPDATE 2, whose replay has not yet run.
+       UPDATE 2 is lost. Releases 1.0 and 1.1 have the fault with a late
+       buffered UPDATE.
+     - high
+     - The owner rewrite of a way waits until its slot is idle, so busy
+       clears only after every held UPDATE of the segment has replayed
+       (Section 15.2). The released 1.0 and 1.1 designs keep the fault,
+       and the README lists it.
+     - message model of release 1.2, whose variant without the wait fails;
+       no bench case yet
+

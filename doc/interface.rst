@@ -600,3 +600,57 @@ a flush                                up to ten beats of the slice held in    t
 Core reset during an advance or a      Busy and ``flushing`` clear, and the    The same.
 flush                                  beats in the block are lost.
 =====================================  ======================================  ======================================
+
+9 Release 1.2
+=============
+
+The 1.2 design is the 1.1 design with its slices changed (Holt-L2P
+specification, Section 15). Its ports, beat formats, registers and
+credits are those of release 1.1, and so are the rules that the fabric
+and the controllers must follow (Section 4.4).
+
+An UPDATE of a pending segment that finds no room in the slice's
+eight-entry held-UPDATE buffer is held in the slice's hold list instead of
+being written through, and it is applied after the fill in arrival order.
+The block writes such an UPDATE through, and drops and refetches the fill,
+only once the slice holds UPDATEs and lookups in all of its 128 hold list
+nodes. Lookups leave 32 of those nodes to UPDATEs, so a slice holds at most
+96 lookups for pending segments at once, and ``host_lk_ready`` can fall
+earlier than in release 1.1 when more are waiting.
+
+The controller rule of Section 4.4 covers the held UPDATE: its sender keeps
+it until a write-back of its segment carries it. After a ``POINTER`` write,
+``STATUS.busy`` also waits until every UPDATE that the slice holds for a
+cached segment of the moving bucket has been applied, since the owner of
+that segment is rewritten only then. A flush that reaches the
+segment before such an UPDATE held during the fetch has been applied waits
+for it, so ``FLUSH`` and ``flushing`` can stay 1 for that time longer.
+
+Table 13 gives the outcomes that differ from the 1.1 design. Outcomes that
+Tables 8, 11 and 12 give and this table does not name are the same.
+
+=====================================  ======================================  ======================================
+Case                                   1.1 design                              1.2 design
+=====================================  ======================================  ======================================
+UPDATE of a pending segment with the   Written through, older held UPDATEs of  Held and applied after the fill in
+held-UPDATE buffer full                its entry cancelled, the fill dropped   arrival order, as a late UPDATE is.
+                                       and refetched, with no limit.           No WRITE_THROUGH and no refetch.
+UPDATE of a pending segment with all   As above.                               As in the 1.1 design. Later UPDATEs of
+128 hold list nodes in use                                                     that entry are written through while
+                                                                               the fill is outstanding, until the
+                                                                               segment's held requests have all
+                                                                               been applied.
+Segment updated in every fetch         Its fill can be dropped in every round  Its fill is written in its first round
+round trip while its fill is           trip, and its held lookups wait as      trip while the slice holds 32 or fewer
+outstanding                            long.                                   UPDATEs, and its held lookups then
+                                                                               wait for the replays ahead of them.
+Flush after a fill whose UPDATEs      The UPDATEs beyond the buffer were      Waits until the UPDATEs held beyond
+overflowed the buffer                  written through, and the refetched      the buffer during the fetch have been
+                                       fill carries them.                      applied, then writes them back.
+Lookups of pending segments in a       Up to 127 are held.                     Up to 96 are held, and the others wait
+slice                                                                          at ingress.
+``POINTER`` write while UPDATEs of a   The owner is rewritten before a late    Busy stays 1 until those UPDATEs have
+segment of the moving bucket are       UPDATE's replay, and a flush before     been applied and the owner has been
+held                                   the move can write the segment back     rewritten after them, so a flush
+                                       without it, which the move then loses.  before the move carries them.
+=====================================  ======================================  ======================================

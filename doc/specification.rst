@@ -1383,3 +1383,405 @@ The model leaves out the following:
   message as in Section 13.1,
 * a third UPDATE, so findings of Section 13.4 that need one rest on the
   model of Section 13.1.
+
+15 Release 1.2
+==============
+
+Release 1.2 bounds the drops of a fill under UPDATE traffic (Holt-L2P
+design review, fault 28). In releases 1.0 and 1.1 an UPDATE of a pending
+segment that finds the eight-entry held-UPDATE buffer full is written
+through and drops the fill, so a segment that is updated in every fetch
+round trip never completes its fill while the buffer stays full. In
+release 1.2 such an UPDATE is kept in its hold list node instead, and it
+replays after the fill. The hold list has 128 nodes against the buffer's
+eight, so a fill is dropped only once the slice's whole hold list is in
+use.
+
+The 1.2 design is the 1.1 design with its four slices changed and its top
+as released. No UPDATE waits for a fill in release 1.2, as in the earlier
+releases, so the top's map-in buffer needs no change and no map-in beat
+has to pass a waiting UPDATE (Section 15.4). The slice's pins, their order,
+its port budgets, its credits and the fill latency of 3 cycles are those of
+release 1.1.
+
+15.1 Held UPDATEs
+-----------------
+
+A slot is pending from its miss to the write of its last fill row, and
+replaying from then until its list is empty and no replay is in flight.
+An UPDATE of a segment that has an open slot is held, written through or
+made to wait, decided in its resolve cycle. Table 22 gives the four
+outcomes in the order in which they are tried.
+
+.. list-table:: Table 22 Outcomes of an UPDATE of a segment with an open slot
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Outcome
+     - Condition
+     - Action
+   * - Buffered
+     - A buffer entry and a node are free, and the slot has no spilled
+       UPDATE.
+     - As in release 1.1. The UPDATE is merged into its fill row when it
+       is held in time (Section 12.1), and is late otherwise.
+   * - Spilled
+     - No buffer entry is free or the slot has a spilled UPDATE, a node is
+       free, and the UPDATE's entry is not killed in the slot.
+     - The entry index and the codeword are stored in the node. The
+       UPDATE is never merged, and replays after the fill in list order,
+       as a late UPDATE does. The slot's spilled flag is set.
+   * - Written through
+     - The slot is pending, and no node is free or the entry is killed.
+     - As in release 1.1: the UPDATE is written through, older buffered
+       UPDATEs of the entry are cancelled and the fill is dropped. If the
+       slot's spilled flag is set, the entry is also killed.
+   * - Wait
+     - The slot is replaying, and no node is free or the entry is killed.
+     - The UPDATE stays at the head of the update queue and is tried
+       again, as in release 1.1.
+
+Only the node is needed to spill an UPDATE. The node room rule is that of
+a buffered UPDATE, which leaves a node for a lookup issued behind it. A
+spilled node holds the entry index in the lookup's entry field and the
+32-bit codeword in the other 29 lookup bits and the 3-bit buffer index.
+Two of the word's spare bits mark the node as spilled and as early, which
+means spilled while its slot was pending. A spilled UPDATE takes no buffer
+entry and sets no superseded or merged flag of any buffer entry. Its
+codeword is encoded at map-in, as that of a buffered UPDATE is. Its replay
+reads the row of its way and writes the row with its lane replaced, which
+marks the way dirty.
+
+While a slot's spilled flag is set, no UPDATE of the slot is buffered.
+Every buffered UPDATE of the slot is then older than every spilled one,
+and a merged entry is never newer than a spilled UPDATE of the same entry.
+The flag and the slot's kill mask are cleared when the slot becomes idle,
+and by a core reset.
+
+An UPDATE that is written through while its slot has spilled UPDATEs kills
+its entry in the slot's 16-bit kill mask. A spilled UPDATE of a killed
+entry replays as dead: it takes its read slot and writes nothing, and the
+dirty bit stays as it is. The refetch carries the written-through value,
+since the WRITE_THROUGH leaves ahead of the refetch's FETCH to the same
+owner. A killed entry is not spilled again until the slot is idle, because
+a later spilled node of that entry would replay as dead too. An UPDATE of a
+killed entry is therefore written through while the slot is pending and
+waits while it replays. No UPDATE is written through once its slot has
+written its last fill row.
+
+Lookups keep 32 nodes for UPDATEs. A new lookup is issued only while the
+free nodes cover the lookups ahead of it in the pipeline, itself and 32
+more (one in release 1.1). A slice therefore holds at most 96 lookups at
+once, against 127 in release 1.1.
+
+15.2 Flush and owner rewrite
+----------------------------
+
+A flush step that reaches a valid, dirty way whose slot still owes an
+early spilled UPDATE waits until every such UPDATE of the slot has been
+resolved by its replay, and then writes back as before. A write-back
+therefore never carries an entry older than an UPDATE held, buffered or
+spilled, before that entry's fill row was written, which is the rule of
+Section 12.1. Eviction already waits for the slot to be idle. UPDATEs held
+after the last row is written are late, as in release 1.1, and a flush
+that writes back before their replay leaves the way dirty again.
+
+The owner rewrite of a way (Section 14.1, step 3) waits until the way's
+slot is idle, so it follows the replay of every UPDATE that the slice holds
+for the segment. A late UPDATE, buffered or spilled, whose replay is still
+to come when the rewrite runs would otherwise be missing from a flush that
+writes the segment back to the new owner before the move, and the move
+drops the old owner's kept copy of it (Section 13.4). Releases 1.0 and
+1.1 have this fault with a late buffered UPDATE. It was found by the
+message model of release 1.2 (Section 15.5). The wait ends, because the
+old owner has stopped sending UPDATEs of the bucket before the ``POINTER``
+write, the fence of release 1.1 has seen every one of them taken, and new
+lookups of the bucket wait for ``HANDOVER``, so no request joins the list
+while it replays.
+
+15.3 Bounds
+-----------
+
+The slice holds at least 32 UPDATEs at once, buffered and spilled, over all
+its slots and whatever lookups it holds. With no held lookup but the one
+that missed, it holds 127. A fill is dropped only when an UPDATE of its
+segment arrives while the slot is pending and every node is in use, or for
+an UPDATE of an entry that such a drop killed.
+
+An UPDATE of a pending segment is held from the miss to the write of the
+last fill row, which includes a victim's write-back and the fetch round
+trip. With UPDATEs at the sustained rate of one every four cycles, all
+aimed at one pending segment and no other UPDATE held in the slice, no
+fill is dropped while that time is at most 128 cycles (32 UPDATEs),
+whatever the lookups, or at most 508 cycles (127) with no other held
+lookup. The fill is then written in its first fetch round trip.
+
+A held lookup of that segment waits for that time and then for the
+replays of the entries ahead of it in its list. Lists of several slots
+replay in turn. A replayed UPDATE holds the update row register for four
+cycles (Section 2.2), and replays are granted ahead of new UPDATEs, so
+while spilled UPDATEs replay back to back the slice takes no new UPDATE.
+Its update queue then fills, the next UPDATE for it waits for its credit
+in the top's map-in buffer, and the map-in buffer stops every beat behind
+it and holds lookups at the hash stage, as Section 2.2 describes, for up
+to about four cycles for each spilled UPDATE, about 500 cycles for a list
+of 127. This is a stall, not a deadlock, since replays need no fill, and
+it arises only when one list holds many spilled UPDATEs. The waits
+measured by the bench are given in the Holt-L2P verification, Section 11.
+
+Beyond these figures the bound does not hold. A slot that is pending for
+more than 128 cycles while 96 lookups are held, or for more than 508 cycles
+at the sustained rate (while ``fab_mo`` is held for long with the FETCH not
+yet sent, for example), can again have its fill dropped, and each drop
+needs a map-out credit for its WRITE_THROUGH. After such a drop the killed
+entry behaves as in release 1.1 until the slot is idle, so a killed entry
+that is updated in every fetch round trip keeps the fill from completing.
+
+15.4 Cases
+----------
+
+Table 23 gives the outcome of the change where it meets other requests.
+
+.. list-table:: Table 23 Outcomes of release 1.2 where held UPDATEs meet other requests
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome in release 1.2
+   * - Two UPDATEs of one entry
+     - The later one wins. A buffered UPDATE older than a spilled one is
+       merged into the fill, and the spilled one replays later. A held
+       lookup returns the newest of the UPDATEs ahead of it in its list, or
+       a newer merged one, as in Section 12.2.
+   * - ``POINTER`` write and the fence of release 1.1
+     - A spilled UPDATE leaves the slice's update queue when it is spilled,
+       so its credit returns and the fence counts it as taken. Its replay
+       changes data only, never the owner. The owner rewrite of the way
+       waits until the slot is idle (Section 15.2), so busy clears only
+       after every held UPDATE of the segment has replayed, and a flush
+       between busy and the move carries them all. Busy can therefore stay
+       1 for the replays of the list, at most about four cycles for each
+       held UPDATE.
+   * - Flush
+     - As Section 15.2. ``flushing`` stays 1 while a flush step waits,
+       until the slot's early spilled UPDATEs have replayed. Those replay
+       in list order behind held lookups, whose requests need ``fab_rq``,
+       so the wait also lasts while ``fab_rq_ready`` is held at 0.
+   * - Core reset
+     - Spilled flags, kill masks and the flush's wait are cleared with the
+       slots, lists and buffer. Spilled UPDATEs are lost, as held ones are,
+       and the controllers apply their kept updates on SYNC.
+   * - Register port reset
+     - No effect.
+   * - FILL traffic to other slices
+     - FILL beats never wait for a spilled UPDATE to be held. While a long
+       list of spilled UPDATEs replays, the slice takes no new UPDATE, and
+       an UPDATE for it that waits for its credit in the top's map-in
+       buffer stops the FILL beats behind it for every slice until the
+       replays end (Section 15.3).
+   * - ``fab_mo`` held
+     - A spill needs no map-out credit. A write-through at a full list
+       needs one, and the slice takes no UPDATE while three write-throughs
+       wait, as in release 1.1, so UPDATEs then wait in the top and the
+       map-in channel stops until ``fab_mo`` is released. ``fab_mo_ready``
+       never waits on ``fab_mi``, so this is no deadlock.
+   * - UPDATE waiting for a fill
+     - Never. A pending slot writes an UPDATE through when it cannot hold
+       it, and a replaying slot frees nodes without a fill.
+
+15.5 Model of release 1.2
+-------------------------
+
+The message model of Section 14.6 checks release 1.2 with
+``eco/v1.2/model.patch`` applied to the 1.1 copy of the models (``make
+model-v12``). The pipeline model is not changed. The slot's hold list has
+three nodes, the held-UPDATE buffer one entry, and lookups keep one node
+back for UPDATEs, in place of the 128 nodes, eight entries and 32 nodes of
+the design. The buffer and the nodes are shared with the slice's other miss
+slots. The model sees these only when it decides an UPDATE, as holding
+either nothing or one buffered UPDATE, which takes a node and the buffer
+entry. A segment is one entry, so the kill mask is one bit.
+
+A fill merges the live buffered UPDATEs and makes the way valid, and the
+list then replays one node at a time. A flush, an owner rewrite, a lookup
+or an UPDATE can therefore meet the way between two replays. The 1.1 model
+replayed the whole list in the step of the fill and could not show this. A
+cancelled or merged buffered UPDATE keeps its node and its buffer entry
+until its replay, which writes nothing.
+
+Five constants select the rules. ``SPILL`` set to false gives the decision
+of release 1.1, which writes an UPDATE through whenever the buffer is full.
+``SPILLED_NO_BUFFER``, ``KILL``, ``FLUSH_WAIT`` and ``REWRITE_AFTER_REPLAY``
+are the rules of Sections 15.1 and 15.2, the last the wait of the owner
+rewrite for an idle slot.
+
+The model adds three checks to those of Sections 13.1 and 14.6:
+
+* a fill is dropped only while every node is in use, the other slots'
+  UPDATE included, or for an UPDATE of a killed entry,
+* no write-back carries an entry older than an UPDATE that was held,
+  buffered or spilled, before the fill row was written,
+* when an UPDATE is merged, replayed or applied to a cached segment, every
+  later UPDATE of the entry that the slice has taken is still held live
+  behind it, so the later one wins.
+
+The last check does not compare with the cached entry, because a fill can
+carry an entry that a controller applied on SYNC while the UPDATE still
+waited in the block.
+
+The model sends two UPDATEs in all, as the 1.1 model does. With one buffer
+entry the second overflows the buffer while the fetch is outstanding, and
+the other slots' UPDATE can fill it before the first. After a kill no
+UPDATE is left to reach the killed entry again, so a second run sends three
+UPDATEs. It fits in time only without the core reset.
+
+Without the wait of the owner rewrite the model fails. The slot of
+segment 0 merges UPDATE 1 into its fill and starts to replay. UPDATE 2 of
+the same entry arrives while the dead node of UPDATE 1 still holds the
+buffer entry, so it is spilled late. The firmware stops the old owner and
+writes ``POINTER``, the advance rewrites the owner and busy clears. A flush
+then writes the segment back with PPA 1 to the new owner, which keeps it in
+place of the moved copy, and the move drops the old owner's kept UPDATE 2,
+whose replay has not yet run. A late buffered
+UPDATE gives the same trace under the rules of release 1.1, so releases 1.0
+and 1.1 have the fault as well. The premise of Section 13.4, that such a
+write-back holds every update of the segment that the block took, does not
+hold for an UPDATE whose replay is still to come. If the new owner instead
+keeps the old owner's updates as its own and the written-back segment in its
+map, as the Holt-L2P interface, Section 2.2, reads, a lookup returns PPA 1
+after a core reset. The new owner answered its SYNC before the move and
+never applies the moved updates to that segment.
+
+With the wait the owner rewrite follows the list's replays, so a flush
+after the rewrite carries every UPDATE of the old owner. Release 1.2 then
+passes, and so does the decision of release 1.1 with the wait added and
+only the drop bound removed. A new owner that applies the moved updates
+that a write-back does not retire would be another fix. It was not
+modelled.
+
+Table 24 gives the runs of the message model's part of the run script on
+the 1.2 copy. They ran beside a sign-off run, at a load average of 16 to 20
+on the 15 cores. The release 1.2 run spent 76 s in the search on four
+threads and the rest in the liveness check on one thread, and two other
+runs took 309 s and 347 s. The whole script, with both models and their
+builds, took 13 min 47 s.
+
+.. list-table:: Table 24 Runs of the message model of release 1.2
+   :header-rows: 1
+   :widths: 34 8 12 8 38
+
+   * - Model
+     - Threads
+     - States
+     - Time
+     - Result
+   * - release 1.2
+     - 4
+     - 12,423,248
+     - 327 s
+     - no error
+   * - release 1.2, three UPDATEs and no core reset
+     - 4
+     - 4,402,271
+     - 120 s
+     - no error
+   * - release 1.1 (``SPILL`` and ``REWRITE_AFTER_REPLAY`` false)
+     - 1
+     - 218,979
+     - 3 s
+     - fails, as required: a fill is dropped while a node is free
+   * - spilled slot buffers UPDATEs (``SPILLED_NO_BUFFER`` false)
+     - 1
+     - 685,113
+     - 9 s
+     - fails, as required: an older UPDATE is written over a later one
+   * - no kill (``KILL`` false)
+     - 1
+     - 1,664,393
+     - 26 s
+     - fails, as required: an older UPDATE is written over a later one
+   * - no flush wait (``FLUSH_WAIT`` false)
+     - 1
+     - 685,044
+     - 9 s
+     - fails, as required: a write-back carries an entry older than an
+       UPDATE held before its fill row was written
+   * - no rewrite wait (``REWRITE_AFTER_REPLAY`` false)
+     - 1
+     - 2,680,014
+     - 46 s
+     - fails: a moved update is newer than a write-back taken before the
+       move
+   * - release 1.2 without the fence (``UPDATE_FENCE`` false)
+     - 1
+     - 469,057
+     - 7 s
+     - fails, as required: a WRITE_THROUGH reaches a controller that no
+       longer holds the bucket
+   * - release 1.0 top (``TOP_DRAIN`` and ``UPDATE_FENCE`` false)
+     - 1
+     - 459,947
+     - 7 s
+     - fails, as required: a WRITE_THROUGH reaches a controller that no
+       longer holds the bucket
+   * - cancel older held UPDATEs off
+     - 1
+     - 1,456,542
+     - 23 s
+     - fails, as required: an older UPDATE is written over a later one
+   * - new owner takes early write-backs off
+     - 1
+     - 1,462,328
+     - 23 s
+     - fails, as required: a write-back reaches a controller that does not
+       hold the bucket
+
+Without the cancel, the refetch merges UPDATE 1 over the written-through
+UPDATE 2. The new check catches this in the merge, before the lookup check
+of Table 21 does.
+
+Table 25 gives the runs made by hand on four threads, with the model text
+edited as the first column says. Four threads explore in no fixed order, so
+the states of a failing run vary from run to run.
+
+.. list-table:: Table 25 Runs by hand of the message model of release 1.2
+   :header-rows: 1
+   :widths: 50 12 8 30
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - release 1.1 decision and no rewrite wait, drop bound removed
+     - 592,993
+     - 2 s
+     - a moved update is newer than a write-back taken before the move
+   * - no rewrite wait, move as in the interface
+     - 3,444,060
+     - 17 s
+     - a lookup returns a value older than an UPDATE taken before it
+   * - release 1.1 decision and no rewrite wait, drop bound removed, move
+       as in the interface
+     - 7,342,968
+     - 39 s
+     - a lookup returns a value older than an UPDATE taken before it
+   * - release 1.1 decision with the rewrite wait, drop bound removed
+     - 13,356,476
+     - 410 s
+     - no error
+
+The model leaves out the following:
+
+* the entries of a segment, so neither a kill of one entry while spilled
+  UPDATEs of other entries replay nor the rule that a spilled slot buffers
+  no UPDATE of another entry is covered,
+* the other slots' lookups, spilled UPDATEs and lists, and the turn of
+  replays between slots, and the lookups' keep-back does not see the other
+  slots' UPDATE,
+* the sizes and timing of Section 15.3 (the 32 and 96 nodes, the windows of
+  128 and 508 cycles, the four cycles of a replayed UPDATE and the stall of
+  the map-in buffer), the resolve cycle, the node room rule for a lookup
+  issued behind an UPDATE and the node layout of Section 15.1,
+* a check that the slice holds 32 UPDATEs whatever its lookups, since the
+  model keeps one node back and checks only the drop bound,
+* a third UPDATE together with the core reset.

@@ -1039,3 +1039,417 @@ stream. That is the same fault, which case 13 now reaches every time.
 * Which write-backs of the moving bucket were decided after the rewrite is
   not seen. The destination rule of Section 1.3 accepts either owner until
   busy reads 0 and only the new one after.
+
+11 Bench of release 1.2
+=======================
+
+Release 1.2 (Holt-L2P specification, Section 15, and Holt-L2P interface,
+Section 9) keeps an UPDATE of a pending segment that finds the held-UPDATE
+buffer full in the slice's hold list, where release 1.1 writes it through
+and drops the fill. Its bench is ``eco/v1.2/bench.patch``, which is applied
+to a copy of the 1.1 bench (Section 10) in ``patched/v1.2/tb``. The patch
+keeps the fix of drain case 3, adds the run ``+test=fill_bound`` and gives
+three cases of the 1.1 bench the outcomes of release 1.2 (Section 11.3).
+The other runs and their checks are those of the 1.1 bench.
+
+The patch adds records to the models that no earlier run reads. The
+reference model keeps each answered lookup with its acceptance and answer
+cycles. The fabric keeps the cycle of every FETCH and of the last FILL beat
+of each fill, the rows of every write-back, and each cycle in which a
+map-in beat waited for ``fab_mi_ready``.
+
+11.1 Checks
+-----------
+
+Every case of the run misses on a segment of slice 0 and then sends more
+than eight UPDATEs of pending segments of that slice before the first FILL
+beat, so the buffer is full and at least one UPDATE is held beyond it.
+Table 19 lists the checks that the run adds to those of Table 2.
+
+===========================  ==========================================================================
+Item                         Check
+===========================  ==========================================================================
+FETCH                        one FETCH for each miss, since a second one shows a dropped fill
+WRITE_THROUGH                none for an UPDATE of a pending segment while the slice has room, and
+                             none for the UPDATEs of case 9 sent once their segment's fill is in
+completion                   the first held lookup of the segment leaves within 24 cycles of the last
+                             FILL beat of its FETCH
+held lookup, wait            a lookup accepted before that beat leaves within 24 cycles of it, plus 8
+                             cycles for each UPDATE of the case sent up to 16 cycles after the lookup
+                             and 4 for each lookup of the case accepted before it
+held lookup, value           the newest UPDATE of its entry sent 16 or more cycles before the lookup,
+                             or a newer one sent less than 16 cycles after it or before the FILL beat
+                             of the entry's row
+later lookups                every entry of the segment returns its newest value once the UPDATEs stop
+write-back                   no entry older than an UPDATE sent 60 or more cycles before the FILL beat
+                             of its row, or than an UPDATE written through before the last FETCH
+flush after the case         writes back exactly the newest values, once for each segment that has an
+                             UPDATE applied in the slice
+busy                         clears within the drain bound of Section 10.2, counted with step 1 of busy
+                             complete by the bound of the held lookups accepted before the write
+room                         with 96 lookups held, at least 32 UPDATEs of pending segments are taken
+                             before the first WRITE_THROUGH
+timing of each case          the buffer full and an UPDATE beyond it at the FLUSH write, the
+                             ``POINTER`` write and the core reset, the rate cases over ten round
+                             trips, and the flush of case 7 writing the segment back while its
+                             lookups are still held
+===========================  ==========================================================================
+
+The allowances come from a trial on the 1.1 RTL with late UPDATEs and no
+overflow. The first held request left 12 cycles after the last FILL beat,
+and each replayed UPDATE with a lookup behind it took 3 to 4 cycles. The
+run allows twice that, and the specification gives at least 4 cycles for a
+replayed UPDATE. The value rule is that of Holt-L2P interface, Section 7,
+with arrival at the slice placed by the 16 cycles of Table 8. Lookups are
+placed at least 24 cycles from every UPDATE of their entry, so the rule
+names one value or the newer merged ones. A lookup within 16 cycles of a
+cycle in which ``fab_mi`` waited can be held at the hash stage behind an
+UPDATE, and is judged by Table 2 alone.
+
+11.2 Cases of fill_bound
+------------------------
+
+Table 20 lists the cases of ``fill_bound``. All are in slice 0. The fetch
+round trip is the time from the FETCH to the last FILL beat.
+
+====  ==============================================================  =============================
+Case  Stimulus                                                        Check
+====  ==============================================================  =============================
+1     Rate A. Fill latency 120 cycles (round trip 124). Eight         Table 19. A lookup between
+      UPDATEs fill the buffer, two of them of entry 2, and a ninth    the buffered and the kept
+      of entry 2 follows at 72 cycles. Then one UPDATE every 110      UPDATEs of entry 2 returns
+      cycles for ten round trips, a lookup every 16 cycles.           the newer buffered one.
+2     Rate B. As case 1 with one UPDATE every four cycles from the    Table 19
+      FETCH, 318 in all, over ten round trips.
+3     Rate B with a fill latency of 480 cycles and no held lookup     Table 19
+      but the miss, 119 UPDATEs before the fill.
+4     Two pending segments, FETCHes 33 cycles apart, one UPDATE       Table 19 for each segment
+      every four cycles in turn over ten round trips, a lookup of
+      each every 32 cycles.
+5     Core reset with eleven UPDATEs taken and the fill of a          No WRITE_THROUGH before the
+      300-cycle latency still owed. Then the restore, lookups of      reset. After it every entry
+      every entry, two new UPDATEs and a flush.                       and the write-back hold the
+                                                                      newest values.
+6     ``FLUSH`` written 80 cycles after the FETCH (latency 300),      The dirty segment is written
+      with one dirty segment of the slice, as case 1 with three       back once, ``flushing``
+      round trips.                                                    clears within its bound.
+7     Rate B for three round trips, ``FLUSH`` written at the end of   The write-back carries every
+      the first. The segment is in set 1, near the start of the       UPDATE held before its row.
+      scan, so the scan reaches it while the UPDATEs held beyond
+      the buffer replay.
+8     ``POINTER`` write past bucket 0 (slice 0, set 0, one dirty      Busy clears within its
+      cached segment) 80 cycles after the FETCH (latency 300), as     bound. The firmware then
+      case 6 otherwise.                                               moves the bucket.
+9     Five pending segments (latency 500), 101 lookups of entries 0   Room as in Table 19. No
+      to 11, then 44 UPDATEs of entries 12 to 15, ten more once the   WRITE_THROUGH for the last
+      refetches are out, and one UPDATE of entry 12 of each           five UPDATEs, and every entry
+      segment once its fill is in and its list replays.               reads its newest value.
+====  ==============================================================  =============================
+
+Case 1 covers the buffered and kept UPDATEs of one entry (Holt-L2P design
+review, fault 41), cases 1 to 4 the bound counted to the last fill row
+(fault 40), case 7 the flush before a kept UPDATE has replayed (fault 39)
+and case 9 an UPDATE of a killed entry after the fill (fault 37).
+
+11.3 Cases changed for release 1.2
+----------------------------------
+
+Three cases of the 1.1 bench expect the overflow of release 1.1. The patch
+gives them the outcomes of release 1.2 and keeps every other check of
+their runs. Each still checks that its timing was reached and fails
+otherwise. Table 21 gives the changes.
+
+=============  ===============  ==============================  ==============================================
+Run            Case             Release 1.1 expectation         Release 1.2 stimulus and check
+=============  ===============  ==============================  ==============================================
+``eco_merge``  5, buffer full   The ninth held UPDATE is        Seven UPDATEs of a filler segment and one of
+                                written through, the older one  entry 5 fill the buffer, and a second UPDATE
+                                of its entry is cancelled, the  of entry 5 is kept beyond it. Once the
+                                refetch follows the             filler's fill and its replays have freed the
+                                WRITE_THROUGH, and an UPDATE    buffer, a third UPDATE of entry 5 follows,
+                                sent after the dropped row      which must be kept as well (Holt-L2P
+                                merges into the refetched row.  specification, Section 15.1), and an UPDATE
+                                                                of entry 6 after row 1 is late. One FETCH
+                                                                for each segment and no WRITE_THROUGH. Row 1
+                                                                reaches the data SRAM pins with the buffered
+                                                                UPDATE alone. Held lookups return the values
+                                                                in arrival order (the buffered UPDATE, the
+                                                                fill word of entry 6, the kept UPDATEs in
+                                                                turn, the late one). Every entry, and the
+                                                                flush's write-back of both segments, end
+                                                                with the newest values.
+``eco_merge``  6, repeated      Three overflows in three fetch  Four segments of latency 1,500 and the case's
+               overflow         round trips, then none,         segment (latency 500, its refetches 100) hold
+                                exactly four FETCHes, every     96 lookups, and five more wait. Eight UPDATEs
+                                lookup answered.                fill the buffer and 24 more are kept, one of
+                                                                them of entry 3, so every hold list node is
+                                                                in use. Then one UPDATE of entry 3 in each of
+                                                                three round trips, the first written through
+                                                                for want of a node, the others because it
+                                                                killed the entry. Exactly four FETCHes of the
+                                                                segment and one of each other, none of the 32
+                                                                written through, and all three of entry 3
+                                                                written through. Held and later lookups of
+                                                                entry 3 return the third, so the kept UPDATE
+                                                                of the killed entry replays as dead. Every
+                                                                entry and the flush end with the newest
+                                                                values.
+``full``       last hold entry  127 lookups of four missing     The same 127 lookups (latency 600). Exactly
+                                segments outstanding, and of    116 outstanding: 96 held in the slice, 16 in
+                                two UPDATEs that follow, the    its lookup queue, which the top's lookup
+                                first held and the second       credit covers, and 4 in the top. Both UPDATEs
+                                written through.                are held, and 30 more of pending segments
+                                                                fill the other nodes. The 33rd finds every
+                                                                node in use and is written through. Lookups
+                                                                after the fills return both held UPDATEs and
+                                                                the written-through one.
+=============  ===============  ==============================  ==============================================
+
+Case 6 reaches the repeated overflow of release 1.1 only with every node of
+the hold list in use, and so covers the drops that remain in release 1.2
+(Holt-L2P specification, Section 15.3). The room of 32 UPDATEs is also
+checked by case 9 of ``fill_bound``, as a lower bound, and exactly by
+``full``.
+
+11.4 Runs
+---------
+
+Sign-off takes at most twelve bench runs. As ``rebalance`` runs the drain
+cases after its own, ``eco_merge`` runs the nine cases of ``fill_bound``
+after its own eight, from a new power-up with fresh models, and prints its
+verdict once for both. ``fill_bound`` stays a run of its own, which CI runs
+on the 1.1 RTL, where it must fail. The sign-off runs are therefore
+``workload``, ``latency``, ``miss``, ``update``, ``reset_core``,
+``reset_reg``, ``rebalance``, ``flush``, ``ecc``, ``backpressure``,
+``full`` and ``eco_merge``.
+
+The watchdog gives ``eco_merge`` 125,000 ns, as it gives ``rebalance``,
+and every other run 60,000 ns. At seed 1 ``eco_merge`` ends at cycle 42,909
+(39,000 ns), against 16,374 cycles for its cases before the change and
+26,814 for ``fill_bound`` alone. In Verilator, two runs at a time on the
+shared machine, the twelve sign-off runs took 48 s of wall time at seed 1,
+16.4 s of it in ``rebalance`` and 8.1 s in ``eco_merge``.
+
+11.5 Outcome
+------------
+
+Table 22 gives the outcome. The 1.1 RTL is ``patched/v1.1/rtl`` and the
+1.2 RTL is ``eco/v1.2/rtl.patch`` applied to it in ``patched/v1.2/rtl``,
+with the owner rewrite's wait of design review fault 44. Each run is
+``tools/simulate.sh`` on two threads with the 1.2 bench through a file
+list that carries the fill probe, as ``BENCH_FILE_LIST`` writes it.
+
+=====  =======================================  ===========================================================
+RTL    Runs                                     Outcome
+=====  =======================================  ===========================================================
+1.2    the 14 runs, seed 1                      ``BENCH PASS`` for each
+1.2    13 runs (all but ``eco_merge``),         104 of 104 ``BENCH PASS`` (``tools/seed_sweep.sh``, 4 jobs)
+       seeds 1-8
+1.2    ``eco_merge``, seeds 2-4                 ``BENCH PASS``, with the cycle count of seed 1
+1.2    the 14 runs, seed 1, Verilator           ``BENCH PASS`` for each, with the sign-off file list
+1.1    ``fill_bound``, seed 1                   36 checks fail, the same lines as before the change
+1.1    ``eco_merge``, seed 1                    75 checks fail, 39 in cases 5 and 6 and 36 in the
+                                                ``fill_bound`` cases, Table 24
+1.1    ``full``, seed 1                         32 checks fail, Table 24
+1.1    the other 11 runs, seed 1                ``BENCH PASS``
+=====  =======================================  ===========================================================
+
+Table 23 gives the failing lines of ``fill_bound`` on the 1.1 RTL at seed
+1, one of each kind.
+
+====  =============================================================================================
+Case  Line
+====  =============================================================================================
+1     ``11 FETCHes of segment 821c26128, its fill was dropped and fetched again at cycle 9638
+      (first FETCH at 9504, round trip 124 cycles)``
+1     ``12 UPDATEs of pending segment 821c26128 written through while the slice had room``
+1     ``fill of segment 821c26128 not complete within one fetch round trip, its first held lookup
+      left at cycle 10980, 1352 cycles after the last FILL beat of its first FETCH``
+1     ``85 of 85 held lookups of segment 821c26128 left after their bound, the worst ... 1492
+      cycles (12.03 round trips) after acceptance``
+5     ``3 UPDATEs of pending segment 9339b16f2 written through before the reset while the slice
+      had room``
+7     ``case not reached, 18 held lookups at the FLUSH write and 0 write-backs by the flush``,
+      since the segment is still pending when the scan passes it
+8     ``busy read 1 at a read raised at cycle 24789, 136 cycles after the bound of the held
+      lookups of segment d0539b36e and the drain``
+9     ``the UPDATE sent at cycle 26746 was written through after only 8 UPDATEs of pending
+      segments, at least 32 must be held``
+====  =============================================================================================
+
+Cases 2 to 4, 6 and 8 also fail with the FETCH, WRITE_THROUGH, completion
+and wait lines of case 1. On the 1.2 RTL every case reached its state, case
+7 wrote the segment back with four lookups still held, and case 9 held 32
+UPDATEs before its first WRITE_THROUGH and wrote 22 through.
+
+Table 24 gives the failing lines of the changed cases on the 1.1 RTL at
+seed 1, one of each kind. The run prints the first 40 failures.
+
+=============  ===============  ========================================================================
+Run            Case             Line
+=============  ===============  ========================================================================
+``eco_merge``  5                ``the UPDATE that found the buffer full was written through``
+``eco_merge``  5                ``slice 0 slot 1 row 0 not written to address 34 at the data SRAM pins
+                                3 cycles after its beat``, one for each row of the dropped fill
+``eco_merge``  5                ``lookup lba b13590eb15 tag 003a returned status 0 ppa 0e50004,
+                                expected status 0 ppa 0e50001``, and two more lookups returning a
+                                newer value
+``eco_merge``  5                ``case not reached, late UPDATE of entry 6 left 258 cycles ahead of its
+                                row``, the row of the refetch
+``eco_merge``  5                ``2 FETCHes of segment b13590eb1, expected 1`` and ``1 WRITE_THROUGHs
+                                while every UPDATE had room in the slice``
+``eco_merge``  6                ``2 FETCHes of segment dc769c18d, expected 1``, for the filler and each
+                                holder
+``eco_merge``  6                ``UPDATE 9 of 32, of segment 1f665f04a entry 8, written through with
+                                hold list nodes free``, for UPDATEs 9 to 32
+``full``       last hold entry  ``127 lookups outstanding before the UPDATEs, expected 116 (96 held, 16
+                                in the lookup queue, 4 in the top)``
+``full``       last hold entry  ``the second UPDATE was written through with hold list nodes free``,
+                                and ``UPDATE 3 of 32 was written through with hold list nodes free``
+                                for UPDATEs 3 to 32
+=============  ===============  ========================================================================
+
+On the 1.2 RTL case 5 kept its second UPDATE of entry 5, sent 32 cycles
+before the filler's first row and 180 cycles before its own row, and its
+third, sent 65 cycles after the filler's fill and 80 cycles before the row.
+Case 6 had 101 lookups outstanding before the 32 held UPDATEs and fetched
+its segment again 514, 114 and 114 cycles after each FETCH. ``full`` had
+116 lookups outstanding, held 32 UPDATEs and wrote the 33rd through.
+
+Table 25 gives the waits that ``fill_bound`` printed at seed 1. A held wait
+is that of a lookup accepted before the last FILL beat, from its acceptance
+to its request. In ``eco_merge`` the same cases printed held waits up to 4
+cycles longer and waits of any lookup up to 2 cycles longer.
+
+====  ===========  ========================  ======================  ============================
+Case  Round trip   Longest held wait, 1.1    Longest held wait,      Longest wait of any lookup,
+      (cycles)     (cycles, round trips)     1.2                     1.2 (cycles)
+====  ===========  ========================  ======================  ============================
+1     124          1,492 (12.03)             152 (1.23)              152
+2     124          1,496 (12.06)             150 (1.21)              1,256
+3     484          1,501 (3.10)              513 (1.06)              513
+4     125, 162     1,514 (12.11),            152 (1.22),             1,176, 1,191
+                   1,512 (12.19)             198 (1.22)
+6, 8  304          1,586 (5.22)              330 (1.09)              330
+7     124          555 (4.48)                151 (1.22)              356
+====  ===========  ========================  ======================  ============================
+
+On the 1.1 RTL the round trips of case 4 were 125 and 124 cycles. On the
+1.2 RTL the first segment's fill completed first, and while its list
+replayed the slice took UPDATEs slower than they came. ``fab_mi`` then
+stalled, and the second segment's first FILL beat, queued at its controller
+behind that segment's own UPDATEs, was taken 31 cycles late, with its rows 4
+cycles apart, so its round trip was 162 cycles. In a copy
+of the bench that keeps at most seven UPDATEs before each fill, so that the
+buffer never overflows, the 1.1 RTL passed every check of Table 19 at
+seeds 1 to 3, and its longest held waits were 150 to 157 cycles in cases 1,
+2 and 4 and 516 cycles in case 3.
+
+11.6 What the bench cannot judge
+--------------------------------
+
+* The allowances of Table 19 rest on the 1.1 RTL's replay cost. The 1.2
+  RTL passed within them, but the run does not measure its cost for each
+  replayed UPDATE.
+* Whether an UPDATE was buffered or kept beyond the buffer is not seen at
+  the ports. The write-back rule counts every UPDATE sent 60 cycles before
+  its row, which the flush wait of the Holt-L2P specification, Section
+  15.2, needs, and holds for both kinds. Case 5 of ``eco_merge`` places its
+  UPDATEs so that the buffer is known to be full, and judges the unmerged
+  kept UPDATEs at the data SRAM pins only where the fill probe is built,
+  which the sign-off file list leaves out. There the lookups and the
+  write-back judge them.
+* Case 7 places the flush by the scan order it expects, set 1 early. The
+  bench cannot see that the scan reached the set while a kept UPDATE still
+  waited to replay, only that the segment was written back with its
+  lookups held.
+* At the sustained rate aimed at one slice the slice takes UPDATEs no
+  faster than they arrive, so once the fill is in, its list does not drain
+  and the top holds lookups at the hash stage. Lookups of case 2 accepted
+  after the fill waited up to 1,256 cycles on the 1.2 RTL, and up to 1,122
+  on the 1.1 RTL in the copy without overflow. The run prints this wait and
+  bounds only the lookups held before the fill.
+* A dirty victim that delays the FETCH is not part of any case, so the
+  bound is counted from the FETCH and not from the miss.
+* The specification gives the 96 held lookups and the 16 of the lookup
+  queue, but not the four lookups that the top takes before
+  ``host_lk_ready`` falls. ``full`` expects four, the count that a copy of
+  the run with 40 more lookups measured on both RTLs (147 outstanding on
+  the 1.1 RTL, 127 + 16 + 4, and 116 on the 1.2 RTL). The 96 themselves
+  follow from the specification alone through the 32 UPDATEs held before
+  the write-through.
+* In case 6 of ``eco_merge`` every node is still in use in the second and
+  third round trips, so their write-throughs do not show the kill of entry
+  3 by themselves. The kill shows only in the data, where the kept UPDATE
+  of entry 3 must replay as dead.
+* No run reaches the owner rewrite's wait for an idle slot (Holt-L2P
+  specification, Section 15.2, design review fault 44): across ``drain``,
+  ``rebalance``, ``fill_bound``, ``reset_core``, ``update`` and ``flush`` at
+  seeds 1 to 4 the rewrite was never held. A directed probe outside the
+  bench, in a copy of it, took a late UPDATE across a ``POINTER`` write, a
+  flush and the move. On the 1.1 RTL, and on the 1.2 RTL before the wait,
+  the flush wrote the older entry to the new owner (with the list's head
+  held by a forced stall, and on the 1.2 RTL also with 100 late UPDATEs
+  queued ahead and no force); with the wait it wrote the newest. Without
+  the force the 1.1 RTL did not show the fault, since it holds at most
+  about eight UPDATEs. The probe is not part of the bench, so CI and
+  sign-off do not run it.
+
+11.7 Seeds
+----------
+
+Every randomized run draws its traffic from one generator seeded by
+``+seed``. ``eco_merge`` fixes its segments, values and fill latencies, so
+it runs the same at every seed and is left out. ``make seeds-v11``,
+``seeds-v11-bench-v12`` and ``seeds-v12`` run the others at seeds 1 to 32
+(``tools/seed_sweep.sh``), and CI runs ``seeds-v12-ci`` at seeds 1 to 4.
+A run passes only with the bench's ``BENCH PASS`` line, and a listed
+miss that passes fails the sweep too. Table 26 gives the outcome.
+
+.. list-table:: Table 26 Randomized runs at seeds 1 to 32
+   :header-rows: 1
+   :widths: 16 20 16 48
+
+   * - RTL
+     - Bench
+     - Runs
+     - Outcome
+   * - 1.1
+     - 1.1, as released
+     - 12 runs, 384
+     - 383 pass; ``rebalance`` fails at seed 5 in drain case 3 (``busy
+       under traffic: case not reached, 2 UPDATEs not taken``), listed in
+       ``tests/cases/seeds/v11_expected.csv``
+   * - 1.1
+     - 1.2
+     - 11 runs, 352
+     - 352 pass; ``full`` is left out, since the 1.2 bench expects release
+       1.2's room for UPDATEs there
+   * - 1.2
+     - 1.2
+     - 13 runs, 416
+     - 416 pass, ``fill_bound`` among them
+
+The miss at seed 5 is the bench's. Drain case 3 held ``fab_mo`` as soon as
+``fab_mi`` was empty, while beats of the 300 cycles of traffic before it
+still waited in the top's map-out queues. At seed 5 slice 2's queue held
+four of them at the hold, so the slice could absorb only 11 of its 12
+UPDATEs: eight beats in its queue in the top, three write-throughs waiting
+in the slice and its four update credits, less the four already queued.
+Its twelfth UPDATE then waited for credit at the head of the top's map-in
+buffer, with an UPDATE of slice 3 behind it, ``fab_mi_ready`` fell, and
+the two UPDATEs that the case counts stayed at their controller. That is
+the behaviour of Holt-L2P specification, Sections 2.2 and 14.3. The fence
+was idle until the ``POINTER`` write and cleared 2 cycles after the
+release. At seeds 1 to 4 the traffic happened to leave at most two beats
+in each lane. The 1.2 bench waits for map-out to go quiet before the hold
+and sends the other slices' 36 UPDATEs ahead of the eight of bucket 1, so
+that the output buffer holds other slices' beats when the eight queue.
+With that, the case's bound is the last owed beat plus four cycles at
+every seed, where the anchor of the 1.1 bench fell after the last owed
+beat and so bounded the case loosely (Table 17).
+
+Sign-off's own ``bench`` and ``coverage`` of the 1.2 RTL and bench pass
+(``make v12-test``): 16 of 16 bench items, the workload at 1.000 lookups
+and 0.250 updates a cycle with a hit latency of 9 cycles, and 99.7 % of
+lines and 98.7 % of branches.

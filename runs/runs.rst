@@ -47,6 +47,8 @@ E2     l2p_slice  ECO, routed         50,480     -24.7       -25.2        5.9   
 E3     l2p_slice  ECO, trimmed        50,480     0.0         0.0          5.9         n/r       0         7,796.3            ECO of the slice
 F3     l2p_top    ECO, trimmed        34,806     0.0         0.0          14.5        n/r       0         5,595.6            Functional ECO of the top
 F6     l2p_top    ECO, trimmed        34,807     0.0         0.0          14.5        n/r       0         5,595.0            Functional ECO of the top
+E4a    l2p_slice  ECO patch, failed   not run    not run     not run      not run     not run   not run   not run            Functional ECO of the slice E4
+E4b    l2p_slice  ECO patch, failed   not run    not run     not run      not run     not run   not run   not run            Functional ECO of the slice E4
 =====  =========  ==================  =========  ==========  ===========  ==========  ========  ========  =================  ========================================
 
 Cells count every placed standard cell but the taps. Cell area leaves out
