@@ -93,13 +93,6 @@ class Netlist:
         return None
 
 
-def instance_pins(text, instance):
-    found = re.search(rf"^[ \t]*\w+[ \t]+\\?{re.escape(instance)}\s*\((.*?)\);", text, re.M | re.S)
-    if not found:
-        sys.exit(f"redrive_nets: no instance {instance} in the module netlist")
-    return pin_nets(found.group(1))
-
-
 def escaped(net):
     """The net as the patch step reads it: escaped where Verilog needs it."""
     return net if re.fullmatch(r"[A-Za-z_]\w*", net) else "\\" + net
@@ -128,7 +121,6 @@ def main():
     sys.setrecursionlimit(100000)
 
     modules = open(arguments.modules).read()
-    old_modules = open(arguments.old_modules).read()
     flat = Netlist(arguments.flat)
     old_flat = Netlist(arguments.old_flat)
     functions = eco_match.read_functions(arguments.liberty)
@@ -190,9 +182,9 @@ def main():
         consumer, producer = words[0], words[1]
         consumer_instance, consumer_pin = consumer.rsplit("/", 1)
         producer_instance, producer_pin = producer.rsplit("/", 1)
-        new_pins = instance_pins(modules, consumer_instance)
-        old_pins = instance_pins(modules, producer_instance)
-        before_pins = instance_pins(old_modules, consumer_instance)
+        new_pins = eco_match.instance_pins(arguments.modules, consumer_instance)
+        old_pins = eco_match.instance_pins(arguments.modules, producer_instance)
+        before_pins = eco_match.instance_pins(arguments.old_modules, consumer_instance)
         new_bits = bits_of(new_pins, consumer_pin)
         old_bits = bits_of(old_pins, producer_pin)
         if not new_bits or len(new_bits) != len(old_bits):
