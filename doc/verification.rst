@@ -1453,3 +1453,46 @@ Sign-off's own ``bench`` and ``coverage`` of the 1.2 RTL and bench pass
 (``make v12-test``): 16 of 16 bench items, the workload at 1.000 lookups
 and 0.250 updates a cycle with a hit latency of 9 cycles, and 99.7 % of
 lines and 98.7 % of branches.
+
+11.8 Mutants of release 1.2
+---------------------------
+
+Sign-off's ``mutants`` check of the 1.2 top (``make v12-mutants``, the
+standard draw of 30 over all modules and 20 in control logic) passes with
+28 of 30 (93.3 %) and 17 of 20 (85.0 %) caught, against 26 and 14. Four of
+the five survivors lie in the units that release 1.2 changes, so the draw
+took them in. Table 27 lists them, with a reading of the RTL for why no
+run caught each, which no run or proof has checked. Each wants a better
+test, and none was written this release.
+
+.. list-table:: Table 27 Surviving mutants of the 1.2 draw
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - No.
+     - Mutant
+     - Reading of why no run caught it
+   * - 10
+     - ``l2p_slice_issue.sv:133``, the lookup room's constant 2 made 3
+     - The spill logic keeps 33 nodes back before the issue stage's own
+       compare of two, so the issue stage's compare decides nothing while
+       the spill logic's holds. The mutant may change no output at all;
+       no proof was run.
+   * - 12
+     - ``l2p_slice_spill.sv:234``, the replaying-state compare of a slot
+       inverted in the flush wait's owed count
+     - No run flushes a way whose slot owes an early spilled UPDATE while
+       another slot of the set changes state, so the wrong slot's state
+       is never read.
+   * - 94
+     - ``l2p_slice_spill.sv:152``, the pending-slot term of a node's early
+       flag inverted
+     - The early flag matters only to the flush wait. Case 7 of
+       ``fill_bound`` flushes while spilled UPDATEs replay, but its flush
+       reaches the way after they have all replayed at seed 1.
+   * - 106, 109
+     - ``l2p_slice_spill.sv:201``, the load of a slot's early spill count
+       inverted or held off
+     - As for mutant 94: no run has a flush step wait at a way while the
+       count is not zero, so a count that never rises or never falls is
+       not seen.

@@ -17,8 +17,9 @@ partition `l2p_slice`, placed four times, with 42 SRAMs in all.
 
 | Release | Tag | Designs | Release runs |
 |---|---|---|---|
-| 1.0 | `v1.0` at commit 46e25fc | frozen design (slice S14, top T11) and ECO design (slice E3, with T11 merged again) | `make signoff SIGNOFF_FLAGS=--release` at commit 3a110f3, all four levels SIGNOFF PASS |
-| 1.1 | `v1.1` at commit d460975 | the ECO slice E3 as released, with the top changed by a functional ECO on T11 (run F6, Holt-L2P specification, Section 14) | `signoff run --release`: ECO slice at commit 98dfac9, SIGNOFF PASS (30 checks); 1.1 top F6 at commit 23a64d2, SIGNOFF PASS (31 checks) |
+| 1.0 | `v1.0` at commit 46e25fc | frozen design (slice S14, top T11) and ECO design (slice E3, with T11 merged again) | `make signoff SIGNOFF_FLAGS=--release` at commit 3a110f3, all four levels SIGNOFF PASS; again in a clean clone of commit 6576ed3, all four SIGNOFF PASS, manifests in `runs/manifests/` |
+| 1.1 | `v1.1` at commit d460975 | the ECO slice E3 as released, with the top changed by a functional ECO on T11 (run F6, Holt-L2P specification, Section 14) | `signoff run --release`: ECO slice at commit 98dfac9, SIGNOFF PASS (30 checks); 1.1 top F6 at commit 23a64d2, SIGNOFF PASS (31 checks); again in the clean clone of commit 6576ed3, both SIGNOFF PASS, manifests in `runs/manifests/` |
+| 1.2 | none | not released: the RTL, bench and model of the change (Holt-L2P specification, Section 15) are in `eco/v1.2/`; the slice E4 and the 1.2 top are not built | none |
 
 <img src="doc/images/l2p_top_small.png" alt="Routed l2p_top" width="180">
 
@@ -65,9 +66,12 @@ only, so slacks through an SRAM are estimates.
 ## Status
 
 Release 1.0 is the frozen design and the ECO, both signed off at slice,
-top and flat. The RTL is frozen (Holt-L2P specification, Section 1), the
-flow places, routes and merges both levels to GDS from this checkout, and
-the ECO is a scripted stage on the routed slice.
+top and flat, and release 1.1 changes the top. The RTL is frozen (Holt-L2P
+specification, Section 1), the flow places, routes and merges both levels
+to GDS from this checkout, and the ECOs are scripted stages on the routed
+levels. Release 1.2, which bounds the drops of a fill (design review fault
+28), has its RTL, bench and model, and its layout is not done (Release 1.2
+below).
 
 ### Closed
 
@@ -160,17 +164,113 @@ Not done:
   designs); their release runs at commit 3a110f3 stand, and their layouts
   were built again from an empty build folder this release.
 
+### Release runs again, and release manifests
+
+Every level's GDS now builds to the same bytes from the same inputs: the
+merge writes the time into the GDS headers, and `scripts/gds_dates.py`
+sets those dates to zero after each merge, with no other byte changed.
+Two builds of every level from the same checkout, one in this build
+folder and one in a clean clone, gave the same GDS, DEF, netlists,
+parasitics, LEF and Liberty.
+
+* A clean clone of commit 6576ed3 (this release's checkout before its 1.2
+  changes), with no build folder and an environment of PATH and an empty
+  HOME, ran `make signoff SIGNOFF_FLAGS=--release` in 12,203 s. Every
+  level's release run is SIGNOFF PASS, `lock` among the checks: `l2p_slice`
+  (29 checks), `l2p_top` (30), `l2p_slice_eco` (30), `l2p_top_eco` (30)
+  and `l2p_top_v11` (31), with the setup and hold figures of Table 1. The
+  project's checks of all three designs passed (`signoff-checks`,
+  `flat-timing-eco`, `checks-v11`), and the 1.1 flat timing reports equal
+  those of its release. The run's exit status was 2 only because the
+  first release run's manifest could not be written: the clone had no
+  `runs/manifests/` folder. The writer now makes its folder (commit
+  b25f0f2), and that manifest was written with the same command from the
+  same report.
+* Each release run wrote its manifest (`scripts/release_manifest.py`):
+  the content hash of its routed DEF, final and synthesized or patched
+  netlists, the flow's extraction, the slice's LEF and three Liberty
+  views, the GDS, and the run's own extraction for each corner.
+  `runs/manifests/` holds the five. `make manifest-check` builds the
+  released designs from the checkout and fails on any file that differs.
+  On this checkout, whose build was rebuilt from synthesis after
+  `tools/tools.mk` changed and from the patch step after the patch
+  script changed, it passes on all five (67 files). It fails on a file
+  changed under a manifest (`make manifest-check-bad`, in CI), and it
+  failed on a changed input: in the clean clone, with
+  `scripts/gds_dates.py` changed to write other dates, the slice merged
+  again, and the check of its manifest found its two GDS files different
+  and its DEF, netlists, LEF and Liberty equal.
+
+### Release 1.2
+
+Release 1.2 keeps an UPDATE that finds the slice's eight-entry held-UPDATE
+buffer full in its hold list node, and replays it after the fill, so a
+fill is dropped only when all 128 nodes are in use (Holt-L2P
+specification, Section 15; Holt-L2P interface, Section 9; Holt-L2P design
+review, Section 7, faults 37 to 44). Its RTL, bench and model are patches
+in `eco/v1.2/` on the 1.1 copies. The top's RTL is unchanged, since no
+UPDATE waits for a fill and so no map-in beat has to pass one.
+
+Closed:
+
+* The `rebalance` miss at seed 5 was the bench's: drain case 3 held
+  `fab_mo` while beats of the traffic before it were still in the top's
+  map-out queues, so slice 2 could take 11 of its 12 UPDATEs and the
+  map-in path stopped, as the specification says it must. The 1.2 bench
+  waits for map-out to drain before the hold (doc/verification.rst,
+  Section 11). The 1.1 RTL passes 383 of 384 randomized runs at seeds 1
+  to 32 with the 1.1 bench (`make seeds-v11`, rebalance seed 5 listed)
+  and all 352 that the 1.2 bench can judge on it (`make
+  seeds-v11-bench-v12`); the 1.2 RTL passes 416 of 416 with its bench
+  (`make seeds-v12`, thirteen runs at seeds 1 to 32).
+* A reviewer who had no part in the change worked cases through it before
+  the RTL and reported five faults (37 to 41), all fixed in the
+  specification or listed. Faults 42 and 43 came from the first RTL, and
+  fault 44, a late UPDATE lost across a bucket move, from the message
+  model; it is in releases 1.0 and 1.1 too, and release 1.2 fixes it by
+  making the owner rewrite wait for an idle slot.
+* The bench's `fill_bound` run (nine cases) fails on the 1.1 RTL (`make
+  v12-fill-bound-v11`, which CI runs) and passes on the 1.2 RTL, with held
+  lookups answered within 1.06 to 1.23 fetch round trips where 1.1 took
+  up to 12 (doc/verification.rst, Section 11). Sign-off `bench` (16 of
+  16) and `coverage` (99.7 % of lines, 98.7 % of branches) pass on the
+  1.2 RTL (`make v12-test`), and `mutants` passes with 28 of 30 and 17 of
+  20 in control logic (`make v12-mutants`); four of the five survivors lie
+  in the changed units and are listed in doc/verification.rst, Section
+  11.8, still without a better test.
+* The message model of release 1.2 passes in 12,423,248 states (359 s),
+  and release 1.1, the variants without the spilled slot's bar on
+  buffering, without the kill, without the flush wait and without the
+  owner rewrite's wait each fail with their check's message (`make
+  model-v12`; Holt-L2P specification, Section 15.5).
+
+Not done:
+
+* The slice E4 is not built: the functional ECO's patch step finishes,
+  but its patched netlist is over the 2,000-cell limit (1,982 added and
+  437 removed before repair) and its equivalence check gave no answer
+  (runs/slice_eco_v12.rst). So release 1.2 has no layout, no sign-off run,
+  no flat timing and no manifest, and `make signoff` takes the three
+  released designs by default.
+* The directed probe of fault 44 is outside the bench, and no bench run
+  reaches the owner rewrite's wait.
+
 ### Open
 
-* A clean clone's `make signoff` of all three designs was not run with
-  this checkout; that of release 1.1 alone was (Release 1.1).
 * Mutants: three of the slice's draw survive (doc/verification.rst,
   Section 6). Two leave every port trace unchanged, and one changes only
   the cycle in which requests of different segments leave, which the
   specification does not fix. The ECO slice's draw is listed in Section 9.
 * A segment whose UPDATEs keep overflowing its hold buffer has its
   refetch dropped again each time, without limit (Holt-L2P design review,
-  fault 28, which the specification states). No release fixes it.
+  fault 28, which the specification states). No released design fixes it;
+  release 1.2's RTL bounds it within the figures of the specification,
+  Section 15.3, and beyond them a drop at a full hold list can repeat
+  (fault 38), and a long list of replays stalls the map-in channel (fault
+  42).
+* In the released 1.0 and 1.1 designs a late UPDATE whose replay is still
+  to come when a bucket's owner is rewritten can be lost at the move
+  (Holt-L2P design review, fault 44). Release 1.2's RTL fixes it.
 * In the 1.0 designs as released, a WRITE_THROUGH of a moving bucket that
   already waits in the top's map-out queue does not hold `STATUS.busy`,
   and a flush ends while up to ten map-out beats of each slice can still
@@ -189,7 +289,7 @@ The run table and the records of the runs that decided something are in
 | `make test` | sign-off checks `lock`, `design`, `bench` and `coverage` of the RTL, then `mutants` once the bench passes; this is the test command, and CI runs it first |
 | `make ci` | what `.ci/run` runs, side by side: the test, the ECO bench, the flow at full size through routing at both levels, `--early` sign-off of each placed level, and the project's own checks |
 | `make gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top` | both levels to GDS and their hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/LEVEL/views/` |
-| `make signoff` | both levels, the ECO and the 1.1 top from the checkout to GDS, the whole sign-off run of each, then the project's own checks; `SIGNOFF_FLAGS=--release` makes them release runs, and `SIGNOFF_DESIGNS` names the designs to take (`frozen`, `eco`, `v11`; all three by default) |
+| `make signoff` | both levels, the ECO and the 1.1 top from the checkout to GDS, the whole sign-off run of each, then the project's own checks; `SIGNOFF_FLAGS=--release` makes them release runs, and `SIGNOFF_DESIGNS` names the designs to take (`frozen`, `eco`, `v11`, and `v12`, whose layout does not build yet; the first three by default); a release run also writes its manifest to `runs/manifests/` |
 | `make model` | the two Murphi models of the protocol and the slice pipeline (outside CI; needs the Debian package `rumur`) |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make eco` | the ECO on the routed slice, to GDS and views, in `build/l2p_slice_eco` (`make eco-top` merges the top with it) |
@@ -203,6 +303,13 @@ The run table and the records of the runs that decided something are in
 | `make v11-drain-eco` | the drain cases of the 1.1 bench on the ECO design's RTL, which must fail |
 | `make model-v11` | the models with the message model of release 1.1 (outside CI) |
 | `make checks-v11` | flat timing, equivalence, scan shift and the four-state reset check of the 1.1 design |
+| `make v12` | release 1.2: the slice E4 as a functional ECO on the routed ECO slice, and the 1.1 top merged again with it, to GDS and views, in `build/l2p_slice_v12` and `build/l2p_top_v12` |
+| `make v12-test`, `make v12-mutants` | sign-off `bench` and `coverage`, and `mutants`, of the 1.2 RTL and bench, patched into copies in `patched/v1.2` |
+| `make v12-fill-bound-v11` | the run `fill_bound` of the 1.2 bench on the 1.1 RTL, which must fail |
+| `make model-v12` | the models with the message model of release 1.2 (outside CI; needs `rumur`) |
+| `make checks-v12` | flat timing, equivalence of both levels, scan shift and the four-state reset check of the 1.2 design |
+| `make seeds-v11`, `seeds-v11-bench-v12`, `seeds-v12`, `seeds-v12-ci` | the randomized bench runs at seeds 1 to 32 (1 to 4 for CI), each failure counted unless `tests/cases/seeds/` lists it |
+| `make manifest-check` | rebuilds the released designs (`MANIFEST_DESIGNS`) and fails on any file that differs from its release manifest in `runs/manifests/` |
 
 Stages are keyed by the content of their inputs, so a second call redoes
 only what changed. `build/` may be a link to a cache folder. The ECO's
@@ -217,38 +324,40 @@ takes both levels at full size from synthesis through detailed routing and
 extraction, the slice before the top, and the top is not merged to GDS
 because nothing in CI reads it. The test (sign-off `lock`, `design`,
 `bench` and `coverage`, then `mutants`), the ECO bench with
-`eco-merge-frozen`, the bench, mutants and drain run of release 1.1 and
-the `--early` sign-off of each placed level run beside the flow at a lower
+`eco-merge-frozen`, the bench, mutants and drain run of release 1.1, the
+bench, mutants, `fill_bound` on the 1.1 RTL and four seeds of release 1.2,
+and the `--early` sign-off of each placed level run beside the flow at a lower
 priority. The floorplan check, the route check
 and the project's own checks follow on the placed and routed data. Each
 step writes `build/ci/STEP.log`, and the run's log ends with the start and
 end of every step.
 
-The run of commit 332ab8c from an empty build folder of a fresh clone, on
-the 15-core machine with an empty HOME, passed in 1,082 s, at the lowest
-priority while a clean clone's `make signoff` ran beside it. Table 2 gives
-its steps, in seconds from the start of the run. The mutants of the 1.1
-design set its length. Earlier runs of commit a4e90f0 and 61e2995 passed
-in 1,053 s and 1,254 s, and one of commit 9868e61, before the 1.1 steps,
-in 493 s.
+The run of commit e3a8120 from an empty build folder of a fresh clone, on
+the 15-core machine with an empty HOME, passed in 1,595 s, at the lowest
+priority beside a run of the 1.2 mutants and the 1.2 message model. Table 2
+gives its steps, in seconds from the start of the run. The mutants of the
+1.2 design set its length. Earlier runs of commit 332ab8c, a4e90f0 and
+61e2995 passed in 1,082 s, 1,053 s and 1,254 s, before the 1.2 steps.
 
 | Step | Start | End | What it runs |
 |---|---|---|---|
-| `sources` | 0 | 1 | the patched copies of the ECO and of release 1.1 |
-| `slice-place` | 0 | 79 | synthesis, floorplan and placement of the slice |
+| `sources` | 0 | 1 | the patched copies of the ECO and of releases 1.1 and 1.2 |
+| `slice-place` | 0 | 78 | synthesis, floorplan and placement of the slice |
 | `top-synth` | 0 | 4 | synthesis of the top |
-| `test` | 0 | 441 | `make test`, with the mutants of the frozen top |
-| `eco` | 1 | 180 | `make eco-test eco-merge-frozen` |
-| `v11` | 1 | 651 | `make v11-test v11-drain-eco` |
-| `v11-mutants` | 1 | 1,082 | `make v11-mutants` |
-| `slice-route` | 79 | 258 | clock tree, routing, extraction, GDS and views of the slice |
-| `slice-early` | 79 | 419 | `--early` sign-off of the placed slice |
-| `top-place` | 258 | 326 | floorplan and placement of the top |
-| `floorplan` | 326 | 330 | floorplan check and its bad case |
-| `top-route` | 326 | 506 | clock tree, routing and extraction of the top |
-| `top-early` | 326 | 491 | `--early` sign-off of the placed top |
-| `route-check` | 506 | 507 | route check of both levels |
-| `checks` | 506 | 566 | the project's own checks and their bad cases |
+| `test` | 0 | 737 | `make test`, with the mutants of the frozen top |
+| `eco` | 1 | 268 | `make eco-test eco-merge-frozen` |
+| `v11` | 1 | 954 | `make v11-test v11-drain-eco` |
+| `v11-mutants` | 1 | 1,175 | `make v11-mutants` |
+| `v12` | 1 | 1,132 | `make v12-test v12-fill-bound-v11 seeds-v12-ci` |
+| `v12-mutants` | 1 | 1,595 | `make v12-mutants` |
+| `slice-route` | 78 | 225 | clock tree, routing, extraction, GDS and views of the slice |
+| `slice-early` | 78 | 660 | `--early` sign-off of the placed slice |
+| `top-place` | 225 | 271 | floorplan and placement of the top |
+| `floorplan` | 271 | 273 | floorplan check and its bad case |
+| `top-route` | 271 | 433 | clock tree, routing and extraction of the top |
+| `top-early` | 271 | 633 | `--early` sign-off of the placed top |
+| `route-check` | 433 | 435 | route check of both levels |
+| `checks` | 433 | 518 | the project's own checks and their bad cases, `manifest-check-bad` among them |
 
 ## Tools
 
