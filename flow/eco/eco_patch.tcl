@@ -350,16 +350,53 @@ proc copy_gate { name pin } {
 # Redriven module pins
 # ----------------------------------------------------------------------------
 
-# A module pin that the change drives anew keeps its module's logic: every
-# frozen load of the net that carries the pin's old signal, or of the first
-# nets behind the pin that the layout holds, moves to the new signal. Scan
+# A module pin that the change drives anew keeps its module's logic: the
+# frozen loads of the net that carries the pin's old signal, or of the first
+# nets behind the pin that the layout holds, move to the new signal. Scan
 # inputs stay, since the chains are kept. This comes before any other new
 # logic is made, so that only frozen loads move, and new logic that reads
 # the old signal finds it on the old net with its old driver.
 set ::new_registers_made {}
 set redriven 0
 set ::redrive_dropped {}
+
+# Whether the logic behind a cell, up to a depth, holds a net that a net
+# of the ECO netlist was proved to equal: such a net keeps its signal
+# through the change, so the cell must keep reading the old one.
+proc reaches_proved { inst depth } {
+  set cells [list $inst]
+  set seen {}
+  for { set level 0 } { $level < $depth && [llength $cells] > 0 } { incr level } {
+    set next {}
+    foreach cell $cells {
+      if { ![is_logic_cell [$cell getMaster]] } {
+        continue
+      }
+      foreach output [$cell getITerms] {
+        if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+          continue
+        }
+        set net [$output getNet]
+        if { [info exists ::proved_frozen([$net getName])] } {
+          return 1
+        }
+        foreach load [$net getITerms] {
+          if { [$load isInputSignal] && ![dict exists $seen [[$load getInst] getName]] } {
+            dict set seen [[$load getInst] getName] 1
+            lappend next [$load getInst]
+          }
+        }
+      }
+    }
+    set cells $next
+  }
+  return 0
+}
+
 if { [info exists ::env(ECO_REDRIVE)] && $::env(ECO_REDRIVE) != "" } {
+  foreach {matched_eco matched_frozen} [array get ::match] {
+    set ::proved_frozen([lindex $matched_frozen 0]) 1
+  }
   set file [open $::env(ECO_REDRIVE)]
   foreach line [split [read $file] "\n"] {
     set fields [regexp -all -inline {\S+} $line]
@@ -373,11 +410,24 @@ if { [info exists ::env(ECO_REDRIVE)] && $::env(ECO_REDRIVE) != "" } {
       utl::error FLW 965 "routed net $frozen_name of $pin_name is not in the database"
     }
     set frozen [root_net $frozen]
+    # The loads at the ends of the net's buffer tree move, each with its
+    # own polarity, so that a buffer in the tree that new logic reads for
+    # the old signal keeps it. A load whose logic reaches, within eight
+    # cells, a net that a net of the ECO netlist was proved to equal keeps
+    # the old signal: the routed slice shares such logic between the
+    # module that the pin feeds and others.
     set loads {}
-    foreach iterm [$frozen getITerms] {
-      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] != "SI" } {
-        lappend loads $iterm
+    set kept 0
+    foreach load [tree_loads $frozen] {
+      lassign $load iterm inversions
+      if { [string match *dbBTerm* $iterm] || [[$iterm getMTerm] getName] == "SI" } {
+        continue
       }
+      if { [reaches_proved [$iterm getInst] 8] } {
+        incr kept
+        continue
+      }
+      lappend loads $load
     }
     if { [catch { database_net $new_net } target] } {
       utl::error FLW 968 "new signal $new_net of $pin_name could not be made: $target"
@@ -388,12 +438,13 @@ if { [info exists ::env(ECO_REDRIVE)] && $::env(ECO_REDRIVE) != "" } {
     if { [signal_class $target] == [signal_class $frozen] } {
       continue
     }
-    foreach iterm $loads {
+    foreach load $loads {
+      lassign $load iterm inversions
       $iterm disconnect
-      $iterm connect [load_net $target]
+      $iterm connect [load_net [expr { $inversions ? [inverse_of $target] : $target }]]
     }
     lappend ::redrive_dropped [$frozen getName]
-    utl::info FLW 966 "$pin_name: [llength $loads] loads of [$frozen getName] moved to [$target getName]"
+    utl::info FLW 966 "$pin_name: [llength $loads] loads of [$frozen getName]'s tree moved to [$target getName], $kept kept"
     incr redriven
   }
   close $file
@@ -773,7 +824,15 @@ proc mean_of_pins { inst spot fanout_limit } {
 
 # A correction cell starts at the D pin that it drives, since the frozen
 # next-state logic that it takes in is already placed beside the flop.
-set new_insts [lmap name $::new_cells { $block findInst $name }]
+# New cells that the sweep took out again (an inverter whose loads all
+# moved on, say) have no place to get.
+set new_insts {}
+foreach name $::new_cells {
+  set inst [$block findInst $name]
+  if { $inst != "NULL" } {
+    lappend new_insts $inst
+  }
+}
 set spot {}
 dict for {name pin} $::beside_pin {
   dict set spot [$block findInst $name] [pin_centre $pin]

@@ -103,6 +103,17 @@ def bits_of(pins, pin):
                   key=lambda key: int(re.sub(r"\D", "", key) or 0))
 
 
+def shared_values(designs):
+    """Leaf values that all the designs share: three sets of random values,
+    with half, one in eight and seven in eight of the bits set, side by side
+    in one word, so that a signal that seldom changes (a free count above
+    one, say) still parts from the nets that it does not equal."""
+    part = eco_match.PATTERNS
+    sets = [eco_match.biased_values(eco_match.leaf_keys(designs), part, bias) for bias in (0, 1, -1)]
+    values = {key: sets[0][key] | sets[1][key] << part | sets[2][key] << 2 * part for key in sets[0]}
+    return 3 * part, values
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--pins", required=True)
@@ -126,10 +137,9 @@ def main():
     functions = eco_match.read_functions(arguments.liberty)
     new_design = eco_match.Design(arguments.flat, functions, eco_match.masters_of_kind)
     old_design = eco_match.Design(arguments.old_flat, functions, eco_match.masters_of_kind)
-    width = eco_match.PATTERNS
-    mask = (1 << width) - 1
-    values = {"const:0": 0, "const:1": mask}
     routed_design = eco_match.Design(arguments.routed, functions, eco_match.masters_of_kind)
+    width, values = shared_values([new_design, old_design, routed_design])
+    mask = (1 << width) - 1
     new_signature = eco_match.simulate(new_design, values, width)
     old_signature = eco_match.simulate(old_design, values, width)
     routed_signature = eco_match.simulate(routed_design, values, width)
@@ -140,7 +150,19 @@ def main():
     by_signature = {}
     for net, signature in new_signature.items():
         if new_design.driver.get(net, ("leaf",))[0] == "gate":
-            by_signature.setdefault(signature, net)
+            by_signature.setdefault(signature, []).append(net)
+
+    def carrier_of(signature, consumer_instance, name):
+        """The 1.2 net with the signature or its complement, and whether it
+        is the complement. A rarely changing signal (a free count above one,
+        say) shares its values with many nets, so the net of the same name
+        comes first, then a net inside the consumer, where the followed net
+        lies."""
+        found = [(net, 0) for net in by_signature.get(signature, [])]
+        found += [(net, 1) for net in by_signature.get(signature ^ mask, [])]
+        same = [pair for pair in found if pair[0] == name]
+        inside = [pair for pair in found if pair[0].startswith(consumer_instance + ".")]
+        return (same or inside or found or [(None, 0)])[0], len(found)
 
     def substituted(net, pin_net, pin_signature):
         """The old net's signature with pin_net taking pin_signature."""
@@ -164,6 +186,11 @@ def main():
             stack.pop()
         return memo[net]
 
+    def is_repeater(net):
+        kind, data = routed_design.driver.get(net, ("leaf", None))
+        return kind == "gate" and eco_match.cell_family(data[0]) in ("BUF", "INV")
+
+    more = {}
     routed = {}
     for line in open(arguments.old_match):
         words = line.split()
@@ -236,15 +263,26 @@ def main():
                     if out not in routed and out in old_signature:
                         # A net of the routed slice with the same simulated
                         # values, where no proof was found
+                        # values, where no proof was found. Repeaters of one
+                        # are left out; where the routed slice computes the
+                        # signal more than once, every copy's loads move.
                         signature = old_signature[out]
-                        for candidate in routed_by_signature.get(min(signature, signature ^ mask), [])[:1]:
-                            routed[out] = (candidate, str(int(routed_signature[candidate] != signature)))
+                        copies = [(candidate, str(int(routed_signature[candidate] != signature)))
+                                  for candidate in routed_by_signature.get(min(signature, signature ^ mask), [])
+                                  if not is_repeater(candidate)]
+                        if copies:
+                            routed[out] = copies[0]
+                            more[out] = copies[1:]
                             simulated.add(out)
+                        if len(copies) > 1:
+                            print(f"redrive_nets: {label} at {out}: {len(copies)} routed nets compute its values, "
+                                  f"{' '.join(copy for copy, _ in copies)}")
                     if out in routed:
                         signature = substituted(out, before, pin_signature)
-                        carrier, flip = by_signature.get(signature), 0
-                        if carrier is None:
-                            carrier, flip = by_signature.get(signature ^ mask), 1
+                        (carrier, flip), choices = carrier_of(signature, consumer_instance, out)
+                        if choices > 1:
+                            print(f"redrive_nets: {label} at {out}: {choices} nets of the 1.2 netlist "
+                                  f"share its values, {carrier} taken")
                     if carrier is not None:
                         frozen, inverted = routed[out]
                         previous = pairs.get(out)
@@ -253,7 +291,10 @@ def main():
                             continue
                         how = "simulated" if out in simulated else "proved"
                         pairs[out] = (carrier, frozen, str(int(inverted) ^ flip), f"{label} at {out}, routed net {how}")
-                        found += 1
+                        for copy, copy_inverted in more.get(out, []):
+                            pairs[f"{out} {copy}"] = (carrier, copy, str(int(copy_inverted) ^ flip),
+                                                      f"{label} at {out}, routed copy {how}")
+                        found += 1 + len(more.get(out, []))
                     else:
                         queue.append(out)
         print(f"redrive_nets: {consumer} from {producer}: {found} routed nets redriven")

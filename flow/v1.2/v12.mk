@@ -123,7 +123,8 @@ $(V12_SLICE_BUILD)/old_match.txt: $(V12_SLICE_BUILD)/old_reference/reference.v $
 	mv $@.part $@
 
 $(V12_SLICE_BUILD)/redrive.key: $(V12_SLICE_BUILD)/reference.key $(V12_SLICE_BUILD)/old_reference.key FORCE
-	@$(CONTENT_KEY) $@ $(V12_SLICE_BUILD)/reference.key $(V12_SLICE_BUILD)/old_reference.key $(V12_REDRIVE) flow/v1.2/redrive_nets.py
+	@$(CONTENT_KEY) $@ $(V12_SLICE_BUILD)/reference.key $(V12_SLICE_BUILD)/old_reference.key $(V12_REDRIVE) \
+	  flow/v1.2/redrive_nets.py flow/v1.2/lane_mux.py
 
 $(V12_SLICE_BUILD)/redrive.txt: $(V12_SLICE_BUILD)/redrive.key $(V12_SLICE_BUILD)/reference/reference.v $(V12_SLICE_BUILD)/old_match.txt
 	python3 flow/v1.2/redrive_nets.py --pins $(V12_REDRIVE) --new u_spill \
@@ -132,6 +133,20 @@ $(V12_SLICE_BUILD)/redrive.txt: $(V12_SLICE_BUILD)/redrive.key $(V12_SLICE_BUILD
 	  --old-flat $(V12_SLICE_BUILD)/old_reference/reference.v --old-match $(V12_SLICE_BUILD)/old_match.txt \
 	  --routed $(ECO_BUILD)/routed.v --liberty $(ECO_MATCH_LIBS) --endpoints $(V12_SLICE_BUILD)/reached.txt --out $@.part
 	cat $(V12_SLICE_ENDPOINTS) $(V12_SLICE_BUILD)/reached.txt > $(V12_SLICE_BUILD)/endpoints.txt
+	mv $@.part $@
+
+# The codeword lanes' new value is the spill logic's 2:1 multiplexer in
+# front of the buffer's read: the ECO netlist gains one in front of each
+# routed lane, so the patch does not rebuild the read.
+V12_LANES := $(V12_SLICE_BUILD)/lanes
+
+$(V12_LANES)/redrive.txt: $(V12_SLICE_BUILD)/redrive.txt $(V12_SLICE_BUILD)/match.txt
+	mkdir -p $(V12_LANES)
+	python3 flow/v1.2/lane_mux.py --flat $(V12_SLICE_BUILD)/reference/reference.v \
+	  --modules $(V12_SLICE_BUILD)/reference/reference_modules.v --match $(V12_SLICE_BUILD)/match.txt \
+	  --redrive $(V12_SLICE_BUILD)/redrive.txt --pin u_resolve/held_codeword --new u_spill \
+	  --liberty $(ECO_MATCH_LIBS) --out-netlist $(V12_LANES)/reference.v \
+	  --out-match $(V12_LANES)/match.txt --out-redrive $@.part
 	mv $@.part $@
 
 # ----------------------------------------------------------------------------
@@ -150,16 +165,18 @@ $(V12_SLICE_BUILD)/match.txt: $(V12_SLICE_BUILD)/match.key $(V12_SLICE_BUILD)/re
 # leaves are then split where they outgrow the tree's largest leaf.
 $(V12_SLICE_BUILD)/patch.key: $(V12_SLICE_BUILD)/match.key $(V12_SLICE_BUILD)/redrive.key FORCE
 	@$(CONTENT_KEY) $@ $(V12_SLICE_BUILD)/match.key $(V12_SLICE_BUILD)/redrive.key $(V12_SLICE_ENDPOINTS) \
-	  flow/eco/eco_patch.tcl flow/eco/eco_netlist.tcl flow/v1.1/clock_leaves.tcl
+	  flow/eco/eco_patch.tcl flow/eco/eco_netlist.tcl flow/v1.1/clock_leaves.tcl flow/v1.2/endpoint_diff.py
 
-$(V12_SLICE_BUILD)/patch.done: $(V12_SLICE_BUILD)/patch.key $(V12_SLICE_BUILD)/match.txt $(V12_SLICE_BUILD)/redrive.txt $(V12_SLICE_BUILD)/frozen.done
+$(V12_SLICE_BUILD)/patch.done: $(V12_SLICE_BUILD)/patch.key $(V12_LANES)/redrive.txt $(V12_SLICE_BUILD)/frozen.done
 	rm -f $(V12_SLICE_RESULTS)/eco_[1-4]_* $(V12_SLICE_RESULTS)/[56]_*
-	ECO_NETLIST=$(abspath $(V12_SLICE_BUILD)/reference/reference.v) ECO_MATCH=$(abspath $(V12_SLICE_BUILD)/match.txt) \
+	ECO_NETLIST=$(abspath $(V12_LANES)/reference.v) ECO_MATCH=$(abspath $(V12_LANES)/match.txt) \
 	ECO_ENDPOINTS=$(abspath $(V12_SLICE_BUILD)/endpoints.txt) ECO_CORRECTION=/dev/null \
-	ECO_REDRIVE=$(abspath $(V12_SLICE_BUILD)/redrive.txt) ECO_MATCH_ESCAPED=1 \
+	ECO_REDRIVE=$(abspath $(V12_LANES)/redrive.txt) ECO_MATCH_ESCAPED=1 \
 	ECO_FROZEN_CHAINS=$(abspath $(ECO_BUILD)/scan_chains.txt) ECO_REUSE=1 \
 	  $(call V12_SLICE_STEP,flow/eco/eco_patch.tcl)
 	test -f $(V12_SLICE_RESULTS)/eco_1_patch.odb
+	python3 flow/v1.2/endpoint_diff.py --eco $(V12_LANES)/reference.v --patched $(V12_SLICE_BUILD)/patched.v \
+	  --liberty $(ECO_MATCH_LIBS) --out $(V12_SLICE_BUILD)/endpoint_diff.txt
 	$(call V12_SLICE_STEP,flow/v1.1/clock_leaves.tcl)
 	touch $@
 
