@@ -89,15 +89,88 @@ only replaces the lane's value, so a multiplexer in front of each routed
 lane, selected by the spilled replay, would serve with about 40 cells.
 The script does not build such a multiplexer yet.
 
-3 Not done
+3 Run E4d: an equal patch, placed and routed
+============================================
+
+E4d changed three things in the patch step, each found from E4c's
+equivalence diagnosis and from a simulation of the patched netlist
+against the 1.2 netlist (``flow/v1.2/endpoint_diff.py``, which now runs
+after every patch and fails on any register or macro input pin that
+differs):
+
+* Each routed codeword lane gets a 2:1 multiplexer in front, selected by
+  the spilled replay (``flow/v1.2/lane_mux.py``), in place of a copy of
+  the held-UPDATE buffer's read.
+* Redrive carriers are found on three sets of random values (half, one in
+  eight and seven in eight of the bits set). On one set, the new hold
+  decision had matched the pin's own new signal, since a free count above
+  one is almost always true. The net of the same name comes first, and
+  every routed copy of a signal is redriven, not only the first found.
+* Loads move at the ends of a routed net's buffer tree, each with its own
+  polarity, and a load whose logic reaches a proved net within eight
+  cells keeps the old signal. The routed slice shares the update dequeue's
+  logic with the issue stage, whose nets the 1.2 netlist leaves as they
+  are.
+
+Table 2 gives the screen and the proof of the patched netlist.
+
+.. list-table:: Table 2 Patched netlist of E4d
+   :header-rows: 1
+
+   * - Patch step
+     - Pins that differ in simulation
+     - Equivalence with the 1.2 RTL
+   * - E4c's step, E4d's redrive list
+     - 101 of 11,497
+     - no answer (exit 2)
+   * - E4d
+     - 0 of 11,497
+     - EQUIVALENT, in 16 s
+
+The patch made 1,896 cells and swept 276 frozen ones, 2,172 changes before
+placement, against the limit of 2,000. The spill module alone is 1,389
+cells in the 1.2 netlist, 208 of them registers. The changes to the patch
+step are inert for the released ECOs: a clone of commit 7abfe1e rebuilt
+E3 and the 1.1 top F6 with them, and ``make manifest-check`` passed on the
+three released designs (their frozen levels taken from the build cache by
+content key).
+
+Placement and routing (``make v12-slice-trim``, 14 minutes) did not
+close. The largest displacement was 16.8 um. Before repair 3,625
+endpoints missed setup by up to 531.9 ps at SS. Repair inserted 569
+buffers and resized 3,394 cells, and left 499 endpoints missing by up to
+85.7 ps:
+
+.. code-block:: text
+
+   The worst path runs from u_read.resolve\[7\]$_DFF_P_/CLK to
+   u_miss_slots.free_count\[2\]$_SDFF_PP0_/D, with slack -85.766.
+
+The path enters the spill module's kill-bit lookup at 443 ps and leaves
+it at 750 ps into the frozen hold decision, which takes 490 ps more to the
+free count. In the routed 1.1 slice that input of the hold decision came
+from the buffer's occupancy registers, early in the cycle, so the frozen
+logic behind it is deep. The dirty marks behind the replay's live bit
+miss by 81 ps through the same lookup. The lookup selects each slot's
+kill bit by a field of the resolve stage's operation word, so the fix
+belongs in the 1.2 RTL: load the kill bits one cycle earlier from the
+kill mask's next state. That change is not made yet.
+
+Global routing left 1,529 gcell edges over their adjusted capacity by
+1,640 tracks, and detailed routing ended with 319 violations after 39
+rounds, all in one window at x 80 to 100 um, y 20 to 30 um, where cells
+fill 77 to 83 % of the area and 10 to 17 % of it is new. The cause was
+not looked into further.
+
+4 Not done
 ==========
 
-* E4c's patched netlist is not proved equal to its RTL, and it is over the
-  change limit, so it was not placed. E4 has no placement, routing, change
-  count or sign-off run, and the 1.2 top, which is the 1.1 top merged
-  again with E4, has none either.
-* Nets found by simulation are not proved. The equivalence check is the
-  proof, and on E4c it gave no answer.
+* E4d misses setup by 85.7 ps and its routing ends with 319 violations,
+  so it has no clean layout, no change count after repair and no sign-off
+  run, and the 1.2 top, which is the 1.1 top merged again with E4, has
+  none either. Its patch is over the change limit before repair.
+* Nets found by simulation are not proved one by one. The equivalence
+  check of the whole patched netlist is the proof, and on E4d it passed.
 * The patch step's changes are inert for the earlier ECOs: with no
   redrive list, E3 and the 1.1 top F6 built again with the changed script
   to the same DEF, netlist, parasitics and GDS as their release runs

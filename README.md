@@ -246,12 +246,19 @@ Closed:
 
 Not done:
 
-* The slice E4 is not built: the functional ECO's patch step finishes,
-  but its patched netlist is over the 2,000-cell limit (1,982 added and
-  437 removed before repair) and its equivalence check gave no answer
-  (runs/slice_eco_v12.rst). So release 1.2 has no layout, no sign-off run,
-  no flat timing and no manifest, and `make signoff` takes the three
-  released designs by default.
+* The slice E4 is not closed (runs/slice_eco_v12.rst, run E4d). Its
+  patched netlist is proved equal to the 1.2 RTL, but it changes 2,172
+  cells before repair (1,896 added, 276 removed) against the limit of
+  2,000, and after placement setup misses by 85.7 ps at SS, through the
+  spill logic's kill-bit lookup into the frozen hold decision. Detailed
+  routing ends with 319 violations in one window. The fix of the timing
+  belongs in the 1.2 RTL (the kill bits loaded one cycle earlier) and is
+  not made. So release 1.2 has no layout, no sign-off run, no flat timing
+  and no manifest, and `make signoff` takes the three released designs by
+  default.
+* The patch step's changes of this release are inert for the released
+  ECOs: a clone of commit 7abfe1e rebuilt E3 and the 1.1 top F6, and
+  `make manifest-check` passed on the three released designs.
 * The directed probe of fault 44 is outside the bench, and no bench run
   reaches the owner rewrite's wait.
 
