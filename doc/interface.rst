@@ -176,26 +176,26 @@ The initiator raises ``reg_req`` with ``reg_wr``, ``reg_addr`` and
 ``reg_wdata`` stable, the block performs the access and raises ``reg_ack``
 (with ``reg_rdata`` for a read), the initiator lowers ``reg_req``, and the
 block lowers ``reg_ack``. The address, write flag and data must stay stable
-from the rise of ``reg_req`` until ``reg_ack`` rises. Every register sits
-in the core domain.
+from the rise of ``reg_req`` until ``reg_ack`` rises. ``reg_clk`` may stop
+while no access is in progress. Every register sits in the core domain.
 
 Table 5 lists the registers. Addresses not listed read 0 and ignore writes.
 Every write names a value, never an increment, and no register changes on a
 read, so a write that is repeated has no further effect.
 
-=======  ============  ====  ==================================================================
+=======  ============  ====  ================================================================================================
 Addr     Name          Type  Fields
-=======  ============  ====  ==================================================================
+=======  ============  ====  ================================================================================================
 0x0000   ID            RO    [31:0] 0x4C325001
 0x0004   CTRL          RW    [0] enable: lookups are accepted while 1 and synced (see below)
-0x0008   STATUS        RO    [0] enabled, [1] busy, [2] flushing, [3] restored, [4] synced
+0x0008   STATUS        RO    [0] enabled (``CTRL.enable``), [1] busy, [2] flushing, [3] restored, [4] synced
 0x000C   EPOCH         RW    [0] current owner table
 0x0010   POINTER       RW    [12:0] rebalance progress pointer, 0 to 4096
 0x0014   HANDOVER      RW    [12:0] first bucket not yet handed over, 0 to 4096
-0x0018   FLUSH         RW    [0] writing 1 starts a flush of every dirty segment; reads ``flushing``
+0x0018   FLUSH         RW    [0] writing 1 starts a flush of every dirty segment, writing 0 has no effect; reads ``flushing``
 0x001C   OWNER_INDEX   RW    [12] table, [11:0] bucket
 0x0020   OWNER_VALUE   RW    [3:0] owner of the bucket that ``OWNER_INDEX`` names
-=======  ============  ====  ==================================================================
+=======  ============  ====  ================================================================================================
 
 ``STATUS.restored`` is 1 once ``EPOCH``, ``POINTER`` and ``HANDOVER`` have
 each been written since the last core reset. A write of ``CTRL.enable = 1``
@@ -242,25 +242,25 @@ Bits        Field       Meaning
 [129:128]   beat        fills and write-back data: the row of the segment, 0 to 3
 ==========  ==========  =====================================================
 
-Header fields that a type does not use are 0 on map-out and ignored on
-map-in. Table 7 lists the beat types.
+Header fields and payload bits that a type does not use are 0 on map-out
+and ignored on map-in. Table 7 lists the beat types.
 
-======  ==============  =====  ===========================================================
+======  ==============  =====  ======================================================================
 Type    Name            Dir    Payload
-======  ==============  =====  ===========================================================
+======  ==============  =====  ======================================================================
 0x1     FILL            in     one row: entries ``4*beat`` to ``4*beat+3``, entry k in [32k+31:32k]
 0x2     UPDATE          in     [35:0] s, [39:36] entry index, [65:40] new PPA
 0x3     SYNC_ECHO       in     none
 0x8     FETCH           out    [35:0] s
-0x9     WB_ADDR         out    [35:0] s; followed at once by four WB_DATA beats
+0x9     WB_ADDR         out    [35:0] s; followed at once by four WB_DATA beats, rows 0 to 3 in order
 0xA     WB_DATA         out    one row, as in FILL
 0xB     WRITE_THROUGH   out    as in UPDATE
 0xC     SYNC            out    none
-======  ==============  =====  ===========================================================
+======  ==============  =====  ======================================================================
 
 A map-in beat of any other type is taken and dropped. The five beats of one
-write-back leave on ``fab_mo`` back to back, with no other beat between
-them.
+write-back leave on ``fab_mo`` back to back, with ``fab_mo_valid`` held at
+1 from the first to the last and no other beat between them.
 
 3.2 Map entries
 ---------------
@@ -358,19 +358,23 @@ the core domain enters reset and not yet answered is lost.
 A core reset (``rst_n`` low) clears the pipeline, every valid and dirty
 bit, the miss slots, the hold lists, ``CTRL.enable``, ``EPOCH``,
 ``POINTER``, ``HANDOVER``, ``STATUS.restored`` and ``STATUS.synced``. The
-owner tables keep their contents, and cached segments are lost. While it is
-asserted, and until ``enable`` is set again, ``host_lk_ready`` is 0. While
-it is asserted, ``fab_mi_ready``, ``fab_rq_valid`` and ``fab_mo_valid`` are
-0 and the register port does not acknowledge. After it ends, the block
-sends SYNC to each of the 16 controllers, lowest first, before any other
-map-out beat, and drops FILL beats from each controller until that
-controller's SYNC_ECHO arrives. A SYNC_ECHO that arrives before this
-reset's SYNC to that controller has left is stale and is dropped.
+owner tables keep their contents, and cached segments are lost.
+``OWNER_INDEX`` keeps its value through a core reset and is undefined at
+power-up. While it is asserted, and until ``enable`` is set again,
+``host_lk_ready`` is 0. While it is asserted, ``fab_mi_ready``,
+``fab_rq_valid`` and ``fab_mo_valid`` are 0 and the register port does not
+acknowledge. After it ends, the block sends SYNC to each of the 16
+controllers, lowest first, before any other map-out beat, and drops FILL
+beats from each controller until that controller's SYNC_ECHO arrives. A
+SYNC_ECHO that arrives before this reset's SYNC to that controller has
+left is stale and is dropped.
 
 A register port reset (``reg_rst_n`` low) returns only the port side of
 the handshake to idle: ``reg_ack`` is 0 while it is asserted and until a new
 request starts. It changes no register and no core state. An access in
-progress is performed at most once.
+progress is performed at most once. A request held high across a register
+port reset is neither performed again nor acknowledged. The initiator
+lowers ``reg_req`` and starts a new request.
 
 4.4 What the fabric and controllers must do
 -------------------------------------------
@@ -384,7 +388,11 @@ The block relies on these rules of the fabric and the controllers:
   be outstanding (8 miss slots in each of 4 slices).
 * A controller answers a FETCH with four FILL beats, rows 0 to 3 in order,
   echoing slice, slot and seq, and answers SYNC with SYNC_ECHO after every
-  beat it sent before the SYNC.
+  beat it sent before the SYNC. Fills of different FETCHes may come in any
+  order, and their beats may interleave. A controller sends no FILL beat
+  for a FETCH received before a SYNC after its SYNC_ECHO.
+* A controller discards a write-back whose five beats do not all arrive
+  before the next SYNC.
 * A controller keeps each UPDATE that it sends until it receives a
   WRITE_THROUGH of it or a write-back of its segment whose entry holds the
   update's PPA. Either also retires every older update of the same entry
@@ -464,6 +472,10 @@ map-out       slice                8      a beat leaves the top's map-out queue
 ============  ===================  =====  ==============================================
 
 FILL beats need no credit. The slice accepts one in every cycle.
+
+At the slice ports the rule of Table 8 for a lookup and an UPDATE of one
+entry holds with ``mi_valid`` and ``lk_valid`` in place of ``fab_mi`` and
+``host_lk``.
 
 7 ECO design
 ============
