@@ -251,7 +251,8 @@ After power-up, or after a core reset alone, the firmware brings the block
 up in this order:
 
 1. Release ``reg_rst_n`` and ``rst_n``. No register access is acknowledged
-   while the core is in reset.
+   while the core is in reset. At power-up, release ``rst_n`` only once
+   ``reg_rst_n`` has been low for three ``reg_clk`` edges.
 2. After power-up only, write the owner of every bucket in the table that
    ``EPOCH`` will name, through ``OWNER_INDEX`` and ``OWNER_VALUE``. The
    tables hold no defined value at power-up and keep their contents
