@@ -2,7 +2,7 @@
 # l2p_slice_eco.toml : sign-off configuration of the slice after the ECO
 # ============================================================================
 
-include  = "signoff/l2p_slice.limits.toml"
+include  = ["signoff/l2p_slice.limits.toml", "signoff/l2p_slice_eco.frozen.toml"]
 design   = "designs/l2p_slice_eco.json"
 patience = 2
 
@@ -21,14 +21,11 @@ gds   = "build/l2p_slice_eco/results/asap7/l2p_slice/eco/6_final.gds"
 # Frozen layout
 # ----------------------------------------------------------------------------
 
-# The ECO keeps the outline, the pins and their order, and the ports. The
-# clock tree keeps its cells, places and sinks, and only gains the new
-# flag and slot registers as sinks on its leaf nets.
-[frozen]
-start  = "build/l2p_slice_eco/frozen.def"
-keep   = ["pins", "pin_order", "outline", "ports", "clock_tree"]
-except = ["u_held_updates.superseded*", "u_held_updates.merged*", "u_miss_slots.fill_row_slot*"]
-reason = "the ECO changes logic only, and its new registers join the frozen clock tree at its leaves"
+# The ECO keeps the outline, the pins and their order, the ports and the
+# places of every macro and of every cell that it does not list as removed
+# or moved. The clock tree keeps its cells, places and sinks, and only
+# gains the new flag and slot registers as sinks on its leaf nets. The
+# table is generated: signoff/l2p_slice_eco.frozen.toml.
 
 # At most 4,000 instances added, removed or resized, as the specification
 # bounds the ECO

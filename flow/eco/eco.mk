@@ -221,3 +221,20 @@ $(ECO_HANDOFF) &: $(ECO_BUILD)/gds.done $(ECO_VIEWS_DIR)/views.key
 eco-gds: $(ECO_BUILD)/gds.done
 eco-views: $(ECO_HANDOFF)
 eco: eco-gds eco-views
+
+# ----------------------------------------------------------------------------
+# Frozen table of sign-off
+# ----------------------------------------------------------------------------
+
+# The ECO's legalization and repair moved frozen standard cells beside its
+# new ones. The sign-off table lists them, with the removed cells, so that
+# its placement check holds every macro and every other cell to its place.
+ECO_FROZEN_TABLE := signoff/l2p_slice_eco.frozen.toml
+
+.PHONY: frozen-except-eco
+frozen-except-eco: $(ECO_BUILD)/gds.done
+	python3 flow/eco/frozen_except.py --start $(ECO_BUILD)/frozen.def --final $(ECO_BUILD)/routed.def \
+	  --keep pins,pin_order,outline,ports,clock_tree,placement \
+	  --except-patterns 'u_held_updates.superseded*,u_held_updates.merged*,u_miss_slots.fill_row_slot*' \
+	  --reason "the ECO changes logic only: its new registers join the frozen clock tree at its leaves, it removes {removed} cells, and its legalization and repair moved {moved} frozen standard cells beside new cells by up to {largest} um; every macro and every other cell keeps its place" \
+	  --out $(ECO_FROZEN_TABLE)
