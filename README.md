@@ -52,7 +52,7 @@ only, so slacks through an SRAM are estimates.
 | Fill latency | 3 cycles, kept by the ECO | 3 cycles | 3 cycles (`+test=eco_merge`, fill probe) | 3 cycles (slice unchanged) |
 | ECO size | at most 4,000 instances added or changed | | 3,305: 2,663 added, 336 removed, 306 resized (sign-off goal `cells_changed`) | 776 against the 1.1 limit of 1,000: 744 added, 30 removed, 2 resized (sign-off goal `cells_changed`) |
 | SLVT share | at most 28 % of cells | slice 3.86 %, top 1.17 %, flat 3.46 % | slice 6.3 % (stage report) | top 1.8 % (stage report of F6) |
-| Slice outline | rectangle, 63 % starting utilization | 244.296 x 135.000 um, 62.9 % | unchanged, with pins, pin order and macro places (sign-off `frozen`) | unchanged |
+| Slice outline | rectangle, 63 % starting utilization | 244.296 x 135.000 um, 62.9 % | unchanged, with pins, pin order and macro places (sign-off `frozen`, whose `placement` item keeps every macro and cell but the 336 removed and 444 moved by the ECO, release run at commit 97e27f8) | unchanged |
 | Channels between slices | at most 12 um | 9.96 um | unchanged | unchanged |
 | Pin edges | host west, back end east, register port north | met (floorplan check) | unchanged | unchanged: top pins and pin order kept (sign-off `frozen`) |
 | Routing layers | slice M1 to M6, top M1 to M7, power M8 and M9 | met (sign-off `routing`, floorplan check) | met (sign-off `routing` of the ECO slice) | met (sign-off `routing`); M8 and M9 kept (sign-off `frozen`) |
