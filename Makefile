@@ -18,7 +18,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-FLOW_INCLUDES := tools/tools.mk flow/flow.mk flow/patched.mk flow/handoff.mk flow/eco/eco.mk flow/eco/eco_bench.mk flow/eco/eco_top.mk flow/v1.1/top_eco.mk flow/v1.2/v12.mk tests/seeds.mk
+FLOW_INCLUDES := tools/tools.mk flow/flow.mk flow/patched.mk flow/handoff.mk flow/eco/eco.mk flow/eco/eco_bench.mk flow/eco/eco_top.mk flow/v1.1/top_eco.mk flow/v1.2/v12.mk flow/v1.3/v13.mk tests/seeds.mk
 MISSING_INCLUDES := $(filter-out $(wildcard $(FLOW_INCLUDES)),$(FLOW_INCLUDES))
 ifneq ($(MISSING_INCLUDES),)
 $(error Makefile: missing include $(MISSING_INCLUDES), so no target can run)
