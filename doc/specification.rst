@@ -1785,3 +1785,241 @@ The model leaves out the following:
 * a check that the slice holds 32 UPDATEs whatever its lookups, since the
   model keeps one node back and checks only the drop bound,
 * a third UPDATE together with the core reset.
+
+16 Release 1.3
+==============
+
+Release 1.3 mends three faults of release 1.1 (Holt-L2P design review,
+Section 8). A pending segment that keeps receiving UPDATEs while the
+slice's held-UPDATE buffer is full has its fill dropped again and again,
+and its held lookups are never answered (fault 28). An UPDATE of a
+replaying segment that finds no hold room waits at the head of the
+slice's update queue for replays, and the replayed lookups wait for
+request credit, so the map-in channel waits for ``fab_rq`` (fault 45).
+A slice takes at most one UPDATE in four cycles, so a backlog of UPDATEs
+aimed at one slice never drains at the sustained rate, and while one of
+them waits for its credit in the top every lookup of every slice is held
+(fault 46).
+
+The 1.3 design is the 1.1 design with both levels changed and laid out
+again by the flow of Sections 5 to 11, from the same floorplan, pins,
+power grid and constraints. The slice's pins and their order, its port
+budgets, the credits of Table 4, the fill latency of 3 cycles and the beat
+formats are those of release 1.1. Release 1.2 (Section 15) is not carried
+forward, and its change is not part of release 1.3.
+
+16.1 UPDATE of an open slot
+---------------------------
+
+A slot is open from its miss until it is idle again. It is pending until
+its last fill row is written and replaying after that. An UPDATE whose
+segment has an open slot is decided in its resolve cycle. Table 28 gives
+the outcomes in the order in which they are tried. An UPDATE that is not
+dequeued stays at the head of the update queue and is issued again.
+
+.. list-table:: Table 28 Outcomes of an UPDATE of a segment with an open slot
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Outcome
+     - Condition
+     - Action
+   * - Tried again
+     - The last UPDATE's row is still in the update row register and is
+       not written in this cycle (Section 16.3), or the UPDATE's fill row
+       was loaded into the fill row register at one of the two edges
+       before this resolve cycle.
+     - Not dequeued. The write that it waits for is at most two edges
+       away.
+   * - Banked
+     - The slot is pending, and it owns the bank, or the buffer or the
+       hold list has no room and the bank is allowed to it. The UPDATE's
+       fill row has not been loaded into the fill row register.
+     - The codeword is written into the bank lane of its entry, and the
+       slot owns the bank. No node and no buffer entry is used.
+   * - Applied early
+     - As for banked, but the UPDATE's fill row was written before the
+       UPDATE's read.
+     - The row is read, merged and written through the update row
+       register, as for a cached segment. Older held UPDATEs of the entry
+       are cancelled, and the slot owns the bank.
+   * - Held
+     - The buffer and the hold list have room.
+     - As in release 1.1: merged into its fill row when held in time,
+       and replayed after the fill otherwise.
+   * - Written through
+     - The slot is pending, there is no room, and the bank is not allowed
+       to it.
+     - As in release 1.1: older held UPDATEs of the entry are cancelled,
+       the fill is dropped, and the slot waits for the bank.
+   * - Applied late
+     - The slot is replaying and there is no room.
+     - Applied as for a cached segment, with older held UPDATEs of the
+       entry cancelled and the way marked dirty.
+
+No UPDATE waits for a fill, a replay, a node or request credit. One that
+is tried again waits for a row write that is already under way, so the
+update queue of a slice drains without progress on ``fab_rq``.
+
+The rows of each slot's fill are tracked by the slot. A row is loaded at
+the edge that takes it into the fill row register and written at the
+next. A drop clears the slot's rows, since the refetch writes them again.
+An UPDATE of a pending or replaying segment that misses the tag compare
+takes the slot's way for its read, so a row written early is read from
+that way. An UPDATE applied to a pending way leaves its dirty bit alone,
+and the way is dirty at the completion of its fill.
+
+A held lookup may return the newest UPDATE of its entry taken before its
+replay, as in Section 12.2 and the Holt-L2P interface, Section 4.2. Two
+UPDATEs of one entry keep their order in every outcome: a banked UPDATE is
+newer than every buffer entry of its entry, an UPDATE applied early or late
+cancels every older held one, and a written-through UPDATE reaches the
+owner ahead of the refetch.
+
+16.2 Overflow bank
+------------------
+
+Each slice has one overflow bank, owned by at most one pending slot at a
+time. It holds a codeword and a valid bit for each of the 16 entries of
+the owner's segment, and a dirty bit. A banked UPDATE overwrites its
+entry's lane, so the bank keeps the newest codeword of each entry and
+never runs out of room. Once a slot owns the bank, every later UPDATE of
+its segment takes the bank or is applied early, and none is held or
+written through, so the owner's fill is never dropped.
+
+The merge of Section 12.1 takes a bank lane ahead of every buffer
+candidate when the row in the fill row register is the owner's and the
+lane is valid. At the edge that writes the owner's last fill row, the way
+is dirty when the bank's dirty bit is set, which a banked or early-applied
+UPDATE sets, and the bank is released with its valid bits cleared.
+
+A pending slot that is refused the bank marks itself waiting. While the
+bank is free and no slot waits, it is allowed to every slot. While slots
+wait, it is allowed only to the first waiting slot in turn, counted from
+the slot after the last owner. A waiting slot stops waiting when it takes
+the bank or when its fill completes. A core reset clears the bank and the
+waiting marks.
+
+16.3 UPDATE issue
+-----------------
+
+In release 1.1 the next UPDATE is issued only after the last UPDATE's row
+write, at most one in four cycles. In release 1.3 an UPDATE can be issued
+while the last row still waits in the update row register. That row is
+then written in the next cycle that no fill row takes, at the latest in
+the new UPDATE's resolve cycle, and the new UPDATE's read takes the data
+port ahead of it whenever the UPDATE would win the slot. UPDATEs can so
+follow each other in every third cycle: read, row write of the one before,
+and one slot for a lookup. If fill rows take both cycles, the new UPDATE is
+tried again (Table 28). A replayed UPDATE still waits for the last row
+write, since it cannot be tried again.
+
+A read issued while an older row write waits takes the newest merged row,
+from the update row register or from the row written at the last edge, as
+in Section 2.2. Two row writes never both follow one read.
+
+16.4 Map-in hold
+----------------
+
+The top holds the lookups of one slice, not of every slice, while an
+UPDATE of that slice waits at the head of the map-in buffer for its
+credit, and for one cycle past the head's pop while an UPDATE of that
+slice stands behind an UPDATE head. The slice of the second beat is taken
+from its own hash. The hold is registered twice on its way to the hash
+stage, as in Section 2.2, and a lookup of another slice is not held.
+
+16.5 Bounds
+-----------
+
+A fill is a slot's fetch from its miss or its last drop until the write of
+its last row. Its time ``F`` is the victim's write-back, if any, the
+FETCH's wait in the slice's map-out queue, and the fetch round trip from
+the FETCH's transfer on ``fab_mo`` to the transfer of the fill's last beat
+on ``fab_mi``. A slot that owns the bank or is allowed it is never dropped,
+so its current fill completes within ``F``. A waiting slot is allowed the
+bank after at most seven other slots have each completed one fill.
+
+A held lookup is therefore answered within ``n`` fills of its slot and the
+replays ahead of it, where ``n`` is 1 when no other slot of the slice
+waits for the bank, and at most 8 in the worst case. Every UPDATE of the
+sustained rate aimed at one pending segment, with no other slot waiting,
+gives ``n`` = 1, whatever the rate and however long the fetch: the first
+UPDATE that finds no room takes the bank. The replays take one slot each.
+A replayed UPDATE holds the update row register for three cycles or more,
+and a replayed lookup needs request credit, so the replays of ``H``
+entries take at least ``H`` and about ``3H`` cycles while ``fab_rq`` is
+ready, and wait while it is not.
+
+An UPDATE waits at the head of the slice's update queue for at most
+``UPDATE_WAIT`` (12) cycles while lookups are ready, and for at most two
+edges each time it is tried again. Write-throughs need map-out credit, so
+the wait also lasts while ``fab_mo`` is held. No map-in beat waits for
+``fab_rq``.
+
+A slice takes UPDATEs at up to one in three cycles once its queue is
+urgent, against the sustained one in four, so a backlog in one slice
+drains at about one UPDATE in 12 cycles while the rate goes on. Lookups
+that all fall on one segment, with every UPDATE reaching that slice,
+are served at one in two cycles, as Section 3.1 gives.
+
+16.6 Cases
+----------
+
+Table 29 gives the outcome of the change where it meets other requests.
+
+.. list-table:: Table 29 Outcomes of release 1.3 where UPDATEs of open slots meet other requests
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome in release 1.3
+   * - Two UPDATEs of one entry
+     - The later one wins. A banked UPDATE is newer than every buffered
+       one of its entry and wins the merge. An UPDATE applied early or
+       late cancels every older held one.
+   * - ``POINTER`` write and the fence of release 1.1
+     - A banked or applied UPDATE leaves the update queue at once, so its
+       credit returns and the fence counts it as taken. It changes data
+       only, never an owner.
+   * - Flush
+     - A flush never reaches a pending way. An UPDATE applied late marks
+       the way dirty, as an UPDATE of a cached segment does.
+   * - Eviction
+     - As in release 1.1: a way is not a victim until its slot is idle.
+   * - Core reset
+     - The bank, the waiting marks and the slots' rows are cleared with the
+       slots, lists and buffer. Banked UPDATEs are lost, as held ones are,
+       and the controllers apply their kept updates on SYNC.
+   * - Register port reset
+     - No effect.
+   * - FILL traffic to other slices
+     - No UPDATE waits for a fill or a replay, so an UPDATE that waits for
+       its credit in the top's map-in buffer waits only for row writes and
+       for map-out credit.
+   * - ``fab_mo`` held
+     - A write-through needs map-out credit, and the slice takes no UPDATE
+       while three write-throughs wait, as in release 1.1. UPDATEs then
+       wait in the top until ``fab_mo`` moves. ``fab_mo_ready`` never waits
+       on ``fab_mi``, so this is no deadlock.
+   * - ``fab_rq_ready`` held
+     - Replays of lookups stop. UPDATEs are still taken: one of a
+       replaying segment with no room is applied late.
+
+16.7 Invariant checks
+---------------------
+
+The RTL of release 1.3 carries simulation-only assertions of the credit
+counters, queues, buffers and the advance of the top, and of the slice's
+lookup queue, map-in, map-out, request output, issue and resolve. Each
+is checked only once the design's reset has been asserted, so a run that
+starts from unknown values, as a netlist does, checks from its first
+reset. They are not synthesized.
+
+16.8 Size and layout
+--------------------
+
+The bank adds 16 codewords of 32 bits and 16 valid bits, the waiting
+marks and the turn, and the slots' row bits add 32 flops and the last two
+loads. Both levels are synthesized from the 1.3 RTL and laid out by the
+project's flow, not changed by an ECO, so release 1.3 has no change count.
+The run records give the figures.

@@ -1,0 +1,606 @@
+diff -ruN a/rtl/l2p_slice.sv b/rtl/l2p_slice.sv
+--- a/rtl/l2p_slice.sv	2026-12-25 00:21:01.247388756 +0000
++++ b/rtl/l2p_slice.sv	2026-12-25 00:21:59.287342286 +0000
+@@ -155,6 +155,13 @@
+   logic [2:0]             held_free_index;
+   logic                   held_allocate;
+   logic                   held_cancel;
++  logic [7:0]             bank_allowed;
++  logic [7:0]             bank_owns;
++  logic                   bank_write;
++  logic                   bank_apply;
++  logic                   bank_refused;
++  logic [7:0][3:0]        rows_loaded;
++  logic [7:0][3:0]        rows_settled;
+   logic                   held_release;
+   logic [2:0]             held_index;
+   logic                   held_live;
+@@ -427,6 +434,13 @@
+     .held_cancel           (held_cancel),
+     .held_release          (held_release),
+     .held_index            (held_index),
++    .bank_allowed          (bank_allowed),
++    .bank_owns             (bank_owns),
++    .bank_write            (bank_write),
++    .bank_apply            (bank_apply),
++    .bank_refused          (bank_refused),
++    .rows_loaded           (rows_loaded),
++    .rows_settled          (rows_settled),
+     .update_ctrl           (update_head.ctrl),
+     .update_segment        (update_head.segment),
+     .update_entry          (update_head.entry),
+@@ -500,6 +514,8 @@
+     .fill_seq        (fill_seq),
+     .fill_beat       (fill_beat),
+     .fill_data       (fill_data),
++    .rows_loaded     (rows_loaded),
++    .rows_settled    (rows_settled),
+     .fill_row        (fill_row),
+     .fill_row_slot   (fill_row_slot),
+     .fill_done       (fill_done),
+@@ -544,6 +560,12 @@
+     .cancel            (held_cancel),
+     .cancel_slot       (append_slot),
+     .cancel_entry      (update_head.entry),
++    .bank_allowed      (bank_allowed),
++    .bank_owns         (bank_owns),
++    .bank_write        (bank_write),
++    .bank_apply        (bank_apply),
++    .bank_refused      (bank_refused),
++    .bank_slot         (append_slot),
+     .read_index        (held_index),
+     .read_live         (held_live),
+     .read_codeword     (held_codeword),
+diff -ruN a/rtl/l2p_slice_held_updates.sv b/rtl/l2p_slice_held_updates.sv
+--- a/rtl/l2p_slice_held_updates.sv	2026-12-25 00:21:01.245749426 +0000
++++ b/rtl/l2p_slice_held_updates.sv	2026-12-25 00:21:45.512862302 +0000
+@@ -20,6 +20,14 @@
+   input  logic [2:0]  cancel_slot,
+   input  logic [3:0]  cancel_entry,
+ 
++  // Overflow bank of one pending slot
++  output logic [7:0]  bank_allowed,
++  output logic [7:0]  bank_owns,
++  input  logic        bank_write,
++  input  logic        bank_apply,
++  input  logic        bank_refused,
++  input  logic [2:0]  bank_slot,
++
+   // Replay
+   input  logic [2:0]  read_index,
+   output logic        read_live,
+@@ -75,18 +83,129 @@
+     end
+   end
+ 
+-  // Lane merge
++  // ==========================================================================
++  // Overflow bank
++  // ==========================================================================
++
++  // One pending slot at a time keeps the newest codeword of each of its 16
++  // entries here once the buffer has no room for it. The owner's entries are
++  // newer than any of its buffer entries, so a bank lane wins the merge. The
++  // slots refused the bank take it in turn from the one after the last owner.
++  logic             bank_owned;
++  logic [2:0]       bank_owner;
++  logic [15:0]      bank_valid;
++  logic [15:0][31:0] bank_codeword;
++  logic             bank_dirty;
++  logic [7:0]       bank_waiting;
++  logic [2:0]       bank_turn;
++  logic [2:0]       bank_next;
++  logic             bank_owner_fill;
++  logic             bank_release;
++
++  always_comb begin
++    bank_next = bank_turn;
++    for (int step = 7; step >= 0; step--) begin
++      if (bank_waiting[3'(bank_turn + 3'(step))]) begin
++        bank_next = 3'(bank_turn + 3'(step));
++      end
++    end
++  end
++
++  always_comb begin
++    bank_owns    = '0;
++    bank_allowed = '0;
++    if (bank_owned) begin
++      bank_owns[bank_owner]    = 1'b1;
++      bank_allowed[bank_owner] = 1'b1;
++    end else if (bank_waiting != '0) begin
++      bank_allowed[bank_next] = 1'b1;
++    end else begin
++      bank_allowed = '1;
++    end
++  end
++
++  assign bank_owner_fill = bank_owned && bank_owner == fill_slot;
++  assign bank_release    = fill_complete && bank_owner_fill;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      bank_owned   <= 1'b0;
++      bank_valid   <= '0;
++      bank_dirty   <= 1'b0;
++      bank_waiting <= '0;
++      bank_turn    <= '0;
++    end else begin
++      if (bank_write || bank_apply) begin
++        bank_owned <= 1'b1;
++        bank_dirty <= 1'b1;
++      end
++      if (bank_write) begin
++        bank_valid[allocate_entry] <= 1'b1;
++      end
++
++      // The owner's last row is written at this edge. Its other rows can
++      // still take a direct write in the same cycle, which the completion's
++      // dirty value already covers.
++      if (bank_release) begin
++        bank_owned <= 1'b0;
++        bank_valid <= '0;
++        bank_dirty <= 1'b0;
++        bank_turn  <= bank_owner + 3'd1;
++      end
++      for (int k = 0; k < 8; k++) begin
++        if (bank_refused && bank_slot == 3'(k)) begin
++          bank_waiting[k] <= 1'b1;
++        end
++        if ((bank_write || bank_apply) && bank_slot == 3'(k)) begin
++          bank_waiting[k] <= 1'b0;
++        end
++        if (fill_complete && fill_slot == 3'(k)) begin
++          bank_waiting[k] <= 1'b0;
++        end
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (bank_write || bank_apply) begin
++      bank_owner <= bank_slot;
++    end
++  end
++
++  for (genvar e = 0; e < 16; e++) begin : g_bank
++    logic bank_clock;
++
++    l2p_clock_gate u_bank_gate (
++      .clk     (clk),
++      .enable  (bank_write && allocate_entry == 4'(e)),
++      .scan_en (scan_en),
++      .gclk    (bank_clock)
++    );
++
++    always_ff @(posedge bank_clock) begin
++      bank_codeword[e] <= allocate_codeword;
++    end
++  end
++
++  // Lane merge, a bank lane ahead of the buffer's newest candidate
++  logic [3:0] bank_lane;
++
+   always_comb begin
+     for (int lane = 0; lane < 4; lane++) begin
+-      fill_merged[32*lane +: 32] = |lane_select[lane] ? 32'd0 : fill_data[32*lane +: 32];
+-      for (int i = 0; i < 8; i++) begin
+-        fill_merged[32*lane +: 32] = fill_merged[32*lane +: 32]
+-                                   | ({32{lane_select[lane][i]}} & held_codeword[i]);
++      bank_lane[lane] = fill_valid && bank_owner_fill && bank_valid[{fill_row, 2'(lane)}];
++      fill_merged[32*lane +: 32] = (|lane_select[lane] || bank_lane[lane]) ? 32'd0 : fill_data[32*lane +: 32];
++      if (bank_lane[lane]) begin
++        fill_merged[32*lane +: 32] = bank_codeword[{fill_row, 2'(lane)}];
++      end else begin
++        for (int i = 0; i < 8; i++) begin
++          fill_merged[32*lane +: 32] = fill_merged[32*lane +: 32]
++                                     | ({32{lane_select[lane][i]}} & held_codeword[i]);
++        end
+       end
+     end
+   end
+ 
+-  assign fill_dirty = |completed;
++  assign fill_dirty = |completed || (bank_owner_fill && bank_dirty);
+ 
+   // Entry flags
+   always_ff @(posedge clk) begin
+diff -ruN a/rtl/l2p_slice_issue.sv b/rtl/l2p_slice_issue.sv
+--- a/rtl/l2p_slice_issue.sv	2026-12-25 00:21:01.245951264 +0000
++++ b/rtl/l2p_slice_issue.sv	2026-12-25 00:21:52.249581701 +0000
+@@ -179,7 +179,22 @@
+                      || rewrite_valid || (update_valid && (update_urgent || conflict))
+                      || tag_rewrite_in_flight;
+ 
+-  assign write_urgent = write_age == 5'(UPDATE_WAIT) || other_wants || !lookup_ready;
++  // The next UPDATE may read before the last one's row is written, and that
++  // row then goes in the next cycle that no fill row takes, at the latest in
++  // the new UPDATE's resolve cycle. The new UPDATE's read goes first
++  // whenever it would win the slot, so that UPDATEs can follow each other
++  // every three cycles and a backlog drains at the sustained rate.
++  logic update_can;
++  logic update_takes;
++
++  assign update_can   = update_valid && tag_free && !fill_row.valid && !writer_in_flight
++                      && write_through_count <= 4'd2;
++  assign update_takes = update_can && !replay_valid && !victim_valid
++                      && (update_urgent || conflict
++                          || (!write_back_read_valid && !flush_valid && !rewrite_valid && !lookup_ready));
++
++  assign write_urgent = !update_takes
++                      && (write_age == 5'(UPDATE_WAIT) || other_wants || !lookup_ready || writer_in_flight);
+   assign write_now    = update_row.valid && !fill_row.valid && write_urgent;
+   assign data_free    = !fill_row.valid && !write_now;
+ 
+@@ -197,12 +212,12 @@
+   logic grant_lookup;
+   logic replay_ok;
+ 
+-  // One update row register, so a writer waits for the last row's write
++  // One update row register, so a replayed UPDATE waits for the last row's
++  // write
+   assign replay_ok = replay_entry.is_update
+                    ? (data_free && !writer_in_flight && !update_row.valid)
+                    : (data_free && request_room);
+-  assign update_ok = update_valid && tag_free && data_free && !writer_in_flight
+-                   && !update_row.valid && write_through_count <= 4'd2;
++  assign update_ok = update_can && data_free;
+ 
+   always_comb begin
+     grant_replay     = 1'b0;
+diff -ruN a/rtl/l2p_slice_miss_slots.sv b/rtl/l2p_slice_miss_slots.sv
+--- a/rtl/l2p_slice_miss_slots.sv	2026-12-25 00:21:01.245813936 +0000
++++ b/rtl/l2p_slice_miss_slots.sv	2026-12-25 00:21:23.176968610 +0000
+@@ -59,6 +59,11 @@
+   input  logic [1:0]            fill_beat,
+   input  logic [127:0]          fill_data,
+ 
++  // Fill rows of each slot already loaded for their write, and those loaded
++  // early enough that a read issued two edges ago saw their write
++  output logic [7:0][3:0]       rows_loaded,
++  output logic [7:0][3:0]       rows_settled,
++
+   // Fill row register and completion
+   output l2p_slice_pkg::row_write_t fill_row,
+   output logic [2:0]            fill_row_slot,
+@@ -138,6 +143,58 @@
+   end
+ 
+   // ==========================================================================
++  // Rows of each slot's fill
++  // ==========================================================================
++
++  // A row is loaded at the edge that takes it into the fill row register and
++  // written at the next. A drop clears the slot's rows, since the refetch
++  // writes them again.
++  logic       last_load_valid;
++  logic [2:0] last_load_slot;
++  logic [1:0] last_load_row;
++  logic       prior_load_valid;
++  logic [2:0] prior_load_slot;
++  logic [1:0] prior_load_row;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      rows_loaded      <= '0;
++      last_load_valid  <= 1'b0;
++      prior_load_valid <= 1'b0;
++    end else begin
++      for (int k = 0; k < 8; k++) begin
++        if (fill_accept && fill_slot == 3'(k)) begin
++          rows_loaded[k][fill_beat] <= 1'b1;
++        end
++        if ((allocate && free_index == 3'(k) && slot_state[k] == SLOT_IDLE)
++            || (drop && drop_slot == 3'(k))
++            || (fill_slot == 3'(k) && fill_discard_last)) begin
++          rows_loaded[k] <= '0;
++        end
++      end
++      last_load_valid  <= fill_accept;
++      prior_load_valid <= last_load_valid;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    last_load_slot  <= fill_slot;
++    last_load_row   <= fill_beat;
++    prior_load_slot <= last_load_slot;
++    prior_load_row  <= last_load_row;
++  end
++
++  always_comb begin
++    for (int k = 0; k < 8; k++) begin
++      for (int r = 0; r < 4; r++) begin
++        rows_settled[k][r] = rows_loaded[k][r]
++                           && !(last_load_valid && last_load_slot == 3'(k) && last_load_row == 2'(r))
++                           && !(prior_load_valid && prior_load_slot == 3'(k) && prior_load_row == 2'(r));
++      end
++    end
++  end
++
++  // ==========================================================================
+   // Slot state
+   // ==========================================================================
+ 
+diff -ruN a/rtl/l2p_slice_read.sv b/rtl/l2p_slice_read.sv
+--- a/rtl/l2p_slice_read.sv	2026-12-25 00:21:01.246310105 +0000
++++ b/rtl/l2p_slice_read.sv	2026-12-25 00:21:29.676343263 +0000
+@@ -103,6 +103,25 @@
+     hit = |hit_ways;
+   end
+ 
++  // Way of an open slot whose victim is chosen, for an UPDATE that misses
++  // the tag: its rows may already hold the slot's fill
++  logic [WAYS-1:0] slot_ways;
++  logic [2:0]      slot_hit_way;
++
++  always_comb begin
++    slot_ways    = '0;
++    slot_hit_way = '0;
++    for (int k = 0; k < 8; k++) begin
++      if (slot_state[k] != SLOT_IDLE && slot_state[k] != SLOT_VICTIM
++          && slot_set[k] == issued.set && slot_tag[k] == issued.seg_tag) begin
++        slot_hit_way = slot_way[k];
++      end
++    end
++    for (int w = 0; w < WAYS; w++) begin
++      slot_ways[w] = slot_hit_way == 3'(w);
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       resolve.op <= OP_NONE;
+@@ -119,10 +138,14 @@
+     resolve.buffer  <= issued.buffer;
+     resolve.lookup  <= issued.lookup;
+     resolve_entry   <= entry;
+-    if (compare) begin
++    if (compare && (hit || issued.op == OP_LOOKUP)) begin
+       resolve.way      <= hit_way;
+       resolve_hit      <= hit;
+       resolve_row_ways <= hit_ways;
++    end else if (compare) begin
++      resolve.way      <= slot_hit_way;
++      resolve_hit      <= 1'b0;
++      resolve_row_ways <= slot_ways;
+     end else begin
+       resolve.way      <= issued.way;
+       resolve_hit      <= 1'b0;
+diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
+--- a/rtl/l2p_slice_resolve.sv	2026-12-25 00:21:01.246413820 +0000
++++ b/rtl/l2p_slice_resolve.sv	2026-12-25 00:21:45.513627746 +0000
+@@ -59,6 +59,15 @@
+   output logic                             held_release,
+   output logic [2:0]                       held_index,
+ 
++  // Overflow bank and fill rows of the open slots
++  input  logic [7:0]                       bank_allowed,
++  input  logic [7:0]                       bank_owns,
++  output logic                             bank_write,
++  output logic                             bank_apply,
++  output logic                             bank_refused,
++  input  logic [7:0][3:0]                  rows_loaded,
++  input  logic [7:0][3:0]                  rows_settled,
++
+   // Update queue head
+   input  logic [3:0]                       update_ctrl,
+   input  logic [35:0]                      update_segment,
+@@ -231,6 +240,22 @@
+ 
+   assign hold_room = held_free_any && hold_free > 8'(issued_op == OP_LOOKUP);
+ 
++  // The UPDATE's row in the open slot's fill: not yet loaded for its write,
++  // or written before this operation's read
++  logic row_loaded;
++  logic row_settled;
++  logic bank_path;
++
++  assign row_loaded  = rows_loaded[match_slot][resolve.row];
++  assign row_settled = rows_settled[match_slot][resolve.row];
++  assign bank_path   = bank_owns[match_slot] || (!hold_room && bank_allowed[match_slot]);
++
++  // An UPDATE issued while the last UPDATE's row still waits for the data
++  // port is tried again if that row could not be written by now
++  logic row_blocked;
++
++  assign row_blocked = update_row.valid && !update_row_written;
++
+   // ==========================================================================
+   // Victim
+   // ==========================================================================
+@@ -289,6 +314,9 @@
+     held_allocate      = 1'b0;
+     held_cancel        = 1'b0;
+     held_release       = 1'b0;
++    bank_write         = 1'b0;
++    bank_apply         = 1'b0;
++    bank_refused       = 1'b0;
+     update_dequeue     = 1'b0;
+     write_back_claim   = 1'b0;
+     write_back_flush   = 1'b0;
+@@ -324,11 +352,22 @@
+         replayed    = 1'b1;
+       end
+ 
+-      // UPDATE after its read. One that meets a replaying segment with no
+-      // hold space stays at the queue head and is tried again, since the
+-      // replay frees space without waiting for any fill.
++      // UPDATE after its read. One that is not dequeued stays at the queue
++      // head and is tried again within a few cycles: a row write or a fill
++      // row already on its way ends each such wait.
+       OP_UPDATE: begin
+-        if (match_any && hold_room) begin
++        if (row_blocked) begin
++        end else if (match_pending && bank_path) begin
++          if (!row_loaded) begin
++            bank_write     = 1'b1;
++            update_dequeue = 1'b1;
++          end else if (row_settled) begin
++            load_update_row = 1'b1;
++            held_cancel     = 1'b1;
++            bank_apply      = 1'b1;
++            update_dequeue  = 1'b1;
++          end
++        end else if (match_any && hold_room) begin
+           append         = 1'b1;
+           append_entry   = '{is_update: 1'b1, buffer: held_free_index, lookup: lookup};
+           held_allocate  = 1'b1;
+@@ -337,7 +376,15 @@
+           held_cancel    = 1'b1;
+           drop           = 1'b1;
+           enqueue        = 1'b1;
++          bank_refused   = 1'b1;
+           update_dequeue = 1'b1;
++        end else if (match_any) begin
++          if (row_settled) begin
++            load_update_row = 1'b1;
++            mark_dirty      = 1'b1;
++            held_cancel     = 1'b1;
++            update_dequeue  = 1'b1;
++          end
+         end else if (cached) begin
+           load_update_row = 1'b1;
+           mark_dirty      = 1'b1;
+diff -ruN a/rtl/l2p_top.sv b/rtl/l2p_top.sv
+--- a/rtl/l2p_top.sv	2026-12-25 00:21:01.247658871 +0000
++++ b/rtl/l2p_top.sv	2026-12-25 00:22:09.918579709 +0000
+@@ -129,7 +129,7 @@
+   logic [3:0]                    mi_valid;
+   logic [3:0][BEAT_W-1:0]        mi_data;
+   logic [3:0][33:0]              mi_hash;
+-  logic                          update_waiting;
++  logic [3:0]                    update_waiting;
+   logic [3:0]                    mi_credit;
+   logic [3:0]                    mo_valid;
+   logic [3:0][BEAT_W-1:0]        mo_data;
+@@ -177,6 +177,7 @@
+     .head_valid   (head_valid),
+     .second_valid (),
+     .head_data    (head_data),
++    .second_data  (),
+     .occupancy    ()
+   );
+ 
+diff -ruN a/rtl/l2p_top_hash_stage.sv b/rtl/l2p_top_hash_stage.sv
+--- a/rtl/l2p_top_hash_stage.sv	2026-12-25 00:21:01.247788745 +0000
++++ b/rtl/l2p_top_hash_stage.sv	2026-12-25 00:22:05.245334063 +0000
+@@ -20,7 +20,7 @@
+   input  logic                       epoch,
+   input  logic                       phase,
+   input  logic                       table_hold,
+-  input  logic                       update_waiting,
++  input  logic [3:0]                 update_waiting,
+   output logic [7:0]                 table_row,
+ 
+   // Slice lookup ports
+@@ -54,13 +54,13 @@
+   assign slice     = hash[35:34];
+   assign table_row = hash[35:28];
+ 
+-  // Map-in hold, registered again beside the ingress since the map-in
+-  // buffer stands in the east strip
+-  logic update_hold;
++  // Map-in hold of each slice, registered again beside the ingress since
++  // the map-in buffer stands in the east strip
++  logic [3:0] update_hold;
+ 
+   always_ff @(posedge clk) begin
+     if (reset) begin
+-      update_hold <= 1'b0;
++      update_hold <= '0;
+     end else begin
+       update_hold <= update_waiting;
+     end
+@@ -71,7 +71,7 @@
+   assign below_handover = ({1'b0, bucket} < handover);
+   assign held           = below_pointer && !below_handover;
+ 
+-  assign go = head_valid && credit_available[slice] && !held && !table_hold && !update_hold;
++  assign go = head_valid && credit_available[slice] && !held && !table_hold && !update_hold[slice];
+ 
+   // Lookup credits
+   for (genvar k = 0; k < 4; k++) begin : g_credit
+diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
+--- a/rtl/l2p_top_mapin.sv	2026-12-25 00:21:01.246759758 +0000
++++ b/rtl/l2p_top_mapin.sv	2026-12-25 00:22:05.244908807 +0000
+@@ -24,8 +24,8 @@
+   output logic [3:0][BEAT_W-1:0]    mi_data,
+   output logic [3:0][33:0]          mi_hash,
+ 
+-  // Lookup hold while an UPDATE waits
+-  output logic                      update_waiting,
++  // Lookup hold for each slice while one of its UPDATEs waits
++  output logic [3:0]                update_waiting,
+ 
+   // UPDATEs taken before an owner rewrite
+   input  logic                      fence_mark,
+@@ -36,6 +36,9 @@
+   logic              head_valid;
+   logic              second_valid;
+   logic [BEAT_W-1:0] head;
++  logic [BEAT_W-1:0] second;
++  logic [SEG_W-1:0]  second_hash;
++  logic              second_update;
+   logic              pop;
+   logic [3:0]        beat_type;
+   logic [3:0]        controller;
+@@ -67,6 +70,7 @@
+     .head_valid   (head_valid),
+     .second_valid (second_valid),
+     .head_data    (head),
++    .second_data  (second),
+     .occupancy    (buffer_count)
+   );
+ 
+@@ -91,14 +95,26 @@
+   assign pop = head_valid && !(is_update && !credit_available[update_slice]);
+ 
+   // An UPDATE taken from the fabric that waits here for its slice's credit
+-  // is not yet visible to the slice's row check, so lookups stop at the
+-  // hash stage meanwhile. A beat behind a waiting head may be an UPDATE
+-  // too, so the hold lasts one cycle past the head's pop.
++  // is not yet visible to that slice's row check, so lookups of that slice
++  // stop at the hash stage meanwhile. An UPDATE behind an UPDATE head waits
++  // at least a cycle, so its slice's lookups stop one cycle past the head's
++  // pop.
++  l2p_hash u_second_hash (
++    .segment (second[35:0]),
++    .hash    (second_hash)
++  );
++
++  assign second_update = second_valid && second[143:140] == BEAT_UPDATE;
++
+   always_ff @(posedge clk) begin
+     if (reset) begin
+-      update_waiting <= 1'b0;
++      update_waiting <= '0;
+     end else begin
+-      update_waiting <= head_valid && is_update && (!credit_available[update_slice] || second_valid);
++      for (int k = 0; k < 4; k++) begin
++        update_waiting[k] <= head_valid && is_update
++                          && ((update_slice == 2'(k) && !credit_available[k])
++                           || (second_update && second_hash[35:34] == 2'(k)));
++      end
+     end
+   end
+ 
+diff -ruN a/rtl/l2p_top_skid.sv b/rtl/l2p_top_skid.sv
+--- a/rtl/l2p_top_skid.sv	2026-12-25 00:21:01.247239406 +0000
++++ b/rtl/l2p_top_skid.sv	2026-12-25 00:22:05.244362404 +0000
+@@ -17,6 +17,7 @@
+   output logic             head_valid,
+   output logic             second_valid,
+   output logic [WIDTH-1:0] head_data,
++  output logic [WIDTH-1:0] second_data,
+   output logic [$clog2(DEPTH + 1)-1:0] occupancy
+ );
+ 
+@@ -33,6 +34,7 @@
+   assign second_valid = (count > COUNT_W'(1));
+   assign occupancy    = count;
+   assign head_data  = entry[0];
++  assign second_data = entry[DEPTH > 1 ? 1 : 0];
+ 
+   // Occupancy and ready
+   always_ff @(posedge clk) begin
