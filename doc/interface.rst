@@ -656,7 +656,7 @@ Segment updated in every fetch         Its fill can be dropped in every round  I
 round trip while its fill is           trip, and its held lookups wait as      trip while the slice holds 32 or fewer
 outstanding                            long.                                   UPDATEs, and its held lookups then
                                                                                wait for the replays ahead of them.
-Flush after a fill whose UPDATEs      The UPDATEs beyond the buffer were      Waits until the UPDATEs held beyond
+Flush after a fill whose UPDATEs       The UPDATEs beyond the buffer were      Waits until the UPDATEs held beyond
 overflowed the buffer                  written through, and the refetched      the buffer during the fetch have been
                                        fill carries them.                      applied, then writes them back.
 Lookups of pending segments in a       Up to 127 are held.                     Up to 96 are held, and the others wait
@@ -665,4 +665,62 @@ slice                                                                          a
 segment of the moving bucket are       UPDATE's replay, and a flush before     been applied and the owner has been
 held                                   the move can write the segment back     rewritten after them, so a flush
                                        without it, which the move then loses.  before the move carries them.
+=====================================  ======================================  ======================================
+
+10 Release 1.3
+==============
+
+The 1.3 design is the 1.1 design with both levels changed (Holt-L2P
+specification, Section 16). Its ports, beat formats, registers and credits
+are those of release 1.1, and so are the rules that the fabric and the
+controllers must follow (Section 4.4). Release 1.2 (Section 9) is not part
+of it.
+
+An UPDATE of a pending segment that finds no room in the slice's
+held-UPDATE buffer is kept in the slice's overflow bank, which holds the
+newest value of each entry of one pending segment at a time, and is
+written into its fill row. Its fill is then never dropped. While another
+segment of the slice owns the bank, the UPDATE is written through and the
+fill is dropped and refetched as in release 1.1, and the segment takes the
+bank in turn. An UPDATE of a segment whose fill has been written is
+applied to the cached row at once when no hold room is left, instead of
+waiting for the held lookups to replay. The block therefore keeps taking
+map-in beats while ``fab_rq_ready`` is 0: a map-in beat waits only for
+row writes already under way, for the 12-cycle wait of UPDATEs behind
+lookups, and for map-out credit.
+
+A held lookup is answered after the write of the last row of its
+segment's fill and the replays of the entries held ahead of it. A fill
+takes the victim's write-back, if any, the FETCH's wait for map-out
+credit, and the round trip from the FETCH's transfer on ``fab_mo`` to the
+transfer of the fill's last beat on ``fab_mi``. With no other segment of
+the slice waiting for the bank, which includes every UPDATE of the
+sustained rate aimed at one pending segment, that is one fill. In the
+worst case, with every miss slot of the slice overflowing at once, it is
+eight fills. The replays take one cycle or more each, a replayed UPDATE
+three or more, and a replayed lookup waits while ``fab_rq_ready`` is 0.
+
+A slice takes UPDATEs at up to one in three cycles. While an UPDATE waits
+in the top's map-in buffer for its slice's credit, the top holds only the
+lookups of that slice.
+
+Table 14 gives the outcomes that differ from the 1.1 design. Outcomes that
+Tables 8, 11 and 12 give and this table does not name are the same.
+
+=====================================  ======================================  ======================================
+Case                                   1.1 design                              1.3 design
+=====================================  ======================================  ======================================
+UPDATE of a pending segment with the   Written through, older held UPDATEs of  Kept in the bank and written into its
+held-UPDATE buffer full                its entry cancelled, the fill dropped   fill row, or, when its row has been
+                                       and refetched, with no limit.           written, applied to it at once. While
+                                                                               another segment owns the bank, as in
+                                                                               the 1.1 design.
+UPDATE of a segment whose fill has     Waits at the head of the slice's        Applied at once, older held UPDATEs of
+been written, with no hold room        update queue until replays free room.   its entry cancelled.
+Lookup held before an UPDATE of its    Returns the UPDATE only if the UPDATE   May return the UPDATE, as a held
+entry that is applied at once or kept  is ahead of it in the list or merged.   lookup may return a merged one
+in the bank                                                                    (Section 4.2).
+UPDATEs of one slice waiting in the    Every lookup is held at ingress.        Only the lookups of that slice are
+top for their slice's credit                                                   held.
+UPDATEs into one slice                 At most one in four cycles.             Up to one in three cycles.
 =====================================  ======================================  ======================================

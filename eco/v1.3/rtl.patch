@@ -369,7 +369,7 @@ diff -ruN a/rtl/l2p_slice_read.sv b/rtl/l2p_slice_read.sv
        resolve_hit      <= 1'b0;
 diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
 --- a/rtl/l2p_slice_resolve.sv	2026-12-25 00:21:01.246413820 +0000
-+++ b/rtl/l2p_slice_resolve.sv	2026-12-25 00:21:45.513627746 +0000
++++ b/rtl/l2p_slice_resolve.sv	2026-12-25 00:31:58.774242000 +0000
 @@ -59,6 +59,15 @@
    output logic                             held_release,
    output logic [2:0]                       held_index,
@@ -419,7 +419,7 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
      update_dequeue     = 1'b0;
      write_back_claim   = 1'b0;
      write_back_flush   = 1'b0;
-@@ -324,11 +352,22 @@
+@@ -324,11 +352,23 @@
          replayed    = 1'b1;
        end
  
@@ -438,6 +438,7 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
 +            update_dequeue = 1'b1;
 +          end else if (row_settled) begin
 +            load_update_row = 1'b1;
++            mark_dirty      = 1'b1;
 +            held_cancel     = 1'b1;
 +            bank_apply      = 1'b1;
 +            update_dequeue  = 1'b1;
@@ -446,7 +447,7 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
            append         = 1'b1;
            append_entry   = '{is_update: 1'b1, buffer: held_free_index, lookup: lookup};
            held_allocate  = 1'b1;
-@@ -337,7 +376,15 @@
+@@ -337,7 +377,15 @@
            held_cancel    = 1'b1;
            drop           = 1'b1;
            enqueue        = 1'b1;
