@@ -1866,8 +1866,10 @@ the edge that takes it into the fill row register and written at the
 next. A drop clears the slot's rows, since the refetch writes them again.
 An UPDATE of a pending or replaying segment that misses the tag compare
 takes the slot's way for its read, so a row written early is read from
-that way. An UPDATE applied to a pending way leaves its dirty bit alone,
-and the way is dirty at the completion of its fill.
+that way. An UPDATE applied early marks the way dirty and sets the bank's
+dirty bit, so the way is dirty at the completion of its fill, also when the
+two fall in one cycle. The dirty bit of a way that is not valid is never
+read.
 
 A held lookup may return the newest UPDATE of its entry taken before its
 replay, as in Section 12.2 and the Holt-L2P interface, Section 4.2. Two
