@@ -700,9 +700,19 @@ worst case, with every miss slot of the slice overflowing at once, it is
 eight fills. The replays take one cycle or more each, a replayed UPDATE
 three or more, and a replayed lookup waits while ``fab_rq_ready`` is 0.
 
+An UPDATE applied at once, early or after the fill, is applied ahead of
+the held entries of its segment that still wait, so the rule of Section 7
+that a late UPDATE is never applied ahead of them does not hold for it. A
+lookup held before such an UPDATE may return it, also when the UPDATE was
+transferred after the FILL beat of the entry's row, and Table 11's limit
+for a held lookup is then the newest UPDATE of its entry transferred
+before the lookup's replay. Lookups of one entry held together never
+return an older value after a newer one.
+
 A slice takes UPDATEs at up to one in three cycles. While an UPDATE waits
-in the top's map-in buffer for its slice's credit, the top holds only the
-lookups of that slice.
+in the top's map-in buffer for its slice's credit, or stands behind an
+UPDATE there, the top holds only the lookups of its slice. Lookups leave
+ingress in order, so a held lookup stops those behind it.
 
 Table 14 gives the outcomes that differ from the 1.1 design. Outcomes that
 Tables 8, 11 and 12 give and this table does not name are the same.

@@ -1826,11 +1826,13 @@ dequeued stays at the head of the update queue and is issued again.
      - Action
    * - Tried again
      - The last UPDATE's row is still in the update row register and is
-       not written in this cycle (Section 16.3), or the UPDATE's fill row
-       was loaded into the fill row register at one of the two edges
-       before this resolve cycle.
+       not written in this cycle (Section 16.3). Or the UPDATE would be
+       banked or applied, and its fill row was loaded into the fill row
+       register at one of the two edges before this resolve cycle, or its
+       slot's last fill row is written at the end of this cycle.
      - Not dequeued. The write that it waits for is at most two edges
-       away.
+       away. It stays in the update queue, so a lookup of its row is still
+       not issued before it (Section 2.2).
    * - Banked
      - The slot is pending, and it owns the bank, or the buffer or the
        hold list has no room and the bank is allowed to it. The UPDATE's
@@ -1863,7 +1865,11 @@ update queue of a slice drains without progress on ``fab_rq``.
 
 The rows of each slot's fill are tracked by the slot. A row is loaded at
 the edge that takes it into the fill row register and written at the
-next. A drop clears the slot's rows, since the refetch writes them again.
+next. A drop clears the slot's rows at its edge, a row loaded at that edge
+included, and no beat of the dropped fill is accepted after it, so only
+the refetch's rows count as written. The completion of a fill releases
+the bank at the edge that writes the last row, so no UPDATE of that slot
+is banked or applied early in that cycle.
 An UPDATE of a pending or replaying segment that misses the tag compare
 takes the slot's way for its read, so a row written early is read from
 that way. An UPDATE applied early marks the way dirty and sets the bank's
@@ -1898,9 +1904,11 @@ UPDATE sets, and the bank is released with its valid bits cleared.
 A pending slot that is refused the bank marks itself waiting. While the
 bank is free and no slot waits, it is allowed to every slot. While slots
 wait, it is allowed only to the first waiting slot in turn, counted from
-the slot after the last owner. A waiting slot stops waiting when it takes
-the bank or when its fill completes. A core reset clears the bank and the
-waiting marks.
+the turn. The release of the bank sets the turn to the slot after the
+owner, and a slot whose turn it is and whose fill completes without the
+bank sets it to the slot after itself. A waiting slot stops waiting when
+it takes the bank or when its fill completes. A core reset clears the
+bank, the waiting marks and the turn.
 
 16.3 UPDATE issue
 -----------------
@@ -1925,10 +1933,15 @@ in Section 2.2. Two row writes never both follow one read.
 
 The top holds the lookups of one slice, not of every slice, while an
 UPDATE of that slice waits at the head of the map-in buffer for its
-credit, and for one cycle past the head's pop while an UPDATE of that
-slice stands behind an UPDATE head. The slice of the second beat is taken
-from its own hash. The hold is registered twice on its way to the hash
-stage, as in Section 2.2, and a lookup of another slice is not held.
+credit, and while an UPDATE of that slice stands behind an UPDATE head,
+which covers one UPDATE that waits behind another slice's and the cycle
+past the head's pop. The slice of the second beat is taken from its own
+hash, and the buffer holds two beats. The hold is registered twice on its
+way to the hash stage, as in Section 2.2. A lookup of another slice is not
+held, but the hash stage takes lookups in order, so a held lookup stops
+the lookups behind it. The throughput of Section 16.5 rests on the slice's
+UPDATE rate, which keeps UPDATEs from waiting for credit at the sustained
+rate.
 
 16.5 Bounds
 -----------
@@ -1938,24 +1951,29 @@ its last row. Its time ``F`` is the victim's write-back, if any, the
 FETCH's wait in the slice's map-out queue, and the fetch round trip from
 the FETCH's transfer on ``fab_mo`` to the transfer of the fill's last beat
 on ``fab_mi``. A slot that owns the bank or is allowed it is never dropped,
-so its current fill completes within ``F``. A waiting slot is allowed the
-bank after at most seven other slots have each completed one fill.
+so its current fill completes within ``F``. The bank passes on at each
+completion of its owner's fill, and the turn at each completion of the
+fill of the slot whose turn it is, so a slot refused the bank is allowed it
+once at most seven other slots have each completed one fill.
 
-A held lookup is therefore answered within ``n`` fills of its slot and the
-replays ahead of it, where ``n`` is 1 when no other slot of the slice
-waits for the bank, and at most 8 in the worst case. Every UPDATE of the
-sustained rate aimed at one pending segment, with no other slot waiting,
-gives ``n`` = 1, whatever the rate and however long the fetch: the first
-UPDATE that finds no room takes the bank. The replays take one slot each.
+A held lookup is therefore answered within one fill of its own slot when
+the bank is free or its own at the first UPDATE that finds no room, and
+otherwise within the time that at most seven other slots take to complete
+one fill each and one more fill of its own, plus in each case the replays
+ahead of it. Every UPDATE of the sustained rate aimed at one pending
+segment, with the bank free, gives one fill, whatever the rate and however
+long the fetch: the first UPDATE that finds no room takes the bank. The replays take one slot each.
 A replayed UPDATE holds the update row register for three cycles or more,
 and a replayed lookup needs request credit, so the replays of ``H``
 entries take at least ``H`` and about ``3H`` cycles while ``fab_rq`` is
 ready, and wait while it is not.
 
 An UPDATE waits at the head of the slice's update queue for at most
-``UPDATE_WAIT`` (12) cycles while lookups are ready, and for at most two
-edges each time it is tried again. Write-throughs need map-out credit, so
-the wait also lasts while ``fab_mo`` is held. No map-in beat waits for
+``UPDATE_WAIT`` (12) cycles while lookups are ready, for the replays and
+victim choices that Section 2.2 grants ahead of it, and for at most two
+edges each time it is tried again. Replays of lookups stop while request
+credit is out, and then grant nothing. Write-throughs need map-out credit,
+so the wait also lasts while ``fab_mo`` is held. No map-in beat waits for
 ``fab_rq``.
 
 A slice takes UPDATEs at up to one in three cycles once its queue is
