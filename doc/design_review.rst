@@ -331,7 +331,8 @@ frozen RTL and passes on the ECO RTL.
        fill completes once a refetch meets no overflow.
      - ``+test=eco_merge`` case 6: three overflows in three fetch round
        trips, then none, with exactly four FETCHes and every lookup
-       answered
+       answered; fixed in release 1.3 by the overflow bank (Section 8),
+       ``+test=update_bound``, case 1
    * - 29
      - A flush reaches a way that is dirty after its fill while a late
        UPDATE still waits to replay. If the flush cleared the dirty bit
@@ -598,3 +599,124 @@ of release 1.2 (Holt-L2P verification, Section 11).
      - message model of release 1.2, whose variant without the wait fails;
        no bench case yet
 
+
+8 Review of release 1.3
+=======================
+
+Release 1.1 was found to carry faults 45 and 46, and fault 28 still
+stood in it. Each was shown by a directed case on the 1.1 RTL at ``WAYS``
+= 8 with every rule of the Holt-L2P interface, Section 4.4, kept. Release
+1.3 (Holt-L2P specification, Section 16) mends all three. Its change text
+was then reviewed in the same way as the plan: a reviewer who had no part
+in the change worked concrete cases through it, with the requirements,
+the specification and the interface beside it, and reported faults 47 to
+51. The review read the change text after the 1.3 RTL had been written.
+Each fault was then checked against the text and the RTL. Faults 47 and
+48 hold in both and are fixed in both. Fault 49 holds against the text
+only, and faults 50 and 51 do not arise in the RTL, whose behaviour the
+text now states. The severity is given as found after that check.
+
+The review also worked cases that came out right: two UPDATEs of one
+entry in every pair of outcomes, an UPDATE banked at the edge that loads
+its row, the window of an UPDATE tried again, the three-cycle UPDATE
+issue with its forwarding, the UPDATE rates, the absence of a deadlock
+between the map-in buffer, fills and UPDATEs, a core reset and the fence
+of release 1.1. It noted that release 1.3 does not carry release 1.2's
+wait of the owner rewrite for an idle slot, so fault 44 stands in release
+1.3 as in release 1.1.
+
+Table 8 gives each fault. Its covering cases belong to the run
+``+test=update_bound`` of the bench of release 1.3 and to the message
+model of release 1.3 (Holt-L2P verification, Section 12).
+
+.. list-table:: Table 8 Faults of release 1.1 and of the review of release 1.3
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - A segment's list replays while ``fab_rq_ready`` is 0, and its held
+       UPDATEs fill the buffer. The next UPDATE of the segment finds no
+       hold room and waits at the head of the slice's update queue for
+       replays, which wait for request credit. The slice's update credits
+       run out, an UPDATE waits at the head of the top's map-in buffer, and
+       the FILL beats of the other slices wait behind it. A fabric that
+       holds ``fab_rq_ready`` at 0 while a map-in beat waits, which Section
+       4.4 allows, stops the block for good.
+     - high
+     - An UPDATE of a replaying segment with no hold room is applied at
+       once, and no UPDATE waits for a fill, a replay or request credit
+       (Section 16.1).
+     - ``+test=update_bound``, case 2
+   * - 46
+     - Eight UPDATEs of one slice back to back, then one in every fourth
+       cycle. A slice issues an UPDATE only after the last one's row write,
+       at most one in four cycles, so the backlog never drains, the slice's
+       update credits stay out and UPDATEs wait in the top's map-in buffer,
+       which holds every lookup of every slice. No lookup was accepted in
+       6,000 cycles.
+     - high
+     - UPDATEs follow each other in every third cycle, and the top holds
+       only the lookups of the slice whose UPDATE waits (Sections 16.3 and
+       16.4).
+     - ``+test=update_bound``, case 3
+   * - 47
+     - A pending slot's last row is in the fill row register, and an
+       UPDATE of a row written long before finds no room with the bank
+       free. Applied early, it makes the slot the bank's owner at the edge
+       of the completion, which releases only an owner it already had, so
+       the bank stays owned by a replaying slot and every other slot's
+       overflow is written through. The way could also complete clean with
+       the UPDATE in its row.
+     - high
+     - An UPDATE of a slot whose last row is written at the end of its
+       resolve cycle is tried again, and an UPDATE applied early marks the
+       way dirty (Sections 16.1 and 16.2).
+     - model of release 1.3; ``+test=update_bound``, case 4
+   * - 48
+     - The turn moved only when the bank was released. A waiting slot
+       whose turn it was and whose refetch met no overflow completed
+       without the bank, and the next waiting slot counted from the same
+       turn was again the one before a third slot, so two slots could take
+       the turn in alternation and a third wait for ever. The bound was
+       also given in fills of the waiting slot, which an owner with a long
+       fetch exceeds.
+     - high
+     - A slot whose turn it is and that completes without the bank passes
+       the turn on. The bound is given in fills of the other slots (Section
+       16.5).
+     - model of release 1.3; ``+test=update_bound``, case 5
+   * - 49
+     - An UPDATE of slice 1 waits second in the map-in buffer behind an
+       UPDATE of slice 0 that has no credit. Read as the text gave it, the
+       hold covered slice 1 only for a cycle past the head's pop, so a
+       lookup accepted 30 cycles after the UPDATE's transfer could pass it
+       and return the old entry. The RTL holds the second beat's slice
+       whenever the head is an UPDATE. The per-slice hold also leaves a
+       held lookup stopping those behind it.
+     - low
+     - The text states the hold of the second beat's slice and that the
+       throughput rests on the slice's UPDATE rate (Section 16.4).
+     - ``+test=update_bound``, case 3
+   * - 50
+     - A beat of a dropped fill loaded at the edge of the drop could mark
+       its row written, and an UPDATE applied early to it would then be
+       lost when the refetch writes the row. The RTL clears the slot's rows
+       at the drop edge, that row included, and accepts no beat of the
+       dropped fill after it, so the case does not arise.
+     - low
+     - The text states both (Section 16.1).
+     - model of release 1.3
+   * - 51
+     - An UPDATE tried again could let a lookup of its row be issued and
+       held ahead of it. The UPDATE stays in the update queue until it is
+       dequeued, so the rule that a lookup of a queued UPDATE's row waits
+       still holds, and an UPDATE that is held is never tried again for a
+       recent row. The case does not arise.
+     - low
+     - The text states both (Section 16.1, Table 28).
+     - none beyond the bench's checks of lookup order
