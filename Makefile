@@ -18,7 +18,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-FLOW_INCLUDES := tools/tools.mk flow/flow.mk flow/patched.mk flow/handoff.mk flow/eco/eco.mk flow/eco/eco_bench.mk flow/eco/eco_top.mk flow/v1.1/top_eco.mk flow/v1.2/v12.mk flow/v1.3/v13.mk tests/seeds.mk
+FLOW_INCLUDES := tools/tools.mk flow/flow.mk flow/patched.mk flow/handoff.mk flow/eco/eco.mk flow/eco/eco_bench.mk flow/eco/eco_top.mk flow/v1.1/top_eco.mk flow/v1.3/v13.mk tests/seeds.mk
 MISSING_INCLUDES := $(filter-out $(wildcard $(FLOW_INCLUDES)),$(FLOW_INCLUDES))
 ifneq ($(MISSING_INCLUDES),)
 $(error Makefile: missing include $(MISSING_INCLUDES), so no target can run)
@@ -94,12 +94,12 @@ endef
 $(eval $(call CI_STEP,test,,test,SIGNOFF_JOBS=$(CI_TEST_JOBS),$(CI_LOW)))
 # The patched copies are made once, before the steps that read them, so
 # that no two steps write them at once.
-$(eval $(call CI_STEP,sources,,eco-sources v11-sources v12-sources))
+$(eval $(call CI_STEP,sources,,eco-sources v11-sources v13-sources))
 $(eval $(call CI_STEP,eco,sources,eco-test eco-merge-frozen,$(CI_SIDE),$(CI_LOW)))
 $(eval $(call CI_STEP,v11,sources,v11-test v11-drain-eco,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
 $(eval $(call CI_STEP,v11-mutants,sources,v11-mutants,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
-$(eval $(call CI_STEP,v12,sources,v12-test v12-fill-bound-v11 seeds-v12-ci,SIGNOFF_JOBS=$(CI_V11_JOBS) SEEDS_JOBS=$(CI_SIDE_JOBS),$(CI_LOW)))
-$(eval $(call CI_STEP,v12-mutants,sources,v12-mutants,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
+$(eval $(call CI_STEP,v13,sources,v13-test v13-cases v13-bound-v11 seeds-v13-ci,SIGNOFF_JOBS=$(CI_V11_JOBS) SEEDS_JOBS=$(CI_SIDE_JOBS),$(CI_LOW)))
+$(eval $(call CI_STEP,v13-mutants,sources,v13-mutants,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
 $(eval $(call CI_STEP,slice-place,,place-l2p_slice,$(CI_FLOW)))
 $(eval $(call CI_STEP,top-synth,,synth-l2p_top,$(CI_FLOW)))
 $(eval $(call CI_STEP,slice-early,slice-place,early-l2p_slice,$(CI_SIDE),$(CI_LOW)))
@@ -111,7 +111,7 @@ $(eval $(call CI_STEP,top-route,top-place,routed-l2p_top,$(CI_FLOW)))
 $(eval $(call CI_STEP,route-check,top-route,route-check))
 $(eval $(call CI_STEP,checks,top-route,-k -j $(CI_CHECK_JOBS) --output-sync=target ci-checks))
 
-CI_STEPS := test sources eco v11 v11-mutants v12 v12-mutants slice-place top-synth slice-early slice-route top-place top-early floorplan \
+CI_STEPS := test sources eco v11 v11-mutants v13 v13-mutants slice-place top-synth slice-early slice-route top-place top-early floorplan \
             top-route route-check checks
 
 # The steps' lines again, in the order in which they started

@@ -45,6 +45,13 @@ SEEDS_EXPECTED_v11 ?= tests/cases/seeds/v11_expected.csv
 
 $(eval $(call SEEDS_SWEEP,v11,$(V11_SOURCE)/rtl,$(V11_SOURCE)/tb,$(SEEDS_TESTS),1-32,$(SEEDS_EXPECTED_v11)))
 
+# Release 1.3: the same randomized runs on its RTL and bench, seeds 1 to 32
+# outside CI and 1 to 4 in CI
+SEEDS_EXPECTED_v13 ?=
+
+$(eval $(call SEEDS_SWEEP,v13,$(V13_SOURCE)/rtl,$(V13_SOURCE)/tb,$(SEEDS_TESTS),1-32,$(SEEDS_EXPECTED_v13)))
+$(eval $(call SEEDS_SWEEP,v13-ci,$(V13_SOURCE)/rtl,$(V13_SOURCE)/tb,$(SEEDS_TESTS),1-4,$(SEEDS_EXPECTED_v13)))
+
 # ----------------------------------------------------------------------------
 # Bad input
 # ----------------------------------------------------------------------------
@@ -64,20 +71,3 @@ seeds-bad: $(V11_SOURCE)/rtl.done $(V11_SOURCE)/tb.done
 	fi
 	grep "^MISS  ecc seed 2 is listed as an expected miss and passed" $(SEEDS_BAD)/summary.txt
 	@echo "seeds-bad: the sweep failed as it must"
-
-# ----------------------------------------------------------------------------
-# Release 1.2
-# ----------------------------------------------------------------------------
-
-# The 1.1 RTL with the 1.2 bench, whose drain case 3 of rebalance waits for
-# map-out to drain before it holds fab_mo. The run full is left out, since
-# the 1.2 bench expects release 1.2's room for UPDATEs there.
-$(eval $(call SEEDS_SWEEP,v11-bench-v12,$(V11_SOURCE)/rtl,$(V12_SOURCE)/tb,$(filter-out full,$(SEEDS_TESTS)),1-32,))
-
-# The 1.2 RTL and bench, with the run fill_bound of release 1.2, at seeds 1
-# to 32, and at four seeds in CI
-SEEDS_TESTS_v12    := $(SEEDS_TESTS) fill_bound
-SEEDS_EXPECTED_v12 ?=
-
-$(eval $(call SEEDS_SWEEP,v12,$(V12_SOURCE)/rtl,$(V12_SOURCE)/tb,$(SEEDS_TESTS_v12),1-32,$(SEEDS_EXPECTED_v12)))
-$(eval $(call SEEDS_SWEEP,v12-ci,$(V12_SOURCE)/rtl,$(V12_SOURCE)/tb,$(SEEDS_TESTS_v12),1-4,$(SEEDS_EXPECTED_v12)))
