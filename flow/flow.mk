@@ -55,113 +55,116 @@ l2p_top_VIEWS   = $(SLICE_ABSTRACT)/l2p_slice.lef $(SLICE_ABSTRACT)/l2p_slice_sl
 # ----------------------------------------------------------------------------
 # Stages of one level
 # ----------------------------------------------------------------------------
-# $(1) is the level. The stock flow runs in build/LEVEL with the level's
-# config.mk, and its own steps are called by name so that the keys, not
-# file dates, decide what runs.
+# $(1) is the level, $(2) the run, which names its build folder and
+# targets, and $(3) the flow variant. The stock flow runs in build/RUN with
+# the level's config.mk, and its own steps are called by name so that the
+# keys, not file dates, decide what runs. A run reads its RTL from RUN_RTL
+# and the views of the levels below from RUN_VIEWS, and RUN_ORFS_ARGS
+# gives it settings of its own.
 
 define LEVEL_STAGES
-$(1)_DIR     := $(FLOW_BUILD)/$(1)
-$(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
-$(1)_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(2)_DIR     := $(FLOW_BUILD)/$(2)
+$(2)_RESULTS := $(FLOW_BUILD)/$(2)/results/asap7/$(1)/$(3)
+$(2)_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
-                  WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) FLOW_VARIANT=$(FLOW_VARIANT) \
+                  WORK_HOME=$(abspath $(FLOW_BUILD)/$(2)) FLOW_VARIANT=$(3) \
                   SDC_FILE=$(abspath $$($(1)_SDC)) LEVEL_SDC=$(abspath $$($(1)_SDC)) \
-                  DONT_USE_CELLS="$(DONT_USE_LIST)"
+                  DONT_USE_CELLS="$(DONT_USE_LIST)"$(if $($(2)_ORFS_ARGS), $($(2)_ORFS_ARGS))
 
-$$($(1)_DIR)/synth.key: FORCE
-	@$(CONTENT_KEY) $$@ $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk
+$$($(2)_DIR)/synth.key: FORCE
+	@$(CONTENT_KEY) $$@ $$($(2)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk
 
-$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.key
+$$($(2)_DIR)/synth.v: $$($(2)_DIR)/synth.key
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VTS="$(SYNTH_VTS)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_DONT_USE="$(DONT_USE_LIST)" SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
-	  $(SYNTH_RUN) $(1) $$($(1)_SDC) $$($(1)_DIR) "$$($(1)_BOXES)" $$($(1)_RTL) \
-	  > $$($(1)_DIR)/synth.log 2>&1 || (tail -20 $$($(1)_DIR)/synth.log; exit 1)
-	grep -E "^Note: \[FLOW-04[0-2]\]" $$($(1)_DIR)/synth.log
+	  $(SYNTH_RUN) $(1) $$($(1)_SDC) $$($(2)_DIR) "$$($(1)_BOXES)" $$($(2)_RTL) \
+	  > $$($(2)_DIR)/synth.log 2>&1 || (tail -20 $$($(2)_DIR)/synth.log; exit 1)
+	grep -E "^Note: \[FLOW-04[0-2]\]" $$($(2)_DIR)/synth.log
 
-$$($(1)_DIR)/floorplan.key: $$($(1)_DIR)/synth.v FORCE
+$$($(2)_DIR)/floorplan.key: $$($(2)_DIR)/synth.v FORCE
 	@$(CONTENT_KEY) $$@ $$< $$($(1)_SDC) flow/$(1)/config.mk flow/common/stages.mk flow/common/dont_use.tcl flow/common/scan_swap.tcl \
-	  flow/common/floorplan_def.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl $$($(1)_VIEWS)
+	  flow/common/floorplan_def.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl $$($(2)_VIEWS)
 
-$$($(1)_DIR)/floorplan.done: $$($(1)_DIR)/floorplan.key
-	mkdir -p $$($(1)_RESULTS)
-	rm -f $$($(1)_RESULTS)/[1-6]_*
-	cp $$($(1)_DIR)/synth.v $$($(1)_RESULTS)/1_2_yosys.v
-	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
-	$$($(1)_ORFS) do-1_synth do-floorplan
-	$$($(1)_ORFS) DEF_DIR=$(abspath $$($(1)_DIR)) run RUN_SCRIPT=$(abspath flow/common/floorplan_def.tcl)
+$$($(2)_DIR)/floorplan.done: $$($(2)_DIR)/floorplan.key
+	mkdir -p $$($(2)_RESULTS)
+	rm -f $$($(2)_RESULTS)/[1-6]_*
+	cp $$($(2)_DIR)/synth.v $$($(2)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(2)_RESULTS)/1_2_yosys.sdc
+	$$($(2)_ORFS) do-1_synth do-floorplan
+	$$($(2)_ORFS) DEF_DIR=$(abspath $$($(2)_DIR)) run RUN_SCRIPT=$(abspath flow/common/floorplan_def.tcl)
 	touch $$@
 
-$$($(1)_DIR)/place.key: $$($(1)_DIR)/floorplan.key FORCE
+$$($(2)_DIR)/place.key: $$($(2)_DIR)/floorplan.key FORCE
 	@$(CONTENT_KEY) $$@ $$< flow/$(1)/pins.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
 	  flow/common/stage_report.tcl flow/common/slice_clock.tcl
 
-$$($(1)_DIR)/place.done: $$($(1)_DIR)/place.key $$($(1)_DIR)/floorplan.done
-	rm -f $$($(1)_RESULTS)/[3-6]_*
-	$$($(1)_ORFS) do-place
-	$$($(1)_ORFS) REPORT_STAGE=place REPORT_DIR=$(abspath $$($(1)_DIR)) \
+$$($(2)_DIR)/place.done: $$($(2)_DIR)/place.key $$($(2)_DIR)/floorplan.done
+	rm -f $$($(2)_RESULTS)/[3-6]_*
+	$$($(2)_ORFS) do-place
+	$$($(2)_ORFS) REPORT_STAGE=place REPORT_DIR=$(abspath $$($(2)_DIR)) \
 	  run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl)
-	cp $$($(1)_RESULTS)/scan_chains.txt $$($(1)_DIR)/scan_chains.txt
+	cp $$($(2)_RESULTS)/scan_chains.txt $$($(2)_DIR)/scan_chains.txt
 	touch $$@
 
 # Clock tree with setup and hold repair, then global routing with its
 # repair. Each stage keeps its database in the results folder.
-$$($(1)_DIR)/cts.key: $$($(1)_DIR)/place.key FORCE
+$$($(2)_DIR)/cts.key: $$($(2)_DIR)/place.key FORCE
 	@$(CONTENT_KEY) $$@ $$< flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/common/slice_clock.tcl tools/tools.mk
 
-$$($(1)_DIR)/cts.done: $$($(1)_DIR)/cts.key $$($(1)_DIR)/place.done
-	rm -f $$($(1)_RESULTS)/[4-6]_*
-	$$($(1)_ORFS) do-cts
+$$($(2)_DIR)/cts.done: $$($(2)_DIR)/cts.key $$($(2)_DIR)/place.done
+	rm -f $$($(2)_RESULTS)/[4-6]_*
+	$$($(2)_ORFS) do-cts
 	touch $$@
 
-$$($(1)_DIR)/grt.key: $$($(1)_DIR)/cts.key FORCE
+$$($(2)_DIR)/grt.key: $$($(2)_DIR)/cts.key FORCE
 	@$(CONTENT_KEY) $$@ $$< flow/common/grt_repair.tcl flow/common/slice_clock.tcl flow/common/route_trim.tcl
 
-$$($(1)_DIR)/grt.done: $$($(1)_DIR)/grt.key $$($(1)_DIR)/cts.done
-	rm -f $$($(1)_RESULTS)/[5-6]_*
-	$$($(1)_ORFS) do-grt
+$$($(2)_DIR)/grt.done: $$($(2)_DIR)/grt.key $$($(2)_DIR)/cts.done
+	rm -f $$($(2)_RESULTS)/[5-6]_*
+	$$($(2)_ORFS) do-grt
 	touch $$@
 
 # Detailed routing and filler cells. The router's own report of the
 # violations left stays in the reports folder for the route check.
-$$($(1)_DIR)/route.done: $$($(1)_DIR)/grt.done
-	rm -f $$($(1)_RESULTS)/5_2_* $$($(1)_RESULTS)/5_3_* $$($(1)_RESULTS)/5_route* $$($(1)_RESULTS)/6_*
-	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$$($(2)_DIR)/route.done: $$($(2)_DIR)/grt.done
+	rm -f $$($(2)_RESULTS)/5_2_* $$($(2)_RESULTS)/5_3_* $$($(2)_RESULTS)/5_route* $$($(2)_RESULTS)/6_*
+	$$($(2)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
 # Extraction, the final database and DEF, and the routed report. The
 # routed DEF, netlist and SPEF are copied beside the reports, where the
 # route check, sign-off and the flat timing read them.
-$(1)_ROUTED := $$($(1)_DIR)/routed.def $$($(1)_DIR)/routed.v $$($(1)_DIR)/routed.spef
+$(2)_ROUTED := $$($(2)_DIR)/routed.def $$($(2)_DIR)/routed.v $$($(2)_DIR)/routed.spef
 
-$$($(1)_ROUTED) &: $$($(1)_DIR)/route.done
-	rm -f $$($(1)_RESULTS)/6_*
-	$$($(1)_ORFS) do-finish
-	$$($(1)_ORFS) REPORT_STAGE=route REPORT_DIR=$(abspath $$($(1)_DIR)) \
+$$($(2)_ROUTED) &: $$($(2)_DIR)/route.done
+	rm -f $$($(2)_RESULTS)/6_*
+	$$($(2)_ORFS) do-finish
+	$$($(2)_ORFS) REPORT_STAGE=route REPORT_DIR=$(abspath $$($(2)_DIR)) \
 	  run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl)
-	cp $$($(1)_RESULTS)/6_final.def $$($(1)_DIR)/routed.def
-	cp $$($(1)_RESULTS)/6_final.v $$($(1)_DIR)/routed.v
-	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_DIR)/routed.spef
+	cp $$($(2)_RESULTS)/6_final.def $$($(2)_DIR)/routed.def
+	cp $$($(2)_RESULTS)/6_final.v $$($(2)_DIR)/routed.v
+	cp $$($(2)_RESULTS)/6_final.spef $$($(2)_DIR)/routed.spef
 
 # GDS merge, which CI leaves out
-$$($(1)_DIR)/gds.done: $$($(1)_ROUTED) $(GDS_KEY)
-	rm -f $$($(1)_RESULTS)/6_1_merged.gds $$($(1)_RESULTS)/6_final.gds
-	$$($(1)_ORFS) do-gds
-	$(GDS_DATES) $$($(1)_RESULTS)/6_1_merged.gds $$($(1)_RESULTS)/6_final.gds
+$$($(2)_DIR)/gds.done: $$($(2)_ROUTED) $(GDS_KEY)
+	rm -f $$($(2)_RESULTS)/6_1_merged.gds $$($(2)_RESULTS)/6_final.gds
+	$$($(2)_ORFS) do-gds
+	$(GDS_DATES) $$($(2)_RESULTS)/6_1_merged.gds $$($(2)_RESULTS)/6_final.gds
 	touch $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) routed-$(1) gds-$(1)
-synth-$(1): $$($(1)_DIR)/synth.v
-floorplan-$(1): $$($(1)_DIR)/floorplan.done
-place-$(1): $$($(1)_DIR)/place.done
-cts-$(1): $$($(1)_DIR)/cts.done
-grt-$(1): $$($(1)_DIR)/grt.done
-route-$(1): $$($(1)_DIR)/route.done
-routed-$(1): $$($(1)_ROUTED)
-gds-$(1): $$($(1)_DIR)/gds.done
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) grt-$(2) route-$(2) routed-$(2) gds-$(2)
+synth-$(2): $$($(2)_DIR)/synth.v
+floorplan-$(2): $$($(2)_DIR)/floorplan.done
+place-$(2): $$($(2)_DIR)/place.done
+cts-$(2): $$($(2)_DIR)/cts.done
+grt-$(2): $$($(2)_DIR)/grt.done
+route-$(2): $$($(2)_DIR)/route.done
+routed-$(2): $$($(2)_ROUTED)
+gds-$(2): $$($(2)_DIR)/gds.done
 endef
 
-$(eval $(call LEVEL_STAGES,l2p_slice))
-$(eval $(call LEVEL_STAGES,l2p_top))
+$(eval $(call LEVEL_STAGES,l2p_slice,l2p_slice,$(FLOW_VARIANT)))
+$(eval $(call LEVEL_STAGES,l2p_top,l2p_top,$(FLOW_VARIANT)))
 
 $(l2p_top_DIR)/floorplan.key: $(l2p_top_VIEWS)
 
@@ -171,34 +174,34 @@ $(l2p_top_DIR)/floorplan.key: $(l2p_top_VIEWS)
 # A LEF abstract and one timing view a corner, each corner in a session of
 # its own, then the GDS, netlist, SPEF and constraints. The top's flow reads
 # the slice's slow and fast views, sign-off the typical one too, and chip
-# integration those of the top.
+# integration those of the top. $(1) is the level and $(2) the run.
 
 define LEVEL_VIEWS
-$(1)_VIEWS_DIR := $(FLOW_BUILD)/$(1)/views
-$(1)_HANDOFF   := $$($(1)_VIEWS_DIR)/$(1).lef $$($(1)_VIEWS_DIR)/$(1)_slow.lib \
-                  $$($(1)_VIEWS_DIR)/$(1)_typical.lib $$($(1)_VIEWS_DIR)/$(1)_fast.lib \
-                  $$($(1)_VIEWS_DIR)/$(1).gds
+$(2)_VIEWS_DIR := $(FLOW_BUILD)/$(2)/views
+$(2)_HANDOFF   := $$($(2)_VIEWS_DIR)/$(1).lef $$($(2)_VIEWS_DIR)/$(1)_slow.lib \
+                  $$($(2)_VIEWS_DIR)/$(1)_typical.lib $$($(2)_VIEWS_DIR)/$(1)_fast.lib \
+                  $$($(2)_VIEWS_DIR)/$(1).gds
 
-$$($(1)_VIEWS_DIR)/views.key: $$($(1)_DIR)/grt.key FORCE
-	@mkdir -p $$($(1)_VIEWS_DIR)
+$$($(2)_VIEWS_DIR)/views.key: $$($(2)_DIR)/grt.key FORCE
+	@mkdir -p $$($(2)_VIEWS_DIR)
 	@$(CONTENT_KEY) $$@ $$< flow/common/views.tcl
 
-$$($(1)_HANDOFF) &: $$($(1)_VIEWS_DIR)/views.key $$($(1)_DIR)/gds.done
+$$($(2)_HANDOFF) &: $$($(2)_VIEWS_DIR)/views.key $$($(2)_DIR)/gds.done
 	for corner in slow typical fast; do \
-	  $$($(1)_ORFS) CORNERS=$$$$corner VIEWS_DIR=$$(abspath $$($(1)_VIEWS_DIR)) \
+	  $$($(2)_ORFS) CORNERS=$$$$corner VIEWS_DIR=$$(abspath $$($(2)_VIEWS_DIR)) \
 	    run RUN_SCRIPT=$(abspath flow/common/views.tcl) || exit 1; \
 	done
-	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_VIEWS_DIR)/$(1).gds
-	cp $$($(1)_RESULTS)/6_final.v $$($(1)_VIEWS_DIR)/$(1).v
-	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_VIEWS_DIR)/$(1).spef
-	cp $$($(1)_SDC) $$($(1)_VIEWS_DIR)/$(1).sdc
+	cp $$($(2)_RESULTS)/6_final.gds $$($(2)_VIEWS_DIR)/$(1).gds
+	cp $$($(2)_RESULTS)/6_final.v $$($(2)_VIEWS_DIR)/$(1).v
+	cp $$($(2)_RESULTS)/6_final.spef $$($(2)_VIEWS_DIR)/$(1).spef
+	cp $$($(1)_SDC) $$($(2)_VIEWS_DIR)/$(1).sdc
 
-.PHONY: views-$(1)
-views-$(1): $$($(1)_HANDOFF)
+.PHONY: views-$(2)
+views-$(2): $$($(2)_HANDOFF)
 endef
 
-$(eval $(call LEVEL_VIEWS,l2p_slice))
-$(eval $(call LEVEL_VIEWS,l2p_top))
+$(eval $(call LEVEL_VIEWS,l2p_slice,l2p_slice))
+$(eval $(call LEVEL_VIEWS,l2p_top,l2p_top))
 
 .PHONY: views
 views: views-l2p_slice views-l2p_top
