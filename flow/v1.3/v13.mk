@@ -45,3 +45,55 @@ v13-mutants: v13-sources
 
 model-v13: $(V13_SOURCE)/model.done
 	MODEL_OUT=$(abspath $(V13_BUILD)/model_out) bash $(V13_SOURCE)/model/run.sh
+
+# ============================================================================
+# Layout: a new run of both levels
+# ============================================================================
+
+# Both levels are laid out afresh by the project's flow, with the released
+# floorplan, pins, power grid and constraints, and synthesized from the 1.3
+# RTL. The top reads the 1.3 slice's views. No earlier build folder is read.
+V13_VARIANT := v13
+V13_THREADS := 8
+
+# Packages first, then every other file. The slice leaves out the top
+# level's files, and the top takes the slice as a box.
+V13_RTL_FILES = $(shell cd $(V13_SOURCE)/rtl 2>/dev/null && { LC_ALL=C ls l2p_pkg.sv; \
+                  LC_ALL=C ls *_pkg.sv | grep -vx l2p_pkg.sv; \
+                  LC_ALL=C ls *.sv | grep -v '_pkg\.sv$$'; })
+V13_SLICE_RTL = $(addprefix $(V13_SOURCE)/rtl/,$(filter-out l2p_top%,$(V13_RTL_FILES)))
+V13_TOP_RTL   = $(addprefix $(V13_SOURCE)/rtl/,$(V13_RTL_FILES))
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+
+l2p_slice_v13_RTL        = $(V13_SLICE_RTL)
+l2p_slice_v13_ORFS_ARGS := NUM_CORES=$(V13_THREADS)
+
+$(eval $(call LEVEL_STAGES,l2p_slice,l2p_slice_v13,$(V13_VARIANT)))
+$(eval $(call LEVEL_VIEWS,l2p_slice,l2p_slice_v13))
+
+$(l2p_slice_v13_DIR)/synth.key: $(V13_SOURCE)/rtl.done
+
+# ----------------------------------------------------------------------------
+# Top with four 1.3 slices
+# ----------------------------------------------------------------------------
+
+V13_SLICE_VIEWS        := $(l2p_slice_v13_VIEWS_DIR)
+l2p_top_v13_RTL         = $(V13_TOP_RTL)
+l2p_top_v13_VIEWS       = $(V13_SLICE_VIEWS)/l2p_slice.lef $(V13_SLICE_VIEWS)/l2p_slice_slow.lib \
+                          $(V13_SLICE_VIEWS)/l2p_slice_fast.lib $(V13_SLICE_VIEWS)/l2p_slice.gds
+l2p_top_v13_ORFS_ARGS  := SLICE_VIEWS_DIR=$(abspath $(V13_SLICE_VIEWS)) NUM_CORES=$(V13_THREADS)
+
+$(eval $(call LEVEL_STAGES,l2p_top,l2p_top_v13,$(V13_VARIANT)))
+$(eval $(call LEVEL_VIEWS,l2p_top,l2p_top_v13))
+
+$(l2p_top_v13_DIR)/synth.key: $(V13_SOURCE)/rtl.done
+$(l2p_top_v13_DIR)/floorplan.key: $(l2p_top_v13_VIEWS)
+
+.PHONY: v13-slice v13-top v13
+v13-slice: gds-l2p_slice_v13 views-l2p_slice_v13
+v13-top: gds-l2p_top_v13 views-l2p_top_v13
+v13: v13-slice v13-top
+
