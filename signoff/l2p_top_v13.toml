@@ -1,5 +1,5 @@
 # ============================================================================
-# l2p_top_v13.toml : sign-off of the release 1.3 top with four E4 slices
+# l2p_top_v13.toml : sign-off of the release 1.3 top with four 1.3 slices
 # ============================================================================
 
 include  = ["signoff/l2p_top.limits.toml", "signoff/l2p_top.common.toml"]
@@ -11,22 +11,20 @@ patience = 3
 # Layout
 # ----------------------------------------------------------------------------
 
-# The top's RTL, netlist and routed layout are those of the 1.1 top F6.
-# Its GDS is merged again with E4's.
+# A new run of the flow from the 1.3 RTL, with the released floorplan,
+# pins, power grid and bumps. It starts from no earlier layout, so it has
+# no [frozen] table.
 [files]
-synth = "build/l2p_top_v11/patched.v"
+synth = "build/l2p_top_v13/synth.v"
 def   = "build/l2p_top_v13/routed.def"
 gds   = "build/l2p_top_v13/results/asap7/l2p_top/v13/6_final.gds"
-
-# Release 1.3 changes the slices' logic only, and the top's routed DEF is
-# F6's, byte for byte, so there is no changed layout for a [frozen] table
-# to compare: sign-off refuses a start that is the final layout itself.
 
 # ----------------------------------------------------------------------------
 # Slices
 # ----------------------------------------------------------------------------
 
-# E4's views, each timing view written with its corner alone
+# The routed 1.3 slice's views, each timing view written with its corner
+# alone
 [[macro]]
 name   = "l2p_slice"
 lef    = "build/l2p_slice_v13/views/l2p_slice.lef"
