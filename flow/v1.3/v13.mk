@@ -97,3 +97,52 @@ v13-slice: gds-l2p_slice_v13 views-l2p_slice_v13
 v13-top: gds-l2p_top_v13 views-l2p_top_v13
 v13: v13-slice v13-top
 
+# Placed views of either level, for the checks before routing
+VIEWS_LEFS_l2p_slice_v13 = $(VIEWS_LEFS_l2p_slice)
+VIEWS_LEFS_l2p_top_v13   = $(filter-out $(SLICE_LEF),$(VIEWS_LEFS_l2p_top)) $(V13_SLICE_VIEWS)/l2p_slice.lef
+
+# ============================================================================
+# Project checks of the 1.3 design
+# ============================================================================
+
+# Flat timing of the 1.3 top with four 1.3 slices, equivalence of both
+# routed levels with the 1.3 RTL, scan shift through every chain of the
+# slice, the top and the flat design, and the four-state reset check of the
+# 1.3 RTL. The checks read the 1.3 levels alone, so the flat timing is given
+# their data in place of the released levels'.
+V13_CHECK_NETLISTS = $(call level_views,l2p_slice_v13) $(call level_views,l2p_top_v13)
+
+.PHONY: flat-timing-v13 equiv-v13 scan-shift-v13 reset-x-v13 checks-v13
+flat-timing-v13:
+	$(MAKE) flat-timing FLAT_SLICE=l2p_slice_v13 FLAT_TOP=l2p_top_v13 FLAT_DIR=$(CHECKS_DIR)/flat_timing_v13 \
+	  CHECK_NETLISTS="$(strip $(V13_CHECK_NETLISTS))"
+
+equiv-v13: $(V13_SOURCE)/rtl.done
+	@status=0; \
+	echo "equivalence: l2p_slice_v13, $(call level_netlist,l2p_slice_v13)"; \
+	$(EQUIV_RUN) l2p_slice $(call level_netlist,l2p_slice_v13) $(EQUIV_DIR)/l2p_slice_v13 "clk" "" $(V13_SLICE_RTL) \
+	  || { $(call EQUIV_VERDICT,l2p_slice_v13); }; \
+	echo "equivalence: l2p_top_v13, $(call level_netlist,l2p_top_v13), slices boxed"; \
+	$(EQUIV_RUN) l2p_top $(call level_netlist,l2p_top_v13) $(EQUIV_DIR)/l2p_top_v13 "clk reg_clk" "l2p_slice" $(V13_TOP_RTL) \
+	  || { $(call EQUIV_VERDICT,l2p_top_v13); }; \
+	exit $$status
+
+scan-shift-v13:
+	@status=0; \
+	echo "scan shift: l2p_slice_v13"; \
+	$(SCAN_SHIFT) --bench scan_shift_slice_tb --chains $(l2p_slice_v13_DIR)/scan_chains.txt \
+	  --netlist $(call level_netlist,l2p_slice_v13) --out $(SCAN_DIR)/l2p_slice_v13 || status=1; \
+	echo "scan shift: l2p_top_v13 with the slices wired through"; \
+	$(SCAN_SHIFT) --bench scan_shift_top_tb --chains $(l2p_top_v13_DIR)/scan_chains.txt \
+	  --netlist $(call level_netlist,l2p_top_v13) --slice-netlist $(call level_netlist,l2p_slice_v13) \
+	  --slice-through --out $(SCAN_DIR)/l2p_top_v13 || status=1; \
+	echo "scan shift: l2p_top_v13 flat with the 1.3 slice netlists"; \
+	$(SCAN_SHIFT) --bench scan_shift_top_tb --chains $(l2p_top_v13_DIR)/scan_chains.txt \
+	  --netlist $(call level_netlist,l2p_top_v13) --slice-netlist $(call level_netlist,l2p_slice_v13) \
+	  --slice-chains $(l2p_slice_v13_DIR)/scan_chains.txt --out $(SCAN_DIR)/flat_v13 || status=1; \
+	exit $$status
+
+reset-x-v13: $(V13_SOURCE)/rtl.done
+	RESET_X_RTL=$(V13_SOURCE)/rtl bash scripts/check_reset_x.sh
+
+checks-v13: flat-timing-v13 equiv-v13 scan-shift-v13 reset-x-v13
