@@ -296,7 +296,7 @@ The run table and the records of the runs that decided something are in
 | `make test` | sign-off checks `lock`, `design`, `bench` and `coverage` of the RTL, then `mutants` once the bench passes; this is the test command, and CI runs it first |
 | `make ci` | what `.ci/run` runs, side by side: the test, the ECO bench, the flow at full size through routing at both levels, `--early` sign-off of each placed level, and the project's own checks |
 | `make gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top` | both levels to GDS and their hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/LEVEL/views/` |
-| `make signoff` | both levels, the ECO and the 1.1 top from the checkout to GDS, the whole sign-off run of each, then the project's own checks; `SIGNOFF_FLAGS=--release` makes them release runs, and `SIGNOFF_DESIGNS` names the designs to take (`frozen`, `eco`, `v11`, and `v12`, whose layout does not build yet; the first three by default); a release run also writes its manifest to `runs/manifests/` |
+| `make signoff` | both levels, the ECO and the 1.1 top from the checkout to GDS, the whole sign-off run of each, then the project's own checks; `SIGNOFF_FLAGS=--release` makes them release runs, and `SIGNOFF_DESIGNS` names the designs to take (`frozen`, `eco`, `v11`, `v12`, whose layout does not build yet, and `v13`; the first three by default); a release run also writes its manifest to `runs/manifests/` |
 | `make model` | the two Murphi models of the protocol and the slice pipeline (outside CI; needs the Debian package `rumur`) |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make eco` | the ECO on the routed slice, to GDS and views, in `build/l2p_slice_eco` (`make eco-top` merges the top with it) |
@@ -315,6 +315,8 @@ The run table and the records of the runs that decided something are in
 | `make v12-fill-bound-v11` | the run `fill_bound` of the 1.2 bench on the 1.1 RTL, which must fail |
 | `make model-v12` | the models with the message model of release 1.2 (outside CI; needs `rumur`) |
 | `make checks-v12` | flat timing, equivalence of both levels, scan shift and the four-state reset check of the 1.2 design |
+| `make v13` | release 1.3: a new run of both levels from the 1.3 RTL in `patched/v1.3`, with the released floorplan, pins, power grid and constraints, to GDS and views, in `build/l2p_slice_v13` and `build/l2p_top_v13` (`make v13-slice`, `make v13-top`) |
+| `make checks-v13` | flat timing, equivalence of both levels, scan shift through every chain of the slice, the top and the flat design, and the four-state reset check of the 1.3 design |
 | `make seeds-v11`, `seeds-v11-bench-v12`, `seeds-v12`, `seeds-v12-ci` | the randomized bench runs at seeds 1 to 32 (1 to 4 for CI), each failure counted unless `tests/cases/seeds/` lists it |
 | `make manifest-check` | rebuilds the released designs (`MANIFEST_DESIGNS`) and fails on any file that differs from its release manifest in `runs/manifests/` |
 
