@@ -148,47 +148,41 @@ model:
 # the top that reads it. Sign-off takes every level in turn, each slice
 # before its top, because the top's levels check reads the slice's run.
 # Release 1.1 follows: the 1.1 top from the routed 1.0 top and its
-# sign-off, then release 1.2: the slice E4 from the routed ECO slice and
-# the 1.1 top merged again with it. Release 1.3 is a new run of both levels
+# sign-off. Release 1.3 is a new run of both levels
 # from its own RTL, which reads no earlier build. Every level runs even
 # when one fails, and the project's own checks then run on the sign-off
 # data. The top's drc takes most of its run, and with 12 jobs the whole run
 # took about 70 minutes in under 20 GB. The release runs are made with
 # SIGNOFF_FLAGS=--release.
 # SIGNOFF_DESIGNS names the designs to build and sign off: frozen, eco,
-# v11 (release 1.1), v12 (release 1.2) and v13 (release 1.3). The default is
-# the three released designs, since the layouts of releases 1.2 and 1.3 are
-# not done yet. Each level is signed off once, in the order of
-# SIGNOFF_ORDER.
+# v11 (release 1.1) and v13 (release 1.3). Each level is signed off once,
+# in the order of SIGNOFF_ORDER.
 SIGNOFF_WHOLE_JOBS ?= 12
 SIGNOFF_FLAGS      ?=
 SIGNOFF_DESIGNS    ?= frozen eco v11
-ECO_LEVELS         := l2p_slice_eco l2p_top_eco l2p_top_v11 l2p_slice_v12 l2p_top_v12 l2p_slice_v13 l2p_top_v13
+ECO_LEVELS         := l2p_slice_eco l2p_top_eco l2p_top_v11 l2p_slice_v13 l2p_top_v13
 SIGNOFF_ORDER      := $(LEVELS) $(ECO_LEVELS)
 
 SIGNOFF_BUILD_frozen  := gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top
 SIGNOFF_BUILD_eco     := $(SIGNOFF_BUILD_frozen) eco eco-sources eco-top
 SIGNOFF_BUILD_v11     := $(SIGNOFF_BUILD_frozen) eco eco-sources v11 v11-sources
-SIGNOFF_BUILD_v12     := $(SIGNOFF_BUILD_v11) v12 v12-sources
 SIGNOFF_BUILD_v13     := v13 v13-sources
 SIGNOFF_LEVELS_frozen := l2p_slice l2p_top
 SIGNOFF_LEVELS_eco    := l2p_slice_eco l2p_top_eco
 SIGNOFF_LEVELS_v11    := l2p_slice_eco l2p_top_v11
-SIGNOFF_LEVELS_v12    := l2p_slice_v12 l2p_top_v12
 SIGNOFF_LEVELS_v13    := l2p_slice_v13 l2p_top_v13
 SIGNOFF_CHECKS_frozen := signoff-checks
 SIGNOFF_CHECKS_eco    := flat-timing-eco
 SIGNOFF_CHECKS_v11    := checks-v11
-SIGNOFF_CHECKS_v12    := checks-v12
 SIGNOFF_CHECKS_v13    := checks-v13
 
-SIGNOFF_UNKNOWN := $(filter-out frozen eco v11 v12 v13,$(SIGNOFF_DESIGNS))
+SIGNOFF_UNKNOWN := $(filter-out frozen eco v11 v13,$(SIGNOFF_DESIGNS))
 SIGNOFF_RUN_LEVELS = $(filter $(foreach design,$(SIGNOFF_DESIGNS),$(SIGNOFF_LEVELS_$(design))),$(SIGNOFF_ORDER))
 
 .PHONY: signoff signoff-levels
 signoff:
 	@if [ -n "$(SIGNOFF_UNKNOWN)" ] || [ -z "$(strip $(SIGNOFF_DESIGNS))" ]; then \
-	  echo "signoff: SIGNOFF_DESIGNS must name frozen, eco, v11, v12 or v13, not '$(SIGNOFF_DESIGNS)'"; exit 1; fi
+	  echo "signoff: SIGNOFF_DESIGNS must name frozen, eco, v11 or v13, not '$(SIGNOFF_DESIGNS)'"; exit 1; fi
 	$(MAKE) $(foreach design,$(SIGNOFF_DESIGNS),$(SIGNOFF_BUILD_$(design)))
 	status=0; \
 	$(MAKE) signoff-levels || status=1; \
