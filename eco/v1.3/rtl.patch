@@ -498,9 +498,36 @@ diff -ruN a/rtl/l2p_top.sv b/rtl/l2p_top.sv
      .occupancy    ()
    );
  
+diff -ruN a/rtl/l2p_top_credit.sv b/rtl/l2p_top_credit.sv
+--- a/rtl/l2p_top_credit.sv	2026-12-25 00:21:01.246640624 +0000
++++ b/rtl/l2p_top_credit.sv	2026-12-25 00:49:02.224156375 +0000
+@@ -10,7 +10,9 @@
+   input  logic give,
+   input  logic take,
+   output logic available,
+-  output logic [$clog2(DEPTH + 1)-1:0] taken_next
++  output logic [$clog2(DEPTH + 1)-1:0] taken_next,
++  output logic [$clog2(DEPTH + 1)-1:0] taken_before_give,
++  output logic give_late
+ );
+ 
+   localparam int COUNT_W = $clog2(DEPTH + 1);
+@@ -27,6 +29,12 @@
+   assign taken_next = COUNT_W'(DEPTH) - count - COUNT_W'(give_seen) + COUNT_W'(take_seen)
+                     - COUNT_W'(give) + COUNT_W'(take);
+ 
++  // The same count with this cycle's return left out, and that return a
++  // cycle late, for a reader far from the slice's pin
++  assign taken_before_give = COUNT_W'(DEPTH) - count - COUNT_W'(give_seen) + COUNT_W'(take_seen)
++                           + COUNT_W'(take);
++  assign give_late         = give_seen;
++
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       give_seen <= 1'b0;
 diff -ruN a/rtl/l2p_top_hash_stage.sv b/rtl/l2p_top_hash_stage.sv
 --- a/rtl/l2p_top_hash_stage.sv	2026-12-25 00:21:01.247788745 +0000
-+++ b/rtl/l2p_top_hash_stage.sv	2026-12-25 00:22:05.245334063 +0000
++++ b/rtl/l2p_top_hash_stage.sv	2026-12-25 00:49:08.366018989 +0000
 @@ -20,7 +20,7 @@
    input  logic                       epoch,
    input  logic                       phase,
@@ -537,9 +564,20 @@ diff -ruN a/rtl/l2p_top_hash_stage.sv b/rtl/l2p_top_hash_stage.sv
  
    // Lookup credits
    for (genvar k = 0; k < 4; k++) begin : g_credit
+@@ -85,7 +85,9 @@
+       .give      (lk_credit[k]),
+       .take       (take[k]),
+       .available  (credit_available[k]),
+-      .taken_next ()
++      .taken_next        (),
++      .taken_before_give (),
++      .give_late         ()
+     );
+   end
+ 
 diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
 --- a/rtl/l2p_top_mapin.sv	2026-12-25 00:21:01.246759758 +0000
-+++ b/rtl/l2p_top_mapin.sv	2026-12-25 00:22:05.244908807 +0000
++++ b/rtl/l2p_top_mapin.sv	2026-12-25 00:49:08.366483870 +0000
 @@ -24,8 +24,8 @@
    output logic [3:0][BEAT_W-1:0]    mi_data,
    output logic [3:0][33:0]          mi_hash,
@@ -561,7 +599,15 @@ diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
    logic              pop;
    logic [3:0]        beat_type;
    logic [3:0]        controller;
-@@ -67,6 +70,7 @@
+@@ -50,6 +53,7 @@
+   logic [3:0]        forward;
+   logic [1:0]        buffer_count;
+   logic [3:0][2:0]   credits_taken;
++  logic [3:0]        credits_given;
+ 
+   // Input buffer
+   l2p_top_skid #(
+@@ -67,6 +71,7 @@
      .head_valid   (head_valid),
      .second_valid (second_valid),
      .head_data    (head),
@@ -569,7 +615,7 @@ diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
      .occupancy    (buffer_count)
    );
  
-@@ -91,14 +95,26 @@
+@@ -91,14 +96,26 @@
    assign pop = head_valid && !(is_update && !credit_available[update_slice]);
  
    // An UPDATE taken from the fabric that waits here for its slice's credit
@@ -600,6 +646,38 @@ diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
 +      end
      end
    end
+ 
+@@ -120,7 +137,9 @@
+       .give      (mi_credit[k]),
+       .take       (forward[k] && is_update),
+       .available  (credit_available[k]),
+-      .taken_next (credits_taken[k])
++      .taken_next        (),
++      .taken_before_give (credits_taken[k]),
++      .give_late         (credits_given[k])
+     );
+ 
+     // Stage register beside the slice
+@@ -148,7 +167,10 @@
+     assign mi_hash[k] = stored_hash;
+   end
+ 
+-  // UPDATEs of the rewritten slice taken from the fabric before the mark
++  // UPDATEs of the rewritten slice taken from the fabric before the mark.
++  // The fence counts returned credits a cycle late, from the counter's own
++  // register, so that no wire from a slice's pin reaches its adder. Its
++  // wait ends at most a cycle later for that.
+   l2p_top_fence u_fence (
+     .clk           (clk),
+     .reset         (reset),
+@@ -156,7 +178,7 @@
+     .buffer_count  (buffer_count),
+     .pop           (pop),
+     .credits_taken (credits_taken[fence_slice]),
+-    .give          (mi_credit[fence_slice]),
++    .give          (credits_given[fence_slice]),
+     .waiting       (fence_waiting)
+   );
  
 diff -ruN a/rtl/l2p_top_skid.sv b/rtl/l2p_top_skid.sv
 --- a/rtl/l2p_top_skid.sv	2026-12-25 00:21:01.247239406 +0000
