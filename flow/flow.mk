@@ -60,7 +60,8 @@ l2p_top_VIEWS   = $(SLICE_ABSTRACT)/l2p_slice.lef $(SLICE_ABSTRACT)/l2p_slice_sl
 # the level's config.mk, and its own steps are called by name so that the
 # keys, not file dates, decide what runs. A run reads its RTL from RUN_RTL
 # and the views of the levels below from RUN_VIEWS, and RUN_ORFS_ARGS
-# gives it settings of its own.
+# gives it settings of its own, which stand in the file RUN_SETTINGS so
+# that a change of them redoes the run from the floorplan.
 
 define LEVEL_STAGES
 $(2)_DIR     := $(FLOW_BUILD)/$(2)
@@ -83,7 +84,7 @@ $$($(2)_DIR)/synth.v: $$($(2)_DIR)/synth.key
 
 $$($(2)_DIR)/floorplan.key: $$($(2)_DIR)/synth.v FORCE
 	@$(CONTENT_KEY) $$@ $$< $$($(1)_SDC) flow/$(1)/config.mk flow/common/stages.mk flow/common/dont_use.tcl flow/common/scan_swap.tcl \
-	  flow/common/floorplan_def.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl $$($(2)_VIEWS)
+	  flow/common/floorplan_def.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl $$($(2)_VIEWS) $$($(2)_SETTINGS)
 
 $$($(2)_DIR)/floorplan.done: $$($(2)_DIR)/floorplan.key
 	mkdir -p $$($(2)_RESULTS)
