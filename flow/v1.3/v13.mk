@@ -23,8 +23,9 @@ v13-sources: $(V13_SOURCE)/rtl.done $(V13_SOURCE)/tb.done $(V13_SOURCE)/model.do
 # ----------------------------------------------------------------------------
 
 V13_TEST_OUT := $(SIGNOFF_OUT)/l2p_top_v13.test
+V13_ON_V11   := $(V13_BUILD)/update_bound_on_v11_rtl
 
-.PHONY: v13-test v13-cases v13-mutants model-v13
+.PHONY: v13-test v13-cases v13-mutants v13-bound-v11 model-v13
 v13-test: v13-sources
 	$(SIGNOFF) signoff/l2p_top_v13.toml --only lock,design,bench,coverage --out $(V13_TEST_OUT)
 
@@ -39,6 +40,26 @@ v13-cases: v13-sources
 	    { grep "BENCH FAIL" $(V13_CASES_RUN)/$$test.log | head -8; exit 1; }; \
 	  tail -1 $(V13_CASES_RUN)/$$test.log; \
 	done
+
+
+# The run update_bound on the 1.1 RTL must fail, and in every one of its
+# cases, since each shows one of the faults that release 1.3 mends. A run
+# that fails for another reason, such as a bench that does not compile,
+# misses some cases and fails the target.
+V13_BOUND_CASES := "case 1:" "case 1b:" "case 1c:" "case 2:" "case 3a:" \
+                   "case 3b run 1," "case 3b run 2," "case 3b run 3," "case 3b run 4," "case 3c:"
+
+v13-bound-v11: $(V13_SOURCE)/tb.done $(V11_SOURCE)/rtl.done
+	$(call BENCH_FILE_LIST,$(V13_ON_V11),$(V11_SOURCE)/rtl,$(V13_SOURCE)/tb)
+	@if $(SIMULATE) l2p_tb $(V13_ON_V11)/files.f $(V13_ON_V11)/update_bound.log +test=update_bound; then \
+	  echo "v13-bound-v11: the 1.1 RTL passed the update_bound run"; exit 1; \
+	fi
+	grep "^update_bound: \|^BENCH FAIL" $(V13_ON_V11)/update_bound.log
+	@for name in $(V13_BOUND_CASES); do \
+	  grep -q "^BENCH FAIL cycle [0-9]*: $$name" $(V13_ON_V11)/update_bound.log \
+	    || { echo "v13-bound-v11: $$name did not fail on the 1.1 RTL"; exit 1; }; \
+	done
+	@echo "v13-bound-v11: the 1.1 RTL fails every case of the update_bound run, as it must"
 
 v13-mutants: v13-sources
 	$(SIGNOFF) signoff/l2p_top_v13.toml --only mutants --out $(SIGNOFF_OUT)/l2p_top_v13.mutants
