@@ -165,7 +165,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
      rst_n     = 1'b0;
      reg_rst_n = 1'b0;
      #(40.0);
-@@ -4223,6 +4266,554 @@
+@@ -4223,6 +4266,575 @@
    endtask
  
    // ==========================================================================
@@ -293,6 +293,24 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
 +      end
 +      @(negedge clk);
 +    end
++  endtask
++
++  // UPDATEs taken against those sent and the longest map-in wait, which
++  // the bound does not judge
++  task automatic report_map_in(string what);
++    int sent;
++    int guard;
++    sent = 0;
++    foreach (script[i])
++      if (script[i].update)
++        sent++;
++    guard = 0;
++    while (fabric.updates_delivered < sent && guard < 1000) begin
++      @(negedge clk);
++      guard++;
++    end
++    $display("update_bound: %s: %0d of %0d UPDATEs taken, longest map-in wait %0d cycles", what,
++             fabric.updates_delivered, sent, map_in_longest_any);
 +  endtask
 +
 +  task automatic wait_case_cycle(longint offset);
@@ -506,6 +524,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
 +    script_stream(segments[0], 45, SLOW_STREAM, SLOW_PERIOD);
 +    play_script();
 +    wait_all_answered(4 * FETCH_ROUND_TRIP + 2000);
++    report_map_in(what);
 +    judge_held(what, segments);
 +    judge_final_map(what, segments);
 +  endtask
@@ -523,6 +542,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
 +    script_lookups(segments[0], 60, 45 + FAST_STREAM, LOOKUP_SPACING);
 +    play_script();
 +    wait_all_answered(4 * FETCH_ROUND_TRIP + 2000);
++    report_map_in(what);
 +    judge_held(what, segments);
 +    judge_final_map(what, segments);
 +  endtask
@@ -548,6 +568,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
 +    script_lookups(segments[1], 80, 45 + FAST_STREAM, LOOKUP_SPACING);
 +    play_script();
 +    wait_all_answered(4 * FETCH_ROUND_TRIP + 2000);
++    report_map_in(what);
 +    judge_held(what, segments);
 +    judge_final_map(what, segments);
 +  endtask
@@ -720,7 +741,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
    // Run selection, watchdog and verdict
    // ==========================================================================
  
-@@ -4265,6 +4856,7 @@
+@@ -4265,6 +4877,7 @@
        "full":           run_full();
        "eco_merge":      run_eco_merge();
        "drain":          run_drain();
@@ -728,7 +749,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
        default:          fail($sformatf("unknown run %s", test_name));
      endcase
  
-@@ -4287,10 +4879,11 @@
+@@ -4287,10 +4900,11 @@
  
    // Watchdog
    // The rebalance run also holds the drain cases, which start again from
