@@ -1,6 +1,6 @@
 diff -ruN a/tb/l2p_fabric_model.sv b/tb/l2p_fabric_model.sv
---- a/tb/l2p_fabric_model.sv
-+++ b/tb/l2p_fabric_model.sv
+--- a/tb/l2p_fabric_model.sv	2026-12-25 01:09:32.109424983 +0000
++++ b/tb/l2p_fabric_model.sv	2026-12-25 01:09:32.113690881 +0000
 @@ -102,6 +102,8 @@
      logic [5:0]   fill_key[logic [35:0]];
      logic [3:0][127:0] fill_rows[logic [35:0]];
@@ -31,8 +31,8 @@ diff -ruN a/tb/l2p_fabric_model.sv b/tb/l2p_fabric_model.sv
  
        // four FILL beats after the controller's latency
 diff -ruN a/tb/l2p_ref_model.sv b/tb/l2p_ref_model.sv
---- a/tb/l2p_ref_model.sv
-+++ b/tb/l2p_ref_model.sv
+--- a/tb/l2p_ref_model.sv	2026-12-25 01:09:32.109194581 +0000
++++ b/tb/l2p_ref_model.sv	2026-12-25 01:09:32.113613426 +0000
 @@ -235,6 +235,16 @@
    } lookup_t;
  
@@ -88,8 +88,8 @@ diff -ruN a/tb/l2p_ref_model.sv b/tb/l2p_ref_model.sv
          first_answer_cycle[segment] = cycle;
          first_answer_dest[segment]  = int'(data[95:92]);
 diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
---- a/tb/l2p_tb.sv
-+++ b/tb/l2p_tb.sv
+--- a/tb/l2p_tb.sv	2026-12-25 01:09:32.109268750 +0000
++++ b/tb/l2p_tb.sv	2026-12-25 01:09:32.113454589 +0000
 @@ -106,6 +106,15 @@
    bit              record_requests  = 0;
    longint          request_cycles[$];
@@ -165,7 +165,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
      rst_n     = 1'b0;
      reg_rst_n = 1'b0;
      #(40.0);
-@@ -4223,6 +4266,575 @@
+@@ -4223,6 +4266,557 @@
    endtask
  
    // ==========================================================================
@@ -295,24 +295,6 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
 +    end
 +  endtask
 +
-+  // UPDATEs taken against those sent and the longest map-in wait, which
-+  // the bound does not judge
-+  task automatic report_map_in(string what);
-+    int sent;
-+    int guard;
-+    sent = 0;
-+    foreach (script[i])
-+      if (script[i].update)
-+        sent++;
-+    guard = 0;
-+    while (fabric.updates_delivered < sent && guard < 1000) begin
-+      @(negedge clk);
-+      guard++;
-+    end
-+    $display("update_bound: %s: %0d of %0d UPDATEs taken, longest map-in wait %0d cycles", what,
-+             fabric.updates_delivered, sent, map_in_longest_any);
-+  endtask
-+
 +  task automatic wait_case_cycle(longint offset);
 +    while (cycle + 1 - case_start < offset)
 +      @(negedge clk);
@@ -369,8 +351,11 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
 +  // the slice ahead of it, or a newer UPDATE transferred before the FILL
 +  // beat of the entry's row in the fill that completed. An UPDATE within 16
 +  // cycles of the lookup may have reached the slice on either side.
++  // Release 1.3 may apply an UPDATE at once, ahead of the held entries of
++  // its segment, so a held lookup may return any UPDATE of its entry sent
++  // before its answer (Holt-L2P interface, Section 10).
 +  function automatic bit held_value_allowed(logic [35:0] segment, logic [3:0] entry, longint accepted,
-+                                            int version, output int oldest);
++                                            longint answered, int version, output int oldest);
 +    longint row_beat;
 +    longint sent;
 +    row_beat = beat_cycle(segment, entry[3:2]);
@@ -383,7 +368,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
 +    if (version == oldest)
 +      return 1;
 +    sent = version_cycle(segment, entry, version);
-+    return sent < accepted + VISIBLE_AFTER || (row_beat >= 0 && sent < row_beat);
++    return sent < accepted + VISIBLE_AFTER || (row_beat >= 0 && sent < row_beat) || sent < answered;
 +  endfunction
 +
 +  // ------------------------------------------------------------------------
@@ -441,8 +426,8 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
 +          continue;
 +        held++;
 +        version = version_of_answer(segment, answer.lba[3:0], answer.status, answer.ppa);
-+        if (!held_value_allowed(segment, answer.lba[3:0], answer.accepted, version, oldest))
-+          fail($sformatf("%s: held lookup lba %h accepted at case cycle %0d returned version %0d of its entry, expected version %0d or a newer one sent before its row's FILL beat at case cycle %0d",
++        if (!held_value_allowed(segment, answer.lba[3:0], answer.accepted, answer.answered, version, oldest))
++          fail($sformatf("%s: held lookup lba %h accepted at case cycle %0d returned version %0d of its entry, expected version %0d or a newer one sent before its answer or its row's FILL beat at case cycle %0d",
 +                         what, answer.lba, answer.accepted - case_start, version, oldest,
 +                         beat_cycle(segment, answer.lba[3:2]) - case_start));
 +      end
@@ -524,7 +509,6 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
 +    script_stream(segments[0], 45, SLOW_STREAM, SLOW_PERIOD);
 +    play_script();
 +    wait_all_answered(4 * FETCH_ROUND_TRIP + 2000);
-+    report_map_in(what);
 +    judge_held(what, segments);
 +    judge_final_map(what, segments);
 +  endtask
@@ -542,7 +526,6 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
 +    script_lookups(segments[0], 60, 45 + FAST_STREAM, LOOKUP_SPACING);
 +    play_script();
 +    wait_all_answered(4 * FETCH_ROUND_TRIP + 2000);
-+    report_map_in(what);
 +    judge_held(what, segments);
 +    judge_final_map(what, segments);
 +  endtask
@@ -568,7 +551,6 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
 +    script_lookups(segments[1], 80, 45 + FAST_STREAM, LOOKUP_SPACING);
 +    play_script();
 +    wait_all_answered(4 * FETCH_ROUND_TRIP + 2000);
-+    report_map_in(what);
 +    judge_held(what, segments);
 +    judge_final_map(what, segments);
 +  endtask
@@ -741,7 +723,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
    // Run selection, watchdog and verdict
    // ==========================================================================
  
-@@ -4265,6 +4877,7 @@
+@@ -4265,6 +4859,7 @@
        "full":           run_full();
        "eco_merge":      run_eco_merge();
        "drain":          run_drain();
@@ -749,7 +731,7 @@ diff -ruN a/tb/l2p_tb.sv b/tb/l2p_tb.sv
        default:          fail($sformatf("unknown run %s", test_name));
      endcase
  
-@@ -4287,10 +4900,11 @@
+@@ -4287,10 +4882,11 @@
  
    // Watchdog
    // The rebalance run also holds the drain cases, which start again from

@@ -577,7 +577,7 @@ diff -ruN a/rtl/l2p_top_hash_stage.sv b/rtl/l2p_top_hash_stage.sv
  
 diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
 --- a/rtl/l2p_top_mapin.sv	2026-12-25 00:21:01.246759758 +0000
-+++ b/rtl/l2p_top_mapin.sv	2026-12-25 00:49:08.366483870 +0000
++++ b/rtl/l2p_top_mapin.sv	2026-12-25 01:08:56.192527712 +0000
 @@ -24,8 +24,8 @@
    output logic [3:0][BEAT_W-1:0]    mi_data,
    output logic [3:0][33:0]          mi_hash,
@@ -615,17 +615,47 @@ diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
      .occupancy    (buffer_count)
    );
  
-@@ -91,14 +96,26 @@
+@@ -90,15 +95,54 @@
+   // Only an UPDATE waits, and only for its own slice's credit
    assign pop = head_valid && !(is_update && !credit_available[update_slice]);
  
-   // An UPDATE taken from the fabric that waits here for its slice's credit
+-  // An UPDATE taken from the fabric that waits here for its slice's credit
 -  // is not yet visible to the slice's row check, so lookups stop at the
 -  // hash stage meanwhile. A beat behind a waiting head may be an UPDATE
 -  // too, so the hold lasts one cycle past the head's pop.
-+  // is not yet visible to that slice's row check, so lookups of that slice
-+  // stop at the hash stage meanwhile. An UPDATE behind an UPDATE head waits
-+  // at least a cycle, so its slice's lookups stop one cycle past the head's
-+  // pop.
++  // Age of each buffered beat since its transfer on the fabric, held at
++  // its largest value
++  localparam int AGE_W    = 4;
++  localparam int HOLD_AGE = 8;
++
++  logic [AGE_W-1:0]  head_age;
++  logic [AGE_W-1:0]  second_age;
++
++  function automatic logic [AGE_W-1:0] older(input logic [AGE_W-1:0] age);
++    return &age ? age : age + AGE_W'(1);
++  endfunction
++
+   always_ff @(posedge clk) begin
+     if (reset) begin
+-      update_waiting <= 1'b0;
++      head_age   <= '0;
++      second_age <= '0;
++    end else if (pop) begin
++      head_age   <= second_valid ? older(second_age) : '0;
++      second_age <= '0;
+     end else begin
+-      update_waiting <= head_valid && is_update && (!credit_available[update_slice] || second_valid);
++      head_age   <= head_valid ? older(head_age) : '0;
++      second_age <= second_valid ? older(second_age) : '0;
++    end
++  end
++
++  // A lookup accepted 16 cycles or more after an UPDATE's transfer must
++  // find it in its slice's update queue. An UPDATE that has waited here for
++  // HOLD_AGE cycles therefore stops the lookups of its slice at the hash
++  // stage until a cycle past its pop. The hold is registered twice on its
++  // way, and the UPDATE reaches the slice's queue two cycles after its pop,
++  // ahead of any lookup released with it. Shorter waits need no hold.
 +  l2p_hash u_second_hash (
 +    .segment (second[35:0]),
 +    .hash    (second_hash)
@@ -633,21 +663,20 @@ diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
 +
 +  assign second_update = second_valid && second[143:140] == BEAT_UPDATE;
 +
-   always_ff @(posedge clk) begin
-     if (reset) begin
--      update_waiting <= 1'b0;
++  always_ff @(posedge clk) begin
++    if (reset) begin
 +      update_waiting <= '0;
-     end else begin
--      update_waiting <= head_valid && is_update && (!credit_available[update_slice] || second_valid);
++    end else begin
 +      for (int k = 0; k < 4; k++) begin
-+        update_waiting[k] <= head_valid && is_update
-+                          && ((update_slice == 2'(k) && !credit_available[k])
-+                           || (second_update && second_hash[35:34] == 2'(k)));
++        update_waiting[k] <= (head_valid && is_update && update_slice == 2'(k)
++                              && head_age >= AGE_W'(HOLD_AGE))
++                          || (second_update && second_hash[35:34] == 2'(k)
++                              && second_age >= AGE_W'(HOLD_AGE));
 +      end
      end
    end
  
-@@ -120,7 +137,9 @@
+@@ -120,7 +164,9 @@
        .give      (mi_credit[k]),
        .take       (forward[k] && is_update),
        .available  (credit_available[k]),
@@ -658,7 +687,7 @@ diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
      );
  
      // Stage register beside the slice
-@@ -148,7 +167,10 @@
+@@ -148,7 +194,10 @@
      assign mi_hash[k] = stored_hash;
    end
  
@@ -670,7 +699,7 @@ diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
    l2p_top_fence u_fence (
      .clk           (clk),
      .reset         (reset),
-@@ -156,7 +178,7 @@
+@@ -156,7 +205,7 @@
      .buffer_count  (buffer_count),
      .pop           (pop),
      .credits_taken (credits_taken[fence_slice]),
