@@ -661,8 +661,8 @@ model of release 1.3 (Holt-L2P verification, Section 12).
        6,000 cycles.
      - high
      - UPDATEs follow each other in every third cycle, and the top holds
-       only the lookups of the slice whose UPDATE waits (Sections 16.3 and
-       16.4).
+       only the lookups of the slice whose UPDATE has waited 8 cycles in
+       its map-in buffer (Sections 16.3 and 16.4).
      - ``+test=update_bound``, case 3
    * - 47
      - A pending slot's last row is in the fill row register, and an
@@ -695,12 +695,16 @@ model of release 1.3 (Holt-L2P verification, Section 12).
        UPDATE of slice 0 that has no credit. Read as the text gave it, the
        hold covered slice 1 only for a cycle past the head's pop, so a
        lookup accepted 30 cycles after the UPDATE's transfer could pass it
-       and return the old entry. The RTL holds the second beat's slice
-       whenever the head is an UPDATE. The per-slice hold also leaves a
-       held lookup stopping those behind it.
-     - low
-     - The text states the hold of the second beat's slice and that the
-       throughput rests on the slice's UPDATE rate (Section 16.4).
+       and return the old entry. The RTL held the second beat's slice
+       whenever the head was an UPDATE. The per-slice hold also leaves a
+       held lookup stopping those behind it, and with random UPDATEs into
+       one slice ``+test=update_bound`` case 3b then took 5,859 to 5,945
+       lookups in 6,000 cycles.
+     - medium
+     - The hold counts each buffered beat's age, head or second, and holds
+       a slice's lookups once its UPDATE has waited 8 cycles, which the
+       16-cycle rule of the interface's Table 8 allows and case 3b meets
+       at 6,000 (Section 16.4).
      - ``+test=update_bound``, case 3
    * - 50
      - A beat of a dropped fill loaded at the edge of the drop could mark

@@ -709,10 +709,12 @@ for a held lookup is then the newest UPDATE of its entry transferred
 before the lookup's replay. Lookups of one entry held together never
 return an older value after a newer one.
 
-A slice takes UPDATEs at up to one in three cycles. While an UPDATE waits
-in the top's map-in buffer for its slice's credit, or stands behind an
-UPDATE there, the top holds only the lookups of its slice. Lookups leave
-ingress in order, so a held lookup stops those behind it.
+A slice takes UPDATEs at up to one in three cycles. While an UPDATE has
+waited 8 cycles or more in the top's map-in buffer, the top holds only the
+lookups of its slice, and no lookup while UPDATEs pass within 8 cycles.
+Lookups leave ingress in order, so a held lookup stops those behind it.
+The rule of Table 8 for a lookup and an UPDATE of one entry holds as
+written.
 
 Table 14 gives the outcomes that differ from the 1.1 design. Outcomes that
 Tables 8, 11 and 12 give and this table does not name are the same.
@@ -730,7 +732,7 @@ been written, with no hold room        update queue until replays free room.   i
 Lookup held before an UPDATE of its    Returns the UPDATE only if the UPDATE   May return the UPDATE, as a held
 entry that is applied at once or kept  is ahead of it in the list or merged.   lookup may return a merged one
 in the bank                                                                    (Section 4.2).
-UPDATEs of one slice waiting in the    Every lookup is held at ingress.        Only the lookups of that slice are
-top for their slice's credit                                                   held.
+UPDATEs of one slice waiting in the    Every lookup is held at ingress while   Only the lookups of that slice are
+top for their slice's credit           one waits.                              held, once one has waited 8 cycles.
 UPDATEs into one slice                 At most one in four cycles.             Up to one in three cycles.
 =====================================  ======================================  ======================================

@@ -1931,17 +1931,22 @@ in Section 2.2. Two row writes never both follow one read.
 16.4 Map-in hold
 ----------------
 
-The top holds the lookups of one slice, not of every slice, while an
-UPDATE of that slice waits at the head of the map-in buffer for its
-credit, and while an UPDATE of that slice stands behind an UPDATE head,
-which covers one UPDATE that waits behind another slice's and the cycle
-past the head's pop. The slice of the second beat is taken from its own
-hash, and the buffer holds two beats. The hold is registered twice on its
-way to the hash stage, as in Section 2.2. A lookup of another slice is not
-held, but the hash stage takes lookups in order, so a held lookup stops
-the lookups behind it. The throughput of Section 16.5 rests on the slice's
-UPDATE rate, which keeps UPDATEs from waiting for credit at the sustained
-rate.
+In release 1.1 the top holds every lookup of every slice while an UPDATE
+waits at the head of the map-in buffer for its credit, so that no lookup
+reaches a slice ahead of it (Section 2.2). The interface asks less: a
+lookup accepted 16 cycles or more after an UPDATE's transfer on
+``fab_mi`` returns the new entry. In release 1.3 the top counts the age of
+each beat in the two-entry map-in buffer from its transfer, and holds the
+lookups of one slice at the hash stage while an UPDATE of that slice has
+waited there for 8 cycles or more. The hold is registered twice on its way
+to the hash stage, so it stops lookups from the tenth cycle after the
+transfer, and it lasts until a cycle past the UPDATE's pop. The UPDATE
+reaches the slice's update queue two cycles after its pop, ahead of any
+lookup released with it. A lookup that passed the hash stage earlier was
+accepted less than 16 cycles after the transfer, and may return either
+entry. A lookup of another slice is not held. The hash stage takes lookups
+in order, so a held lookup stops those behind it, and the throughput of
+Section 16.5 rests on UPDATEs rarely waiting 8 cycles in the top.
 
 16.5 Bounds
 -----------
