@@ -611,10 +611,11 @@ was then reviewed in the same way as the plan: a reviewer who had no part
 in the change worked concrete cases through it, with the requirements,
 the specification and the interface beside it, and reported faults 47 to
 51. The review read the change text after the 1.3 RTL had been written.
-Each fault was then checked against the text and the RTL. Faults 47 and
-48 hold in both and are fixed in both. Fault 49 holds against the text
-only, and faults 50 and 51 do not arise in the RTL, whose behaviour the
-text now states. The severity is given as found after that check.
+Each fault was then checked against the text and the RTL. Fault 48 holds
+in both and is fixed in both. Fault 49 holds against the text, and its
+throughput part in the RTL, which now holds lookups by the age of the
+waiting UPDATE. Faults 47, 50 and 51 do not arise in the RTL, whose
+behaviour the text now states. The severity is given as found after that check.
 
 The review also worked cases that came out right: two UPDATEs of one
 entry in every pair of outcomes, an UPDATE banked at the edge that loads
@@ -667,16 +668,20 @@ model of release 1.3 (Holt-L2P verification, Section 12).
    * - 47
      - A pending slot's last row is in the fill row register, and an
        UPDATE of a row written long before finds no room with the bank
-       free. Applied early, it makes the slot the bank's owner at the edge
-       of the completion, which releases only an owner it already had, so
-       the bank stays owned by a replaying slot and every other slot's
-       overflow is written through. The way could also complete clean with
-       the UPDATE in its row.
-     - high
-     - An UPDATE of a slot whose last row is written at the end of its
-       resolve cycle is tried again, and an UPDATE applied early marks the
-       way dirty (Sections 16.1 and 16.2).
-     - model of release 1.3; ``+test=update_bound``, case 4
+       free. Read as the text gave it, the slot was still pending in that
+       cycle, so the UPDATE was applied early and made the slot the bank's
+       owner at the edge of the completion, which releases only an owner it
+       already had. The bank would then stay owned by a replaying slot, and
+       the way could complete clean with the UPDATE in its row. In the RTL
+       the slot replays from the edge that loads its last row, so the
+       UPDATE is applied late instead, and its dirty mark wins over the
+       completion's dirty value. The case does not arise.
+     - low
+     - The text states the edge at which a slot starts to replay and what
+       an UPDATE resolved in the completion cycle does (Section 16.1). An
+       UPDATE applied early marks the way dirty as well.
+     - ``+test=bank_turn``, case 1: the UPDATE swept across the completion
+       cycle, with a second slot's overflow after it and a flush
    * - 48
      - The turn moved only when the bank was released. A waiting slot
        whose turn it was and whose refetch met no overflow completed
@@ -689,7 +694,8 @@ model of release 1.3 (Holt-L2P verification, Section 12).
      - A slot whose turn it is and that completes without the bank passes
        the turn on. The bound is given in fills of the other slots (Section
        16.5).
-     - model of release 1.3; ``+test=update_bound``, case 5
+     - ``+test=bank_turn``, case 2, which fails with the turn's fix
+       removed
    * - 49
      - An UPDATE of slice 1 waits second in the map-in buffer behind an
        UPDATE of slice 0 that has no credit. Read as the text gave it, the

@@ -1812,7 +1812,8 @@ forward, and its change is not part of release 1.3.
 ---------------------------
 
 A slot is open from its miss until it is idle again. It is pending until
-its last fill row is written and replaying after that. An UPDATE whose
+the edge that loads its last fill row into the fill row register, and
+replaying from that edge, one edge before the row is written. An UPDATE whose
 segment has an open slot is decided in its resolve cycle. Table 28 gives
 the outcomes in the order in which they are tried. An UPDATE that is not
 dequeued stays at the head of the update queue and is issued again.
@@ -1828,8 +1829,7 @@ dequeued stays at the head of the update queue and is issued again.
      - The last UPDATE's row is still in the update row register and is
        not written in this cycle (Section 16.3). Or the UPDATE would be
        banked or applied, and its fill row was loaded into the fill row
-       register at one of the two edges before this resolve cycle, or its
-       slot's last fill row is written at the end of this cycle.
+       register at one of the two edges before this resolve cycle.
      - Not dequeued. The write that it waits for is at most two edges
        away. It stays in the update queue, so a lookup of its row is still
        not issued before it (Section 2.2).
@@ -1868,8 +1868,10 @@ the edge that takes it into the fill row register and written at the
 next. A drop clears the slot's rows at its edge, a row loaded at that edge
 included, and no beat of the dropped fill is accepted after it, so only
 the refetch's rows count as written. The completion of a fill releases
-the bank at the edge that writes the last row, so no UPDATE of that slot
-is banked or applied early in that cycle.
+the bank at the edge that writes the last row. The slot is replaying in
+that cycle already, so no UPDATE of it is banked or applied early then,
+and one applied late marks the way dirty at that edge, which the
+completion's dirty value does not undo.
 An UPDATE of a pending or replaying segment that misses the tag compare
 takes the slot's way for its read, so a row written early is read from
 that way. An UPDATE applied early marks the way dirty and sets the bank's
