@@ -28,7 +28,8 @@
       "+test=ecc",
       "+test=backpressure",
       "+test=full",
-      "+test=eco_merge"
+      "+test=eco_merge",
+      "+test=update_bound"
     ]
   },
   "spec": "doc/specification.rst",

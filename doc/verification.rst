@@ -1496,3 +1496,193 @@ test, and none was written this release.
      - As for mutant 94: no run has a flush step wait at a way while the
        count is not zero, so a count that never rises or never falls is
        not seen.
+
+12 Bench of release 1.3
+=======================
+
+Release 1.3 (Holt-L2P specification, Section 16, and Holt-L2P interface,
+Section 10) keeps an UPDATE of a pending segment that finds no room in the
+slice's overflow bank, applies one of a replaying segment at once, issues
+UPDATEs one in three cycles and holds a slice's lookups only for an UPDATE
+of that slice that has waited 8 cycles in the top. Its bench is
+``eco/v1.3/bench.patch``, applied to a copy of the 1.1 bench (Section 10)
+in ``patched/v1.3/tb``. The patch adds the runs ``+test=update_bound`` and
+``+test=bank_turn`` and gives three cases of the 1.1 bench the outcomes of
+release 1.3 (Section 12.3). The other runs and their checks are those of
+the 1.1 bench. A held lookup is judged by the interface's rule for release
+1.3: it may return any UPDATE of its entry sent before its answer, and
+never one older than the newest sent 16 or more cycles before it.
+
+The patch adds records to the models that no earlier run reads: the
+answered lookups in the reference model, and the cycles of every FETCH and
+of each fill's last FILL beat, a fixed fill latency for a named segment,
+and the wait of the beat offered on ``fab_mi`` in the fabric. A probe bound
+into the slice's resolve stage records UPDATEs resolved in their slot's
+completion cycle, so that ``bank_turn`` can tell that its case 1 reached
+that cycle. Sign-off's bench list takes ``update_bound``, and ``make
+v13-cases`` runs both new runs in the simulator, which CI does.
+
+12.1 Cases of update_bound
+--------------------------
+
+The run's cases take the inputs of the three faults of release 1.1 that
+release 1.3 mends. The owner answers every FETCH with four FILL beats 150
+cycles after the FETCH's transfer, so a fetch round trip is 154 cycles,
+and a held lookup must be answered within two round trips and 200 cycles
+of its acceptance (508 cycles). Table 28 gives the cases.
+
+=====  ======================================================  ========================================
+Case   Stimulus                                                Check
+=====  ======================================================  ========================================
+1      Four lookups of a missing segment S in cycles 0 to 3,   Every lookup of S answered within 508
+       eight UPDATEs of entries 0 to 7 of S in cycles 20 to    cycles, in order, with an allowed value.
+       41, then one UPDATE of S every 100 cycles for 40,000    Once the UPDATEs stop, every entry
+       cycles, on entries 8 to 15 and 0 to 7 in turn.          returns its newest UPDATE, and a flush
+                                                               leaves it with the owner.
+1b     As case 1, then one UPDATE every four cycles for ten    As case 1.
+       round trips and a lookup of S every 40 cycles.
+1c     Two missing segments of one slice taking the UPDATEs    As case 1, for both.
+       of case 1b in turn.
+2      Twenty-four lookups and eight UPDATEs of a missing      No map-in beat waits more than 64
+       segment S of slice 0. ``fab_rq_ready`` is 0 for 2,500   cycles while ``fab_rq_ready`` is 0, and
+       cycles from cycle 40. Ten more UPDATEs of S from cycle  every lookup is answered by cycle
+       290 while its list replays, with misses in the other    30,000.
+       three slices whose FILL beats come during the stall.
+       After the stall the fabric keeps ``fab_rq_ready`` at 0
+       while the beat offered on ``fab_mi`` has waited more
+       than 64 cycles.
+3a     Ninety-six cached segments, 24 in each slice, and a     At least 5,994 lookups accepted in
+       lookup offered in every cycle, uniform over them.       cycles 800 to 6,800, with the UPDATEs
+       Eight UPDATEs of slice 1 back to back, then one every   taken within 8 of those sent.
+       fourth cycle.
+3b     As 3a, with UPDATEs of slice 1 at random, one in five   As 3a, in each of four runs.
+       cycles on average.
+3c     Every lookup of one segment of slice 1, and an UPDATE   At least 2,940 lookups (0.49 a cycle).
+       of its other segments every fourth cycle.
+=====  ======================================================  ========================================
+
+``make v13-bound-v11`` runs the 1.3 bench's ``update_bound`` on the 1.1 RTL
+and fails unless every case fails, which CI runs.
+
+12.2 Cases of bank_turn
+-----------------------
+
+Table 29 gives the two cases, one for each of faults 47 and 48 of the
+Holt-L2P design review, Section 8.
+
+=====  ======================================================  ========================================
+Case   Stimulus                                                Check
+=====  ======================================================  ========================================
+1      A segment keeps the buffer full. For 21 send cycles,    The probe sees an UPDATE resolved in
+       14 before to 6 after the expected last FILL beat, a     its slot's completion cycle. Each second
+       new segment (rows 6 cycles apart) gets an UPDATE of     segment is fetched once, with no
+       row 0, and a second segment then overflows twice. One   WRITE_THROUGH. The flush writes each
+       flush at the end.                                       swept segment back once with its UPDATE,
+                                                               and lookups return it.
+2      Slot A owns the bank, and B, C and E are refused. B's   C takes the bank at its first UPDATE
+       refetch meets no UPDATE. In each of ten rounds a new    after B's fill, and E at its first after
+       segment misses into B's slot and is refused once,       C's. Every lookup is answered within
+       while C and E overflow every 40 cycles. Every fill      seven other fills and one of its own,
+       latency is 300 cycles.                                  5,412 cycles, and no segment is fetched
+                                                               more than 17 times.
+=====  ======================================================  ========================================
+
+12.3 Cases changed for release 1.3
+----------------------------------
+
+Three cases of the 1.1 bench expect the overflow of release 1.1. Table 30
+gives their stimulus and checks in the 1.3 bench. Each still checks that
+its timing was reached and fails otherwise.
+
+.. list-table:: Table 30 Cases of the 1.1 bench changed for release 1.3
+   :header-rows: 1
+   :widths: 12 14 30 44
+
+   * - Run
+     - Case
+     - Release 1.1 expectation
+     - Release 1.3 stimulus and check
+   * - ``eco_merge``
+     - 5, overflow while the fetch is outstanding
+     - The ninth held UPDATE is written through, the older one of its
+       entry is cancelled, the refetch follows the WRITE_THROUGH, and an
+       UPDATE sent after the dropped row merges into the refetched row.
+     - Seven UPDATEs of a filler and one of entry 5 fill the buffer, and a
+       second UPDATE of entry 5 takes the free bank. An UPDATE of entry 6
+       sent after row 1 is applied early. One FETCH for each segment and no
+       WRITE_THROUGH. Row 1 reaches the data SRAM pins with the bank lane.
+       The held lookups of entries 5 and 6 return the banked and the early
+       UPDATE. Every entry, and the flush's write-back of both segments,
+       end with the newest values.
+   * - ``eco_merge``
+     - 6, repeated overflow
+     - Three overflows in three fetch round trips, then none, exactly four
+       FETCHes, every lookup answered.
+     - A second segment (latency 1,000) takes the bank by its own
+       overflow. The case's segment (latency 300) overflows in each of
+       three round trips and is written through and dropped each time.
+       After the owner's fill its next UPDATE takes the bank. Exactly four
+       FETCHes of the segment and one of each other, three WRITE_THROUGHs,
+       every lookup answered and the newest values.
+   * - ``full``
+     - last hold entry
+     - 127 lookups of four missing segments outstanding, and of two
+       UPDATEs that follow, the first held and the second written through.
+     - The same 127 lookups. The first UPDATE is held and the second finds
+       no node and takes the bank. An UPDATE of another pending segment is
+       then refused and written through, which shows the bank owned. Row 0
+       carries both lanes, and lookups return all three values.
+
+12.4 Outcome
+------------
+
+On the 1.1 RTL every case of ``update_bound`` fails. In case 1 S was
+fetched 245 times with 400 WRITE_THROUGHs and its four lookups were
+answered only when the UPDATEs stopped, 40,203 cycles after acceptance.
+Cases 1b and 1c waited up to 2,007 cycles. In case 2 an UPDATE of S stopped
+map-in for 29,690 cycles with 29 beats behind it, and none of the 30
+lookups was answered. Case 3 accepted 0 lookups in (a), 4,661 to 5,316 in
+(b) and 1,500 in (c). ``eco_merge``, ``full`` and ``bank_turn`` of the 1.3
+bench fail on the 1.1 RTL too, with 13, 7 and 69 checks.
+
+On the 1.3 RTL every run passes in the simulator, and sign-off's bench
+check passes (Section 12.6). Table 31 gives the figures of ``update_bound``.
+
+=====  ========================================================================
+Case   Figure on the 1.3 RTL
+=====  ========================================================================
+1      1 FETCH, 407 UPDATEs taken and none written through, longest wait 187
+       cycles
+1b     1 FETCH, 417 UPDATEs, longest wait 183 cycles
+1c     1 and 2 FETCHes, 20 WRITE_THROUGHs of the segment refused the bank,
+       longest waits 189 and 360 cycles
+2      longest map-in wait 0 cycles, 30 of 30 lookups answered by cycle 2,598
+3a     6,000 lookups and 1,500 UPDATEs in 6,000 cycles
+3b     6,000 lookups in each run, 1,136 to 1,206 UPDATEs
+3c     2,997 lookups (0.499 a cycle)
+=====  ========================================================================
+
+In ``bank_turn`` case 2 the longest wait was 1,290 cycles against 5,412,
+with 1, 2, 3 and 4 FETCHes of A, B, C and E. With the turn's fix of fault
+48 removed the case fails 10 checks: C's and E's lookups waited 7,470 to
+7,574 cycles and each segment was fetched 24 times. Case 1 passes with and
+without the slice's check of a completing slot, which no input reaches
+(fault 47).
+
+12.5 What the bench cannot judge
+--------------------------------
+
+* A design that refuses UPDATEs of a pending segment on ``fab_mi`` would
+  pass cases 1 to 1c, which print the longest map-in wait but do not judge
+  it. Case 2 judges map-in only while ``fab_rq_ready`` is 0, and only the
+  beat offered, since the fabric offers one beat at a time.
+* The value rule admits every UPDATE sent before the answer, so a design
+  that always returns the value before the UPDATE passes it. The final map
+  check still finds a lost UPDATE.
+* Case 3 allows 6 lost cycles in 6,000 and a backlog of 8 UPDATEs, aims at
+  slice 1 only, and uses one set of seeds.
+* ``bank_turn`` case 1 reaches the completion cycle at one of its 21
+  offsets, and needs the probe, which only the simulator's file list binds.
+  Case 2 rests on slots being allocated lowest idle first, which its checks
+  confirm.
+* Both new runs use ``WAYS`` = 8 and one seed.
