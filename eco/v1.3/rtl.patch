@@ -1,6 +1,6 @@
 diff -ruN a/rtl/l2p_slice.sv b/rtl/l2p_slice.sv
 --- a/rtl/l2p_slice.sv	2026-12-25 00:21:01.247388756 +0000
-+++ b/rtl/l2p_slice.sv	2026-12-25 00:33:09.898721255 +0000
++++ b/rtl/l2p_slice.sv	2026-12-25 01:14:47.152771208 +0000
 @@ -155,6 +155,13 @@
    logic [2:0]             held_free_index;
    logic                   held_allocate;
@@ -15,7 +15,7 @@ diff -ruN a/rtl/l2p_slice.sv b/rtl/l2p_slice.sv
    logic                   held_release;
    logic [2:0]             held_index;
    logic                   held_live;
-@@ -427,6 +434,15 @@
+@@ -427,6 +434,13 @@
      .held_cancel           (held_cancel),
      .held_release          (held_release),
      .held_index            (held_index),
@@ -26,12 +26,10 @@ diff -ruN a/rtl/l2p_slice.sv b/rtl/l2p_slice.sv
 +    .bank_refused          (bank_refused),
 +    .rows_loaded           (rows_loaded),
 +    .rows_settled          (rows_settled),
-+    .fill_completing       (fill_done),
-+    .fill_completing_slot  (fill_row_slot),
      .update_ctrl           (update_head.ctrl),
      .update_segment        (update_head.segment),
      .update_entry          (update_head.entry),
-@@ -500,6 +516,8 @@
+@@ -500,6 +514,8 @@
      .fill_seq        (fill_seq),
      .fill_beat       (fill_beat),
      .fill_data       (fill_data),
@@ -40,7 +38,7 @@ diff -ruN a/rtl/l2p_slice.sv b/rtl/l2p_slice.sv
      .fill_row        (fill_row),
      .fill_row_slot   (fill_row_slot),
      .fill_done       (fill_done),
-@@ -544,6 +562,12 @@
+@@ -544,6 +560,12 @@
      .cancel            (held_cancel),
      .cancel_slot       (append_slot),
      .cancel_entry      (update_head.entry),
@@ -377,8 +375,8 @@ diff -ruN a/rtl/l2p_slice_read.sv b/rtl/l2p_slice_read.sv
        resolve_hit      <= 1'b0;
 diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
 --- a/rtl/l2p_slice_resolve.sv	2026-12-25 00:21:01.246413820 +0000
-+++ b/rtl/l2p_slice_resolve.sv	2026-12-25 00:33:09.898297542 +0000
-@@ -59,6 +59,17 @@
++++ b/rtl/l2p_slice_resolve.sv	2026-12-25 01:14:47.149734746 +0000
+@@ -59,6 +59,15 @@
    output logic                             held_release,
    output logic [2:0]                       held_index,
  
@@ -390,13 +388,11 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
 +  output logic                             bank_refused,
 +  input  logic [7:0][3:0]                  rows_loaded,
 +  input  logic [7:0][3:0]                  rows_settled,
-+  input  logic                             fill_completing,
-+  input  logic [2:0]                       fill_completing_slot,
 +
    // Update queue head
    input  logic [3:0]                       update_ctrl,
    input  logic [35:0]                      update_segment,
-@@ -231,6 +242,27 @@
+@@ -231,6 +240,24 @@
  
    assign hold_room = held_free_any && hold_free > 8'(issued_op == OP_LOOKUP);
  
@@ -406,13 +402,10 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
 +  logic row_settled;
 +  logic bank_path;
 +
-+  // The slot's last row is written at the end of this cycle, which also
-+  // releases the bank, so the bank takes nothing for that slot now.
-+  logic slot_completing;
-+
-+  assign slot_completing = fill_completing && fill_completing_slot == match_slot;
-+  assign row_loaded      = rows_loaded[match_slot][resolve.row];
-+  assign row_settled     = rows_settled[match_slot][resolve.row] && !slot_completing;
++  // A slot replays from the edge that loads its last fill row, so no slot
++  // that takes the bank here completes its fill in this cycle.
++  assign row_loaded  = rows_loaded[match_slot][resolve.row];
++  assign row_settled = rows_settled[match_slot][resolve.row];
 +  assign bank_path   = bank_owns[match_slot] || (!hold_room && bank_allowed[match_slot]);
 +
 +  // An UPDATE issued while the last UPDATE's row still waits for the data
@@ -424,7 +417,7 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
    // ==========================================================================
    // Victim
    // ==========================================================================
-@@ -289,6 +321,9 @@
+@@ -289,6 +316,9 @@
      held_allocate      = 1'b0;
      held_cancel        = 1'b0;
      held_release       = 1'b0;
@@ -434,7 +427,7 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
      update_dequeue     = 1'b0;
      write_back_claim   = 1'b0;
      write_back_flush   = 1'b0;
-@@ -324,11 +359,23 @@
+@@ -324,11 +354,23 @@
          replayed    = 1'b1;
        end
  
@@ -448,7 +441,7 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
 -        if (match_any && hold_room) begin
 +        if (row_blocked) begin
 +        end else if (match_pending && bank_path) begin
-+          if (!row_loaded && !slot_completing) begin
++          if (!row_loaded) begin
 +            bank_write     = 1'b1;
 +            update_dequeue = 1'b1;
 +          end else if (row_settled) begin
@@ -462,7 +455,7 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
            append         = 1'b1;
            append_entry   = '{is_update: 1'b1, buffer: held_free_index, lookup: lookup};
            held_allocate  = 1'b1;
-@@ -337,7 +384,15 @@
+@@ -337,7 +379,15 @@
            held_cancel    = 1'b1;
            drop           = 1'b1;
            enqueue        = 1'b1;
