@@ -1519,8 +1519,9 @@ of each fill's last FILL beat, a fixed fill latency for a named segment,
 and the wait of the beat offered on ``fab_mi`` in the fabric. A probe bound
 into the slice's resolve stage records UPDATEs resolved in their slot's
 completion cycle, so that ``bank_turn`` can tell that its case 1 reached
-that cycle. Sign-off's bench list takes ``update_bound``, and ``make
-v13-cases`` runs both new runs in the simulator, which CI does.
+that cycle. Sign-off's bench list holds twelve runs at most, all taken by
+the runs of the 1.1 bench, so ``make v13-cases`` runs both new runs in the
+simulator, which CI does.
 
 12.1 Cases of update_bound
 --------------------------
