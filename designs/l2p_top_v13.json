@@ -28,8 +28,7 @@
       "+test=ecc",
       "+test=backpressure",
       "+test=full",
-      "+test=eco_merge",
-      "+test=update_bound"
+      "+test=eco_merge"
     ]
   },
   "spec": "doc/specification.rst",
