@@ -107,7 +107,7 @@ l2p_top_v13_VIEWS       = $(V13_SLICE_VIEWS)/l2p_slice.lef $(V13_SLICE_VIEWS)/l2
                           $(V13_SLICE_VIEWS)/l2p_slice_fast.lib $(V13_SLICE_VIEWS)/l2p_slice.gds
 include flow/v1.3/settings.mk
 
-l2p_top_v13_SETTINGS   := flow/v1.3/settings.mk
+l2p_top_v13_SETTINGS   := flow/v1.3/settings.mk flow/v1.3/route_vt.tcl
 l2p_top_v13_ORFS_ARGS  := SLICE_VIEWS_DIR=$(abspath $(V13_SLICE_VIEWS)) NUM_CORES=$(V13_THREADS) $(V13_TOP_SETTINGS)
 
 $(eval $(call LEVEL_STAGES,l2p_top,l2p_top_v13,$(V13_VARIANT)))
