@@ -2050,3 +2050,133 @@ marks and the turn, and the slots' row bits add 32 flops and the last two
 loads. Both levels are synthesized from the 1.3 RTL and laid out by the
 project's flow, not changed by an ECO, so release 1.3 has no change count.
 The run records give the figures.
+
+16.9 Model of release 1.3
+-------------------------
+
+The message model of Section 14.6 checks release 1.3 with
+``eco/v1.3/model.patch`` applied to the 1.1 copy of the models (``make
+model-v13``). The pipeline model is not changed. The slot keeps the hold
+list of two nodes and the held-UPDATE buffer of one entry of Section 13.1,
+and the bank has one lane, since a segment is one entry. A fill is two
+rows, the entry's row first and a row with no entry last, so that an
+UPDATE can find its row written while the fill is still pending. The list
+replays one node at a time after the last row, as in Section 15.5.
+
+The slice's other miss slots are seen only through the buffer and the
+bank. When an UPDATE is decided they may hold the buffer entry. One other
+slot stands for the seven of the design. It can own the bank, be refused
+it and wait, take it in its turn and complete its fill at any time, and it
+passes a waiting slot at most once, as the turn counted from the slot
+after the last owner allows. A row is loaded and written in one step, so
+no UPDATE is tried again.
+
+Five constants select the rules. ``BANK`` set to false gives release
+1.1's decision, which writes an UPDATE of a pending slot through whenever
+it finds no room. ``EARLY_APPLY``, ``BANK_FIRST`` and ``LATE_APPLY`` are
+the early apply, the bank lane's place ahead of the buffer in the merge
+and the late apply of Sections 16.1 and 16.2. With ``LATE_APPLY`` false an
+UPDATE of a replaying slot with no room waits, as in release 1.1.
+``REWRITE_AFTER_REPLAY`` is the owner rewrite's wait for an idle slot of
+Section 15.2, which release 1.3 does not have.
+
+The model adds these checks to those of Sections 13.1 and 14.6:
+
+* a fill is dropped only while the bank is owned by another slot or
+  allowed only to another slot, and never while its own slot owns it,
+* a slot whose fill was dropped (a count of drops for each miss) keeps its
+  waiting mark until it owns the bank or its fill completes, and only a
+  pending slot owns the bank,
+* no UPDATE stays at the head of the update queue for a fill or a replay,
+  since it waits only for map-out credit,
+* no write-back carries an entry older than an UPDATE held or banked
+  before the entry's row was written,
+* when an UPDATE is merged, applied or replayed, every later UPDATE of the
+  entry that the slice has taken is still held live behind it, so the
+  later one wins.
+
+With two UPDATEs in all the model cannot show a drop that repeats without
+limit. The bound of Section 16.5 follows from the first two checks and the
+turn, and the count of other fills that a waiting slot lets pass is a
+premise of the model, not a result.
+
+Release 1.3 as specified fails. Its owner rewrite does not wait for the
+list's replays, and the model finds fault 44 of the Holt-L2P design review
+again. The segment's UPDATE 1 is banked, the fill merges it and the slot
+replays its lookup. UPDATE 2 of the same entry finds room and is held
+late. The firmware writes ``POINTER``, the owner is rewritten and busy
+clears, and a flush writes the segment back with PPA 1 to the new owner,
+which keeps it in place of the moved copy. The move then drops the old
+owner's kept UPDATE 2, whose replay is still to come. The banked UPDATE
+makes the way dirty, as a merged buffered UPDATE does in release 1.1. The
+passing runs of Table 30 therefore keep the wait of release 1.2, and the
+variant without it, which is release 1.3 as built, is run to show the
+fault. Release 1.3 keeps fault 44 of release 1.1, which the README lists.
+
+The core reset fits in time only with one UPDATE and with no other slot
+waiting, so it is a run of its own. The model with the reset and two
+UPDATEs passed 13 million states in 280 s on one thread without ending,
+and with one UPDATE and the other slot waiting it found no error in
+7,460,792 states and 207 s on four threads.
+
+Table 30 gives the runs of the message model's part of the run script on
+the 1.3 copy, at commit 4b5c468 with four threads for the first two and one
+for the others.
+
+.. list-table:: Table 30 Runs of the message model of release 1.3
+   :header-rows: 1
+   :widths: 50 14 8 28
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - release 1.3 with the rewrite wait of release 1.2
+     - 5,597,316
+     - 162 s
+     - no error
+   * - the same with the core reset, one UPDATE and no other slot waiting
+     - 3,020,836
+     - 68 s
+     - no error
+   * - release 1.1's decision (no bank, no late apply)
+     - 39,890
+     - 1 s
+     - a fill dropped while the bank was allowed to its slot
+   * - no bank
+     - 39,890
+     - 0 s
+     - the same
+   * - no late apply
+     - 78,455
+     - 1 s
+     - an UPDATE waits at the head of the update queue for a replay
+   * - no early apply
+     - 62,531
+     - 1 s
+     - a fill dropped while the bank was allowed to its slot
+   * - buffer ahead of the bank in the merge
+     - 135,083
+     - 1 s
+     - an older UPDATE written over a later one
+   * - release 1.3 as built, without the rewrite wait
+     - 2,417,382
+     - 49 s
+     - a moved update newer than a write-back taken before the move
+       (fault 44)
+
+The model leaves out the following:
+
+* the other entries of a segment and the bank's other 15 lanes, so an
+  UPDATE of another entry of a banked segment and the cancel of one entry
+  among several are not covered,
+* fills whose entry row is not first, and the load of a row one edge
+  before its write, so the UPDATE that is tried again is not covered,
+* the other slots' own UPDATEs, lists and bank lanes, and more than one
+  other slot, so the seven fills of Section 16.5 are not counted,
+* the request channel, so replayed lookups leave at once, and fault 45
+  shows as an UPDATE left at the head of the update queue, not as a stop
+  of ``fab_mi``,
+* the issue of Section 16.3 and the map-in hold of Section 16.4, so fault
+  46 is not covered,
+* a third UPDATE, and the core reset with two UPDATEs.

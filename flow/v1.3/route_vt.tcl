@@ -14,6 +14,18 @@ set target_ps     5.0
 set hold_floor_ps 5.0
 set faster        {R L L SL}
 
+# The clock tree keeps its cells, whose threshold voltages the trim chose
+proc drives_clock { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net != "NULL" && [$net getSigType] == "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc worst_ps { side } {
   expr { [sta::worst_slack_cmd $side] * 1e12 }
 }
@@ -33,6 +45,9 @@ for { set round 0 } { $round < 10 && [worst_ps max] < $target_ps } { incr round 
         continue
       }
       set name [get_full_name $cell]
+      if { [drives_clock $name] } {
+        continue
+      }
       set next "$base[dict get $faster $vt]"
       replace_cell $name $next
       if { [worst_ps min] < $hold_floor_ps } {

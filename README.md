@@ -19,7 +19,8 @@ partition `l2p_slice`, placed four times, with 42 SRAMs in all.
 |---|---|---|---|
 | 1.0 | `v1.0` at commit 46e25fc | frozen design (slice S14, top T11) and ECO design (slice E3, with T11 merged again) | `make signoff SIGNOFF_FLAGS=--release` at commit 3a110f3, all four levels SIGNOFF PASS; again in a clean clone of commit 6576ed3, all four SIGNOFF PASS, manifests in `runs/manifests/` |
 | 1.1 | `v1.1` at commit d460975 | the ECO slice E3 as released, with the top changed by a functional ECO on T11 (run F6, Holt-L2P specification, Section 14) | `signoff run --release`: ECO slice at commit 98dfac9, SIGNOFF PASS (30 checks); 1.1 top F6 at commit 23a64d2, SIGNOFF PASS (31 checks); again in the clean clone of commit 6576ed3, both SIGNOFF PASS, manifests in `runs/manifests/` |
-| 1.2 | none | not released: the RTL, bench and model of the change (Holt-L2P specification, Section 15) are in `eco/v1.2/`; the slice E4 and the 1.2 top are not built | none |
+| 1.2 | none | not released and not carried forward: its RTL, bench, model and the scripts of its slice ECO E4 stay in `eco/v1.2/` and `flow/v1.2/`, outside the build and CI, and run at commit 97e27f8 | none |
+| 1.3 | none yet | the 1.1 design with both levels changed and laid out again by a new run (Holt-L2P specification, Section 16) | see Release 1.3 below |
 
 <img src="doc/images/l2p_top_small.png" alt="Routed l2p_top" width="180">
 
@@ -203,64 +204,19 @@ parasitics, LEF and Liberty.
 
 ### Release 1.2
 
-Release 1.2 keeps an UPDATE that finds the slice's eight-entry held-UPDATE
-buffer full in its hold list node, and replays it after the fill, so a
-fill is dropped only when all 128 nodes are in use (Holt-L2P
-specification, Section 15; Holt-L2P interface, Section 9; Holt-L2P design
-review, Section 7, faults 37 to 44). Its RTL, bench and model are patches
-in `eco/v1.2/` on the 1.1 copies. The top's RTL is unchanged, since no
-UPDATE waits for a fill and so no map-in beat has to pass one.
-
-Closed:
-
-* The `rebalance` miss at seed 5 was the bench's: drain case 3 held
-  `fab_mo` while beats of the traffic before it were still in the top's
-  map-out queues, so slice 2 could take 11 of its 12 UPDATEs and the
-  map-in path stopped, as the specification says it must. The 1.2 bench
-  waits for map-out to drain before the hold (doc/verification.rst,
-  Section 11). The 1.1 RTL passes 383 of 384 randomized runs at seeds 1
-  to 32 with the 1.1 bench (`make seeds-v11`, rebalance seed 5 listed)
-  and all 352 that the 1.2 bench can judge on it (`make
-  seeds-v11-bench-v12`); the 1.2 RTL passes 416 of 416 with its bench
-  (`make seeds-v12`, thirteen runs at seeds 1 to 32).
-* A reviewer who had no part in the change worked cases through it before
-  the RTL and reported five faults (37 to 41), all fixed in the
-  specification or listed. Faults 42 and 43 came from the first RTL, and
-  fault 44, a late UPDATE lost across a bucket move, from the message
-  model; it is in releases 1.0 and 1.1 too, and release 1.2 fixes it by
-  making the owner rewrite wait for an idle slot.
-* The bench's `fill_bound` run (nine cases) fails on the 1.1 RTL (`make
-  v12-fill-bound-v11`, which CI runs) and passes on the 1.2 RTL, with held
-  lookups answered within 1.06 to 1.23 fetch round trips where 1.1 took
-  up to 12 (doc/verification.rst, Section 11). Sign-off `bench` (16 of
-  16) and `coverage` (99.7 % of lines, 98.7 % of branches) pass on the
-  1.2 RTL (`make v12-test`), and `mutants` passes with 28 of 30 and 17 of
-  20 in control logic (`make v12-mutants`); four of the five survivors lie
-  in the changed units and are listed in doc/verification.rst, Section
-  11.8, still without a better test.
-* The message model of release 1.2 passes in 12,423,248 states (359 s),
-  and release 1.1, the variants without the spilled slot's bar on
-  buffering, without the kill, without the flush wait and without the
-  owner rewrite's wait each fail with their check's message (`make
-  model-v12`; Holt-L2P specification, Section 15.5).
-
-Not done:
-
-* The slice E4 is not closed (runs/slice_eco_v12.rst, run E4d). Its
-  patched netlist is proved equal to the 1.2 RTL, but it changes 2,172
-  cells before repair (1,896 added, 276 removed) against the limit of
-  2,000, and after placement setup misses by 85.7 ps at SS, through the
-  spill logic's kill-bit lookup into the frozen hold decision. Detailed
-  routing ends with 319 violations in one window. The fix of the timing
-  belongs in the 1.2 RTL (the kill bits loaded one cycle earlier) and is
-  not made. So release 1.2 has no layout, no sign-off run, no flat timing
-  and no manifest, and `make signoff` takes the three released designs by
-  default.
-* The patch step's changes of this release are inert for the released
-  ECOs: a clone of commit 7abfe1e rebuilt E3 and the 1.1 top F6, and
-  `make manifest-check` passed on the three released designs.
-* The directed probe of fault 44 is outside the bench, and no bench run
-  reaches the owner rewrite's wait.
+Release 1.2 kept an UPDATE that found the slice's held-UPDATE buffer full
+in its hold list node, as a functional ECO E4 on the routed ECO slice
+(Holt-L2P specification, Section 15). It is not carried forward: its bound
+held only below a stated pending time, its slice ECO did not close
+(runs/slice_eco_v12.rst, run E4d), and release 1.3 mends fault 28 and the
+faults found after it by a new run of both levels. Its RTL, bench, model
+and ECO scripts stay in `eco/v1.2/` and `flow/v1.2/`, outside the build
+and CI. They run at commit 97e27f8, where `make v12`, `make v12-test`,
+`make v12-fill-bound-v11`, `make model-v12` and `make seeds-v12` gave the
+figures of doc/verification.rst, Section 11. The cause of the `rebalance`
+miss at seed 5 that it found lies in the 1.1 bench's drain case 3, which
+held `fab_mo` while beats of the traffic before it still waited in the
+top's map-out queues; the 1.2 bench waits for map-out to drain first.
 
 ### Open
 
@@ -310,14 +266,13 @@ The run table and the records of the runs that decided something are in
 | `make v11-drain-eco` | the drain cases of the 1.1 bench on the ECO design's RTL, which must fail |
 | `make model-v11` | the models with the message model of release 1.1 (outside CI) |
 | `make checks-v11` | flat timing, equivalence, scan shift and the four-state reset check of the 1.1 design |
-| `make v12` | release 1.2: the slice E4 as a functional ECO on the routed ECO slice, and the 1.1 top merged again with it, to GDS and views, in `build/l2p_slice_v12` and `build/l2p_top_v12` |
-| `make v12-test`, `make v12-mutants` | sign-off `bench` and `coverage`, and `mutants`, of the 1.2 RTL and bench, patched into copies in `patched/v1.2` |
-| `make v12-fill-bound-v11` | the run `fill_bound` of the 1.2 bench on the 1.1 RTL, which must fail |
-| `make model-v12` | the models with the message model of release 1.2 (outside CI; needs `rumur`) |
-| `make checks-v12` | flat timing, equivalence of both levels, scan shift and the four-state reset check of the 1.2 design |
+| `make v13-test`, `make v13-mutants` | sign-off `bench` and `coverage`, and `mutants`, of the 1.3 RTL and bench, patched into copies in `patched/v1.3` |
+| `make v13-cases` | the runs `update_bound` and `bank_turn` of the 1.3 bench on the 1.3 RTL |
+| `make v13-bound-v11` | the run `update_bound` of the 1.3 bench on the 1.1 RTL, which must fail in every case |
+| `make model-v13` | the models with the message model of release 1.3 (outside CI; needs `rumur`) |
 | `make v13` | release 1.3: a new run of both levels from the 1.3 RTL in `patched/v1.3`, with the released floorplan, pins, power grid and constraints, to GDS and views, in `build/l2p_slice_v13` and `build/l2p_top_v13` (`make v13-slice`, `make v13-top`) |
 | `make checks-v13` | flat timing, equivalence of both levels, scan shift through every chain of the slice, the top and the flat design, and the four-state reset check of the 1.3 design |
-| `make seeds-v11`, `seeds-v11-bench-v12`, `seeds-v12`, `seeds-v12-ci` | the randomized bench runs at seeds 1 to 32 (1 to 4 for CI), each failure counted unless `tests/cases/seeds/` lists it |
+| `make seeds-v11`, `seeds-v13`, `seeds-v13-ci` | the randomized bench runs at seeds 1 to 32 (1 to 4 for CI), each failure counted unless `tests/cases/seeds/` lists it |
 | `make manifest-check` | rebuilds the released designs (`MANIFEST_DESIGNS`) and fails on any file that differs from its release manifest in `runs/manifests/` |
 
 Stages are keyed by the content of their inputs, so a second call redoes
