@@ -594,10 +594,11 @@ of release 1.2 (Holt-L2P verification, Section 11).
      - high
      - The owner rewrite of a way waits until its slot is idle, so busy
        clears only after every held UPDATE of the segment has replayed
-       (Section 15.2). The released 1.0 and 1.1 designs keep the fault,
-       and the README lists it.
-     - message model of release 1.2, whose variant without the wait fails;
-       no bench case yet
+       (Section 15.2). The released 1.0 and 1.1 designs and release 1.3,
+       which does not carry release 1.2's change, keep the fault, and the
+       README lists it.
+     - message models of releases 1.2 and 1.3, whose variants without the
+       wait fail; no bench case yet
 
 
 8 Review of release 1.3
