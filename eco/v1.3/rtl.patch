@@ -213,7 +213,7 @@ diff -ruN a/rtl/l2p_slice_held_updates.sv b/rtl/l2p_slice_held_updates.sv
    always_ff @(posedge clk) begin
 diff -ruN a/rtl/l2p_slice_issue.sv b/rtl/l2p_slice_issue.sv
 --- a/rtl/l2p_slice_issue.sv	2026-12-25 00:21:01.245951264 +0000
-+++ b/rtl/l2p_slice_issue.sv	2026-12-25 00:21:52.249581701 +0000
++++ b/rtl/l2p_slice_issue.sv	2026-12-25 01:59:03.201750528 +0000
 @@ -179,7 +179,22 @@
                       || rewrite_valid || (update_valid && (update_urgent || conflict))
                       || tag_rewrite_in_flight;
@@ -254,6 +254,124 @@ diff -ruN a/rtl/l2p_slice_issue.sv b/rtl/l2p_slice_issue.sv
  
    always_comb begin
      grant_replay     = 1'b0;
+@@ -383,4 +398,26 @@
+   assign tag_addr  = tag_write_valid ? tag_write_set : next.set;
+   assign tag_wdata = tag_write_row;
+ 
++`ifndef SYNTHESIS
++  // Data port checks
++  // They start at the first reset, because a gate-level run of the other
++  // level starts this module from random or unknown values.
++  logic reset_seen;
++
++  initial reset_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (reset) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  // A read slot never meets a fill or update row write
++  always_ff @(posedge clk) begin
++    if (reset_seen && !reset) begin
++      assert (!((read_all_ways || read_one_way) && !data_free));
++    end
++  end
++`endif
++
+ endmodule
+diff -ruN a/rtl/l2p_slice_lookup_queue.sv b/rtl/l2p_slice_lookup_queue.sv
+--- a/rtl/l2p_slice_lookup_queue.sv	2026-12-25 00:21:01.246053195 +0000
++++ b/rtl/l2p_slice_lookup_queue.sv	2026-12-25 01:59:03.205479045 +0000
+@@ -113,4 +113,26 @@
+     assign queue_lookup[i] = stored_lookup;
+   end
+ 
++`ifndef SYNTHESIS
++  // Queue checks
++  // They start at the first reset, because a gate-level run of the other
++  // level starts this module from random or unknown values.
++  logic reset_seen;
++
++  initial reset_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (reset) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  // Credits keep the queue within its depth
++  always_ff @(posedge clk) begin
++    if (reset_seen && !reset) begin
++      assert (!(push && count == COUNT_W'(DEPTH) && !pull));
++    end
++  end
++`endif
++
+ endmodule
+diff -ruN a/rtl/l2p_slice_map_in.sv b/rtl/l2p_slice_map_in.sv
+--- a/rtl/l2p_slice_map_in.sv	2026-12-25 00:21:01.246105061 +0000
++++ b/rtl/l2p_slice_map_in.sv	2026-12-25 01:59:03.206156924 +0000
+@@ -139,4 +139,26 @@
+     assign queued_row[i] = {stored.hash, stored.entry[3:2]};
+   end
+ 
++`ifndef SYNTHESIS
++  // Queue checks
++  // They start at the first reset, because a gate-level run of the other
++  // level starts this module from random or unknown values.
++  logic reset_seen;
++
++  initial reset_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (reset) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  // Credits keep the queue within its depth
++  always_ff @(posedge clk) begin
++    if (reset_seen && !reset) begin
++      assert (!(in_update && count == 3'(DEPTH) && !update_dequeue));
++    end
++  end
++`endif
++
+ endmodule
+diff -ruN a/rtl/l2p_slice_map_out.sv b/rtl/l2p_slice_map_out.sv
+--- a/rtl/l2p_slice_map_out.sv	2026-12-25 00:21:01.246153692 +0000
++++ b/rtl/l2p_slice_map_out.sv	2026-12-25 01:59:03.206726100 +0000
+@@ -222,4 +222,27 @@
+     mo_data <= beat;
+   end
+ 
++`ifndef SYNTHESIS
++  // Queue and credit checks
++  // They start at the first reset, because a gate-level run of the other
++  // level starts this module from random or unknown values.
++  logic reset_seen;
++
++  initial reset_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (reset) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  // Reservations keep the queue and the credits within range
++  always_ff @(posedge clk) begin
++    if (reset_seen && !reset) begin
++      assert (!(push && queue_count == 4'(DEPTH) && !dequeue));
++      assert (!(send && credits == 4'd0));
++    end
++  end
++`endif
++
+ endmodule
 diff -ruN a/rtl/l2p_slice_miss_slots.sv b/rtl/l2p_slice_miss_slots.sv
 --- a/rtl/l2p_slice_miss_slots.sv	2026-12-25 00:21:01.245813936 +0000
 +++ b/rtl/l2p_slice_miss_slots.sv	2026-12-25 00:21:23.176968610 +0000
@@ -373,9 +491,39 @@ diff -ruN a/rtl/l2p_slice_read.sv b/rtl/l2p_slice_read.sv
      end else begin
        resolve.way      <= issued.way;
        resolve_hit      <= 1'b0;
+diff -ruN a/rtl/l2p_slice_request_out.sv b/rtl/l2p_slice_request_out.sv
+--- a/rtl/l2p_slice_request_out.sv	2026-12-25 00:21:01.246364698 +0000
++++ b/rtl/l2p_slice_request_out.sv	2026-12-25 01:59:03.207275710 +0000
+@@ -72,4 +72,26 @@
+     end
+   end
+ 
++`ifndef SYNTHESIS
++  // Queue checks
++  // They start at the first reset, because a gate-level run of the other
++  // level starts this module from random or unknown values.
++  logic reset_seen;
++
++  initial reset_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (reset) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  // Read slots are issued only with room reserved here
++  always_ff @(posedge clk) begin
++    if (reset_seen && !reset) begin
++      assert (!(push && queue_count == 3'(DEPTH) && !send_head));
++    end
++  end
++`endif
++
+ endmodule
 diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
 --- a/rtl/l2p_slice_resolve.sv	2026-12-25 00:21:01.246413820 +0000
-+++ b/rtl/l2p_slice_resolve.sv	2026-12-25 01:14:47.149734746 +0000
++++ b/rtl/l2p_slice_resolve.sv	2026-12-25 01:59:20.278772592 +0000
 @@ -59,6 +59,15 @@
    output logic                             held_release,
    output logic [2:0]                       held_index,
@@ -471,6 +619,34 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
          end else if (cached) begin
            load_update_row = 1'b1;
            mark_dirty      = 1'b1;
+@@ -528,4 +578,27 @@
+     request_phase  <= lookup.phase;
+   end
+ 
++`ifndef SYNTHESIS
++  // Row write checks
++  // They start at the first reset, because a gate-level run of the other
++  // level starts this module from random or unknown values.
++  logic reset_seen;
++
++  initial reset_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (reset) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  // A new row is loaded only once the pending one is written, at the
++  // latest at the same edge
++  always_ff @(posedge clk) begin
++    if (reset_seen && !reset && load_update_row) begin
++      assert (!update_row_valid || update_row_written);
++    end
++  end
++`endif
++
+ endmodule
 diff -ruN a/rtl/l2p_top.sv b/rtl/l2p_top.sv
 --- a/rtl/l2p_top.sv	2026-12-25 00:21:01.247658871 +0000
 +++ b/rtl/l2p_top.sv	2026-12-25 00:22:09.918579709 +0000
@@ -491,9 +667,39 @@ diff -ruN a/rtl/l2p_top.sv b/rtl/l2p_top.sv
      .occupancy    ()
    );
  
+diff -ruN a/rtl/l2p_top_advance.sv b/rtl/l2p_top_advance.sv
+--- a/rtl/l2p_top_advance.sv	2026-12-25 00:21:01.246587455 +0000
++++ b/rtl/l2p_top_advance.sv	2026-12-25 01:59:03.208932442 +0000
+@@ -168,4 +168,26 @@
+     end
+   end
+ 
++`ifndef SYNTHESIS
++  // Advance checks
++  // They start at the first reset, because a gate-level run of the other
++  // level starts this module from random or unknown values.
++  logic reset_seen;
++
++  initial reset_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (reset) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset_seen && !reset) begin
++      assert (!(start && busy));
++      assert (!(left_valid && (in_flight[left_phase] == '0)));
++    end
++  end
++`endif
++
+ endmodule
 diff -ruN a/rtl/l2p_top_credit.sv b/rtl/l2p_top_credit.sv
 --- a/rtl/l2p_top_credit.sv	2026-12-25 00:21:01.246640624 +0000
-+++ b/rtl/l2p_top_credit.sv	2026-12-25 00:49:02.224156375 +0000
++++ b/rtl/l2p_top_credit.sv	2026-12-25 01:59:03.209459369 +0000
 @@ -10,7 +10,9 @@
    input  logic give,
    input  logic take,
@@ -518,6 +724,34 @@ diff -ruN a/rtl/l2p_top_credit.sv b/rtl/l2p_top_credit.sv
    always_ff @(posedge clk) begin
      if (reset) begin
        give_seen <= 1'b0;
+@@ -39,4 +47,27 @@
+     end
+   end
+ 
++`ifndef SYNTHESIS
++  // Credit checks
++  // They start at the first reset, because a gate-level run of the other
++  // level starts this module from random or unknown values.
++  logic reset_seen;
++
++  initial reset_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (reset) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset_seen && !reset) begin
++      assert (!(take && !available));
++      assert (count >= COUNT_W'(take_seen));
++      assert (count <= COUNT_W'(DEPTH));
++    end
++  end
++`endif
++
+ endmodule
 diff -ruN a/rtl/l2p_top_hash_stage.sv b/rtl/l2p_top_hash_stage.sv
 --- a/rtl/l2p_top_hash_stage.sv	2026-12-25 00:21:01.247788745 +0000
 +++ b/rtl/l2p_top_hash_stage.sv	2026-12-25 00:49:08.366018989 +0000
@@ -701,9 +935,100 @@ diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
      .waiting       (fence_waiting)
    );
  
+diff -ruN a/rtl/l2p_top_mapout.sv b/rtl/l2p_top_mapout.sv
+--- a/rtl/l2p_top_mapout.sv	2026-12-25 00:21:01.246829418 +0000
++++ b/rtl/l2p_top_mapout.sv	2026-12-25 01:59:03.210060094 +0000
+@@ -225,4 +225,26 @@
+     );
+   end
+ 
++`ifndef SYNTHESIS
++  // Group checks
++  // They start at the first reset, because a gate-level run of the other
++  // level starts this module from random or unknown values.
++  logic reset_seen;
++
++  initial reset_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (reset) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  // A selected queue always holds the rest of its group
++  always_ff @(posedge clk) begin
++    if (reset_seen && !reset) begin
++      assert (!(selected && !head_valid[selected_slice]));
++    end
++  end
++`endif
++
+ endmodule
+diff -ruN a/rtl/l2p_top_output_buffer.sv b/rtl/l2p_top_output_buffer.sv
+--- a/rtl/l2p_top_output_buffer.sv	2026-12-25 00:21:01.246951446 +0000
++++ b/rtl/l2p_top_output_buffer.sv	2026-12-25 01:59:03.210699922 +0000
+@@ -73,4 +73,25 @@
+     spare_data <= push_data;
+   end
+ 
++`ifndef SYNTHESIS
++  // Protocol checks
++  // They start at the first reset, because a gate-level run of the other
++  // level starts this module from random or unknown values.
++  logic reset_seen;
++
++  initial reset_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (reset) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset_seen && !reset) begin
++      assert (!(push && spare_valid));
++    end
++  end
++`endif
++
+ endmodule
+diff -ruN a/rtl/l2p_top_queue.sv b/rtl/l2p_top_queue.sv
+--- a/rtl/l2p_top_queue.sv	2026-12-25 00:21:01.246901252 +0000
++++ b/rtl/l2p_top_queue.sv	2026-12-25 01:59:03.211198005 +0000
+@@ -65,4 +65,28 @@
+     assign entry[i] = stored;
+   end
+ 
++`ifndef SYNTHESIS
++  // Queue checks
++  // They start at the first reset, because a gate-level run of the other
++  // level starts this module from random or unknown values.
++  logic reset_seen;
++
++  initial reset_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (reset) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  // A push never finds the queue full, because the sender holds one credit
++  // for each entry
++  always_ff @(posedge clk) begin
++    if (reset_seen && !reset) begin
++      assert (!(push && (count == COUNT_W'(DEPTH))));
++      assert (!(pop && !head_valid));
++    end
++  end
++`endif
++
+ endmodule
 diff -ruN a/rtl/l2p_top_skid.sv b/rtl/l2p_top_skid.sv
 --- a/rtl/l2p_top_skid.sv	2026-12-25 00:21:01.247239406 +0000
-+++ b/rtl/l2p_top_skid.sv	2026-12-25 00:22:05.244362404 +0000
++++ b/rtl/l2p_top_skid.sv	2026-12-25 01:59:03.211822885 +0000
 @@ -17,6 +17,7 @@
    output logic             head_valid,
    output logic             second_valid,
@@ -720,3 +1045,29 @@ diff -ruN a/rtl/l2p_top_skid.sv b/rtl/l2p_top_skid.sv
  
    // Occupancy and ready
    always_ff @(posedge clk) begin
+@@ -76,4 +78,25 @@
+     assign entry[i] = stored;
+   end
+ 
++`ifndef SYNTHESIS
++  // Protocol checks
++  // They start at the first reset, because a gate-level run of the other
++  // level starts this module from random or unknown values.
++  logic reset_seen;
++
++  initial reset_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (reset) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset_seen && !reset) begin
++      assert (!(pop && !head_valid));
++    end
++  end
++`endif
++
+ endmodule
