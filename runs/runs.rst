@@ -49,6 +49,12 @@ F3     l2p_top    ECO, trimmed        34,806     0.0         0.0          14.5  
 F6     l2p_top    ECO, trimmed        34,807     0.0         0.0          14.5        n/r       0         5,595.0            Functional ECO of the top
 E4a    l2p_slice  ECO patch, failed   not run    not run     not run      not run     not run   not run   not run            Functional ECO of the slice E4
 E4b    l2p_slice  ECO patch, failed   not run    not run     not run      not run     not run   not run   not run            Functional ECO of the slice E4
+N1     l2p_slice  detailed routing    50,597     0.0         0.0          7.0         0         0         7,675.1            New run of release 1.3
+P1     l2p_top    detailed routing    35,166     -31.6       -53.7        11.5        0         0         5,604.7            New run of release 1.3
+N3     l2p_slice  detailed routing    53,525     0.0         0.0          8.0         0         0         8,174.7            New run of release 1.3
+P6     l2p_top    detailed routing    35,450     -32.8       n/r          12.8        0         0         n/r                New run of release 1.3
+P7     l2p_top    global route, fail  30,278     -618.2      n/r          n/r         n/r       not run   n/r                New run of release 1.3
+P9     l2p_top    detailed routing    35,450     0.0         0.0          12.8        0         0         5,632.4            New run of release 1.3
 =====  =========  ==================  =========  ==========  ===========  ==========  ========  ========  =================  ========================================
 
 Cells count every placed standard cell but the taps. Cell area leaves out

@@ -1,0 +1,100 @@
+=======================
+New run of release 1.3
+=======================
+
+1 Runs
+======
+
+Release 1.3 (Holt-L2P specification, Section 16) changes both levels, and
+both are laid out again by the project's flow (``make v13``), with the
+released floorplan, pins, power grid and constraints and the stages keyed
+as for the frozen levels, in ``build/l2p_slice_v13`` and
+``build/l2p_top_v13``. No earlier layout is read. The first runs took the
+1.1 RTL as a stand-in while the mends were written, and the later ones the
+1.3 RTL as it grew. Every run used eight threads.
+
+Table 1 gives the runs, with the flow's own routed figures at SS (setup)
+and at FF (hold) on the extracted wires. N are slice runs and P top runs.
+
+=====  ======================================  =======  ==========  ==========  ====  =================================
+Run    RTL and settings                        Cells    Setup (ps)  Hold (ps)   DRC   Worst path
+=====  ======================================  =======  ==========  ==========  ====  =================================
+N1     1.1 RTL                                 50,597   +30.0       +7.0        0     lookup queue read pointer to tag
+                                                                                      SRAM
+P1     1.1 RTL, with N1                        35,166   -31.6       +11.5       0     slice 0 ``mi_credit`` to the
+                                                                                      fence's credit count
+N2     first 1.3 RTL                           53,568   +23.0       +6.3        0
+P2     with N2                                 37,321   -3.5        +13.7       0     slice 0 ``rq_valid`` to request
+                                                                                      lane 0's count
+P3     fence counts returns a cycle late       --       -5.8        --          0     slice 0 ``mo_valid`` to map-out
+                                                                                      lane 0's clock gate
+P4     P3, repair margin 20 ps                 36,740   -82.9       +13.7       0     map-out lane select to the output
+                                                                                      register
+P5     lookups held by the UPDATE's age        35,571   +10.1       +13.0       0
+N3     no check of a completing slot           53,525   +25.5       +8.0        0
+P6     with N3                                 35,450   -32.8       +12.8       0     slice 0 ``rq_valid`` to request
+                                                                                      lane 0's clock gates and count
+P7     lane queues fenced beside their slices  30,278   -618.2      --          --    global route failed; figures
+                                                                                      at placement
+P8     P6, late cells to a faster threshold    35,450   +25.8       +12.8       0
+       voltage after routing (28 cells)
+P9     P8 without clock cells (24 cells)       35,450   +25.6       +12.8       0
+=====  ======================================  =======  ==========  ==========  ====  =================================
+
+2 Slice outputs to the east strip
+==================================
+
+Every top run left a few paths from a slice's valid output to the east
+strip's lane queues short of the clock, and a different few each time. In
+P2 the path ran from ``u_slice0/rq_valid`` (535 ps, 230 ps inside the
+slice) through six buffers and 350 ps of wire to the count of request lane
+0, whose queue the placer had put with the others at mid-height beside the
+arbiters, up to 330 um from slice 0. P1's miss on the fence's credit count
+had the same start. Its fix is in the RTL: the fence counts the slice's
+returned credits a cycle late, from the credit counter's own register, and
+its wait ends at most a cycle later.
+
+A repair margin of 20 ps (P4) moved the miss elsewhere: the map-out lane
+select fans out to 144 output bits, and the routed wires there came out
+100 ps slower than the global route estimate. P7 fenced each lane's request,
+map-out and map-in cells beside its slice, as the floorplan of the
+specification, Section 5, places one capture stage beside each slice. The
+lanes' queues then sat up to 330 um from the arbiters instead, and the
+map-out and request outputs missed by 618 ps at placement. The fence is not
+kept.
+
+P8 and P9 keep the margin and add a step after the routed slice clock trim
+(``flow/v1.3/route_vt.tcl``): each cell on a path with less than 5 ps of
+setup slack takes the next faster threshold voltage of its footprint, so
+the routes stand, and a change that takes the worst hold slack below 5 ps
+is taken back. In P9, 24 cells changed in one round, and the worst setup
+slack at SS went from -32.8 to +24.0 ps in the trim's timing and +25.6 ps
+in the stage report. P8 had also changed four clock cells, which P9 leaves
+to the trim.
+
+3 Figures of the final runs
+===========================
+
+N3 and P9 are the layouts that sign-off judges.
+
+=====================  =============  =============
+Figure                 N3 slice       P9 top
+=====================  =============  =============
+cells                  53,525         35,450
+cell area (um2)        8,174.7        5,632.4
+utilization            68.0 %         78.5 %
+SLVT share             7.3 %          5.6 %
+setup at SS (ps)       +25.5          +25.6
+hold at SS / FF (ps)   +29.3 / +8.0   +31.8 / +12.8
+router violations      0              0
+=====================  =============  =============
+
+Flat timing of the two (``make checks-v13``) meets setup (25.5 ps at SS)
+and hold (31.8 ps at SS, 12.8 ps at FF) in both modes. The boundary skew
+of slice 2 at SS spans -28.3 to 31.3 ps against 30 ps, in both modes, and
+the other slices stay within -24.1 to 23.2 ps. The slice clock trim could
+bring slice 2's registers only 5.7 ps after their neighbours at SS against
+its target of 13 ps, with its delay and leaf buffers already at the slowest
+threshold voltage. A larger delay buffer would need the routes around it
+changed, which the run does not do, so the miss of 1.3 ps stands in
+``signoff/pending``.
