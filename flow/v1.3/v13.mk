@@ -90,7 +90,10 @@ V13_TOP_RTL   = $(addprefix $(V13_SOURCE)/rtl/,$(V13_RTL_FILES))
 # ----------------------------------------------------------------------------
 
 l2p_slice_v13_RTL        = $(V13_SLICE_RTL)
-l2p_slice_v13_ORFS_ARGS := NUM_CORES=$(V13_THREADS)
+include flow/v1.3/settings.mk
+
+l2p_slice_v13_SETTINGS  := flow/v1.3/settings.mk flow/v1.3/cts_repair.tcl
+l2p_slice_v13_ORFS_ARGS := NUM_CORES=$(V13_THREADS) $(V13_SLICE_SETTINGS)
 
 $(eval $(call LEVEL_STAGES,l2p_slice,l2p_slice_v13,$(V13_VARIANT)))
 $(eval $(call LEVEL_VIEWS,l2p_slice,l2p_slice_v13))
@@ -105,8 +108,6 @@ V13_SLICE_VIEWS        := $(l2p_slice_v13_VIEWS_DIR)
 l2p_top_v13_RTL         = $(V13_TOP_RTL)
 l2p_top_v13_VIEWS       = $(V13_SLICE_VIEWS)/l2p_slice.lef $(V13_SLICE_VIEWS)/l2p_slice_slow.lib \
                           $(V13_SLICE_VIEWS)/l2p_slice_fast.lib $(V13_SLICE_VIEWS)/l2p_slice.gds
-include flow/v1.3/settings.mk
-
 l2p_top_v13_SETTINGS   := flow/v1.3/settings.mk flow/v1.3/route_vt.tcl
 l2p_top_v13_ORFS_ARGS  := SLICE_VIEWS_DIR=$(abspath $(V13_SLICE_VIEWS)) NUM_CORES=$(V13_THREADS) $(V13_TOP_SETTINGS)
 
