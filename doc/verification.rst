@@ -1568,8 +1568,10 @@ and fails unless every case fails, which CI runs.
 12.2 Cases of bank_turn
 -----------------------
 
-Table 29 gives the two cases, one for each of faults 47 and 48 of the
-Holt-L2P design review, Section 8.
+Table 29 gives the cases. Cases 1 and 2 answer faults 47 and 48 of the
+Holt-L2P design review, Section 8, and cases 3 to 5 the mutants that
+sign-off's draw left (Section 12.5). Each case fails as not reached when
+the probe does not see its timing.
 
 =====  ======================================================  ========================================
 Case   Stimulus                                                Check
@@ -1586,6 +1588,21 @@ Case   Stimulus                                                Check
        while C and E overflow every 40 cycles. Every fill      seven other fills and one of its own,
        latency is 300 cycles.                                  5,412 cycles, and no segment is fetched
                                                                more than 17 times.
+3      Slot A banks all 16 entries while a segment keeps the   B's fill ends before A's. Every entry of
+       buffer full. Slot B then misses (latency 100 against    B returns B's fill or its own UPDATE.
+       A's 1,500) with a held lookup in each row, and gets     Each segment is fetched once, with no
+       one UPDATE once it is cached. One flush at the end.     WRITE_THROUGH, and the flush writes each
+                                                               back once with its newest values.
+4      For 19 send cycles, 12 before to 6 after the expected   The probe sees an UPDATE of each row
+       beat, a new segment (rows 30 cycles apart) takes the    resolved two edges after its row was
+       bank, then gets an UPDATE of entry 1 at the offset      loaded. Rows 0 and 3 return the newest
+       from its first row and one of entry 13 at the offset    values, each segment is fetched once and
+       from its last. One flush at the end.                    none of its UPDATEs is written through.
+5      Slot A owns the bank. For 11 send cycles, two new       The probe sees two slots waiting to
+       segments X and Y with rows ready in the same cycles     refetch at once. X and Y are each
+       each get an UPDATE and are dropped, and an UPDATE of    fetched twice, all three UPDATEs are
+       an uncached segment at that send cycle holds back X's   written through, and every held lookup
+       refetch.                                                is answered within 600 cycles with them.
 =====  ======================================================  ========================================
 
 12.3 Cases changed for release 1.3
@@ -1670,7 +1687,40 @@ with 1, 2, 3 and 4 FETCHes of A, B, C and E. With the turn's fix of fault
 without the slice's check of a completing slot, which no input reaches
 (fault 47).
 
-12.5 What the bench cannot judge
+12.5 Sign-off bench and mutants
+-------------------------------
+
+Sign-off's bench check of the 1.3 RTL passes 16 of 16 items and its
+coverage 99.7 % of lines and 98.4 % of branches (``make v13-test``).
+Sign-off's list holds the twelve runs of the 1.1 bench, with the three
+cases of Section 12.3 changed. ``mutants`` passes with 28 of 30 caught and
+19 of 20 in control logic (``make v13-mutants``), above the bars of 26 and
+14. Its draw runs only the twelve runs, and three mutants survived it:
+
+* 4, the bank lane taken for a fill row of any slot (``fill_valid &&
+  bank_owner_fill`` stuck at 1): ``bank_turn`` case 3 fails under it, the
+  other slot's lookups returning the owner's banked words;
+* 9, the row loaded two edges before the resolve counted as settled: case
+  4 fails under it, the UPDATEs in the window applied to a row read before
+  its fill was written, so rows 0 and 3 and the flush's write-back carry
+  unknown words;
+* 105, a slot moved from refetch to queued by another slot's refetch: case
+  5 fails under it, one segment fetched 567 times and the other never
+  again, and case 2 fails as well.
+
+Each mutant was applied by hand to a copy of the 1.3 RTL and run in the
+simulator, and ``bank_turn`` passes on the 1.3 RTL. The seventeen
+assertions of the specification, Section 16.7, were each seen to fire on a
+mutant of their own in the same way.
+
+12.6 Seeds
+----------
+
+``make seeds-v13`` ran the twelve randomized runs of the 1.1 bench on the
+1.3 RTL and bench at seeds 1 to 32, 384 of 384 passing, ``rebalance`` at
+seed 5 among them. CI runs seeds 1 to 4.
+
+12.7 What the bench cannot judge
 --------------------------------
 
 * A design that refuses UPDATEs of a pending segment on ``fab_mi`` would
