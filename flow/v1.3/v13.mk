@@ -49,8 +49,11 @@ v13-cases: v13-sources
 V13_BOUND_CASES := "case 1:" "case 1b:" "case 1c:" "case 2:" "case 3a:" \
                    "case 3b run 1," "case 3b run 2," "case 3b run 3," "case 3b run 4," "case 3c:"
 
+# The bank probe reads signals that only the 1.3 slice has, and no case of
+# update_bound reads its records, so it is left out on the 1.1 RTL.
 v13-bound-v11: $(V13_SOURCE)/tb.done $(V11_SOURCE)/rtl.done
 	$(call BENCH_FILE_LIST,$(V13_ON_V11),$(V11_SOURCE)/rtl,$(V13_SOURCE)/tb)
+	sed -i '/l2p_bank_probe\.sv$$/d' $(V13_ON_V11)/files.f
 	@if $(SIMULATE) l2p_tb $(V13_ON_V11)/files.f $(V13_ON_V11)/update_bound.log +test=update_bound; then \
 	  echo "v13-bound-v11: the 1.1 RTL passed the update_bound run"; exit 1; \
 	fi

@@ -70,9 +70,9 @@ Release 1.0 is the frozen design and the ECO, both signed off at slice,
 top and flat, and release 1.1 changes the top. The RTL is frozen (Holt-L2P
 specification, Section 1), the flow places, routes and merges both levels
 to GDS from this checkout, and the ECOs are scripted stages on the routed
-levels. Release 1.2, which bounds the drops of a fill (design review fault
-28), has its RTL, bench and model, and its layout is not done (Release 1.2
-below).
+levels. Release 1.3 mends three faults of release 1.1 and is laid out by
+a new run of both levels (Release 1.3 below). Release 1.2 is not carried
+forward.
 
 ### Closed
 
@@ -202,6 +202,60 @@ parasitics, LEF and Liberty.
   again, and the check of its manifest found its two GDS files different
   and its DEF, netlists, LEF and Liberty equal.
 
+### Release 1.3
+
+Release 1.3 mends three faults of the released 1.1 design (Holt-L2P
+specification, Section 16; Holt-L2P interface, Section 10; Holt-L2P design
+review, Section 8). A fill was dropped again for every UPDATE of its
+segment that found the held-UPDATE buffer full (fault 28): a per-slice
+overflow bank now keeps the newest codeword of each entry of one pending
+segment at a time, in turn among the slots that need it. An UPDATE of a
+replaying segment with no hold room waited for replays, and so for
+`fab_rq` (fault 45): it is now applied at once. A slice took UPDATEs at
+one in four cycles and a waiting UPDATE held every lookup (fault 46): a
+slice now takes one in three, and the top holds only the lookups of the
+slice whose UPDATE has waited 8 cycles. The 17 invariant assertions that
+earlier commits deleted are restored in its RTL, checked once reset has
+acted. Its RTL, bench and model are patches in `eco/v1.3/` on the 1.1
+copies, and both levels are laid out again from them by the project's
+flow (`make v13`, runs/new_run_v13.rst).
+
+Closed:
+
+SIGNOFF_13
+
+* The bench's `update_bound` run fails in every case on the 1.1 RTL (`make
+  v13-bound-v11`, which CI runs): fault 28's segment fetched 245 times
+  with its lookups answered only after 40,203 cycles, map-in stopped for
+  29,690 cycles under `fab_rq_ready` at 0, and 0 lookups in 6,000 cycles
+  with UPDATEs aimed at one slice. On the 1.3 RTL it passes (`make
+  v13-cases`): one FETCH and held lookups answered within 187 cycles, the
+  longest map-in wait 0 cycles, 6,000 lookups in 6,000 cycles with UPDATEs
+  at one slice back to back or at random, and 2,997 (0.499 a cycle) with
+  all lookups on one segment (doc/verification.rst, Section 12). Its
+  `bank_turn` run covers the bank's turn and the three mutants that
+  sign-off's draw left, each seen to fail under its mutant.
+* Sign-off `bench` (16 of 16) and `coverage` (99.7 % of lines, 98.4 % of
+  branches) pass on the 1.3 RTL (`make v13-test`), and `mutants` passes
+  with 28 of 30 and 19 of 20 in control logic (`make v13-mutants`).
+  `make seeds-v13` passes 384 of 384 randomized runs at seeds 1 to 32.
+* A reviewer who had no part in the change worked cases through its text
+  and reported five faults (47 to 51), fixed in the text and, for fault 48
+  (the bank's turn), in the RTL. The message model of release 1.3 passes
+  in 5,597,316 states with release 1.2's owner rewrite wait, and release
+  1.1's decision and the variants without the bank, the early apply, the
+  late apply or the bank's place in the merge each fail (`make model-v13`;
+  specification, Section 16.9).
+
+Not done:
+
+* Release 1.3 has no owner rewrite wait, so fault 44 stands in it as in
+  release 1.1: its message model without the wait fails with it.
+* The held lookup's bound in the worst case, eight fills with every slot
+  overflowing, rests on the turn, which the model assumes rather than
+  checks; the bench measures the turn with four slots (`bank_turn` case 2).
+* Release 1.3 is not tagged, and has no manifest or hand-off target yet.
+
 ### Release 1.2
 
 Release 1.2 kept an UPDATE that found the slice's held-UPDATE buffer full
@@ -224,16 +278,15 @@ top's map-out queues; the 1.2 bench waits for map-out to drain first.
   Section 6). Two leave every port trace unchanged, and one changes only
   the cycle in which requests of different segments leave, which the
   specification does not fix. The ECO slice's draw is listed in Section 9.
-* A segment whose UPDATEs keep overflowing its hold buffer has its
-  refetch dropped again each time, without limit (Holt-L2P design review,
-  fault 28, which the specification states). No released design fixes it;
-  release 1.2's RTL bounds it within the figures of the specification,
-  Section 15.3, and beyond them a drop at a full hold list can repeat
-  (fault 38), and a long list of replays stalls the map-in channel (fault
-  42).
-* In the released 1.0 and 1.1 designs a late UPDATE whose replay is still
-  to come when a bucket's owner is rewritten can be lost at the move
-  (Holt-L2P design review, fault 44). Release 1.2's RTL fixes it.
+* In the released 1.0 and 1.1 designs a segment whose UPDATEs keep
+  overflowing its hold buffer has its refetch dropped again each time,
+  without limit, an UPDATE of a replaying segment with no hold room waits
+  for `fab_rq`, and UPDATEs aimed at one slice can stop every lookup
+  (Holt-L2P design review, faults 28, 45 and 46). Release 1.3 mends all
+  three.
+* In the released 1.0 and 1.1 designs and in release 1.3 a late UPDATE
+  whose replay is still to come when a bucket's owner is rewritten can be
+  lost at the move (Holt-L2P design review, fault 44).
 * In the 1.0 designs as released, a WRITE_THROUGH of a moving bucket that
   already waits in the top's map-out queue does not hold `STATUS.busy`,
   and a flush ends while up to ten map-out beats of each slice can still
