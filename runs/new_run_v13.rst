@@ -39,6 +39,9 @@ P7     lane queues fenced beside their slices  30,278   -618.2      --          
 P8     P6, late cells to a faster threshold    35,450   +25.8       +12.8       0
        voltage after routing (28 cells)
 P9     P8 without clock cells (24 cells)       35,450   +25.6       +12.8       0
+N4     N3, SRAM clock buffers at BUFx8          53,525   +23.6       +4.1        0
+P10    P9 with N4 (no cell changed by the      36,129   +17.3       +12.2       0
+       faster threshold voltage step)
 =====  ======================================  =======  ==========  ==========  ====  =================================
 
 2 Slice outputs to the east strip
@@ -72,20 +75,32 @@ slack at SS went from -32.8 to +24.0 ps in the trim's timing and +25.6 ps
 in the stage report. P8 had also changed four clock cells, which P9 leaves
 to the trim.
 
-3 Figures of the final runs
+3 Static drop in the slice
+==========================
+
+The whole sign-off run of N3 failed ``ir``: the static drop of VDD was
+0.576 % against the slice's share of 0.5 %, at ``sram_clock_buffer_1``
+(21.4, 132.6 um) in the top row beside the first data macro, where the
+released slice dropped 0.43 % at the same cell. The tree repair gives each
+SRAM clock pin a buffer of the size of the nearest leaf buffer, BUFx12 in
+N3 against BUFx8 in the released slice. N4 sets them to BUFx8 in a hook of
+the 1.3 slice's run (``flow/v1.3/cts_repair.tcl``), and ``ir`` then passed
+(``signoff run --only ir``).
+
+4 Figures of the final runs
 ===========================
 
-N3 and P9 are the layouts that sign-off judges.
+N4 and P10 are the layouts that sign-off judges.
 
 =====================  =============  =============
 Figure                 N3 slice       P9 top
 =====================  =============  =============
-cells                  53,525         35,450
-cell area (um2)        8,174.7        5,632.4
-utilization            68.0 %         78.5 %
-SLVT share             7.3 %          5.6 %
-setup at SS (ps)       +25.5          +25.6
-hold at SS / FF (ps)   +29.3 / +8.0   +31.8 / +12.8
+cells                  53,525         36,129
+cell area (um2)        8,182.3        5,726.5
+utilization            68.0 %         78.6 %
+SLVT share             8.6 %          5.4 %
+setup at SS (ps)       +23.6          +17.3
+hold at SS / FF (ps)   +26.7 / +4.1   +41.0 / +12.2
 router violations      0              0
 =====================  =============  =============
 
