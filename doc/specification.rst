@@ -2120,7 +2120,7 @@ and with one UPDATE and the other slot waiting it found no error in
 7,460,792 states and 207 s on four threads.
 
 Table 30 gives the runs of the message model's part of the run script on
-the 1.3 copy, at commit 4b5c468 with four threads for the first two and one
+the 1.3 copy, at commit e0d8aca with four threads for the first two and one
 for the others.
 
 .. list-table:: Table 30 Runs of the message model of release 1.3
