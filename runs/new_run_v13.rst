@@ -104,12 +104,13 @@ hold at SS / FF (ps)   +26.7 / +4.1   +41.0 / +12.2
 router violations      0              0
 =====================  =============  =============
 
-Flat timing of the two (``make checks-v13``) meets setup (25.5 ps at SS)
-and hold (31.8 ps at SS, 12.8 ps at FF) in both modes. The boundary skew
-of slice 2 at SS spans -28.3 to 31.3 ps against 30 ps, in both modes, and
-the other slices stay within -24.1 to 23.2 ps. The slice clock trim could
-bring slice 2's registers only 5.7 ps after their neighbours at SS against
-its target of 13 ps, with its delay and leaf buffers already at the slowest
-threshold voltage. A larger delay buffer would need the routes around it
-changed, which the run does not do, so the miss of 1.3 ps stands in
-``signoff/pending``.
+Flat timing of N4 and P10 (``make checks-v13``, with the slice's netlist
+and parasitics from its sign-off run) meets setup (14.9 ps at SS), hold
+(40.3 ps at SS, 12.2 ps at FF) and the 30 ps boundary skew in both modes:
+-24.6 to 28.4 ps at SS and -22.5 to 27.6 ps at FF, both at slice 2. With
+N3 and P9 slice 2 had spanned -28.3 to 31.3 ps at SS, its registers 5.7 ps
+after their neighbours against the trim's target of 13 ps, with its delay
+and leaf buffers already at the slowest threshold voltage; the margin at
+slice 2 stays small. Equivalence of both routed levels with the 1.3 RTL,
+scan shift through every chain of the slice, the top and the flat design,
+and the four-state reset check pass.
