@@ -43,6 +43,7 @@ l2p_slice_v13,period_ns,0.909
 l2p_slice_v13,power_mw,66.8975
 l2p_slice_v13,setup_slack_ns,0.034905
 l2p_slice_v13,synth_cells,41450
+l2p_slice_v13,timed_endpoints,45176
 l2p_slice_v13,wire_length_um,569707
 l2p_top,bench_hit_latency_cycles,9
 l2p_top,bench_lookups_per_cycle,1
@@ -107,4 +108,5 @@ l2p_top_v13,period_ns,0.909
 l2p_top_v13,power_mw,280.277
 l2p_top_v13,setup_slack_ns,0.022792
 l2p_top_v13,synth_cells,17350
+l2p_top_v13,timed_endpoints,38688
 l2p_top_v13,wire_length_um,482605
