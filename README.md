@@ -39,30 +39,32 @@ Flat timing, SLVT and floorplan figures come from the project's own checks
 on the sign-off data of those runs. The 1.1 column comes from the release
 runs of the ECO slice at commit 98dfac9 and of the 1.1 top F6 at commit
 23a64d2, and from flat timing on their data (`runs/signoff/flat_v11.txt`);
-the slice of 1.1 is the ECO slice. The SRAM timing views are typical
+the slice of 1.1 is the ECO slice. The 1.3 column comes from the release
+runs of its new slice and top (the top's release run is not yet made; its figures here come from its record run), from flat timing on their data and
+from the stage reports of the runs N4 and P10 (runs/new_run_v13.rst). The SRAM timing views are typical
 only, so slacks through an SRAM are estimates.
 
-| Target | Specification | Frozen | ECO | 1.1 |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps | setup slack: slice 28.4 ps, top 8.1 ps, flat 0.4 ps | setup slack: slice 28.4 ps, top 6.4 ps, flat 7.9 ps |
-| Hold at SS and FF, 8 ps uncertainty | no violation | hold slack: slice 7.8 ps, top 15.0 ps, flat 6.4 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 5.2 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 15.0 ps |
-| Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps |
-| Port delays | west 410 ps, east 500 ps, register port 40 % | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice port budgets met (sign-off `slack` of the ECO slice) | met at the top in both modes and corners (sign-off `slack`, `sdc`) |
-| Hit latency, without contention | at most 11 cycles | 9 cycles (`+test=latency`) | 9 cycles | 9 cycles |
-| Sustained rate | 1 lookup a cycle and 1 update in 4 | 1.000 and 0.250 (`+test=workload`) | 1.000 and 0.250 | 1.000 and 0.250 |
-| Fill latency | 3 cycles, kept by the ECO | 3 cycles | 3 cycles (`+test=eco_merge`, fill probe) | 3 cycles (slice unchanged) |
-| ECO size | at most 4,000 instances added or changed | | 3,305: 2,663 added, 336 removed, 306 resized (sign-off goal `cells_changed`) | 776 against the 1.1 limit of 1,000: 744 added, 30 removed, 2 resized (sign-off goal `cells_changed`) |
-| SLVT share | at most 28 % of cells | slice 3.86 %, top 1.17 %, flat 3.46 % | slice 6.3 % (stage report) | top 1.8 % (stage report of F6) |
-| Slice outline | rectangle, 63 % starting utilization | 244.296 x 135.000 um, 62.9 % | unchanged, with pins, pin order and macro places (sign-off `frozen`, whose `placement` item keeps every macro and cell but the 336 removed and 444 moved by the ECO, release run at commit 97e27f8) | unchanged |
-| Channels between slices | at most 12 um | 9.96 um | unchanged | unchanged |
-| Pin edges | host west, back end east, register port north | met (floorplan check) | unchanged | unchanged: top pins and pin order kept (sign-off `frozen`) |
-| Routing layers | slice M1 to M6, top M1 to M7, power M8 and M9 | met (sign-off `routing`, floorplan check) | met (sign-off `routing` of the ECO slice) | met (sign-off `routing`); M8 and M9 kept (sign-off `frozen`) |
-| Static IR drop | 3 % per rail, shared 0.5 % slice and 2.5 % top | slice 0.43 %, top 1.85 % (VDD) and 2.15 % (VSS) with each slice counted at 66.63 mW | slice 0.43 % (VDD), 0.37 % (VSS) with the slice at 66.73 mW; top 1.86 % (VDD), 2.15 % (VSS) | top 1.86 % (VDD), 2.15 % (VSS), each slice at 66.73 mW |
-| Size | slice 55,000 cells, top 40,000, 260,000 placed, 42 SRAMs | slice 48,153, top 34,093, 226,705 placed, 42 SRAMs | slice 50,480 (with fill, stage report) | top 34,807 (stage report of F6) |
-| Slice clock insertion | 300 ps at SS | 292.4 ps mean at the registers | 292.4 ps | 292.4 ps (slice unchanged) |
-| Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) | -21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF (flat, both modes) | -25.2 to 27.4 ps at SS, -14.0 to 20.8 ps at FF (flat, both modes) |
-| Mutants caught | 85 % over all modules, 70 % in control logic | slice 96.7 % and 90 %, top 100 % and 100 % (three slice survivors, listed in doc/verification.rst, Section 6) | slice 96.7 % and 95 %, top 100 % and 100 % (two survivors, both equivalent, Section 9) | top 100 % and 100 % (30 of 30, 20 of 20 in control logic) |
-| RTL coverage | 90 % of lines and branches | slice 99.8 % of lines and 98.0 % of branches, top 99.7 % and 98.1 % | slice 99.8 % and 98.3 %, top 99.7 % and 98.3 % | top 99.7 % and 98.6 % |
+| Target | Specification | Frozen | ECO | 1.1 | 1.3 |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps | setup slack: slice 28.4 ps, top 8.1 ps, flat 0.4 ps | setup slack: slice 28.4 ps, top 6.4 ps, flat 7.9 ps | setup slack: slice 34.9 ps, top 22.8 ps (record run), flat 14.9 ps |
+| Hold at SS and FF, 8 ps uncertainty | no violation | hold slack: slice 7.8 ps, top 15.0 ps, flat 6.4 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 5.2 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 15.0 ps | hold slack: slice 4.2 ps, top 11.9 ps (record run), flat 12.2 ps |
+| Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice not yet read, top not yet read, flat 482.1 ps |
+| Port delays | west 410 ps, east 500 ps, register port 40 % | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice port budgets met (sign-off `slack` of the ECO slice) | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice budgets and top ports met in both modes and corners (sign-off `slack`, `sdc`) |
+| Hit latency, without contention | at most 11 cycles | 9 cycles (`+test=latency`) | 9 cycles | 9 cycles | 9 cycles |
+| Sustained rate | 1 lookup a cycle and 1 update in 4 | 1.000 and 0.250 (`+test=workload`) | 1.000 and 0.250 | 1.000 and 0.250 | 1.000 and 0.250; with every UPDATE on one slice, 6,000 lookups in 6,000 cycles (`update_bound` case 3) |
+| Fill latency | 3 cycles, kept by the ECO | 3 cycles | 3 cycles (`+test=eco_merge`, fill probe) | 3 cycles (slice unchanged) | 3 cycles (`+test=eco_merge`, fill probe) |
+| ECO size | at most 4,000 instances added or changed | | 3,305: 2,663 added, 336 removed, 306 resized (sign-off goal `cells_changed`) | 776 against the 1.1 limit of 1,000: 744 added, 30 removed, 2 resized (sign-off goal `cells_changed`) | none: both levels are a new run |
+| SLVT share | at most 28 % of cells | slice 3.86 %, top 1.17 %, flat 3.46 % | slice 6.3 % (stage report) | top 1.8 % (stage report of F6) | slice 8.6 %, top 5.4 % (stage reports of N4 and P10) |
+| Slice outline | rectangle, 63 % starting utilization | 244.296 x 135.000 um, 62.9 % | unchanged, with pins, pin order and macro places (sign-off `frozen`, whose `placement` item keeps every macro and cell but the 336 removed and 444 moved by the ECO, release run at commit 97e27f8) | unchanged | 244.296 x 135.000 um, the released floorplan, 68.0 % after routing |
+| Channels between slices | at most 12 um | 9.96 um | unchanged | unchanged | 9.96 um (the released floorplan) |
+| Pin edges | host west, back end east, register port north | met (floorplan check) | unchanged | unchanged: top pins and pin order kept (sign-off `frozen`) | the released pin scripts |
+| Routing layers | slice M1 to M6, top M1 to M7, power M8 and M9 | met (sign-off `routing`, floorplan check) | met (sign-off `routing` of the ECO slice) | met (sign-off `routing`); M8 and M9 kept (sign-off `frozen`) | met (sign-off `routing` of both levels) |
+| Static IR drop | 3 % per rail, shared 0.5 % slice and 2.5 % top | slice 0.43 %, top 1.85 % (VDD) and 2.15 % (VSS) with each slice counted at 66.63 mW | slice 0.43 % (VDD), 0.37 % (VSS) with the slice at 66.73 mW; top 1.86 % (VDD), 2.15 % (VSS) | top 1.86 % (VDD), 2.15 % (VSS), each slice at 66.73 mW | slice 0.47 % (VDD), 0.45 % (VSS); top not yet run |
+| Size | slice 55,000 cells, top 40,000, 260,000 placed, 42 SRAMs | slice 48,153, top 34,093, 226,705 placed, 42 SRAMs | slice 50,480 (with fill, stage report) | top 34,807 (stage report of F6) | slice 53,525, top 36,129 (stage reports), 250,229 placed, 42 SRAMs |
+| Slice clock insertion | 300 ps at SS | 292.4 ps mean at the registers | 292.4 ps | 292.4 ps (slice unchanged) | 295.7 ps mean at the registers (stage report of N4) |
+| Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) | -21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF (flat, both modes) | -25.2 to 27.4 ps at SS, -14.0 to 20.8 ps at FF (flat, both modes) | -24.6 to 28.4 ps at SS, -22.5 to 27.6 ps at FF (flat, both modes) |
+| Mutants caught | 85 % over all modules, 70 % in control logic | slice 96.7 % and 90 %, top 100 % and 100 % (three slice survivors, listed in doc/verification.rst, Section 6) | slice 96.7 % and 95 %, top 100 % and 100 % (two survivors, both equivalent, Section 9) | top 100 % and 100 % (30 of 30, 20 of 20 in control logic) | top 93.3 % and 95 % (28 of 30, 19 of 20; the three survivors fail `bank_turn`, doc/verification.rst, Section 12.5) |
+| RTL coverage | 90 % of lines and branches | slice 99.8 % of lines and 98.0 % of branches, top 99.7 % and 98.1 % | slice 99.8 % and 98.3 %, top 99.7 % and 98.3 % | top 99.7 % and 98.6 % | top 99.7 % and 98.4 % |
 
 ## Status
 
@@ -222,7 +224,23 @@ flow (`make v13`, runs/new_run_v13.rst).
 
 Closed:
 
-SIGNOFF_13
+* Sign-off of the slice is in progress at this commit: its first release run passed 28 checks and failed only `record`, since `runs/signoff.csv` had no row for the new level; the rows were then written by runs with `--record`.
+* Flat timing of the 1.3 design (`make checks-v13`, on the slice's
+  sign-off netlist and parasitics and the top's routed data) meets setup
+  (14.9 ps at SS), hold (40.3 ps at SS, 12.2 ps at FF) and the 30 ps
+  boundary skew in both modes (-24.6 to 28.4 ps at SS, -22.5 to 27.6 ps
+  at FF, both at slice 2); equivalence of both routed levels with the 1.3
+  RTL, scan shift through every chain of the slice, the top and the flat
+  design, and the four-state reset check pass.
+* The new runs keep the released floorplan, pins, power grid and
+  constraints. Three changes of the layout belong to release 1.3 alone
+  (runs/new_run_v13.rst): the fence counts returned update credits a cycle
+  late, in the RTL, since the slices' credit outputs reached its adder 22
+  ps late; the top's repair keeps 20 ps in hand and a step after routing
+  moves the cells of late paths to a faster threshold voltage, since each
+  top run left a few paths from the slices' valid outputs to the east
+  strip's queues up to 33 ps short; and the slice's SRAM clock buffers stay
+  at BUFx8, since BUFx12 copies took its static VDD drop to 0.576 %.
 
 * The bench's `update_bound` run fails in every case on the 1.1 RTL (`make
   v13-bound-v11`, which CI runs): fault 28's segment fetched 245 times
@@ -305,7 +323,7 @@ The run table and the records of the runs that decided something are in
 | `make test` | sign-off checks `lock`, `design`, `bench` and `coverage` of the RTL, then `mutants` once the bench passes; this is the test command, and CI runs it first |
 | `make ci` | what `.ci/run` runs, side by side: the test, the ECO bench, the flow at full size through routing at both levels, `--early` sign-off of each placed level, and the project's own checks |
 | `make gds-l2p_slice views-l2p_slice gds-l2p_top views-l2p_top` | both levels to GDS and their hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/LEVEL/views/` |
-| `make signoff` | both levels, the ECO and the 1.1 top from the checkout to GDS, the whole sign-off run of each, then the project's own checks; `SIGNOFF_FLAGS=--release` makes them release runs, and `SIGNOFF_DESIGNS` names the designs to take (`frozen`, `eco`, `v11`, `v12`, whose layout does not build yet, and `v13`; the first three by default); a release run also writes its manifest to `runs/manifests/` |
+| `make signoff` | both levels, the ECO and the 1.1 top from the checkout to GDS, the whole sign-off run of each, then the project's own checks; `SIGNOFF_FLAGS=--release` makes them release runs, and `SIGNOFF_DESIGNS` names the designs to take (`frozen`, `eco`, `v11` and `v13`; the first three by default); a release run also writes its manifest to `runs/manifests/` |
 | `make model` | the two Murphi models of the protocol and the slice pipeline (outside CI; needs the Debian package `rumur`) |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make eco` | the ECO on the routed slice, to GDS and views, in `build/l2p_slice_eco` (`make eco-top` merges the top with it) |
@@ -342,39 +360,40 @@ extraction, the slice before the top, and the top is not merged to GDS
 because nothing in CI reads it. The test (sign-off `lock`, `design`,
 `bench` and `coverage`, then `mutants`), the ECO bench with
 `eco-merge-frozen`, the bench, mutants and drain run of release 1.1, the
-bench, mutants, `fill_bound` on the 1.1 RTL and four seeds of release 1.2,
-and the `--early` sign-off of each placed level run beside the flow at a lower
+bench, mutants, directed runs, `update_bound` on the 1.1 RTL and four
+seeds of release 1.3, and the `--early` sign-off of each placed level run beside the flow at a lower
 priority. The floorplan check, the route check
 and the project's own checks follow on the placed and routed data. Each
 step writes `build/ci/STEP.log`, and the run's log ends with the start and
 end of every step.
 
-The run of commit e3a8120 from an empty build folder of a fresh clone, on
-the 15-core machine with an empty HOME, passed in 1,595 s, at the lowest
-priority beside a run of the 1.2 mutants and the 1.2 message model. Table 2
-gives its steps, in seconds from the start of the run. The mutants of the
-1.2 design set its length. Earlier runs of commit 332ab8c, a4e90f0 and
-61e2995 passed in 1,082 s, 1,053 s and 1,254 s, before the 1.2 steps.
+The run of commit ae7ea3a from an empty build folder of a fresh clone, on
+the 15-core machine with an empty HOME, passed in 1,373 s, beside two
+sign-off runs of the 1.3 levels. Table 2 gives its steps, in seconds from
+the start of the run. The mutants of the 1.3 design set its length. The
+flow in CI routes the frozen levels, whose scripts the 1.3 runs share;
+the 1.3 levels are routed by `make v13` outside CI. An earlier run of
+commit e3a8120, with the 1.2 steps, passed in 1,595 s.
 
 | Step | Start | End | What it runs |
 |---|---|---|---|
-| `sources` | 0 | 1 | the patched copies of the ECO and of releases 1.1 and 1.2 |
-| `slice-place` | 0 | 78 | synthesis, floorplan and placement of the slice |
-| `top-synth` | 0 | 4 | synthesis of the top |
-| `test` | 0 | 737 | `make test`, with the mutants of the frozen top |
-| `eco` | 1 | 268 | `make eco-test eco-merge-frozen` |
-| `v11` | 1 | 954 | `make v11-test v11-drain-eco` |
-| `v11-mutants` | 1 | 1,175 | `make v11-mutants` |
-| `v12` | 1 | 1,132 | `make v12-test v12-fill-bound-v11 seeds-v12-ci` |
-| `v12-mutants` | 1 | 1,595 | `make v12-mutants` |
-| `slice-route` | 78 | 225 | clock tree, routing, extraction, GDS and views of the slice |
-| `slice-early` | 78 | 660 | `--early` sign-off of the placed slice |
-| `top-place` | 225 | 271 | floorplan and placement of the top |
-| `floorplan` | 271 | 273 | floorplan check and its bad case |
-| `top-route` | 271 | 433 | clock tree, routing and extraction of the top |
-| `top-early` | 271 | 633 | `--early` sign-off of the placed top |
-| `route-check` | 433 | 435 | route check of both levels |
-| `checks` | 433 | 518 | the project's own checks and their bad cases, `manifest-check-bad` among them |
+| `sources` | 0 | 0 | the patched copies of the ECO and of releases 1.1 and 1.3 |
+| `slice-place` | 0 | 60 | synthesis, floorplan and placement of the slice |
+| `top-synth` | 0 | 2 | synthesis of the top |
+| `test` | 0 | 580 | `make test`, with the mutants of the frozen top |
+| `eco` | 0 | 170 | `make eco-test eco-merge-frozen` |
+| `v11` | 0 | 714 | `make v11-test v11-drain-eco` |
+| `v11-mutants` | 0 | 1,098 | `make v11-mutants` |
+| `v13` | 0 | 825 | `make v13-test v13-cases v13-bound-v11 seeds-v13-ci` |
+| `v13-mutants` | 0 | 1,373 | `make v13-mutants` |
+| `slice-route` | 60 | 162 | clock tree, routing, extraction, GDS and views of the slice |
+| `slice-early` | 60 | 338 | `--early` sign-off of the placed slice |
+| `top-place` | 162 | 198 | floorplan and placement of the top |
+| `floorplan` | 198 | 200 | floorplan check and its bad case |
+| `top-route` | 198 | 322 | clock tree, routing and extraction of the top |
+| `top-early` | 198 | 341 | `--early` sign-off of the placed top |
+| `route-check` | 322 | 324 | route check of both levels |
+| `checks` | 322 | 379 | the project's own checks and their bad cases, `manifest-check-bad` among them |
 
 ## Tools
 
