@@ -40,7 +40,7 @@ on the sign-off data of those runs. The 1.1 column comes from the release
 runs of the ECO slice at commit 98dfac9 and of the 1.1 top F6 at commit
 23a64d2, and from flat timing on their data (`runs/signoff/flat_v11.txt`);
 the slice of 1.1 is the ECO slice. The 1.3 column comes from the release
-runs of its new slice and top (the top's release run is not yet made; its figures here come from its record run), from flat timing on their data and
+runs of its new slice, on the files of commit 5cae9c5, and of its top (its figures here come from its record run until its release run ends), from flat timing on their data and
 from the stage reports of the runs N4 and P10 (runs/new_run_v13.rst). The SRAM timing views are typical
 only, so slacks through an SRAM are estimates.
 
@@ -48,7 +48,7 @@ only, so slacks through an SRAM are estimates.
 |---|---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps | setup slack: slice 28.4 ps, top 8.1 ps, flat 0.4 ps | setup slack: slice 28.4 ps, top 6.4 ps, flat 7.9 ps | setup slack: slice 34.9 ps, top 22.8 ps (record run), flat 14.9 ps |
 | Hold at SS and FF, 8 ps uncertainty | no violation | hold slack: slice 7.8 ps, top 15.0 ps, flat 6.4 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 5.2 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 15.0 ps | hold slack: slice 4.2 ps, top 11.9 ps (record run), flat 12.2 ps |
-| Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice not yet read, top not yet read, flat 482.1 ps |
+| Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,610 ps, top not yet read, flat 482.1 ps |
 | Port delays | west 410 ps, east 500 ps, register port 40 % | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice port budgets met (sign-off `slack` of the ECO slice) | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice budgets and top ports met in both modes and corners (sign-off `slack`, `sdc`) |
 | Hit latency, without contention | at most 11 cycles | 9 cycles (`+test=latency`) | 9 cycles | 9 cycles | 9 cycles |
 | Sustained rate | 1 lookup a cycle and 1 update in 4 | 1.000 and 0.250 (`+test=workload`) | 1.000 and 0.250 | 1.000 and 0.250 | 1.000 and 0.250; with every UPDATE on one slice, 6,000 lookups in 6,000 cycles (`update_bound` case 3) |
@@ -224,7 +224,14 @@ flow (`make v13`, runs/new_run_v13.rst).
 
 Closed:
 
-* Sign-off of the slice is in progress at this commit: its first release run passed 28 checks and failed only `record`, since `runs/signoff.csv` had no row for the new level; the rows were then written by runs with `--record`.
+* Sign-off: the release run of the 1.3 slice (`signoff run --release
+  signoff/l2p_slice_v13.toml`, on the files of commit 5cae9c5) is SIGNOFF
+  PASS with 29 checks: setup 34.9 ps at SS, hold 4.2 ps at FF, static
+  drop 0.474 % (VDD) and 0.448 % (VSS) against 0.5 %
+  (`runs/signoff/l2p_slice_v13.txt`, manifest `runs/manifests/`). Its first
+  release run passed 28 checks and failed `record`, since
+  `runs/signoff.csv` had no row for the new level; the rows were then
+  written by runs with `--record`.
 * Flat timing of the 1.3 design (`make checks-v13`, on the slice's
   sign-off netlist and parasitics and the top's routed data) meets setup
   (14.9 ps at SS), hold (40.3 ps at SS, 12.2 ps at FF) and the 30 ps
