@@ -263,7 +263,11 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFOR
 
 pictures: doc/images/l2p_slice_placed.png doc/images/l2p_top_placed.png \
           doc/images/l2p_slice_routed.png doc/images/l2p_top_routed.png doc/images/l2p_top_small.png \
-          doc/images/l2p_slice_eco_routed.png doc/images/l2p_top_v11_routed.png
+          doc/images/l2p_slice_eco_routed.png doc/images/l2p_top_v11_routed.png \
+          doc/images/l2p_slice_v13_routed.png doc/images/l2p_top_v13_routed.png
+
+# The 1.3 top is drawn with the 1.3 slice's abstract
+doc/images/l2p_top_v13_routed.png: SLICE_ABSTRACT = $(FLOW_BUILD)/l2p_slice_v13/views
 
 .PRECIOUS: $(FLOW_BUILD)/%/picture.key
 $(FLOW_BUILD)/%/picture.key: $(FLOW_BUILD)/%/place.key FORCE
