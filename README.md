@@ -248,7 +248,6 @@ Closed:
   top run left a few paths from the slices' valid outputs to the east
   strip's queues up to 33 ps short; and the slice's SRAM clock buffers stay
   at BUFx8, since BUFx12 copies took its static VDD drop to 0.576 %.
-
 * The bench's `update_bound` run fails in every case on the 1.1 RTL (`make
   v13-bound-v11`, which CI runs): fault 28's segment fetched 245 times
   with its lookups answered only after 40,203 cycles, map-in stopped for
@@ -265,8 +264,8 @@ Closed:
   with 28 of 30 and 19 of 20 in control logic (`make v13-mutants`).
   `make seeds-v13` passes 384 of 384 randomized runs at seeds 1 to 32.
 * A reviewer who had no part in the change worked cases through its text
-  and reported five faults (47 to 51), fixed in the text and, for fault 48
-  (the bank's turn), in the RTL. The message model of release 1.3 passes
+  and reported five faults (47 to 51), fixed in the text and, for faults 48
+  (the bank's turn) and 49 (the hold of lookups), in the RTL. The message model of release 1.3 passes
   in 5,597,316 states with release 1.2's owner rewrite wait, and release
   1.1's decision and the variants without the bank, the early apply, the
   late apply or the bank's place in the merge each fail (`make model-v13`;
