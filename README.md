@@ -20,7 +20,7 @@ partition `l2p_slice`, placed four times, with 42 SRAMs in all.
 | 1.0 | `v1.0` at commit 46e25fc | frozen design (slice S14, top T11) and ECO design (slice E3, with T11 merged again) | `make signoff SIGNOFF_FLAGS=--release` at commit 3a110f3, all four levels SIGNOFF PASS; again in a clean clone of commit 6576ed3, all four SIGNOFF PASS, manifests in `runs/manifests/` |
 | 1.1 | `v1.1` at commit d460975 | the ECO slice E3 as released, with the top changed by a functional ECO on T11 (run F6, Holt-L2P specification, Section 14) | `signoff run --release`: ECO slice at commit 98dfac9, SIGNOFF PASS (30 checks); 1.1 top F6 at commit 23a64d2, SIGNOFF PASS (31 checks); again in the clean clone of commit 6576ed3, both SIGNOFF PASS, manifests in `runs/manifests/` |
 | 1.2 | none | not released and not carried forward: its RTL, bench, model and the scripts of its slice ECO E4 stay in `eco/v1.2/` and `flow/v1.2/`, outside the build and CI, and run at commit 97e27f8 | none |
-| 1.3 | none yet | the 1.1 design with both levels changed and laid out again by a new run (Holt-L2P specification, Section 16) | see Release 1.3 below |
+| 1.3 | none yet | the 1.1 design with both levels changed and laid out again by a new run (Holt-L2P specification, Section 16) | `signoff run --release` of the 1.3 slice and top on the files of commit 5cae9c5, both SIGNOFF PASS, manifests in `runs/manifests/` |
 
 <img src="doc/images/l2p_top_small.png" alt="Routed l2p_top" width="180">
 
@@ -40,15 +40,15 @@ on the sign-off data of those runs. The 1.1 column comes from the release
 runs of the ECO slice at commit 98dfac9 and of the 1.1 top F6 at commit
 23a64d2, and from flat timing on their data (`runs/signoff/flat_v11.txt`);
 the slice of 1.1 is the ECO slice. The 1.3 column comes from the release
-runs of its new slice, on the files of commit 5cae9c5, and of its top (its figures here come from its record run until its release run ends), from flat timing on their data and
+runs of its new slice and top, on the files of commit 5cae9c5, from flat timing on their data and
 from the stage reports of the runs N4 and P10 (runs/new_run_v13.rst). The SRAM timing views are typical
 only, so slacks through an SRAM are estimates.
 
 | Target | Specification | Frozen | ECO | 1.1 | 1.3 |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps | setup slack: slice 28.4 ps, top 8.1 ps, flat 0.4 ps | setup slack: slice 28.4 ps, top 6.4 ps, flat 7.9 ps | setup slack: slice 34.9 ps, top 22.8 ps (record run), flat 14.9 ps |
-| Hold at SS and FF, 8 ps uncertainty | no violation | hold slack: slice 7.8 ps, top 15.0 ps, flat 6.4 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 5.2 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 15.0 ps | hold slack: slice 4.2 ps, top 11.9 ps (record run), flat 12.2 ps |
-| Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,610 ps, top not yet read, flat 482.1 ps |
+| Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps | setup slack: slice 28.4 ps, top 8.1 ps, flat 0.4 ps | setup slack: slice 28.4 ps, top 6.4 ps, flat 7.9 ps | setup slack: slice 34.9 ps, top 22.8 ps, flat 19.4 ps |
+| Hold at SS and FF, 8 ps uncertainty | no violation | hold slack: slice 7.8 ps, top 15.0 ps, flat 6.4 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 5.2 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 15.0 ps | hold slack: slice 4.2 ps, top 11.9 ps, flat 11.9 ps |
+| Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,610 ps, top 488 ps, flat 488 ps |
 | Port delays | west 410 ps, east 500 ps, register port 40 % | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice port budgets met (sign-off `slack` of the ECO slice) | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice budgets and top ports met in both modes and corners (sign-off `slack`, `sdc`) |
 | Hit latency, without contention | at most 11 cycles | 9 cycles (`+test=latency`) | 9 cycles | 9 cycles | 9 cycles |
 | Sustained rate | 1 lookup a cycle and 1 update in 4 | 1.000 and 0.250 (`+test=workload`) | 1.000 and 0.250 | 1.000 and 0.250 | 1.000 and 0.250; with every UPDATE on one slice, 6,000 lookups in 6,000 cycles (`update_bound` case 3) |
@@ -59,10 +59,10 @@ only, so slacks through an SRAM are estimates.
 | Channels between slices | at most 12 um | 9.96 um | unchanged | unchanged | 9.96 um (the released floorplan) |
 | Pin edges | host west, back end east, register port north | met (floorplan check) | unchanged | unchanged: top pins and pin order kept (sign-off `frozen`) | the released pin scripts |
 | Routing layers | slice M1 to M6, top M1 to M7, power M8 and M9 | met (sign-off `routing`, floorplan check) | met (sign-off `routing` of the ECO slice) | met (sign-off `routing`); M8 and M9 kept (sign-off `frozen`) | met (sign-off `routing` of both levels) |
-| Static IR drop | 3 % per rail, shared 0.5 % slice and 2.5 % top | slice 0.43 %, top 1.85 % (VDD) and 2.15 % (VSS) with each slice counted at 66.63 mW | slice 0.43 % (VDD), 0.37 % (VSS) with the slice at 66.73 mW; top 1.86 % (VDD), 2.15 % (VSS) | top 1.86 % (VDD), 2.15 % (VSS), each slice at 66.73 mW | slice 0.47 % (VDD), 0.45 % (VSS); top not yet run |
+| Static IR drop | 3 % per rail, shared 0.5 % slice and 2.5 % top | slice 0.43 %, top 1.85 % (VDD) and 2.15 % (VSS) with each slice counted at 66.63 mW | slice 0.43 % (VDD), 0.37 % (VSS) with the slice at 66.73 mW; top 1.86 % (VDD), 2.15 % (VSS) | top 1.86 % (VDD), 2.15 % (VSS), each slice at 66.73 mW | slice 0.47 % (VDD), 0.45 % (VSS); top 1.86 % (VDD), 2.16 % (VSS) |
 | Size | slice 55,000 cells, top 40,000, 260,000 placed, 42 SRAMs | slice 48,153, top 34,093, 226,705 placed, 42 SRAMs | slice 50,480 (with fill, stage report) | top 34,807 (stage report of F6) | slice 53,525, top 36,129 (stage reports), 250,229 placed, 42 SRAMs |
 | Slice clock insertion | 300 ps at SS | 292.4 ps mean at the registers | 292.4 ps | 292.4 ps (slice unchanged) | 295.7 ps mean at the registers (stage report of N4) |
-| Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) | -21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF (flat, both modes) | -25.2 to 27.4 ps at SS, -14.0 to 20.8 ps at FF (flat, both modes) | -24.6 to 28.4 ps at SS, -22.5 to 27.6 ps at FF (flat, both modes) |
+| Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) | -21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF (flat, both modes) | -25.2 to 27.4 ps at SS, -14.0 to 20.8 ps at FF (flat, both modes) | -23.8 to 26.1 ps at SS, -21.4 to 24.8 ps at FF (flat, both modes) |
 | Mutants caught | 85 % over all modules, 70 % in control logic | slice 96.7 % and 90 %, top 100 % and 100 % (three slice survivors, listed in doc/verification.rst, Section 6) | slice 96.7 % and 95 %, top 100 % and 100 % (two survivors, both equivalent, Section 9) | top 100 % and 100 % (30 of 30, 20 of 20 in control logic) | top 93.3 % and 95 % (28 of 30, 19 of 20; the three survivors fail `bank_turn`, doc/verification.rst, Section 12.5) |
 | RTL coverage | 90 % of lines and branches | slice 99.8 % of lines and 98.0 % of branches, top 99.7 % and 98.1 % | slice 99.8 % and 98.3 %, top 99.7 % and 98.3 % | top 99.7 % and 98.6 % | top 99.7 % and 98.4 % |
 
@@ -232,11 +232,16 @@ Closed:
   release run passed 28 checks and failed `record`, since
   `runs/signoff.csv` had no row for the new level; the rows were then
   written by runs with `--record`.
-* Flat timing of the 1.3 design (`make checks-v13`, on the slice's
-  sign-off netlist and parasitics and the top's routed data) meets setup
-  (14.9 ps at SS), hold (40.3 ps at SS, 12.2 ps at FF) and the 30 ps
-  boundary skew in both modes (-24.6 to 28.4 ps at SS, -22.5 to 27.6 ps
-  at FF, both at slice 2); equivalence of both routed levels with the 1.3
+* The release run of the 1.3 top with four 1.3 slices
+  (`signoff/l2p_top_v13.toml`, on the same files) is SIGNOFF PASS with 30
+  checks, `levels`, `drc`, `ir`, `bench`, `coverage` and `mutants` among
+  them: setup 22.8 ps at SS, hold 11.9 ps at FF, static drop 1.86 %
+  (VDD) and 2.16 % (VSS) with each slice at its own run's power
+  (`runs/signoff/l2p_top_v13.txt`, manifest `runs/manifests/`).
+* Flat timing of the 1.3 design (`make checks-v13`, on the data of both
+  release runs) meets setup (19.4 ps at SS), hold (40.2 ps at SS, 11.9 ps
+  at FF) and the 30 ps boundary skew in both modes (-23.8 to 26.1 ps at
+  SS, -21.4 to 24.8 ps at FF; `runs/signoff/flat_v13.txt`); equivalence of both routed levels with the 1.3
   RTL, scan shift through every chain of the slice, the top and the flat
   design, and the four-state reset check pass.
 * The new runs keep the released floorplan, pins, power grid and
@@ -278,7 +283,9 @@ Not done:
 * The held lookup's bound in the worst case, eight fills with every slot
   overflowing, rests on the turn, which the model assumes rather than
   checks; the bench measures the turn with four slots (`bank_turn` case 2).
-* Release 1.3 is not tagged, and has no manifest or hand-off target yet.
+* Release 1.3 is not tagged and has no hand-off target. `make
+  manifest-check MANIFEST_DESIGNS=v13` checks a rebuild against its two
+  manifests; it was not run in a clean clone.
 
 ### Release 1.2
 
