@@ -104,13 +104,15 @@ hold at SS / FF (ps)   +26.7 / +4.1   +41.0 / +12.2
 router violations      0              0
 =====================  =============  =============
 
-Flat timing of N4 and P10 (``make checks-v13``, with the slice's netlist
-and parasitics from its sign-off run) meets setup (14.9 ps at SS), hold
-(40.3 ps at SS, 12.2 ps at FF) and the 30 ps boundary skew in both modes:
--24.6 to 28.4 ps at SS and -22.5 to 27.6 ps at FF, both at slice 2. With
-N3 and P9 slice 2 had spanned -28.3 to 31.3 ps at SS, its registers 5.7 ps
-after their neighbours against the trim's target of 13 ps, with its delay
-and leaf buffers already at the slowest threshold voltage; the margin at
-slice 2 stays small. Equivalence of both routed levels with the 1.3 RTL,
-scan shift through every chain of the slice, the top and the flat design,
-and the four-state reset check pass.
+Flat timing of N4 and P10 on the data of their release runs (``make
+checks-v13``, ``runs/signoff/flat_v13.txt``) meets setup (19.4 ps at SS),
+hold (40.2 ps at SS, 11.9 ps at FF) and the 30 ps boundary skew in both
+modes: -23.8 to 26.1 ps at SS and -21.4 to 24.8 ps at FF. With N3 and P9
+slice 2 had spanned -28.3 to 31.3 ps at SS, its registers 5.7 ps after
+their neighbours against the trim's target of 13 ps, with its delay and
+leaf buffers already at the slowest threshold voltage, so the margin at
+the boundary varies from run to run. Equivalence of both routed levels
+with the 1.3 RTL, scan shift through every chain of the slice, the top and
+the flat design, and the four-state reset check pass. The release runs of
+N4 and P10 are SIGNOFF PASS (``runs/signoff/l2p_slice_v13.txt``,
+``runs/signoff/l2p_top_v13.txt``).
