@@ -5,14 +5,14 @@
 
 # seed_sweep.sh --top TOP --files FILE_LIST --tests "A B .." --seeds 1-32
 #               --jobs N --out DIR [--expected FILE] [--row-timeout S]
-#               [--timeout S]
+#               [--timeout S] [--plusargs "+A=1 .."]
 
 set -u
 
 usage() {
   echo "seed_sweep.sh: $1" >&2
   echo "usage: seed_sweep.sh --top TOP --files FILE_LIST --tests 'A B' --seeds 1-32 --jobs N --out DIR" \
-       "[--expected FILE] [--row-timeout S] [--timeout S]" >&2
+       "[--expected FILE] [--row-timeout S] [--timeout S] [--plusargs '+A=1 ..']" >&2
   exit 2
 }
 
@@ -29,6 +29,7 @@ out=
 expected=
 row_timeout=120
 sweep_timeout=1800
+plusargs=
 
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || usage "$1 needs a value"
@@ -42,6 +43,7 @@ while [ $# -gt 0 ]; do
     --expected)    expected=$2 ;;
     --row-timeout) row_timeout=$2 ;;
     --timeout)     sweep_timeout=$2 ;;
+    --plusargs)    plusargs=$2 ;;
     *)             usage "unknown option $1" ;;
   esac
   shift 2
@@ -73,6 +75,9 @@ test_list=($tests)
 [ ${#seed_list[@]} -gt 0 ] || usage "no seeds"
 for test in "${test_list[@]}"; do
   [[ $test =~ ^[a-z0-9_]+$ ]] || usage "'$test' is not a test name"
+done
+for plusarg in $plusargs; do
+  [[ $plusarg =~ ^\+[a-z0-9_]+=[0-9.]+$ ]] || usage "'$plusarg' is not a plusarg of the form +name=number"
 done
 
 # ----------------------------------------------------------------------------
@@ -108,7 +113,7 @@ for test in "${test_list[@]}"; do
     row_test+=("$test")
     row_seed+=("$seed")
     in_sweep["$test,$seed"]=1
-    echo "+test=$test +seed=$seed"
+    echo "+test=$test +seed=$seed${plusargs:+ $plusargs}"
   done
 done > "$out/rows.txt"
 rows=${#row_test[@]}
@@ -121,7 +126,7 @@ rows=${#row_test[@]}
 # rows of one thread took half the time of three rows of two. The kit's
 # models carry zero delays, so timing checks stay off as in simulate.sh.
 # The outer limit stops the whole batch with every row that it started.
-echo "seeds: $rows runs of ${#test_list[@]} tests at seeds $seeds on $jobs jobs, logs in $out/logs"
+echo "seeds: $rows runs of ${#test_list[@]} tests at seeds $seeds${plusargs:+ with $plusargs} on $jobs jobs, logs in $out/logs"
 start=$(date +%s)
 timeout --kill-after=30 "$sweep_timeout" \
   poppy batch --plain --lanes "$out/rows.txt" --out "$out/batch" -j "$jobs" \
@@ -250,7 +255,7 @@ done
 # ----------------------------------------------------------------------------
 
 {
-  echo "seeds: $rows runs of ${#test_list[@]} tests at seeds $seeds, $jobs jobs, $seconds s, batch exit $batch_status"
+  echo "seeds: $rows runs of ${#test_list[@]} tests at seeds $seeds${plusargs:+ with $plusargs}, $jobs jobs, $seconds s, batch exit $batch_status"
   echo "file list $file_list, expected misses ${expected:-none}"
   echo
   printf '%-14s %5s %5s %5s %6s  %s\n' test runs pass fail error "seeds that did not pass"
