@@ -18,7 +18,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-FLOW_INCLUDES := tools/tools.mk flow/flow.mk flow/patched.mk flow/handoff.mk flow/eco/eco.mk flow/eco/eco_bench.mk flow/eco/eco_top.mk flow/v1.1/top_eco.mk flow/v1.3/v13.mk tests/seeds.mk
+FLOW_INCLUDES := tools/tools.mk flow/flow.mk flow/patched.mk flow/handoff.mk flow/eco/eco.mk flow/eco/eco_bench.mk flow/eco/eco_top.mk flow/v1.1/top_eco.mk flow/v1.3/v13.mk tests/seeds.mk tests/interface/interface.mk
 MISSING_INCLUDES := $(filter-out $(wildcard $(FLOW_INCLUDES)),$(FLOW_INCLUDES))
 ifneq ($(MISSING_INCLUDES),)
 $(error Makefile: missing include $(MISSING_INCLUDES), so no target can run)
@@ -100,6 +100,7 @@ $(eval $(call CI_STEP,v11,sources,v11-test v11-drain-eco,SIGNOFF_JOBS=$(CI_V11_J
 $(eval $(call CI_STEP,v11-mutants,sources,v11-mutants,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
 $(eval $(call CI_STEP,v13,sources,v13-test v13-cases v13-bound-v11 seeds-v13-ci,SIGNOFF_JOBS=$(CI_V11_JOBS) SEEDS_JOBS=$(CI_SIDE_JOBS),$(CI_LOW)))
 $(eval $(call CI_STEP,v13-mutants,sources,v13-mutants,SIGNOFF_JOBS=$(CI_V11_JOBS),$(CI_LOW)))
+$(eval $(call CI_STEP,interface,sources,interface-cases,,$(CI_LOW)))
 $(eval $(call CI_STEP,slice-place,,place-l2p_slice,$(CI_FLOW)))
 $(eval $(call CI_STEP,top-synth,,synth-l2p_top,$(CI_FLOW)))
 $(eval $(call CI_STEP,slice-early,slice-place,early-l2p_slice,$(CI_SIDE),$(CI_LOW)))
@@ -111,7 +112,7 @@ $(eval $(call CI_STEP,top-route,top-place,routed-l2p_top,$(CI_FLOW)))
 $(eval $(call CI_STEP,route-check,top-route,route-check))
 $(eval $(call CI_STEP,checks,top-route,-k -j $(CI_CHECK_JOBS) --output-sync=target ci-checks))
 
-CI_STEPS := test sources eco v11 v11-mutants v13 v13-mutants slice-place top-synth slice-early slice-route top-place top-early floorplan \
+CI_STEPS := test sources eco v11 v11-mutants v13 v13-mutants interface slice-place top-synth slice-early slice-route top-place top-early floorplan \
             top-route route-check checks
 
 # The steps' lines again, in the order in which they started
