@@ -731,3 +731,62 @@ model of release 1.3 (Holt-L2P verification, Section 12).
      - low
      - The text states both (Section 16.1, Table 28).
      - none beyond the bench's checks of lookup order
+
+
+9 Faults found against the interface
+====================================
+
+Faults 52 and 53 were found when the sentences of the Holt-L2P interface
+and specification on a stale SYNC_ECHO and on the register port's clock
+range were checked against the RTL. Each is shown by a directed run that
+is added to a copy of each design's bench (Holt-L2P verification, Section
+13), and each holds in the frozen, ECO, 1.1 and 1.3 designs. Neither is
+fixed in a release, and both are listed misses of ``make
+interface-cases``.
+
+Table 9 gives both faults.
+
+.. list-table:: Table 9 Faults found against the interface
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 52
+     - A core reset cuts a SYNC exchange, so controller 0's echo of the
+       earlier SYNC is still to come. After the reset, UPDATEs of one slice
+       use up its update credits, and the stale echo is transferred behind
+       one that waits at the head of the map-in buffer. The block checks an
+       echo only when it reaches the buffer's head, against the SYNCs sent
+       by then. This reset's SYNC to controller 0 leaves while the echo
+       waits, so the echo is taken as the answer. ``STATUS.synced`` reads
+       1 while controller 0 has not echoed, and its fills for FETCHes sent
+       before the reset can then be taken.
+     - medium
+     - Mark each beat at its transfer with whether this reset's SYNC to
+       its controller had been transferred, and check an echo's mark at
+       the head. No release carries the fix.
+     - ``make interface-stale-echo``, run ``stale_echo_wait``: it fails
+       with the SYNCs released in the cycle after the echo's transfer and
+       passes when they leave one cycle later
+   * - 53
+     - ``clk`` at 7 ns. A register port reset of one ``reg_clk`` edge cuts
+       a read of ``OWNER_VALUE`` one ``reg_clk`` period after the port
+       raised it to the core, and the initiator starts a write at once.
+       The port samples the core's idle level two ``reg_clk`` periods after
+       that raise, before the core lowers it three ``clk`` periods after
+       the raise, and takes the write. The core finishes the cut read and
+       keeps its acknowledge high while the new request is high, so the
+       port acknowledges the write with the read's completion, and the
+       write is never performed.
+     - low
+     - The port waits after a cut request until its copy of the core's
+       idle level has shown the cut access, or for enough ``reg_clk``
+       periods to cover three periods of the slowest ``clk``. No release
+       carries the fix.
+     - ``make interface-register-clock``, run ``register_clock``: it
+       passes at 0.909 to 6.5 ns and fails at 7 and 10 ns (30 and 32 of
+       560 read-backs)

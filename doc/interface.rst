@@ -366,8 +366,11 @@ power-up. While it is asserted, and until ``enable`` is set again,
 acknowledge. After it ends, the block sends SYNC to each of the 16
 controllers, lowest first, before any other map-out beat, and drops FILL
 beats from each controller until that controller's SYNC_ECHO arrives. A
-SYNC_ECHO that arrives before this reset's SYNC to that controller has
-left is stale and is dropped.
+SYNC_ECHO transferred before the edge that transfers this reset's SYNC to
+that controller is stale and is dropped. The frozen, ECO, 1.1 and 1.3
+designs take such an echo as the controller's answer, however, when an
+UPDATE ahead of it on ``fab_mi`` still waits for its slice's update credit
+at that edge (Holt-L2P design review, fault 52).
 
 A register port reset (``reg_rst_n`` low) returns only the port side of
 the handshake to idle: ``reg_ack`` is 0 while it is asserted and until a new
@@ -413,9 +416,13 @@ transfers a lookup on ``host_lk`` to the first edge at which its request is
 valid on ``fab_rq``. Without contention it is 9 cycles; the limit is 11.
 
 The block accepts one lookup per cycle and one UPDATE every four cycles,
-sustained, when lookups are uniform over cached segments with sequential
-runs of whole segments mixed in. Lookups that all fall on one segment are
-served at one per cycle as long as no UPDATE reaches that slice.
+sustained, when lookups are uniform over cached segments. Sequential runs
+of whole segments mixed in cost a few lookups. In runs of 6,000 cycles
+with one lookup in 32 starting a run of 16, at least 5,994 lookups were
+accepted (0.999 a cycle), and with every lookup in such a run at least
+5,943 (0.990). Holt-L2P verification, Section 13 gives the runs. Lookups
+that all fall on one segment are served at one per cycle as long as no
+UPDATE reaches that slice.
 
 6 Slice partition
 =================

@@ -342,6 +342,14 @@ pins hang on the register tree. The two clocks are asynchronous, and the
 register port crosses by a four-phase handshake with two-flop
 synchronizers and qualified address and data.
 
+The register port works with ``clk`` at any period from 909 ps to 6.5 ns.
+When a register port reset cuts a request, the port starts the next one
+only while the core's idle level, sampled two ``reg_clk`` periods after
+the cut request reached the core's synchronizer, shows no access. The core
+lowers that level up to three ``clk`` periods after the request, so with a
+slower ``clk`` a new write can be acknowledged without being performed
+(Holt-L2P design review, fault 53).
+
 7 Reset
 =======
 

@@ -1737,3 +1737,107 @@ seed 5 among them. CI runs seeds 1 to 4.
   Case 2 rests on slots being allocated lowest idle first, which its checks
   confirm.
 * Both new runs use ``WAYS`` = 8 and one seed.
+
+13 Interface cases
+==================
+
+Three statements of the Holt-L2P interface and specification were checked
+by runs that the designs' benches do not hold: the stale SYNC_ECHO
+(interface, Section 4.3), the register port's ``clk`` range
+(specification, Section 6) and the sustained rate with sequential runs
+(interface, Section 5). ``tests/interface/bench_copy.py`` copies the bench
+of each design to ``build/interface/DESIGN/tb`` and adds to the copy the
+runs of ``tests/interface/cases.sv`` and the plusargs ``+window`` and
+``+sequential_percent`` of the run ``workload`` and ``+watchdog_ns``. The
+designs' own benches are unchanged. Each target runs the frozen design
+(``rtl/``, ``tb/``), the ECO design and releases 1.1 and 1.3 from their
+patched copies.
+
+Table 32 gives the targets and their outcome on every design. ``make
+interface-cases`` runs the first two and the bad-input run, and CI runs
+it.
+
+.. list-table:: Table 32 Interface cases
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Target and run
+     - Case
+     - Outcome on the frozen, ECO, 1.1 and 1.3 designs
+   * - ``make interface-stale-echo``, ``+test=stale_echo_wait``
+     - Controller 0's echo of a first reset's SYNC is held back, and a
+       second reset follows with ``fab_mo_ready`` at 0. Forty-eight
+       UPDATEs of slice 1 use up its credits, then the stale echo is
+       transferred, and ``fab_mo_ready`` rises ``+echo_delay`` cycles
+       after that transfer. Controller 0 does not answer the second SYNC,
+       so ``STATUS.synced`` must read 0 300 cycles later.
+     - Listed miss with a delay of 0: ``STATUS.synced`` reads 1 (design
+       review, fault 52). Passes with a delay of 1. With the miss list
+       empty the target fails (``make interface-stale-echo-bad``).
+   * - ``make interface-register-clock``, ``+test=register_clock``
+     - At the ``clk`` period of ``+period_ns``, 560 accesses (a write or
+       read of ``OWNER_INDEX``, ``ID`` or ``OWNER_VALUE``) are each cut
+       by a register port reset that falls 0 to 35 ns after ``reg_req``
+       rises and lasts 6, 12, 16 or 22 ns. A write of a new value to
+       ``OWNER_INDEX`` is raised just after the second ``reg_clk`` edge
+       that finds the reset pin high, and it and ``ID`` must read back.
+     - Passes at 0.909, 2.5, 5.0, 6.29 and 6.5 ns. Listed misses at 7 and
+       10 ns, with 30 and 32 writes acknowledged but not performed
+       (design review, fault 53).
+   * - ``make interface-workload``, ``+test=workload``
+     - Runs of 6,000 cycles at seeds 1 to 8, with one UPDATE in four
+       cycles, in which 0, 6, 12, 25, 50 or 100 % of the choices made
+       outside a sequential run start a run of 16 lookups.
+     - Every run passes. Table 33 gives the lookups accepted.
+
+A choice starts a run with chance p when no run is open, and a run takes
+16 lookups, so p / (1 + 15 p) of the lookups start one. The run
+``workload`` of every bench takes 6 %, which is one lookup in 32, over a
+window of 3,000 cycles. Table 33 gives the fewest and the most lookups in
+6,000 cycles over the eight seeds, from ``runs/interface/workload_mix.csv``,
+which ``make interface-workload`` writes. The frozen, ECO and 1.1 designs
+gave the same counts.
+
+.. list-table:: Table 33 Lookups in 6,000 cycles by share of sequential runs
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Choices that start a run
+     - Lookups that start a run
+     - Frozen, ECO and 1.1 designs
+     - Release 1.3
+   * - 0 %
+     - none
+     - 6,000 to 6,000
+     - 6,000 to 6,000
+   * - 6 %
+     - one in 32
+     - 5,995 to 6,000
+     - 5,994 to 6,000
+   * - 12 %
+     - one in 23
+     - 5,988 to 6,000
+     - 5,972 to 6,000
+   * - 25 %
+     - one in 19
+     - 5,963 to 5,994
+     - 5,976 to 6,000
+   * - 50 %
+     - one in 17
+     - 5,971 to 5,986
+     - 5,957 to 5,989
+   * - 100 %
+     - one in 16
+     - 5,949 to 5,993
+     - 5,943 to 5,989
+
+Eight seeds give a spread, not a bound, and the fewest lookups do not fall
+steadily with the share. The runs do not say which waits cost the cycles.
+The register port case raises the new request at the second edge that
+finds the reset pin high. The port starts a request raised an edge
+earlier at the same edge, but the bench's check that ``reg_ack`` stays
+low after a register port reset until a new request starts then fires on
+the new request's acknowledge, since it expects the initiator to wait. The
+case covers the ``clk`` periods named, each with the phases that its ratio
+to ``reg_clk`` gives. The stale echo case takes one order
+of beats and one slice.

@@ -51,7 +51,7 @@ only, so slacks through an SRAM are estimates.
 | Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,610 ps, top 488 ps, flat 488 ps |
 | Port delays | west 410 ps, east 500 ps, register port 40 % | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice port budgets met (sign-off `slack` of the ECO slice) | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice budgets and top ports met in both modes and corners (sign-off `slack`, `sdc`) |
 | Hit latency, without contention | at most 11 cycles | 9 cycles (`+test=latency`) | 9 cycles | 9 cycles | 9 cycles |
-| Sustained rate | 1 lookup a cycle and 1 update in 4 | 1.000 and 0.250 (`+test=workload`) | 1.000 and 0.250 | 1.000 and 0.250 | 1.000 and 0.250; with every UPDATE on one slice, 6,000 lookups in 6,000 cycles (`update_bound` case 3) |
+| Sustained rate | 1 lookup a cycle and 1 update in 4 | 1.000 and 0.250 (`+test=workload`: 3,000 cycles at seed 1, one lookup in 32 starting a sequential run of 16); with that mix, 5,995 to 6,000 lookups in 6,000 cycles at seeds 1 to 8 (`make interface-workload`) | 1.000 and 0.250; 5,995 to 6,000 lookups | 1.000 and 0.250; 5,995 to 6,000 lookups | 1.000 and 0.250; 5,994 to 6,000 lookups; with every UPDATE on one slice, 6,000 lookups in 6,000 cycles (`update_bound` case 3) |
 | Fill latency | 3 cycles, kept by the ECO | 3 cycles | 3 cycles (`+test=eco_merge`, fill probe) | 3 cycles (slice unchanged) | 3 cycles (`+test=eco_merge`, fill probe) |
 | ECO size | at most 4,000 instances added or changed | | 3,305: 2,663 added, 336 removed, 306 resized (sign-off goal `cells_changed`) | 776 against the 1.1 limit of 1,000: 744 added, 30 removed, 2 resized (sign-off goal `cells_changed`) | none: both levels are a new run |
 | SLVT share | at most 28 % of cells | slice 3.86 %, top 1.17 %, flat 3.46 % | slice 6.3 % (stage report) | top 1.8 % (stage report of F6) | slice 8.6 %, top 5.4 % (stage reports of N4 and P10) |
@@ -303,6 +303,21 @@ miss at seed 5 that it found lies in the 1.1 bench's drain case 3, which
 held `fab_mo` while beats of the traffic before it still waited in the
 top's map-out queues; the 1.2 bench waits for map-out to drain first.
 
+### Interface cases
+
+Three statements of the interface and specification were checked by runs
+added to copies of each design's bench (`make interface-cases`,
+`make interface-workload`; doc/verification.rst, Section 13). The frozen,
+ECO, 1.1 and 1.3 designs take a stale SYNC_ECHO that waits on `fab_mi`
+behind an UPDATE without credit when this reset's SYNC leaves (Holt-L2P
+design review, fault 52). With `clk` at 7 ns or slower, a write that
+follows a request cut by a register port reset can be acknowledged
+without being performed (fault 53). At the specification's 909 ps and up
+to 6.5 ns the register port case passes on every design. Both faults are
+listed misses of `make interface-cases`, which CI runs. Sequential runs
+of whole segments cost a few lookups: with every lookup in a run, 5,943
+to 5,993 lookups in 6,000 cycles.
+
 ### Open
 
 * Mutants: three of the slice's draw survive (doc/verification.rst,
@@ -318,6 +333,10 @@ top's map-out queues; the 1.2 bench waits for map-out to drain first.
 * In the released 1.0 and 1.1 designs and in release 1.3 a late UPDATE
   whose replay is still to come when a bucket's owner is rewritten can be
   lost at the move (Holt-L2P design review, fault 44).
+* In the frozen, ECO, 1.1 and 1.3 designs a stale SYNC_ECHO that waits
+  behind an UPDATE without credit when this reset's SYNC leaves is taken
+  as the answer, and the register port needs `clk` no slower than 6.5 ns
+  (Holt-L2P design review, faults 52 and 53).
 * In the 1.0 designs as released, a WRITE_THROUGH of a moving bucket that
   already waits in the top's map-out queue does not hold `STATUS.busy`,
   and a flush ends while up to ten map-out beats of each slice can still
@@ -357,6 +376,8 @@ The run table and the records of the runs that decided something are in
 | `make v13` | release 1.3: a new run of both levels from the 1.3 RTL in `patched/v1.3`, with the released floorplan, pins, power grid and constraints, to GDS and views, in `build/l2p_slice_v13` and `build/l2p_top_v13` (`make v13-slice`, `make v13-top`) |
 | `make checks-v13` | flat timing, equivalence of both levels, scan shift through every chain of the slice, the top and the flat design, and the four-state reset check of the 1.3 design |
 | `make seeds-v11`, `seeds-v13`, `seeds-v13-ci` | the randomized bench runs at seeds 1 to 32 (1 to 4 for CI), each failure counted unless `tests/cases/seeds/` lists it |
+| `make interface-cases` | the stale echo and register port cases on copies of the benches of the frozen, ECO, 1.1 and 1.3 designs, with their listed misses |
+| `make interface-workload` | workload runs of 6,000 cycles at six shares of sequential runs on the same copies, into `runs/interface/workload_mix.csv` (outside CI) |
 | `make manifest-check` | rebuilds the released designs (`MANIFEST_DESIGNS`) and fails on any file that differs from its release manifest in `runs/manifests/` |
 
 Stages are keyed by the content of their inputs, so a second call redoes
@@ -374,8 +395,8 @@ because nothing in CI reads it. The test (sign-off `lock`, `design`,
 `bench` and `coverage`, then `mutants`), the ECO bench with
 `eco-merge-frozen`, the bench, mutants and drain run of release 1.1, the
 bench, mutants, directed runs, `update_bound` on the 1.1 RTL and four
-seeds of release 1.3, and the `--early` sign-off of each placed level run beside the flow at a lower
-priority. The floorplan check, the route check
+seeds of release 1.3, the interface cases, and the `--early` sign-off of
+each placed level run beside the flow at a lower priority. The floorplan check, the route check
 and the project's own checks follow on the placed and routed data. Each
 step writes `build/ci/STEP.log`, and the run's log ends with the start and
 end of every step.
