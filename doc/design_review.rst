@@ -764,7 +764,10 @@ Table 9 gives both faults.
        by then. This reset's SYNC to controller 0 leaves while the echo
        waits, so the echo is taken as the answer. ``STATUS.synced`` reads
        1 while controller 0 has not echoed, and its fills for FETCHes sent
-       before the reset can then be taken.
+       before the reset then pass the block's sync filter. The message
+       model's finding that a stale echo is harmless (Holt-L2P
+       specification, Section 13.4) rests on lookups waiting for every
+       echo, which they no longer do.
      - medium
      - Mark each beat at its transfer with whether this reset's SYNC to
        its controller had been transferred, and check an echo's mark at

@@ -915,7 +915,9 @@ written, each now fixed in this document and the Holt-L2P interface:
 * A SYNC_ECHO from before a second core reset was taken as the echo of the
   new SYNC. Lookups are now accepted only once every controller has
   echoed, so no fetch is outstanding across a reset and a stale echo is
-  harmless.
+  harmless. The RTL still takes a stale echo that waits behind an UPDATE
+  without credit when the new SYNC leaves (Holt-L2P design review, fault
+  52).
 * After busy cleared, a flush wrote a segment of the moving bucket back to
   the new owner before the firmware had moved the map to it. The new owner
   now keeps such a segment in place of the moved copy. The model drops the
