@@ -401,33 +401,35 @@ and the project's own checks follow on the placed and routed data. Each
 step writes `build/ci/STEP.log`, and the run's log ends with the start and
 end of every step.
 
-The run of commit ae7ea3a from an empty build folder of a fresh clone, on
-the 15-core machine with an empty HOME, passed in 1,373 s, beside two
-sign-off runs of the 1.3 levels. Table 2 gives its steps, in seconds from
-the start of the run. The mutants of the 1.3 design set its length. The
-flow in CI routes the frozen levels, whose scripts the 1.3 runs share;
-the 1.3 levels are routed by `make v13` outside CI. An earlier run of
-commit e3a8120, with the 1.2 steps, passed in 1,595 s.
+The run of commit 6ed2fe9 from an empty build folder of a fresh clone, on
+the 15-core machine with an empty HOME, passed in 1,028 s with the machine
+otherwise idle. Table 2 gives its steps, in seconds from the start of the
+run. The mutants of the 1.3 design set its length. The flow in CI routes
+the frozen levels, whose scripts the 1.3 runs share; the 1.3 levels are
+routed by `make v13` outside CI. Earlier runs passed in 1,373 s (commit
+ae7ea3a, beside two sign-off runs) and 1,595 s (commit e3a8120, with the
+1.2 steps).
 
 | Step | Start | End | What it runs |
 |---|---|---|---|
-| `sources` | 0 | 0 | the patched copies of the ECO and of releases 1.1 and 1.3 |
-| `slice-place` | 0 | 60 | synthesis, floorplan and placement of the slice |
+| `sources` | 0 | 1 | the patched copies of the ECO and of releases 1.1 and 1.3 |
+| `slice-place` | 0 | 48 | synthesis, floorplan and placement of the slice |
 | `top-synth` | 0 | 2 | synthesis of the top |
-| `test` | 0 | 580 | `make test`, with the mutants of the frozen top |
-| `eco` | 0 | 170 | `make eco-test eco-merge-frozen` |
-| `v11` | 0 | 714 | `make v11-test v11-drain-eco` |
-| `v11-mutants` | 0 | 1,098 | `make v11-mutants` |
-| `v13` | 0 | 825 | `make v13-test v13-cases v13-bound-v11 seeds-v13-ci` |
-| `v13-mutants` | 0 | 1,373 | `make v13-mutants` |
-| `slice-route` | 60 | 162 | clock tree, routing, extraction, GDS and views of the slice |
-| `slice-early` | 60 | 338 | `--early` sign-off of the placed slice |
-| `top-place` | 162 | 198 | floorplan and placement of the top |
-| `floorplan` | 198 | 200 | floorplan check and its bad case |
-| `top-route` | 198 | 322 | clock tree, routing and extraction of the top |
-| `top-early` | 198 | 341 | `--early` sign-off of the placed top |
-| `route-check` | 322 | 324 | route check of both levels |
-| `checks` | 322 | 379 | the project's own checks and their bad cases, `manifest-check-bad` among them |
+| `test` | 0 | 397 | `make test`, with the mutants of the frozen top |
+| `eco` | 1 | 146 | `make eco-test eco-merge-frozen` |
+| `interface` | 1 | 57 | `make interface-cases` |
+| `v11` | 1 | 519 | `make v11-test v11-drain-eco` |
+| `v11-mutants` | 1 | 737 | `make v11-mutants` |
+| `v13` | 1 | 609 | `make v13-test v13-cases v13-bound-v11 seeds-v13-ci` |
+| `v13-mutants` | 1 | 1,028 | `make v13-mutants` |
+| `slice-route` | 48 | 152 | clock tree, routing, extraction, GDS and views of the slice |
+| `slice-early` | 48 | 306 | `--early` sign-off of the placed slice |
+| `top-place` | 152 | 188 | floorplan and placement of the top |
+| `floorplan` | 188 | 190 | floorplan check and its bad case |
+| `top-route` | 188 | 311 | clock tree, routing and extraction of the top |
+| `top-early` | 188 | 340 | `--early` sign-off of the placed top |
+| `route-check` | 311 | 312 | route check of both levels |
+| `checks` | 311 | 359 | the project's own checks and their bad cases, `manifest-check-bad` among them |
 
 ## Tools
 
