@@ -1,6 +1,6 @@
 diff -ruN a/rtl/l2p_slice.sv b/rtl/l2p_slice.sv
---- a/rtl/l2p_slice.sv	2026-12-25 00:21:01.247388756 +0000
-+++ b/rtl/l2p_slice.sv	2026-12-25 01:14:47.152771208 +0000
+--- a/rtl/l2p_slice.sv	2026-12-25 08:28:42.191700211 +0000
++++ b/rtl/l2p_slice.sv	2026-12-25 08:28:46.483718628 +0000
 @@ -155,6 +155,13 @@
    logic [2:0]             held_free_index;
    logic                   held_allocate;
@@ -51,9 +51,19 @@ diff -ruN a/rtl/l2p_slice.sv b/rtl/l2p_slice.sv
      .read_index        (held_index),
      .read_live         (held_live),
      .read_codeword     (held_codeword),
+@@ -644,6 +666,9 @@
+     .rewrite_bucket    (rewrite_bucket),
+     .rewrite_take      (rewrite_take),
+     .rewrite_resolved  (rewrite_done),
++    .slot_state        (slot_state),
++    .slot_set          (slot_set),
++    .slot_tag          (slot_tag),
+     .write_back_active (!write_back_idle),
+     .write_back_set    (write_back_set),
+     .write_back_bucket (victim_tag[27:24]),
 diff -ruN a/rtl/l2p_slice_held_updates.sv b/rtl/l2p_slice_held_updates.sv
---- a/rtl/l2p_slice_held_updates.sv	2026-12-25 00:21:01.245749426 +0000
-+++ b/rtl/l2p_slice_held_updates.sv	2026-12-25 00:33:09.903986776 +0000
+--- a/rtl/l2p_slice_held_updates.sv	2026-12-25 08:28:42.189133614 +0000
++++ b/rtl/l2p_slice_held_updates.sv	2026-12-25 08:28:42.195866112 +0000
 @@ -20,6 +20,14 @@
    input  logic [2:0]  cancel_slot,
    input  logic [3:0]  cancel_entry,
@@ -212,8 +222,8 @@ diff -ruN a/rtl/l2p_slice_held_updates.sv b/rtl/l2p_slice_held_updates.sv
    // Entry flags
    always_ff @(posedge clk) begin
 diff -ruN a/rtl/l2p_slice_issue.sv b/rtl/l2p_slice_issue.sv
---- a/rtl/l2p_slice_issue.sv	2026-12-25 00:21:01.245951264 +0000
-+++ b/rtl/l2p_slice_issue.sv	2026-12-25 01:59:03.201750528 +0000
+--- a/rtl/l2p_slice_issue.sv	2026-12-25 08:28:42.189356672 +0000
++++ b/rtl/l2p_slice_issue.sv	2026-12-25 08:28:42.194868995 +0000
 @@ -179,7 +179,22 @@
                       || rewrite_valid || (update_valid && (update_urgent || conflict))
                       || tag_rewrite_in_flight;
@@ -282,8 +292,8 @@ diff -ruN a/rtl/l2p_slice_issue.sv b/rtl/l2p_slice_issue.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_slice_lookup_queue.sv b/rtl/l2p_slice_lookup_queue.sv
---- a/rtl/l2p_slice_lookup_queue.sv	2026-12-25 00:21:01.246053195 +0000
-+++ b/rtl/l2p_slice_lookup_queue.sv	2026-12-25 01:59:03.205479045 +0000
+--- a/rtl/l2p_slice_lookup_queue.sv	2026-12-25 08:28:42.189433746 +0000
++++ b/rtl/l2p_slice_lookup_queue.sv	2026-12-25 08:28:42.194992105 +0000
 @@ -113,4 +113,26 @@
      assign queue_lookup[i] = stored_lookup;
    end
@@ -312,8 +322,8 @@ diff -ruN a/rtl/l2p_slice_lookup_queue.sv b/rtl/l2p_slice_lookup_queue.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_slice_map_in.sv b/rtl/l2p_slice_map_in.sv
---- a/rtl/l2p_slice_map_in.sv	2026-12-25 00:21:01.246105061 +0000
-+++ b/rtl/l2p_slice_map_in.sv	2026-12-25 01:59:03.206156924 +0000
+--- a/rtl/l2p_slice_map_in.sv	2026-12-25 08:28:42.189482828 +0000
++++ b/rtl/l2p_slice_map_in.sv	2026-12-25 08:28:42.195031519 +0000
 @@ -139,4 +139,26 @@
      assign queued_row[i] = {stored.hash, stored.entry[3:2]};
    end
@@ -342,8 +352,8 @@ diff -ruN a/rtl/l2p_slice_map_in.sv b/rtl/l2p_slice_map_in.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_slice_map_out.sv b/rtl/l2p_slice_map_out.sv
---- a/rtl/l2p_slice_map_out.sv	2026-12-25 00:21:01.246153692 +0000
-+++ b/rtl/l2p_slice_map_out.sv	2026-12-25 01:59:03.206726100 +0000
+--- a/rtl/l2p_slice_map_out.sv	2026-12-25 08:28:42.189534746 +0000
++++ b/rtl/l2p_slice_map_out.sv	2026-12-25 08:28:42.195068318 +0000
 @@ -222,4 +222,27 @@
      mo_data <= beat;
    end
@@ -373,8 +383,8 @@ diff -ruN a/rtl/l2p_slice_map_out.sv b/rtl/l2p_slice_map_out.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_slice_miss_slots.sv b/rtl/l2p_slice_miss_slots.sv
---- a/rtl/l2p_slice_miss_slots.sv	2026-12-25 00:21:01.245813936 +0000
-+++ b/rtl/l2p_slice_miss_slots.sv	2026-12-25 00:21:23.176968610 +0000
+--- a/rtl/l2p_slice_miss_slots.sv	2026-12-25 08:28:42.189223523 +0000
++++ b/rtl/l2p_slice_miss_slots.sv	2026-12-25 08:28:42.195106059 +0000
 @@ -59,6 +59,11 @@
    input  logic [1:0]            fill_beat,
    input  logic [127:0]          fill_data,
@@ -446,9 +456,60 @@ diff -ruN a/rtl/l2p_slice_miss_slots.sv b/rtl/l2p_slice_miss_slots.sv
    // Slot state
    // ==========================================================================
  
+diff -ruN a/rtl/l2p_slice_owner_rewrite.sv b/rtl/l2p_slice_owner_rewrite.sv
+--- a/rtl/l2p_slice_owner_rewrite.sv	2026-12-25 08:28:42.189594908 +0000
++++ b/rtl/l2p_slice_owner_rewrite.sv	2026-12-25 08:28:46.483457629 +0000
+@@ -2,7 +2,9 @@
+ // l2p_slice_owner_rewrite.sv : owner rewrite request and completion
+ // ============================================================================
+ 
+-module l2p_slice_owner_rewrite (
++module l2p_slice_owner_rewrite
++  import l2p_slice_pkg::*;
++(
+   input  logic        clk,
+   input  logic        reset,
+ 
+@@ -19,6 +21,11 @@
+   input  logic        rewrite_take,
+   input  logic        rewrite_resolved,
+ 
++  // Miss slots
++  input  slot_state_t [7:0] slot_state,
++  input  logic [7:0][5:0]   slot_set,
++  input  logic [7:0][27:0]  slot_tag,
++
+   // Write-back engine and map-out queue
+   input  logic        write_back_active,
+   input  logic [5:0]  write_back_set,
+@@ -32,11 +39,23 @@
+   logic       draining;
+   logic [3:0] drain_count;
+   logic       write_back_blocks;
++  logic [7:0] slot_blocks;
+ 
+   // A write-back of the bucket in progress leaves under its old owner first
+   assign write_back_blocks = write_back_active && write_back_set == rewrite_set
+                            && write_back_bucket == rewrite_bucket;
+-  assign rewrite_valid     = pending && !waiting && !write_back_blocks;
++
++  // Every UPDATE of the bucket that the slice has taken is applied first: a
++  // slot of the bucket is idle only once its fill is written and its hold
++  // list has replayed, held UPDATEs included
++  always_comb begin
++    for (int k = 0; k < 8; k++) begin
++      slot_blocks[k] = slot_state[k] != SLOT_IDLE && slot_set[k] == rewrite_set
++                    && slot_tag[k][27:24] == rewrite_bucket;
++    end
++  end
++
++  assign rewrite_valid = pending && !waiting && !write_back_blocks && slot_blocks == '0;
+ 
+   // Request
+   always_ff @(posedge clk) begin
 diff -ruN a/rtl/l2p_slice_read.sv b/rtl/l2p_slice_read.sv
---- a/rtl/l2p_slice_read.sv	2026-12-25 00:21:01.246310105 +0000
-+++ b/rtl/l2p_slice_read.sv	2026-12-25 00:21:29.676343263 +0000
+--- a/rtl/l2p_slice_read.sv	2026-12-25 08:28:42.189688133 +0000
++++ b/rtl/l2p_slice_read.sv	2026-12-25 08:28:42.194913719 +0000
 @@ -103,6 +103,25 @@
      hit = |hit_ways;
    end
@@ -492,8 +553,8 @@ diff -ruN a/rtl/l2p_slice_read.sv b/rtl/l2p_slice_read.sv
        resolve.way      <= issued.way;
        resolve_hit      <= 1'b0;
 diff -ruN a/rtl/l2p_slice_request_out.sv b/rtl/l2p_slice_request_out.sv
---- a/rtl/l2p_slice_request_out.sv	2026-12-25 00:21:01.246364698 +0000
-+++ b/rtl/l2p_slice_request_out.sv	2026-12-25 01:59:03.207275710 +0000
+--- a/rtl/l2p_slice_request_out.sv	2026-12-25 08:28:42.189740711 +0000
++++ b/rtl/l2p_slice_request_out.sv	2026-12-25 08:28:42.195237535 +0000
 @@ -72,4 +72,26 @@
      end
    end
@@ -522,8 +583,8 @@ diff -ruN a/rtl/l2p_slice_request_out.sv b/rtl/l2p_slice_request_out.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
---- a/rtl/l2p_slice_resolve.sv	2026-12-25 00:21:01.246413820 +0000
-+++ b/rtl/l2p_slice_resolve.sv	2026-12-25 01:59:20.278772592 +0000
+--- a/rtl/l2p_slice_resolve.sv	2026-12-25 08:28:42.189793751 +0000
++++ b/rtl/l2p_slice_resolve.sv	2026-12-25 08:28:42.195271248 +0000
 @@ -59,6 +59,15 @@
    output logic                             held_release,
    output logic [2:0]                       held_index,
@@ -648,8 +709,8 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_top.sv b/rtl/l2p_top.sv
---- a/rtl/l2p_top.sv	2026-12-25 00:21:01.247658871 +0000
-+++ b/rtl/l2p_top.sv	2026-12-25 00:22:09.918579709 +0000
+--- a/rtl/l2p_top.sv	2026-12-25 08:28:42.191889485 +0000
++++ b/rtl/l2p_top.sv	2026-12-25 08:28:42.195314559 +0000
 @@ -129,7 +129,7 @@
    logic [3:0]                    mi_valid;
    logic [3:0][BEAT_W-1:0]        mi_data;
@@ -668,8 +729,8 @@ diff -ruN a/rtl/l2p_top.sv b/rtl/l2p_top.sv
    );
  
 diff -ruN a/rtl/l2p_top_advance.sv b/rtl/l2p_top_advance.sv
---- a/rtl/l2p_top_advance.sv	2026-12-25 00:21:01.246587455 +0000
-+++ b/rtl/l2p_top_advance.sv	2026-12-25 01:59:03.208932442 +0000
+--- a/rtl/l2p_top_advance.sv	2026-12-25 08:28:42.190235848 +0000
++++ b/rtl/l2p_top_advance.sv	2026-12-25 08:28:42.195948145 +0000
 @@ -168,4 +168,26 @@
      end
    end
@@ -698,8 +759,8 @@ diff -ruN a/rtl/l2p_top_advance.sv b/rtl/l2p_top_advance.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_top_credit.sv b/rtl/l2p_top_credit.sv
---- a/rtl/l2p_top_credit.sv	2026-12-25 00:21:01.246640624 +0000
-+++ b/rtl/l2p_top_credit.sv	2026-12-25 01:59:03.209459369 +0000
+--- a/rtl/l2p_top_credit.sv	2026-12-25 08:28:42.190366232 +0000
++++ b/rtl/l2p_top_credit.sv	2026-12-25 08:28:42.195431658 +0000
 @@ -10,7 +10,9 @@
    input  logic give,
    input  logic take,
@@ -753,8 +814,8 @@ diff -ruN a/rtl/l2p_top_credit.sv b/rtl/l2p_top_credit.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_top_hash_stage.sv b/rtl/l2p_top_hash_stage.sv
---- a/rtl/l2p_top_hash_stage.sv	2026-12-25 00:21:01.247788745 +0000
-+++ b/rtl/l2p_top_hash_stage.sv	2026-12-25 00:49:08.366018989 +0000
+--- a/rtl/l2p_top_hash_stage.sv	2026-12-25 08:28:42.192107934 +0000
++++ b/rtl/l2p_top_hash_stage.sv	2026-12-25 08:28:42.195463498 +0000
 @@ -20,7 +20,7 @@
    input  logic                       epoch,
    input  logic                       phase,
@@ -803,8 +864,8 @@ diff -ruN a/rtl/l2p_top_hash_stage.sv b/rtl/l2p_top_hash_stage.sv
    end
  
 diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
---- a/rtl/l2p_top_mapin.sv	2026-12-25 00:21:01.246759758 +0000
-+++ b/rtl/l2p_top_mapin.sv	2026-12-25 01:08:56.192527712 +0000
+--- a/rtl/l2p_top_mapin.sv	2026-12-25 08:28:42.190553413 +0000
++++ b/rtl/l2p_top_mapin.sv	2026-12-25 08:28:54.221663169 +0000
 @@ -24,8 +24,8 @@
    output logic [3:0][BEAT_W-1:0]    mi_data,
    output logic [3:0][33:0]          mi_hash,
@@ -926,7 +987,7 @@ diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
    l2p_top_fence u_fence (
      .clk           (clk),
      .reset         (reset),
-@@ -156,7 +205,7 @@
+@@ -156,17 +205,38 @@
      .buffer_count  (buffer_count),
      .pop           (pop),
      .credits_taken (credits_taken[fence_slice]),
@@ -935,9 +996,43 @@ diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
      .waiting       (fence_waiting)
    );
  
+   // Sync after a core reset
+-  // An echo counts only once this block has sent its own SYNC to that
+-  // controller, because an earlier echo answers a SYNC from before the reset.
++  // An echo counts only if this block had sent its own SYNC to that
++  // controller by the edge that transferred the echo, because an earlier
++  // echo answers a SYNC from before the reset. sync_sent holds the SYNCs
++  // transferred up to the last edge, so it judges each beat in its first
++  // cycle in the buffer, and the judgement is kept while the beat waits.
++  logic head_fresh;
++  logic second_fresh;
++  logic head_fresh_kept;
++  logic second_fresh_kept;
++
++  assign head_fresh   = head_age == '0 ? sync_sent[controller] : head_fresh_kept;
++  assign second_fresh = second_age == '0 ? sync_sent[second[139:136]] : second_fresh_kept;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      head_fresh_kept   <= 1'b0;
++      second_fresh_kept <= 1'b0;
++    end else begin
++      head_fresh_kept   <= pop ? second_fresh : head_fresh;
++      second_fresh_kept <= second_fresh;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       synced <= '0;
+-    end else if (head_valid && is_echo && sync_sent[controller]) begin
++    end else if (head_valid && is_echo && head_fresh) begin
+       synced[controller] <= 1'b1;
+     end
+   end
 diff -ruN a/rtl/l2p_top_mapout.sv b/rtl/l2p_top_mapout.sv
---- a/rtl/l2p_top_mapout.sv	2026-12-25 00:21:01.246829418 +0000
-+++ b/rtl/l2p_top_mapout.sv	2026-12-25 01:59:03.210060094 +0000
+--- a/rtl/l2p_top_mapout.sv	2026-12-25 08:28:42.190702773 +0000
++++ b/rtl/l2p_top_mapout.sv	2026-12-25 08:28:42.195527638 +0000
 @@ -225,4 +225,26 @@
      );
    end
@@ -966,8 +1061,8 @@ diff -ruN a/rtl/l2p_top_mapout.sv b/rtl/l2p_top_mapout.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_top_output_buffer.sv b/rtl/l2p_top_output_buffer.sv
---- a/rtl/l2p_top_output_buffer.sv	2026-12-25 00:21:01.246951446 +0000
-+++ b/rtl/l2p_top_output_buffer.sv	2026-12-25 01:59:03.210699922 +0000
+--- a/rtl/l2p_top_output_buffer.sv	2026-12-25 08:28:42.190924117 +0000
++++ b/rtl/l2p_top_output_buffer.sv	2026-12-25 08:28:42.195563465 +0000
 @@ -73,4 +73,25 @@
      spare_data <= push_data;
    end
@@ -995,8 +1090,8 @@ diff -ruN a/rtl/l2p_top_output_buffer.sv b/rtl/l2p_top_output_buffer.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_top_queue.sv b/rtl/l2p_top_queue.sv
---- a/rtl/l2p_top_queue.sv	2026-12-25 00:21:01.246901252 +0000
-+++ b/rtl/l2p_top_queue.sv	2026-12-25 01:59:03.211198005 +0000
+--- a/rtl/l2p_top_queue.sv	2026-12-25 08:28:42.190852543 +0000
++++ b/rtl/l2p_top_queue.sv	2026-12-25 08:28:42.195627736 +0000
 @@ -65,4 +65,28 @@
      assign entry[i] = stored;
    end
@@ -1027,8 +1122,8 @@ diff -ruN a/rtl/l2p_top_queue.sv b/rtl/l2p_top_queue.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_top_skid.sv b/rtl/l2p_top_skid.sv
---- a/rtl/l2p_top_skid.sv	2026-12-25 00:21:01.247239406 +0000
-+++ b/rtl/l2p_top_skid.sv	2026-12-25 01:59:03.211822885 +0000
+--- a/rtl/l2p_top_skid.sv	2026-12-25 08:28:42.191457787 +0000
++++ b/rtl/l2p_top_skid.sv	2026-12-25 08:28:42.195595625 +0000
 @@ -17,6 +17,7 @@
    output logic             head_valid,
    output logic             second_valid,
