@@ -155,14 +155,16 @@ ingress keeps lookup order, every later lookup waits behind such a lookup.
 Cached segments of such a bucket stay in the cache and can be evicted or
 flushed, so a write-back can reach the new owner before the bucket's map
 does. The new owner keeps every segment that it receives by write-back in
-place of the moved copy (Section 4.4).
+place of the moved copy, and drops the moved updates of that segment
+(Section 4.4).
 
 In step 1 the old owner has stopped only when every UPDATE that it sent
 for ``b`` has been transferred on ``fab_mi``. Step 3 starts only when the
 old owner has taken every map-out beat that the block sent it before
 ``STATUS.busy`` cleared. The moved map includes every update that the old
 owner still keeps for ``b`` (Section 4.4), and the new owner keeps those
-updates as its own.
+updates as its own, but for those of a segment that it keeps by
+write-back.
 
 When ``HANDOVER`` and ``POINTER`` are both 4096, the block flips the epoch
 in the next cycle: ``EPOCH`` is inverted and ``POINTER`` and ``HANDOVER``
@@ -704,7 +706,9 @@ transfer of the fill's last beat on ``fab_mi``. With no other segment of
 the slice waiting for the bank, which includes every UPDATE of the
 sustained rate aimed at one pending segment, that is one fill. In the
 worst case, with every miss slot of the slice overflowing at once, it is
-eight fills. The replays take one cycle or more each, a replayed UPDATE
+eight fills, each of which can first wait for every beat of the fill that
+it replaces, since a refetch leaves only once the dropped fill's last beat
+has arrived. That is up to sixteen round trips. The replays take one cycle or more each, a replayed UPDATE
 three or more, and a replayed lookup waits while ``fab_rq_ready`` is 0.
 
 An UPDATE applied at once, early or after the fill, is applied ahead of

@@ -1967,7 +1967,9 @@ A fill is a slot's fetch from its miss or its last drop until the write of
 its last row. Its time ``F`` is the victim's write-back, if any, the
 FETCH's wait in the slice's map-out queue, and the fetch round trip from
 the FETCH's transfer on ``fab_mo`` to the transfer of the fill's last beat
-on ``fab_mi``. A slot that owns the bank or is allowed it is never dropped,
+on ``fab_mi``. After a drop, ``F`` also holds the wait for the last beat of
+the dropped fill, since the refetch leaves only once it has arrived, so
+``F`` can be two round trips. A slot that owns the bank or is allowed it is never dropped,
 so its current fill completes within ``F``. The bank passes on at each
 completion of its owner's fill, and the turn at each completion of the
 fill of the slot whose turn it is, so a slot refused the bank is allowed it

@@ -280,8 +280,8 @@ Not done:
 
 * Release 1.3 has no owner rewrite wait, so fault 44 stands in it as in
   release 1.1: its message model without the wait fails with it.
-* The held lookup's bound in the worst case, eight fills with every slot
-  overflowing, rests on the turn, which the model assumes rather than
+* The held lookup's bound in the worst case, eight fills of up to two
+  round trips each with every slot overflowing, rests on the turn, which the model assumes rather than
   checks; the bench measures the turn with four slots (`bank_turn` case 2).
 * Release 1.3 is not tagged and has no hand-off target. `make
   manifest-check MANIFEST_DESIGNS=v13` checks a rebuild against its two
