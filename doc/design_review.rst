@@ -594,11 +594,11 @@ of release 1.2 (Holt-L2P verification, Section 11).
      - high
      - The owner rewrite of a way waits until its slot is idle, so busy
        clears only after every held UPDATE of the segment has replayed
-       (Section 15.2). The released 1.0 and 1.1 designs and release 1.3,
-       which does not carry release 1.2's change, keep the fault, and the
-       README lists it.
+       (Section 15.2). Release 1.3 carries the wait for every slot of the
+       bucket (Holt-L2P specification, Section 16.9). The released 1.0 and
+       1.1 designs keep the fault, and the README lists it.
      - message models of releases 1.2 and 1.3, whose variants without the
-       wait fail; no bench case yet
+       wait fail; run ``+test=rewrite_wait`` of the bench of release 1.3
 
 
 8 Review of release 1.3
@@ -623,9 +623,8 @@ entry in every pair of outcomes, an UPDATE banked at the edge that loads
 its row, the window of an UPDATE tried again, the three-cycle UPDATE
 issue with its forwarding, the UPDATE rates, the absence of a deadlock
 between the map-in buffer, fills and UPDATEs, a core reset and the fence
-of release 1.1. It noted that release 1.3 does not carry release 1.2's
-wait of the owner rewrite for an idle slot, so fault 44 stands in release
-1.3 as in release 1.1.
+of release 1.1. Release 1.3 also carries release 1.2's wait of the owner
+rewrite, for every slot of the bucket, and so fixes fault 44.
 
 Table 8 gives each fault. Its covering cases belong to the run
 ``+test=update_bound`` of the bench of release 1.3 and to the message
@@ -740,8 +739,9 @@ Faults 52 and 53 were found when the sentences of the Holt-L2P interface
 and specification on a stale SYNC_ECHO and on the register port's clock
 range were checked against the RTL. Each is shown by a directed run that
 is added to a copy of each design's bench (Holt-L2P verification, Section
-13), and each holds in the frozen, ECO, 1.1 and 1.3 designs. Neither is
-fixed in a release, and both are listed misses of ``make
+13). Both hold in the frozen, ECO and 1.1 designs, and fault 53 in
+release 1.3 as well. Release 1.3 fixes fault 52 (Holt-L2P specification,
+Section 16.9). The other cases are listed misses of ``make
 interface-cases``.
 
 Table 9 gives both faults.
@@ -769,12 +769,14 @@ Table 9 gives both faults.
        specification, Section 13.4) rests on lookups waiting for every
        echo, which they no longer do.
      - medium
-     - Mark each beat at its transfer with whether this reset's SYNC to
-       its controller had been transferred, and check an echo's mark at
-       the head. No release carries the fix.
-     - ``make interface-stale-echo``, run ``stale_echo_wait``: it fails
-       with the SYNCs released in the cycle after the echo's transfer and
-       passes when they leave one cycle later
+     - Each beat of the map-in buffer is judged in its first cycle there,
+       against the SYNCs transferred up to its own edge, and the judgement
+       is kept while it waits. Release 1.3 carries the fix.
+     - ``make interface-stale-echo``, run ``stale_echo_wait``: on the
+       earlier designs it fails with the SYNCs released in the cycle after
+       the echo's transfer and passes when they leave one cycle later, and
+       on release 1.3 it passes with both. Run ``+test=echo_transfer`` of
+       the bench of release 1.3.
    * - 53
      - ``clk`` at 7 ns. A register port reset of one ``reg_clk`` edge cuts
        a read of ``OWNER_VALUE`` one ``reg_clk`` period after the port

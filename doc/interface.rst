@@ -369,10 +369,10 @@ acknowledge. After it ends, the block sends SYNC to each of the 16
 controllers, lowest first, before any other map-out beat, and drops FILL
 beats from each controller until that controller's SYNC_ECHO arrives. A
 SYNC_ECHO transferred before the edge that transfers this reset's SYNC to
-that controller is stale and is dropped. The frozen, ECO, 1.1 and 1.3
-designs take such an echo as the controller's answer, however, when an
-UPDATE ahead of it on ``fab_mi`` still waits for its slice's update credit
-at that edge (Holt-L2P design review, fault 52).
+that controller is stale and is dropped. The frozen, ECO and 1.1 designs
+take such an echo as the controller's answer, however, when an UPDATE
+ahead of it on ``fab_mi`` still waits for its slice's update credit at
+that edge (Holt-L2P design review, fault 52).
 
 A register port reset (``reg_rst_n`` low) returns only the port side of
 the handshake to idle: ``reg_ack`` is 0 while it is asserted and until a new
@@ -727,6 +727,13 @@ Lookups leave ingress in order, so a held lookup stops those behind it.
 The rule of Table 8 for a lookup and an UPDATE of one entry holds as
 written.
 
+After a ``POINTER`` write, ``STATUS.busy`` also stays 1 until no miss slot
+of a segment of the bucket is open, that is until each such fill has been
+written and every lookup and UPDATE held for the segment has replayed.
+Held lookups replay only with request credit, so busy can wait for
+``fab_rq_ready``. Every UPDATE of the bucket that the block has taken is
+then in the cache, and a write-back after busy clears carries it.
+
 Table 14 gives the outcomes that differ from the 1.1 design. Outcomes that
 Tables 8, 11 and 12 give and this table does not name are the same.
 
@@ -746,4 +753,11 @@ in the bank                                                                    (
 UPDATEs of one slice waiting in the    Every lookup is held at ingress while   Only the lookups of that slice are
 top for their slice's credit           one waits.                              held, once one has waited 8 cycles.
 UPDATEs into one slice                 At most one in four cycles.             Up to one in three cycles.
+``POINTER`` write while a segment of   ``STATUS.busy`` can clear while an      ``STATUS.busy`` stays 1 until no miss
+the bucket is pending or holds         UPDATE held late still waits for its    slot of the bucket is open, so every
+UPDATEs                                replay, so a flush can write the        UPDATE that the block has taken is in
+                                       segment back without it.                a later write-back.
+SYNC_ECHO that waits behind an UPDATE  Taken as the controller's echo.         Dropped as stale (Section 4.3).
+without credit while this reset's
+SYNC leaves
 =====================================  ======================================  ======================================

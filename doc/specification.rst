@@ -915,9 +915,9 @@ written, each now fixed in this document and the Holt-L2P interface:
 * A SYNC_ECHO from before a second core reset was taken as the echo of the
   new SYNC. Lookups are now accepted only once every controller has
   echoed, so no fetch is outstanding across a reset and a stale echo is
-  harmless. The RTL still takes a stale echo that waits behind an UPDATE
-  without credit when the new SYNC leaves (Holt-L2P design review, fault
-  52).
+  harmless. The frozen, ECO and 1.1 designs still take a stale echo that
+  waits behind an UPDATE without credit when the new SYNC leaves (Holt-L2P
+  design review, fault 52), which release 1.3 mends (Section 16.9).
 * After busy cleared, a flush wrote a segment of the moving bucket back to
   the new owner before the firmware had moved the map to it. The new owner
   now keeps such a segment in place of the moved copy. The model drops the
@@ -2063,8 +2063,29 @@ loads. Both levels are synthesized from the 1.3 RTL and laid out by the
 project's flow, not changed by an ECO, so release 1.3 has no change count.
 The run records give the figures.
 
-16.9 Model of release 1.3
--------------------------
+16.9 Owner rewrite and sync filter
+----------------------------------
+
+The owner rewrite of step 3 of Section 14.1 is offered to the slice's
+issue stage only while no miss slot of the rewritten set and bucket is
+open. A slot is idle once its fill has been written and its hold list has
+replayed, held UPDATEs included, so every UPDATE of the bucket that the
+slice has taken is applied before the rewrite, and a write-back after busy
+clears carries it. This is the wait of Section 15.2, kept for a pending
+slot as well as for a replaying one. It ends for the reasons given there.
+The held lookups of such a slot replay only with request credit, so busy
+stays 1 while ``fab_rq_ready`` holds them.
+
+The top's sync filter judges each beat of the two-entry map-in buffer in
+its first cycle there, against the SYNCs transferred up to the edge that
+transferred the beat, and keeps that judgement while the beat waits. A
+SYNC_ECHO that waits behind an UPDATE without credit while this reset's
+SYNC leaves is therefore dropped, as the Holt-L2P interface, Section 4.3,
+requires. The 1.1 design judges an echo when it reaches the head of the
+buffer (Holt-L2P design review, fault 52).
+
+16.10 Model of release 1.3
+--------------------------
 
 The message model of Section 14.6 checks release 1.3 with
 ``eco/v1.3/model.patch`` applied to the 1.1 copy of the models (``make
@@ -2089,8 +2110,8 @@ it finds no room. ``EARLY_APPLY``, ``BANK_FIRST`` and ``LATE_APPLY`` are
 the early apply, the bank lane's place ahead of the buffer in the merge
 and the late apply of Sections 16.1 and 16.2. With ``LATE_APPLY`` false an
 UPDATE of a replaying slot with no room waits, as in release 1.1.
-``REWRITE_AFTER_REPLAY`` is the owner rewrite's wait for an idle slot of
-Section 15.2, which release 1.3 does not have.
+``REWRITE_AFTER_REPLAY`` is the owner rewrite's wait of Section 16.9, in
+the model a wait while the slot replays.
 
 The model adds these checks to those of Sections 13.1 and 14.6:
 
@@ -2112,18 +2133,13 @@ limit. The bound of Section 16.5 follows from the first two checks and the
 turn, and the count of other fills that a waiting slot lets pass is a
 premise of the model, not a result.
 
-Release 1.3 as specified fails. Its owner rewrite does not wait for the
-list's replays, and the model finds fault 44 of the Holt-L2P design review
-again. The segment's UPDATE 1 is banked, the fill merges it and the slot
-replays its lookup. UPDATE 2 of the same entry finds room and is held
-late. The firmware writes ``POINTER``, the owner is rewritten and busy
-clears, and a flush writes the segment back with PPA 1 to the new owner,
-which keeps it in place of the moved copy. The move then drops the old
-owner's kept UPDATE 2, whose replay is still to come. The banked UPDATE
-makes the way dirty, as a merged buffered UPDATE does in release 1.1. The
-passing runs of Table 30 therefore keep the wait of release 1.2, and the
-variant without it, which is release 1.3 as built, is run to show the
-fault. Release 1.3 keeps fault 44 of release 1.1, which the README lists.
+Without the owner rewrite's wait the model finds fault 44 of the Holt-L2P
+design review. The segment's UPDATE 1 is banked, the fill merges it and
+the slot replays its lookup. UPDATE 2 of the same entry finds room and is
+held late. The firmware writes ``POINTER``, the owner is rewritten and
+busy clears, and a flush writes the segment back with PPA 1 to the new
+owner, which keeps it in place of the moved copy. The move then drops the
+old owner's kept UPDATE 2, whose replay is still to come.
 
 The core reset fits in time only with one UPDATE and with no other slot
 waiting, so it is a run of its own. The model with the reset and two
@@ -2143,7 +2159,7 @@ for the others.
      - States
      - Time
      - Result
-   * - release 1.3 with the rewrite wait of release 1.2
+   * - release 1.3
      - 5,597,316
      - 162 s
      - no error
@@ -2171,7 +2187,7 @@ for the others.
      - 135,083
      - 1 s
      - an older UPDATE written over a later one
-   * - release 1.3 as built, without the rewrite wait
+   * - no rewrite wait
      - 2,417,382
      - 49 s
      - a moved update newer than a write-back taken before the move
@@ -2191,4 +2207,7 @@ The model leaves out the following:
   of ``fab_mi``,
 * the issue of Section 16.3 and the map-in hold of Section 16.4, so fault
   46 is not covered,
-* a third UPDATE, and the core reset with two UPDATEs.
+* a third UPDATE, and the core reset with two UPDATEs,
+* the rewrite's wait for a pending slot, since the model's rewrite waits
+  only while the slot replays, and the sync filter of Section 16.9, so
+  fault 52 is not covered.

@@ -768,8 +768,8 @@ diff -ruN a/model/run.sh b/model/run.sh
 +  build l2p_protocol_buffer_first "$root/model/l2p_protocol.m" BANK_FIRST
 +  refute l2p_protocol_buffer_first "an older UPDATE was written over a later one"
 +
-+  # Release 1.3 keeps fault 44 of release 1.1: without the rewrite's wait a
-+  # flush between the rewrite and a late UPDATE's replay loses the UPDATE
++  # Without the rewrite's wait a flush between the rewrite and a late
++  # UPDATE's replay loses the UPDATE
 +  build l2p_protocol_no_rewrite_wait "$root/model/l2p_protocol.m" REWRITE_AFTER_REPLAY
 +  refute l2p_protocol_no_rewrite_wait "moved update newer than a write-back taken before the move"
 +
