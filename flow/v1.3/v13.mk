@@ -30,7 +30,7 @@ v13-test: v13-sources
 	$(SIGNOFF) signoff/l2p_top_v13.toml --only lock,design,bench,coverage --out $(V13_TEST_OUT)
 
 # The directed runs of release 1.3 that sign-off's bench list leaves out
-V13_CASES     := update_bound bank_turn
+V13_CASES     := update_bound bank_turn rewrite_wait echo_transfer
 V13_CASES_RUN := $(V13_BUILD)/cases
 
 v13-cases: v13-sources
@@ -63,6 +63,49 @@ v13-bound-v11: $(V13_SOURCE)/tb.done $(V11_SOURCE)/rtl.done
 	    || { echo "v13-bound-v11: $$name did not fail on the 1.1 RTL"; exit 1; }; \
 	done
 	@echo "v13-bound-v11: the 1.1 RTL fails every case of the update_bound run, as it must"
+
+# ----------------------------------------------------------------------------
+# The last two mends undone
+# ----------------------------------------------------------------------------
+
+# The copy undoes exactly the owner rewrite's wait for idle slots of the
+# bucket and the sync filter's judgement of each echo at its transfer, as
+# the 1.3 RTL stood before them.
+V13_UNMENDED     := $(PATCHED)/v1.3-unmended
+V13_UNMENDED_RUN := $(V13_BUILD)/cases_unmended
+
+$(eval $(call PATCHED_COPY,$(V13_UNMENDED)/rtl,$(V13_SOURCE)/rtl,eco/v1.3/unmended.patch))
+
+# Each run must fail on that copy with the verdict of its own case and
+# still reach its end, so that a bench that does not compile, a watchdog or
+# a case that was not reached fails the target.
+V13_UNMENDED_CASES                 := rewrite_wait echo_transfer
+V13_UNMENDED_VERDICT_rewrite_wait  := rewrite_wait: busy read 0 at cycle [0-9]*, .* before UPDATE 2 of segment
+V13_UNMENDED_VERDICT_echo_transfer := echo_transfer: echo 10 cycles before the SYNC: STATUS.synced read 1 at cycle
+
+$(V13_UNMENDED_RUN)/files.f: $(V13_SOURCE)/tb.done $(V13_UNMENDED)/rtl.done
+	$(call BENCH_FILE_LIST,$(V13_UNMENDED_RUN),$(V13_UNMENDED)/rtl,$(V13_SOURCE)/tb)
+
+# $(1) run
+define V13_UNMENDED_CASE
+.PHONY: v13-unmended-$(1)
+v13-unmended-$(1): $(V13_UNMENDED_RUN)/files.f
+	@if $(SIMULATE) l2p_tb $$< $(V13_UNMENDED_RUN)/$(1).log +test=$(1); then \
+	  echo "v13-cases-unmended: the unmended RTL passed the $(1) run"; exit 1; \
+	fi
+	@if ! grep -q "^run $(1): " $(V13_UNMENDED_RUN)/$(1).log \
+	    || grep -q "^BENCH FAIL cycle [0-9]*: .*case not reached" $(V13_UNMENDED_RUN)/$(1).log \
+	    || ! grep "^BENCH FAIL cycle [0-9]*: $(V13_UNMENDED_VERDICT_$(1))" $(V13_UNMENDED_RUN)/$(1).log; then \
+	  grep "^BENCH FAIL" $(V13_UNMENDED_RUN)/$(1).log | head -8; \
+	  echo "v13-cases-unmended: the $(1) run failed for another reason"; exit 1; \
+	fi
+endef
+
+$(foreach case,$(V13_UNMENDED_CASES),$(eval $(call V13_UNMENDED_CASE,$(case))))
+
+.PHONY: v13-cases-unmended
+v13-cases-unmended: $(addprefix v13-unmended-,$(V13_UNMENDED_CASES))
+	@echo "v13-cases-unmended: the unmended RTL fails each run on its own case, as it must"
 
 v13-mutants: v13-sources
 	$(SIGNOFF) signoff/l2p_top_v13.toml --only mutants --out $(SIGNOFF_OUT)/l2p_top_v13.mutants
