@@ -20,8 +20,9 @@ INTERFACE_TB_v13     := $(V13_SOURCE)/tb
 # Designs in which a stale SYNC_ECHO waiting behind an UPDATE is taken
 # (Holt-L2P design review, fault 52). Each must fail the case with the
 # release delayed by 0 cycles, and a design that passes it fails the target
-# until it leaves this list.
-INTERFACE_STALE_ECHO_MISSES := frozen eco v11 v13
+# until it leaves this list. Release 1.3 judges each echo at its transfer,
+# so it must pass.
+INTERFACE_STALE_ECHO_MISSES := frozen eco v11
 STALE_ECHO_MESSAGE := stale echo wait: STATUS.synced is 1 while controller 0 has not echoed
 
 # clk periods of the register port case (ns). The port samples the core's
