@@ -731,7 +731,8 @@ After a ``POINTER`` write, ``STATUS.busy`` also stays 1 until no miss slot
 of a segment of the bucket is open, that is until each such fill has been
 written and every lookup and UPDATE held for the segment has replayed.
 Held lookups replay only with request credit, so busy can wait for
-``fab_rq_ready``. Every UPDATE of the bucket that the block has taken is
+``fab_rq_ready``, as it does for the requests of lookups resolved before
+the write. Every UPDATE of the bucket that the block has taken is
 then in the cache, and a write-back after busy clears carries it.
 
 Table 14 gives the outcomes that differ from the 1.1 design. Outcomes that

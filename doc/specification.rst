@@ -2073,8 +2073,11 @@ replayed, held UPDATEs included, so every UPDATE of the bucket that the
 slice has taken is applied before the rewrite, and a write-back after busy
 clears carries it. This is the wait of Section 15.2, kept for a pending
 slot as well as for a replaying one. It ends for the reasons given there.
-The held lookups of such a slot replay only with request credit, so busy
-stays 1 while ``fab_rq_ready`` holds them.
+Step 3 therefore also waits for the fill of each open slot of the bucket,
+within the bound of Section 16.5, and for its replays. Held lookups replay
+only with request credit, and a replayed UPDATE can wait behind the held
+lookups of other slots, so busy stays 1 while ``fab_rq_ready`` is 0, as it
+does in step 1 for the requests resolved before the write.
 
 The top's sync filter judges each beat of the two-entry map-in buffer in
 its first cycle there, against the SYNCs transferred up to the edge that

@@ -1738,6 +1738,84 @@ seed 5 among them. CI runs seeds 1 to 4.
   confirm.
 * Both new runs use ``WAYS`` = 8 and one seed.
 
+12.8 Cases of rewrite_wait and echo_transfer
+--------------------------------------------
+
+The runs ``+test=rewrite_wait`` and ``+test=echo_transfer`` take the inputs
+of faults 44 and 52 of the Holt-L2P design review, which release 1.3
+mends (Holt-L2P specification, Section 16.9). ``make v13-cases`` runs them
+with the other directed runs. ``make v13-cases-unmended`` runs them on a
+copy of the 1.3 RTL with both mends undone (``eco/v1.3/unmended.patch``)
+and passes only when each fails on its own check, not on a compile error
+or the watchdog. CI runs both targets.
+
+In ``rewrite_wait`` a lookup of entry e of segment S of bucket B misses in
+slice 1, and the owner sends row 0 of the fill 40 cycles after the FETCH
+and rows 1 to 3 after 700. UPDATE 1 of entry e is merged into row 0, and
+UPDATE 2 of the same entry arrives two cycles after row 0's beat and is
+held late. Once UPDATE 2 has been transferred, the firmware writes
+``POINTER = B + 1``. Thirty lookups of six other uncached segments of the
+slice then miss, and ``fab_rq_ready`` falls before their fills complete.
+It rises only until S's request has left and stays 0 while the firmware
+polls ``STATUS``, then rises again. Once busy reads 0 the firmware
+flushes, moves B and writes ``HANDOVER``, and a core reset and a lookup of
+entry e follow. The new owner drops the moved updates of a segment that it
+keeps by write-back (Holt-L2P interface, Section 2.2). The run checks that
+busy does not read 0 before UPDATE 2 is written into S's row, as the fill
+probe sees it at the data SRAM's pins, that the flush's write-back of S
+carries UPDATE 2, and that the last lookup returns UPDATE 2's PPA.
+
+In ``echo_transfer`` a core reset leaves controller 0's echo of the SYNC
+before it outstanding. After a second reset ``fab_mo_ready`` is 0, UPDATEs
+of uncached segments of slice 1 from other controllers use up the slice's
+room for write-throughs, and one waits at the head of the map-in buffer
+without credit when the held echo is transferred. ``fab_mo_ready`` then
+rises, so that this reset's SYNC to controller 0 is transferred 10 cycles
+or 1 cycle after the echo, at the same edge, or 1 or 10 cycles before it,
+in five cases in turn. Controller 0 answers this reset's SYNC only 3,000
+or 1,000 cycles later in the first two cases. The run checks that
+``STATUS.synced`` stays 0 until that answer when the echo came before the
+SYNC, that it reads 1 when the echo came at or after the SYNC's edge, and
+that after every case lookups are accepted and answered. The fabric model
+now counts an echo transferred at the SYNC's own edge as the answer, as
+Section 4.3 of the interface states.
+
+Table 34 gives the outcome at the default seed. Seeds 2 to 9 gave the same
+cycles.
+
+.. list-table:: Table 34 Outcome of rewrite_wait and echo_transfer
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Run
+     - 1.3 RTL with both mends undone
+     - 1.3 RTL
+   * - ``rewrite_wait``
+     - Busy read 0 82 cycles after S's request left, with
+       ``fab_rq_ready`` at 0 and UPDATE 2 not written. The write-back of S
+       carried UPDATE 1, and the last lookup returned UPDATE 1's PPA.
+     - UPDATE 2 written 9 cycles after ``fab_rq_ready`` rose, busy read 0
+       79 cycles later after 10 reads of 1. 10,785 cycles.
+   * - ``echo_transfer``
+     - ``STATUS.synced`` read 1 242 and 238 cycles after the SYNC in the
+       cases with the echo 10 cycles and 1 cycle ahead. The other three
+       cases pass.
+     - Every case passes. 19,091 cycles.
+
+The runs leave the following unjudged:
+
+* ``rewrite_wait`` sees UPDATE 2's row write through the fill probe, which
+  only the simulator's file list binds, and reports the case as not
+  reached without it. Its last lookup shows the loss only because the new
+  owner drops the moved updates of a segment that it keeps. A controller
+  that kept them would hide the fault there, and the busy and write-back
+  checks would still find it.
+* ``echo_transfer`` judges ``STATUS.synced`` alone while the stale echo
+  could count, and enables lookups only after controller 0's real echo.
+* Both runs use ``WAYS`` = 8, slice 1 and one input each. Neither is in
+  sign-off's bench list, which is full, so sign-off's mutants do not run
+  them.
+
 13 Interface cases
 ==================
 
