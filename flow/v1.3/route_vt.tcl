@@ -1,8 +1,51 @@
 # ============================================================================
-# route_vt.tcl : slice clock trim, then faster cells on late routed paths
+# route_vt.tcl : slice clock trim for SS, faster cells on late paths
 # ============================================================================
 
 source [file dirname [info script]]/../common/route_trim.tcl
+
+# The trim weighs SS and FF alike. On the 1.3 top it left a slice's
+# registers up to 8 ps early at SS, where the top registers beside the
+# slices spread widest and flat timing put the boundary skew at 31.5 ps,
+# to keep FF near its target, where flat timing left over 20 ps of the
+# budget free. Each slice is trimmed again for SS, with FF allowed 10 ps
+# from its target and the same hold floor.
+set slow_target_ps    13.0
+set fast_target_ps    11.0
+set fast_tolerance_ps 10.0
+
+foreach slice $slices {
+  set means [neighbour_means [slice_neighbours $slice]]
+  lassign [pin_driver [$slice findITerm clk]] delay only
+  lassign [pin_driver [$delay findITerm A]] leaf only
+  set leaf_kept  [[$leaf getMaster] getName]
+  set delay_kept [[$delay getMaster] getName]
+  set floor [expr { min(5.0, [sta::worst_slack_cmd min] * 1e12) }]
+  set best [list 1e9 $leaf_kept $delay_kept 0.0 0.0 0.0]
+  set leaf_masters [list $leaf_kept]
+  if { $only && [string match BUF* $leaf_kept] } {
+    set leaf_masters [vt_flavours $leaf_kept]
+  }
+  foreach leaf_master $leaf_masters {
+    replace_cell [$leaf getName] $leaf_master
+    foreach delay_master [vt_flavours [[$delay getMaster] getName]] {
+      replace_cell [$delay getName] $delay_master
+      set slow [expr { [slice_registers_at $slice slow] - [dict get $means slow] }]
+      set fast [expr { [slice_registers_at $slice fast] - [dict get $means fast] }]
+      set hold [expr { [sta::worst_slack_cmd min] * 1e12 }]
+      set cost [expr { abs($slow - $slow_target_ps) }]
+      if { abs($fast - $fast_target_ps) <= $fast_tolerance_ps && $hold >= $floor
+           && $cost < [lindex $best 0] } {
+        set best [list $cost $leaf_master $delay_master $slow $fast $hold]
+      }
+    }
+  }
+  lassign $best cost leaf_master delay_master slow fast hold
+  replace_cell [$leaf getName] $leaf_master
+  replace_cell [$delay getName] $delay_master
+  utl::info FLW 996 [format "%s: delay %s, leaf %s, registers %.1f ps at SS and %.1f ps at FF from their neighbours, worst hold %.1f ps" \
+    [$slice getName] $delay_master $leaf_master $slow $fast $hold]
+}
 
 # The slices' valid outputs reach the east strip's lane queues across up to
 # 330 um of wire, and each new top run left a few of those paths up to
