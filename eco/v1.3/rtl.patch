@@ -264,7 +264,7 @@ diff -ruN a/rtl/l2p_slice_issue.sv b/rtl/l2p_slice_issue.sv
  
    always_comb begin
      grant_replay     = 1'b0;
-@@ -383,4 +398,26 @@
+@@ -383,4 +398,27 @@
    assign tag_addr  = tag_write_valid ? tag_write_set : next.set;
    assign tag_wdata = tag_write_row;
  
@@ -285,7 +285,8 @@ diff -ruN a/rtl/l2p_slice_issue.sv b/rtl/l2p_slice_issue.sv
 +  // A read slot never meets a fill or update row write
 +  always_ff @(posedge clk) begin
 +    if (reset_seen && !reset) begin
-+      assert (!((read_all_ways || read_one_way) && !data_free));
++      assert (!((read_all_ways || read_one_way) && !data_free))
++        else $error("BENCH FAIL assertion: a read slot met a data SRAM write");
 +    end
 +  end
 +`endif
@@ -294,7 +295,7 @@ diff -ruN a/rtl/l2p_slice_issue.sv b/rtl/l2p_slice_issue.sv
 diff -ruN a/rtl/l2p_slice_lookup_queue.sv b/rtl/l2p_slice_lookup_queue.sv
 --- a/rtl/l2p_slice_lookup_queue.sv	2026-12-25 08:28:42.189433746 +0000
 +++ b/rtl/l2p_slice_lookup_queue.sv	2026-12-25 08:28:42.194992105 +0000
-@@ -113,4 +113,26 @@
+@@ -113,4 +113,27 @@
      assign queue_lookup[i] = stored_lookup;
    end
  
@@ -315,7 +316,8 @@ diff -ruN a/rtl/l2p_slice_lookup_queue.sv b/rtl/l2p_slice_lookup_queue.sv
 +  // Credits keep the queue within its depth
 +  always_ff @(posedge clk) begin
 +    if (reset_seen && !reset) begin
-+      assert (!(push && count == COUNT_W'(DEPTH) && !pull));
++      assert (!(push && count == COUNT_W'(DEPTH) && !pull))
++        else $error("BENCH FAIL assertion: lookup queue pushed while full");
 +    end
 +  end
 +`endif
@@ -324,7 +326,7 @@ diff -ruN a/rtl/l2p_slice_lookup_queue.sv b/rtl/l2p_slice_lookup_queue.sv
 diff -ruN a/rtl/l2p_slice_map_in.sv b/rtl/l2p_slice_map_in.sv
 --- a/rtl/l2p_slice_map_in.sv	2026-12-25 08:28:42.189482828 +0000
 +++ b/rtl/l2p_slice_map_in.sv	2026-12-25 08:28:42.195031519 +0000
-@@ -139,4 +139,26 @@
+@@ -139,4 +139,27 @@
      assign queued_row[i] = {stored.hash, stored.entry[3:2]};
    end
  
@@ -345,7 +347,8 @@ diff -ruN a/rtl/l2p_slice_map_in.sv b/rtl/l2p_slice_map_in.sv
 +  // Credits keep the queue within its depth
 +  always_ff @(posedge clk) begin
 +    if (reset_seen && !reset) begin
-+      assert (!(in_update && count == 3'(DEPTH) && !update_dequeue));
++      assert (!(in_update && count == 3'(DEPTH) && !update_dequeue))
++        else $error("BENCH FAIL assertion: update queue pushed while full");
 +    end
 +  end
 +`endif
@@ -354,7 +357,7 @@ diff -ruN a/rtl/l2p_slice_map_in.sv b/rtl/l2p_slice_map_in.sv
 diff -ruN a/rtl/l2p_slice_map_out.sv b/rtl/l2p_slice_map_out.sv
 --- a/rtl/l2p_slice_map_out.sv	2026-12-25 08:28:42.189534746 +0000
 +++ b/rtl/l2p_slice_map_out.sv	2026-12-25 08:28:42.195068318 +0000
-@@ -222,4 +222,27 @@
+@@ -222,4 +222,29 @@
      mo_data <= beat;
    end
  
@@ -375,8 +378,10 @@ diff -ruN a/rtl/l2p_slice_map_out.sv b/rtl/l2p_slice_map_out.sv
 +  // Reservations keep the queue and the credits within range
 +  always_ff @(posedge clk) begin
 +    if (reset_seen && !reset) begin
-+      assert (!(push && queue_count == 4'(DEPTH) && !dequeue));
-+      assert (!(send && credits == 4'd0));
++      assert (!(push && queue_count == 4'(DEPTH) && !dequeue))
++        else $error("BENCH FAIL assertion: map-out queue pushed while full");
++      assert (!(send && credits == 4'd0))
++        else $error("BENCH FAIL assertion: map-out beat sent without a credit");
 +    end
 +  end
 +`endif
@@ -555,7 +560,7 @@ diff -ruN a/rtl/l2p_slice_read.sv b/rtl/l2p_slice_read.sv
 diff -ruN a/rtl/l2p_slice_request_out.sv b/rtl/l2p_slice_request_out.sv
 --- a/rtl/l2p_slice_request_out.sv	2026-12-25 08:28:42.189740711 +0000
 +++ b/rtl/l2p_slice_request_out.sv	2026-12-25 08:28:42.195237535 +0000
-@@ -72,4 +72,26 @@
+@@ -72,4 +72,27 @@
      end
    end
  
@@ -576,7 +581,8 @@ diff -ruN a/rtl/l2p_slice_request_out.sv b/rtl/l2p_slice_request_out.sv
 +  // Read slots are issued only with room reserved here
 +  always_ff @(posedge clk) begin
 +    if (reset_seen && !reset) begin
-+      assert (!(push && queue_count == 3'(DEPTH) && !send_head));
++      assert (!(push && queue_count == 3'(DEPTH) && !send_head))
++        else $error("BENCH FAIL assertion: request queue pushed while full");
 +    end
 +  end
 +`endif
@@ -680,7 +686,7 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
          end else if (cached) begin
            load_update_row = 1'b1;
            mark_dirty      = 1'b1;
-@@ -528,4 +578,27 @@
+@@ -528,4 +578,28 @@
      request_phase  <= lookup.phase;
    end
  
@@ -702,7 +708,8 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
 +  // latest at the same edge
 +  always_ff @(posedge clk) begin
 +    if (reset_seen && !reset && load_update_row) begin
-+      assert (!update_row_valid || update_row_written);
++      assert (!update_row_valid || update_row_written)
++        else $error("BENCH FAIL assertion: update row loaded over an unwritten row");
 +    end
 +  end
 +`endif
@@ -731,7 +738,7 @@ diff -ruN a/rtl/l2p_top.sv b/rtl/l2p_top.sv
 diff -ruN a/rtl/l2p_top_advance.sv b/rtl/l2p_top_advance.sv
 --- a/rtl/l2p_top_advance.sv	2026-12-25 08:28:42.190235848 +0000
 +++ b/rtl/l2p_top_advance.sv	2026-12-25 08:28:42.195948145 +0000
-@@ -168,4 +168,26 @@
+@@ -168,4 +168,28 @@
      end
    end
  
@@ -751,8 +758,10 @@ diff -ruN a/rtl/l2p_top_advance.sv b/rtl/l2p_top_advance.sv
 +
 +  always_ff @(posedge clk) begin
 +    if (reset_seen && !reset) begin
-+      assert (!(start && busy));
-+      assert (!(left_valid && (in_flight[left_phase] == '0)));
++      assert (!(start && busy))
++        else $error("BENCH FAIL assertion: advance started while busy");
++      assert (!(left_valid && (in_flight[left_phase] == '0)))
++        else $error("BENCH FAIL assertion: request left a phase with none in flight");
 +    end
 +  end
 +`endif
@@ -785,7 +794,7 @@ diff -ruN a/rtl/l2p_top_credit.sv b/rtl/l2p_top_credit.sv
    always_ff @(posedge clk) begin
      if (reset) begin
        give_seen <= 1'b0;
-@@ -39,4 +47,27 @@
+@@ -39,4 +47,30 @@
      end
    end
  
@@ -805,9 +814,12 @@ diff -ruN a/rtl/l2p_top_credit.sv b/rtl/l2p_top_credit.sv
 +
 +  always_ff @(posedge clk) begin
 +    if (reset_seen && !reset) begin
-+      assert (!(take && !available));
-+      assert (count >= COUNT_W'(take_seen));
-+      assert (count <= COUNT_W'(DEPTH));
++      assert (!(take && !available))
++        else $error("BENCH FAIL assertion: credit taken while none available");
++      assert (count >= COUNT_W'(take_seen))
++        else $error("BENCH FAIL assertion: credit count below the credit taken");
++      assert (count <= COUNT_W'(DEPTH))
++        else $error("BENCH FAIL assertion: credit count above its depth");
 +    end
 +  end
 +`endif
@@ -1033,7 +1045,7 @@ diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
 diff -ruN a/rtl/l2p_top_mapout.sv b/rtl/l2p_top_mapout.sv
 --- a/rtl/l2p_top_mapout.sv	2026-12-25 08:28:42.190702773 +0000
 +++ b/rtl/l2p_top_mapout.sv	2026-12-25 08:28:42.195527638 +0000
-@@ -225,4 +225,26 @@
+@@ -225,4 +225,27 @@
      );
    end
  
@@ -1054,7 +1066,8 @@ diff -ruN a/rtl/l2p_top_mapout.sv b/rtl/l2p_top_mapout.sv
 +  // A selected queue always holds the rest of its group
 +  always_ff @(posedge clk) begin
 +    if (reset_seen && !reset) begin
-+      assert (!(selected && !head_valid[selected_slice]));
++      assert (!(selected && !head_valid[selected_slice]))
++        else $error("BENCH FAIL assertion: selected map-out queue empty");
 +    end
 +  end
 +`endif
@@ -1063,7 +1076,7 @@ diff -ruN a/rtl/l2p_top_mapout.sv b/rtl/l2p_top_mapout.sv
 diff -ruN a/rtl/l2p_top_output_buffer.sv b/rtl/l2p_top_output_buffer.sv
 --- a/rtl/l2p_top_output_buffer.sv	2026-12-25 08:28:42.190924117 +0000
 +++ b/rtl/l2p_top_output_buffer.sv	2026-12-25 08:28:42.195563465 +0000
-@@ -73,4 +73,25 @@
+@@ -73,4 +73,26 @@
      spare_data <= push_data;
    end
  
@@ -1083,7 +1096,8 @@ diff -ruN a/rtl/l2p_top_output_buffer.sv b/rtl/l2p_top_output_buffer.sv
 +
 +  always_ff @(posedge clk) begin
 +    if (reset_seen && !reset) begin
-+      assert (!(push && spare_valid));
++      assert (!(push && spare_valid))
++        else $error("BENCH FAIL assertion: push met a full spare entry");
 +    end
 +  end
 +`endif
@@ -1092,7 +1106,7 @@ diff -ruN a/rtl/l2p_top_output_buffer.sv b/rtl/l2p_top_output_buffer.sv
 diff -ruN a/rtl/l2p_top_queue.sv b/rtl/l2p_top_queue.sv
 --- a/rtl/l2p_top_queue.sv	2026-12-25 08:28:42.190852543 +0000
 +++ b/rtl/l2p_top_queue.sv	2026-12-25 08:28:42.195627736 +0000
-@@ -65,4 +65,28 @@
+@@ -65,4 +65,30 @@
      assign entry[i] = stored;
    end
  
@@ -1114,8 +1128,10 @@ diff -ruN a/rtl/l2p_top_queue.sv b/rtl/l2p_top_queue.sv
 +  // for each entry
 +  always_ff @(posedge clk) begin
 +    if (reset_seen && !reset) begin
-+      assert (!(push && (count == COUNT_W'(DEPTH))));
-+      assert (!(pop && !head_valid));
++      assert (!(push && (count == COUNT_W'(DEPTH))))
++        else $error("BENCH FAIL assertion: queue pushed while full");
++      assert (!(pop && !head_valid))
++        else $error("BENCH FAIL assertion: queue popped while empty");
 +    end
 +  end
 +`endif
@@ -1140,7 +1156,7 @@ diff -ruN a/rtl/l2p_top_skid.sv b/rtl/l2p_top_skid.sv
  
    // Occupancy and ready
    always_ff @(posedge clk) begin
-@@ -76,4 +78,25 @@
+@@ -76,4 +78,26 @@
      assign entry[i] = stored;
    end
  
@@ -1160,7 +1176,8 @@ diff -ruN a/rtl/l2p_top_skid.sv b/rtl/l2p_top_skid.sv
 +
 +  always_ff @(posedge clk) begin
 +    if (reset_seen && !reset) begin
-+      assert (!(pop && !head_valid));
++      assert (!(pop && !head_valid))
++        else $error("BENCH FAIL assertion: input buffer popped while empty");
 +    end
 +  end
 +`endif
