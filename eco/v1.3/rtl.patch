@@ -1,6 +1,6 @@
 diff -ruN a/rtl/l2p_slice.sv b/rtl/l2p_slice.sv
---- a/rtl/l2p_slice.sv	2026-12-25 08:28:42.191700211 +0000
-+++ b/rtl/l2p_slice.sv	2026-12-25 08:28:46.483718628 +0000
+--- a/rtl/l2p_slice.sv	2026-12-25 10:35:26.224293203 +0000
++++ b/rtl/l2p_slice.sv	2026-12-25 10:35:26.230764572 +0000
 @@ -155,6 +155,13 @@
    logic [2:0]             held_free_index;
    logic                   held_allocate;
@@ -62,8 +62,8 @@ diff -ruN a/rtl/l2p_slice.sv b/rtl/l2p_slice.sv
      .write_back_set    (write_back_set),
      .write_back_bucket (victim_tag[27:24]),
 diff -ruN a/rtl/l2p_slice_held_updates.sv b/rtl/l2p_slice_held_updates.sv
---- a/rtl/l2p_slice_held_updates.sv	2026-12-25 08:28:42.189133614 +0000
-+++ b/rtl/l2p_slice_held_updates.sv	2026-12-25 08:28:42.195866112 +0000
+--- a/rtl/l2p_slice_held_updates.sv	2026-12-25 10:35:26.222633595 +0000
++++ b/rtl/l2p_slice_held_updates.sv	2026-12-25 10:35:26.230528439 +0000
 @@ -20,6 +20,14 @@
    input  logic [2:0]  cancel_slot,
    input  logic [3:0]  cancel_entry,
@@ -222,8 +222,8 @@ diff -ruN a/rtl/l2p_slice_held_updates.sv b/rtl/l2p_slice_held_updates.sv
    // Entry flags
    always_ff @(posedge clk) begin
 diff -ruN a/rtl/l2p_slice_issue.sv b/rtl/l2p_slice_issue.sv
---- a/rtl/l2p_slice_issue.sv	2026-12-25 08:28:42.189356672 +0000
-+++ b/rtl/l2p_slice_issue.sv	2026-12-25 08:28:42.194868995 +0000
+--- a/rtl/l2p_slice_issue.sv	2026-12-25 10:35:26.222816417 +0000
++++ b/rtl/l2p_slice_issue.sv	2026-12-25 10:35:26.410264253 +0000
 @@ -179,7 +179,22 @@
                       || rewrite_valid || (update_valid && (update_urgent || conflict))
                       || tag_rewrite_in_flight;
@@ -264,20 +264,28 @@ diff -ruN a/rtl/l2p_slice_issue.sv b/rtl/l2p_slice_issue.sv
  
    always_comb begin
      grant_replay     = 1'b0;
-@@ -383,4 +398,27 @@
+@@ -383,4 +398,35 @@
    assign tag_addr  = tag_write_valid ? tag_write_set : next.set;
    assign tag_wdata = tag_write_row;
  
 +`ifndef SYNTHESIS
 +  // Data port checks
-+  // They start at the first reset, because a gate-level run of the other
-+  // level starts this module from random or unknown values.
-+  logic reset_seen;
++  // They start once reset has been high for four cycles, because a
++  // gate-level run of the other level starts this module from random
++  // values, and the reset synchronizer can pass a shorter pulse of them
++  // before the reset that clears the state.
++  logic       reset_seen;
++  logic [1:0] reset_cycles;
 +
-+  initial reset_seen = 1'b0;
++  initial reset_seen   = 1'b0;
++  initial reset_cycles = 2'd0;
 +
 +  always @(posedge clk) begin
-+    if (reset) begin
++    if (!reset) begin
++      reset_cycles <= 2'd0;
++    end else if (reset_cycles != 2'd3) begin
++      reset_cycles <= reset_cycles + 2'd1;
++    end else begin
 +      reset_seen <= 1'b1;
 +    end
 +  end
@@ -293,22 +301,30 @@ diff -ruN a/rtl/l2p_slice_issue.sv b/rtl/l2p_slice_issue.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_slice_lookup_queue.sv b/rtl/l2p_slice_lookup_queue.sv
---- a/rtl/l2p_slice_lookup_queue.sv	2026-12-25 08:28:42.189433746 +0000
-+++ b/rtl/l2p_slice_lookup_queue.sv	2026-12-25 08:28:42.194992105 +0000
-@@ -113,4 +113,27 @@
+--- a/rtl/l2p_slice_lookup_queue.sv	2026-12-25 10:35:26.222882681 +0000
++++ b/rtl/l2p_slice_lookup_queue.sv	2026-12-25 10:35:26.410525933 +0000
+@@ -113,4 +113,35 @@
      assign queue_lookup[i] = stored_lookup;
    end
  
 +`ifndef SYNTHESIS
 +  // Queue checks
-+  // They start at the first reset, because a gate-level run of the other
-+  // level starts this module from random or unknown values.
-+  logic reset_seen;
++  // They start once reset has been high for four cycles, because a
++  // gate-level run of the other level starts this module from random
++  // values, and the reset synchronizer can pass a shorter pulse of them
++  // before the reset that clears the state.
++  logic       reset_seen;
++  logic [1:0] reset_cycles;
 +
-+  initial reset_seen = 1'b0;
++  initial reset_seen   = 1'b0;
++  initial reset_cycles = 2'd0;
 +
 +  always @(posedge clk) begin
-+    if (reset) begin
++    if (!reset) begin
++      reset_cycles <= 2'd0;
++    end else if (reset_cycles != 2'd3) begin
++      reset_cycles <= reset_cycles + 2'd1;
++    end else begin
 +      reset_seen <= 1'b1;
 +    end
 +  end
@@ -324,22 +340,30 @@ diff -ruN a/rtl/l2p_slice_lookup_queue.sv b/rtl/l2p_slice_lookup_queue.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_slice_map_in.sv b/rtl/l2p_slice_map_in.sv
---- a/rtl/l2p_slice_map_in.sv	2026-12-25 08:28:42.189482828 +0000
-+++ b/rtl/l2p_slice_map_in.sv	2026-12-25 08:28:42.195031519 +0000
-@@ -139,4 +139,27 @@
+--- a/rtl/l2p_slice_map_in.sv	2026-12-25 10:35:26.222929289 +0000
++++ b/rtl/l2p_slice_map_in.sv	2026-12-25 10:35:26.410711721 +0000
+@@ -139,4 +139,35 @@
      assign queued_row[i] = {stored.hash, stored.entry[3:2]};
    end
  
 +`ifndef SYNTHESIS
 +  // Queue checks
-+  // They start at the first reset, because a gate-level run of the other
-+  // level starts this module from random or unknown values.
-+  logic reset_seen;
++  // They start once reset has been high for four cycles, because a
++  // gate-level run of the other level starts this module from random
++  // values, and the reset synchronizer can pass a shorter pulse of them
++  // before the reset that clears the state.
++  logic       reset_seen;
++  logic [1:0] reset_cycles;
 +
-+  initial reset_seen = 1'b0;
++  initial reset_seen   = 1'b0;
++  initial reset_cycles = 2'd0;
 +
 +  always @(posedge clk) begin
-+    if (reset) begin
++    if (!reset) begin
++      reset_cycles <= 2'd0;
++    end else if (reset_cycles != 2'd3) begin
++      reset_cycles <= reset_cycles + 2'd1;
++    end else begin
 +      reset_seen <= 1'b1;
 +    end
 +  end
@@ -355,22 +379,30 @@ diff -ruN a/rtl/l2p_slice_map_in.sv b/rtl/l2p_slice_map_in.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_slice_map_out.sv b/rtl/l2p_slice_map_out.sv
---- a/rtl/l2p_slice_map_out.sv	2026-12-25 08:28:42.189534746 +0000
-+++ b/rtl/l2p_slice_map_out.sv	2026-12-25 08:28:42.195068318 +0000
-@@ -222,4 +222,29 @@
+--- a/rtl/l2p_slice_map_out.sv	2026-12-25 10:35:26.222983861 +0000
++++ b/rtl/l2p_slice_map_out.sv	2026-12-25 10:35:26.410885146 +0000
+@@ -222,4 +222,37 @@
      mo_data <= beat;
    end
  
 +`ifndef SYNTHESIS
 +  // Queue and credit checks
-+  // They start at the first reset, because a gate-level run of the other
-+  // level starts this module from random or unknown values.
-+  logic reset_seen;
++  // They start once reset has been high for four cycles, because a
++  // gate-level run of the other level starts this module from random
++  // values, and the reset synchronizer can pass a shorter pulse of them
++  // before the reset that clears the state.
++  logic       reset_seen;
++  logic [1:0] reset_cycles;
 +
-+  initial reset_seen = 1'b0;
++  initial reset_seen   = 1'b0;
++  initial reset_cycles = 2'd0;
 +
 +  always @(posedge clk) begin
-+    if (reset) begin
++    if (!reset) begin
++      reset_cycles <= 2'd0;
++    end else if (reset_cycles != 2'd3) begin
++      reset_cycles <= reset_cycles + 2'd1;
++    end else begin
 +      reset_seen <= 1'b1;
 +    end
 +  end
@@ -388,8 +420,8 @@ diff -ruN a/rtl/l2p_slice_map_out.sv b/rtl/l2p_slice_map_out.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_slice_miss_slots.sv b/rtl/l2p_slice_miss_slots.sv
---- a/rtl/l2p_slice_miss_slots.sv	2026-12-25 08:28:42.189223523 +0000
-+++ b/rtl/l2p_slice_miss_slots.sv	2026-12-25 08:28:42.195106059 +0000
+--- a/rtl/l2p_slice_miss_slots.sv	2026-12-25 10:35:26.222697665 +0000
++++ b/rtl/l2p_slice_miss_slots.sv	2026-12-25 10:35:26.229408432 +0000
 @@ -59,6 +59,11 @@
    input  logic [1:0]            fill_beat,
    input  logic [127:0]          fill_data,
@@ -462,8 +494,8 @@ diff -ruN a/rtl/l2p_slice_miss_slots.sv b/rtl/l2p_slice_miss_slots.sv
    // ==========================================================================
  
 diff -ruN a/rtl/l2p_slice_owner_rewrite.sv b/rtl/l2p_slice_owner_rewrite.sv
---- a/rtl/l2p_slice_owner_rewrite.sv	2026-12-25 08:28:42.189594908 +0000
-+++ b/rtl/l2p_slice_owner_rewrite.sv	2026-12-25 08:28:46.483457629 +0000
+--- a/rtl/l2p_slice_owner_rewrite.sv	2026-12-25 10:35:26.223036600 +0000
++++ b/rtl/l2p_slice_owner_rewrite.sv	2026-12-25 10:35:26.229103621 +0000
 @@ -2,7 +2,9 @@
  // l2p_slice_owner_rewrite.sv : owner rewrite request and completion
  // ============================================================================
@@ -513,8 +545,8 @@ diff -ruN a/rtl/l2p_slice_owner_rewrite.sv b/rtl/l2p_slice_owner_rewrite.sv
    // Request
    always_ff @(posedge clk) begin
 diff -ruN a/rtl/l2p_slice_read.sv b/rtl/l2p_slice_read.sv
---- a/rtl/l2p_slice_read.sv	2026-12-25 08:28:42.189688133 +0000
-+++ b/rtl/l2p_slice_read.sv	2026-12-25 08:28:42.194913719 +0000
+--- a/rtl/l2p_slice_read.sv	2026-12-25 10:35:26.223133782 +0000
++++ b/rtl/l2p_slice_read.sv	2026-12-25 10:35:26.229471630 +0000
 @@ -103,6 +103,25 @@
      hit = |hit_ways;
    end
@@ -558,22 +590,30 @@ diff -ruN a/rtl/l2p_slice_read.sv b/rtl/l2p_slice_read.sv
        resolve.way      <= issued.way;
        resolve_hit      <= 1'b0;
 diff -ruN a/rtl/l2p_slice_request_out.sv b/rtl/l2p_slice_request_out.sv
---- a/rtl/l2p_slice_request_out.sv	2026-12-25 08:28:42.189740711 +0000
-+++ b/rtl/l2p_slice_request_out.sv	2026-12-25 08:28:42.195237535 +0000
-@@ -72,4 +72,27 @@
+--- a/rtl/l2p_slice_request_out.sv	2026-12-25 10:35:26.223188053 +0000
++++ b/rtl/l2p_slice_request_out.sv	2026-12-25 10:35:26.411205606 +0000
+@@ -72,4 +72,35 @@
      end
    end
  
 +`ifndef SYNTHESIS
 +  // Queue checks
-+  // They start at the first reset, because a gate-level run of the other
-+  // level starts this module from random or unknown values.
-+  logic reset_seen;
++  // They start once reset has been high for four cycles, because a
++  // gate-level run of the other level starts this module from random
++  // values, and the reset synchronizer can pass a shorter pulse of them
++  // before the reset that clears the state.
++  logic       reset_seen;
++  logic [1:0] reset_cycles;
 +
-+  initial reset_seen = 1'b0;
++  initial reset_seen   = 1'b0;
++  initial reset_cycles = 2'd0;
 +
 +  always @(posedge clk) begin
-+    if (reset) begin
++    if (!reset) begin
++      reset_cycles <= 2'd0;
++    end else if (reset_cycles != 2'd3) begin
++      reset_cycles <= reset_cycles + 2'd1;
++    end else begin
 +      reset_seen <= 1'b1;
 +    end
 +  end
@@ -589,8 +629,8 @@ diff -ruN a/rtl/l2p_slice_request_out.sv b/rtl/l2p_slice_request_out.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
---- a/rtl/l2p_slice_resolve.sv	2026-12-25 08:28:42.189793751 +0000
-+++ b/rtl/l2p_slice_resolve.sv	2026-12-25 08:28:42.195271248 +0000
+--- a/rtl/l2p_slice_resolve.sv	2026-12-25 10:35:26.223241093 +0000
++++ b/rtl/l2p_slice_resolve.sv	2026-12-25 10:35:26.411422623 +0000
 @@ -59,6 +59,15 @@
    output logic                             held_release,
    output logic [2:0]                       held_index,
@@ -686,20 +726,28 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
          end else if (cached) begin
            load_update_row = 1'b1;
            mark_dirty      = 1'b1;
-@@ -528,4 +578,28 @@
+@@ -528,4 +578,36 @@
      request_phase  <= lookup.phase;
    end
  
 +`ifndef SYNTHESIS
 +  // Row write checks
-+  // They start at the first reset, because a gate-level run of the other
-+  // level starts this module from random or unknown values.
-+  logic reset_seen;
++  // They start once reset has been high for four cycles, because a
++  // gate-level run of the other level starts this module from random
++  // values, and the reset synchronizer can pass a shorter pulse of them
++  // before the reset that clears the state.
++  logic       reset_seen;
++  logic [1:0] reset_cycles;
 +
-+  initial reset_seen = 1'b0;
++  initial reset_seen   = 1'b0;
++  initial reset_cycles = 2'd0;
 +
 +  always @(posedge clk) begin
-+    if (reset) begin
++    if (!reset) begin
++      reset_cycles <= 2'd0;
++    end else if (reset_cycles != 2'd3) begin
++      reset_cycles <= reset_cycles + 2'd1;
++    end else begin
 +      reset_seen <= 1'b1;
 +    end
 +  end
@@ -716,8 +764,8 @@ diff -ruN a/rtl/l2p_slice_resolve.sv b/rtl/l2p_slice_resolve.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_top.sv b/rtl/l2p_top.sv
---- a/rtl/l2p_top.sv	2026-12-25 08:28:42.191889485 +0000
-+++ b/rtl/l2p_top.sv	2026-12-25 08:28:42.195314559 +0000
+--- a/rtl/l2p_top.sv	2026-12-25 10:35:26.224398811 +0000
++++ b/rtl/l2p_top.sv	2026-12-25 10:35:26.229706330 +0000
 @@ -129,7 +129,7 @@
    logic [3:0]                    mi_valid;
    logic [3:0][BEAT_W-1:0]        mi_data;
@@ -736,22 +784,30 @@ diff -ruN a/rtl/l2p_top.sv b/rtl/l2p_top.sv
    );
  
 diff -ruN a/rtl/l2p_top_advance.sv b/rtl/l2p_top_advance.sv
---- a/rtl/l2p_top_advance.sv	2026-12-25 08:28:42.190235848 +0000
-+++ b/rtl/l2p_top_advance.sv	2026-12-25 08:28:42.195948145 +0000
-@@ -168,4 +168,28 @@
+--- a/rtl/l2p_top_advance.sv	2026-12-25 10:35:26.223460624 +0000
++++ b/rtl/l2p_top_advance.sv	2026-12-25 10:35:26.411739606 +0000
+@@ -168,4 +168,36 @@
      end
    end
  
 +`ifndef SYNTHESIS
 +  // Advance checks
-+  // They start at the first reset, because a gate-level run of the other
-+  // level starts this module from random or unknown values.
-+  logic reset_seen;
++  // They start once reset has been high for four cycles, because a
++  // gate-level run of the other level starts this module from random
++  // values, and the reset synchronizer can pass a shorter pulse of them
++  // before the reset that clears the state.
++  logic       reset_seen;
++  logic [1:0] reset_cycles;
 +
-+  initial reset_seen = 1'b0;
++  initial reset_seen   = 1'b0;
++  initial reset_cycles = 2'd0;
 +
 +  always @(posedge clk) begin
-+    if (reset) begin
++    if (!reset) begin
++      reset_cycles <= 2'd0;
++    end else if (reset_cycles != 2'd3) begin
++      reset_cycles <= reset_cycles + 2'd1;
++    end else begin
 +      reset_seen <= 1'b1;
 +    end
 +  end
@@ -768,8 +824,8 @@ diff -ruN a/rtl/l2p_top_advance.sv b/rtl/l2p_top_advance.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_top_credit.sv b/rtl/l2p_top_credit.sv
---- a/rtl/l2p_top_credit.sv	2026-12-25 08:28:42.190366232 +0000
-+++ b/rtl/l2p_top_credit.sv	2026-12-25 08:28:42.195431658 +0000
+--- a/rtl/l2p_top_credit.sv	2026-12-25 10:35:26.223520436 +0000
++++ b/rtl/l2p_top_credit.sv	2026-12-25 10:35:26.411905026 +0000
 @@ -10,7 +10,9 @@
    input  logic give,
    input  logic take,
@@ -794,20 +850,28 @@ diff -ruN a/rtl/l2p_top_credit.sv b/rtl/l2p_top_credit.sv
    always_ff @(posedge clk) begin
      if (reset) begin
        give_seen <= 1'b0;
-@@ -39,4 +47,30 @@
+@@ -39,4 +47,38 @@
      end
    end
  
 +`ifndef SYNTHESIS
 +  // Credit checks
-+  // They start at the first reset, because a gate-level run of the other
-+  // level starts this module from random or unknown values.
-+  logic reset_seen;
++  // They start once reset has been high for four cycles, because a
++  // gate-level run of the other level starts this module from random
++  // values, and the reset synchronizer can pass a shorter pulse of them
++  // before the reset that clears the state.
++  logic       reset_seen;
++  logic [1:0] reset_cycles;
 +
-+  initial reset_seen = 1'b0;
++  initial reset_seen   = 1'b0;
++  initial reset_cycles = 2'd0;
 +
 +  always @(posedge clk) begin
-+    if (reset) begin
++    if (!reset) begin
++      reset_cycles <= 2'd0;
++    end else if (reset_cycles != 2'd3) begin
++      reset_cycles <= reset_cycles + 2'd1;
++    end else begin
 +      reset_seen <= 1'b1;
 +    end
 +  end
@@ -826,8 +890,8 @@ diff -ruN a/rtl/l2p_top_credit.sv b/rtl/l2p_top_credit.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_top_hash_stage.sv b/rtl/l2p_top_hash_stage.sv
---- a/rtl/l2p_top_hash_stage.sv	2026-12-25 08:28:42.192107934 +0000
-+++ b/rtl/l2p_top_hash_stage.sv	2026-12-25 08:28:42.195463498 +0000
+--- a/rtl/l2p_top_hash_stage.sv	2026-12-25 10:35:26.224505691 +0000
++++ b/rtl/l2p_top_hash_stage.sv	2026-12-25 10:35:26.229908819 +0000
 @@ -20,7 +20,7 @@
    input  logic                       epoch,
    input  logic                       phase,
@@ -876,8 +940,8 @@ diff -ruN a/rtl/l2p_top_hash_stage.sv b/rtl/l2p_top_hash_stage.sv
    end
  
 diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
---- a/rtl/l2p_top_mapin.sv	2026-12-25 08:28:42.190553413 +0000
-+++ b/rtl/l2p_top_mapin.sv	2026-12-25 08:28:54.221663169 +0000
+--- a/rtl/l2p_top_mapin.sv	2026-12-25 10:35:26.223620533 +0000
++++ b/rtl/l2p_top_mapin.sv	2026-12-25 10:35:26.230710250 +0000
 @@ -24,8 +24,8 @@
    output logic [3:0][BEAT_W-1:0]    mi_data,
    output logic [3:0][33:0]          mi_hash,
@@ -1043,22 +1107,30 @@ diff -ruN a/rtl/l2p_top_mapin.sv b/rtl/l2p_top_mapin.sv
      end
    end
 diff -ruN a/rtl/l2p_top_mapout.sv b/rtl/l2p_top_mapout.sv
---- a/rtl/l2p_top_mapout.sv	2026-12-25 08:28:42.190702773 +0000
-+++ b/rtl/l2p_top_mapout.sv	2026-12-25 08:28:42.195527638 +0000
-@@ -225,4 +225,27 @@
+--- a/rtl/l2p_top_mapout.sv	2026-12-25 10:35:26.223678692 +0000
++++ b/rtl/l2p_top_mapout.sv	2026-12-25 10:35:26.412237979 +0000
+@@ -225,4 +225,35 @@
      );
    end
  
 +`ifndef SYNTHESIS
 +  // Group checks
-+  // They start at the first reset, because a gate-level run of the other
-+  // level starts this module from random or unknown values.
-+  logic reset_seen;
++  // They start once reset has been high for four cycles, because a
++  // gate-level run of the other level starts this module from random
++  // values, and the reset synchronizer can pass a shorter pulse of them
++  // before the reset that clears the state.
++  logic       reset_seen;
++  logic [1:0] reset_cycles;
 +
-+  initial reset_seen = 1'b0;
++  initial reset_seen   = 1'b0;
++  initial reset_cycles = 2'd0;
 +
 +  always @(posedge clk) begin
-+    if (reset) begin
++    if (!reset) begin
++      reset_cycles <= 2'd0;
++    end else if (reset_cycles != 2'd3) begin
++      reset_cycles <= reset_cycles + 2'd1;
++    end else begin
 +      reset_seen <= 1'b1;
 +    end
 +  end
@@ -1074,22 +1146,30 @@ diff -ruN a/rtl/l2p_top_mapout.sv b/rtl/l2p_top_mapout.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_top_output_buffer.sv b/rtl/l2p_top_output_buffer.sv
---- a/rtl/l2p_top_output_buffer.sv	2026-12-25 08:28:42.190924117 +0000
-+++ b/rtl/l2p_top_output_buffer.sv	2026-12-25 08:28:42.195563465 +0000
-@@ -73,4 +73,26 @@
+--- a/rtl/l2p_top_output_buffer.sv	2026-12-25 10:35:26.223787836 +0000
++++ b/rtl/l2p_top_output_buffer.sv	2026-12-25 10:35:26.412425962 +0000
+@@ -73,4 +73,34 @@
      spare_data <= push_data;
    end
  
 +`ifndef SYNTHESIS
 +  // Protocol checks
-+  // They start at the first reset, because a gate-level run of the other
-+  // level starts this module from random or unknown values.
-+  logic reset_seen;
++  // They start once reset has been high for four cycles, because a
++  // gate-level run of the other level starts this module from random
++  // values, and the reset synchronizer can pass a shorter pulse of them
++  // before the reset that clears the state.
++  logic       reset_seen;
++  logic [1:0] reset_cycles;
 +
-+  initial reset_seen = 1'b0;
++  initial reset_seen   = 1'b0;
++  initial reset_cycles = 2'd0;
 +
 +  always @(posedge clk) begin
-+    if (reset) begin
++    if (!reset) begin
++      reset_cycles <= 2'd0;
++    end else if (reset_cycles != 2'd3) begin
++      reset_cycles <= reset_cycles + 2'd1;
++    end else begin
 +      reset_seen <= 1'b1;
 +    end
 +  end
@@ -1104,22 +1184,30 @@ diff -ruN a/rtl/l2p_top_output_buffer.sv b/rtl/l2p_top_output_buffer.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_top_queue.sv b/rtl/l2p_top_queue.sv
---- a/rtl/l2p_top_queue.sv	2026-12-25 08:28:42.190852543 +0000
-+++ b/rtl/l2p_top_queue.sv	2026-12-25 08:28:42.195627736 +0000
-@@ -65,4 +65,30 @@
+--- a/rtl/l2p_top_queue.sv	2026-12-25 10:35:26.223737152 +0000
++++ b/rtl/l2p_top_queue.sv	2026-12-25 10:35:26.412646945 +0000
+@@ -65,4 +65,38 @@
      assign entry[i] = stored;
    end
  
 +`ifndef SYNTHESIS
 +  // Queue checks
-+  // They start at the first reset, because a gate-level run of the other
-+  // level starts this module from random or unknown values.
-+  logic reset_seen;
++  // They start once reset has been high for four cycles, because a
++  // gate-level run of the other level starts this module from random
++  // values, and the reset synchronizer can pass a shorter pulse of them
++  // before the reset that clears the state.
++  logic       reset_seen;
++  logic [1:0] reset_cycles;
 +
-+  initial reset_seen = 1'b0;
++  initial reset_seen   = 1'b0;
++  initial reset_cycles = 2'd0;
 +
 +  always @(posedge clk) begin
-+    if (reset) begin
++    if (!reset) begin
++      reset_cycles <= 2'd0;
++    end else if (reset_cycles != 2'd3) begin
++      reset_cycles <= reset_cycles + 2'd1;
++    end else begin
 +      reset_seen <= 1'b1;
 +    end
 +  end
@@ -1138,8 +1226,8 @@ diff -ruN a/rtl/l2p_top_queue.sv b/rtl/l2p_top_queue.sv
 +
  endmodule
 diff -ruN a/rtl/l2p_top_skid.sv b/rtl/l2p_top_skid.sv
---- a/rtl/l2p_top_skid.sv	2026-12-25 08:28:42.191457787 +0000
-+++ b/rtl/l2p_top_skid.sv	2026-12-25 08:28:42.195595625 +0000
+--- a/rtl/l2p_top_skid.sv	2026-12-25 10:35:26.224128935 +0000
++++ b/rtl/l2p_top_skid.sv	2026-12-25 10:35:26.412899157 +0000
 @@ -17,6 +17,7 @@
    output logic             head_valid,
    output logic             second_valid,
@@ -1156,20 +1244,28 @@ diff -ruN a/rtl/l2p_top_skid.sv b/rtl/l2p_top_skid.sv
  
    // Occupancy and ready
    always_ff @(posedge clk) begin
-@@ -76,4 +78,26 @@
+@@ -76,4 +78,34 @@
      assign entry[i] = stored;
    end
  
 +`ifndef SYNTHESIS
 +  // Protocol checks
-+  // They start at the first reset, because a gate-level run of the other
-+  // level starts this module from random or unknown values.
-+  logic reset_seen;
++  // They start once reset has been high for four cycles, because a
++  // gate-level run of the other level starts this module from random
++  // values, and the reset synchronizer can pass a shorter pulse of them
++  // before the reset that clears the state.
++  logic       reset_seen;
++  logic [1:0] reset_cycles;
 +
-+  initial reset_seen = 1'b0;
++  initial reset_seen   = 1'b0;
++  initial reset_cycles = 2'd0;
 +
 +  always @(posedge clk) begin
-+    if (reset) begin
++    if (!reset) begin
++      reset_cycles <= 2'd0;
++    end else if (reset_cycles != 2'd3) begin
++      reset_cycles <= reset_cycles + 2'd1;
++    end else begin
 +      reset_seen <= 1'b1;
 +    end
 +  end
