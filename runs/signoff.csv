@@ -33,18 +33,18 @@ l2p_slice_eco,wire_length_um,532869
 l2p_slice_v13,bench_hit_latency_cycles,9
 l2p_slice_v13,bench_lookups_per_cycle,1
 l2p_slice_v13,bench_updates_per_cycle,0.25
-l2p_slice_v13,cell_area_um2,8182.28
+l2p_slice_v13,cell_area_um2,8024.9
 l2p_slice_v13,core_area_um2,31360.1
 l2p_slice_v13,die_area_um2,32980
 l2p_slice_v13,excepted_endpoints,0
 l2p_slice_v13,exceptions,2
-l2p_slice_v13,hold_slack_ns,0.004211
+l2p_slice_v13,hold_slack_ns,0.011568
 l2p_slice_v13,period_ns,0.909
-l2p_slice_v13,power_mw,66.8975
-l2p_slice_v13,setup_slack_ns,0.034905
-l2p_slice_v13,synth_cells,41450
+l2p_slice_v13,power_mw,66.8891
+l2p_slice_v13,setup_slack_ns,0.029591
+l2p_slice_v13,synth_cells,39646
 l2p_slice_v13,timed_endpoints,45176
-l2p_slice_v13,wire_length_um,569707
+l2p_slice_v13,wire_length_um,525804
 l2p_top,bench_hit_latency_cycles,9
 l2p_top,bench_lookups_per_cycle,1
 l2p_top,bench_updates_per_cycle,0.25
@@ -97,16 +97,16 @@ l2p_top_v11,wire_length_um,473800
 l2p_top_v13,bench_hit_latency_cycles,9
 l2p_top_v13,bench_lookups_per_cycle,1
 l2p_top_v13,bench_updates_per_cycle,0.25
-l2p_top_v13,cell_area_um2,5726.46
+l2p_top_v13,cell_area_um2,5659.75
 l2p_top_v13,core_area_um2,176962
 l2p_top_v13,die_area_um2,180806
 l2p_top_v13,excepted_endpoints,272
 l2p_top_v13,exceptions,14
-l2p_top_v13,hold_slack_ns,0.011887
+l2p_top_v13,hold_slack_ns,0.010661
 l2p_top_v13,max_delays_ns,0.909
 l2p_top_v13,period_ns,0.909
 l2p_top_v13,power_mw,280.277
-l2p_top_v13,setup_slack_ns,0.022792
-l2p_top_v13,synth_cells,17350
+l2p_top_v13,setup_slack_ns,0.01701
+l2p_top_v13,synth_cells,17379
 l2p_top_v13,timed_endpoints,38688
-l2p_top_v13,wire_length_um,482605
+l2p_top_v13,wire_length_um,488709
