@@ -2050,9 +2050,12 @@ Table 29 gives the outcome of the change where it meets other requests.
 The RTL of release 1.3 carries simulation-only assertions of the credit
 counters, queues, buffers and the advance of the top, and of the slice's
 lookup queue, map-in, map-out, request output, issue and resolve. Each
-is checked only once the design's reset has been asserted, so a run that
-starts from unknown values, as a netlist does, checks from its first
-reset. They are not synthesized.
+is checked only once the design's reset has been asserted for four
+cycles, so a run that starts from random or unknown values, as a netlist
+does, checks from its first full reset and not from a shorter pulse that
+the reset synchronizer can pass from its own starting values. A failed
+assertion prints a ``BENCH FAIL assertion:`` line that names the broken
+invariant and fails the run. They are not synthesized.
 
 16.8 Size and layout
 --------------------

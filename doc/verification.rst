@@ -1816,6 +1816,41 @@ The runs leave the following unjudged:
   sign-off's bench list, which is full, so sign-off's mutants do not run
   them.
 
+12.9 Invariant assertions in gate-level runs
+--------------------------------------------
+
+Sign-off's ``gatesim`` check runs the bench on each level's synthesized
+and final netlists in two states, from three random starts and from all
+ones, with the other level as RTL, so the assertions of the specification,
+Section 16.7, run in the RTL around the netlist. No run of the following
+made an assertion fire, and each ended ``BENCH PASS`` with exit status 0:
+the ``gatesim`` check of both 1.3 levels on the netlists of N5 and the new top
+(192 runs), the same twelve runs on the synthesized netlists of N4 and
+P10 from random starts at seeds 1 to 8 and from all ones (216 runs), and
+the ``latency``, ``workload`` and ``update`` runs of the slice's
+synthesized netlist in the simulator from random two-state starts. A
+failing gate-level run with a passing verdict was therefore not seen.
+
+Two weaknesses were found instead. From a random start the reset
+synchronizer and the reset registers behind it can pass a pulse of one to
+three cycles of their own values before the reset that clears the state,
+and one cycle of reset was enough to arm the assertions. They now start
+after four cycles of reset. The simulator reports a failed immediate
+assertion and carries on, so its exit status is 1 while the run's last
+line can still be ``BENCH PASS``, as it was for 7 of the 17 assertions
+when each was forced. Each assertion now prints a ``BENCH FAIL
+assertion:`` line that names its invariant. Sign-off's simulator stops the
+run at a failed assertion with exit status 1, before ``BENCH PASS``,
+which a small test of the same ``else $error`` form confirmed.
+
+Each of the 17 assertions was forced broken at cycle 2000 of ``latency``
+by a module bound into a copy of the file list, outside the bench. On the
+1.3 RTL in the simulator each run failed with its own line and exit
+status 1. On the synthesized netlists in four states, with the old start
+of the checks, the ten top assertions fired around the slice netlist and
+the seven slice assertions inside the top netlist. The same forced runs
+were not repeated in sign-off's simulator.
+
 13 Interface cases
 ==================
 
@@ -1849,9 +1884,11 @@ it.
        transferred, and ``fab_mo_ready`` rises ``+echo_delay`` cycles
        after that transfer. Controller 0 does not answer the second SYNC,
        so ``STATUS.synced`` must read 0 300 cycles later.
-     - Listed miss with a delay of 0: ``STATUS.synced`` reads 1 (design
-       review, fault 52). Passes with a delay of 1. With the miss list
-       empty the target fails (``make interface-stale-echo-bad``).
+     - On the frozen, ECO and 1.1 designs a listed miss with a delay of
+       0: ``STATUS.synced`` reads 1 (design review, fault 52). Passes
+       with a delay of 1. With the miss list empty the target fails
+       (``make interface-stale-echo-bad``). Release 1.3 passes with both
+       delays.
    * - ``make interface-register-clock``, ``+test=register_clock``
      - At the ``clk`` period of ``+period_ns``, 560 accesses (a write or
        read of ``OWNER_INDEX``, ``ID`` or ``OWNER_VALUE``) are each cut
