@@ -42,6 +42,12 @@ P9     P8 without clock cells (24 cells)       35,450   +25.6       +12.8       
 N4     N3, SRAM clock buffers at BUFx8          53,525   +23.6       +4.1        0
 P10    P9 with N4 (no cell changed by the      36,129   +17.3       +12.2       0
        faster threshold voltage step)
+N5     owner rewrite waits for the bucket's    51,412   +23.1       +10.5       0     to the issue stage's valid
+       slots, echo judged at its transfer                                             registers
+P11    with N5                                 35,390   +10.3       +8.8        0     ``fab_mi_data`` to the map-in
+                                                                                      buffer
+P12    P11, slice clocks trimmed again for SS  35,390   +10.3       +8.8        0     ``fab_mi_data`` to the map-in
+                                                                                      buffer
 =====  ======================================  =======  ==========  ==========  ====  =================================
 
 2 Slice outputs to the east strip
@@ -116,3 +122,46 @@ with the 1.3 RTL, scan shift through every chain of the slice, the top and
 the flat design, and the four-state reset check pass. The release runs of
 N4 and P10 are SIGNOFF PASS (``runs/signoff/l2p_slice_v13.txt``,
 ``runs/signoff/l2p_top_v13.txt``).
+
+5 Mends of faults 44 and 52
+===========================
+
+N5 and P11 take the 1.3 RTL with the owner rewrite's wait for every slot
+of the bucket and the map-in buffer's judgement of an echo at its transfer
+(Holt-L2P specification, Section 16.9), with every setting of N4 and P10.
+The rewrite's wait adds the compare of eight slots' set and bucket ahead
+of the issue stage's grant, and the slice's worst path now ends at the
+issue stage's valid registers, 23.1 ps at SS against 23.6 in N4. The
+sync filter adds four registers at the top, whose worst paths still run
+from ``fab_mi_data`` into the map-in buffer.
+
+Flat timing of N5 and P11 on the flow's extracted wires (``make
+flat-timing-v13`` before the release runs) failed the boundary skew of
+slice 0 at SS. Both ends came from the same top registers, the lane 0
+registers of the map-in and map-out strips and the request credit, clocked
+549 to 555 ps after the root against 520 to 526 ps at slice 0's boundary
+registers, so a later slice clock narrows both ends. The trim had put
+slice 0 5.3 ps after its neighbours at SS against its target of 13 ps,
+because each later choice took FF further from its own target, where flat
+timing used less than half the budget. P12 trims each slice's delay and
+leaf buffers again for SS alone, with FF allowed 10 ps from its target and
+the same hold floor (``flow/v1.3/route_vt.tcl``). Slice 0 took a delay
+buffer of low threshold voltage and a leaf of regular, 11.9 ps after its
+neighbours at SS and 20.4 ps at FF. Slices 1 to 3 kept their cells, and no
+other cell changed.
+
+Table 3 gives the boundary skew of each slice on the flow's extracted
+wires, in ps.
+
+=======  ==============  ==============  ==============  ==============
+Run      slice 0         slice 1         slice 2         slice 3
+=======  ==============  ==============  ==============  ==============
+P11, SS  -29.8 to 31.5   -22.6 to 22.9   -26.2 to 28.0   -21.8 to 29.9
+P12, SS  -23.2 to 24.8   -22.6 to 22.9   -26.2 to 28.0   -21.8 to 29.9
+P11, FF  -12.1 to 8.6    -18.8 to 18.3   -16.8 to 16.3   -15.3 to 16.6
+P12, FF  -15.0 to 9.3    -18.8 to 18.3   -16.8 to 16.3   -15.3 to 16.6
+=======  ==============  ==============  ==============  ==============
+
+Slice 3's end of 29.9 ps at SS was left as it is, since the trim had
+already put it within 1 ps of its target. The extraction of the release
+runs reads the boundary lower (Section 4).
