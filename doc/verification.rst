@@ -1691,7 +1691,8 @@ without the slice's check of a completing slot, which no input reaches
 -------------------------------
 
 Sign-off's bench check of the 1.3 RTL passes 16 of 16 items and its
-coverage 99.7 % of lines and 98.4 % of branches (``make v13-test``).
+coverage 99.8 % of lines and 98.5 % of branches (release run of the 1.3
+top, ``make v13-test``).
 Sign-off's list holds the twelve runs of the 1.1 bench, with the three
 cases of Section 12.3 changed. ``mutants`` passes with 28 of 30 caught and
 19 of 20 in control logic (``make v13-mutants``), above the bars of 26 and
@@ -1712,6 +1713,16 @@ Each mutant was applied by hand to a copy of the 1.3 RTL and run in the
 simulator, and ``bank_turn`` passes on the 1.3 RTL. The seventeen
 assertions of the specification, Section 16.7, were each seen to fire on a
 mutant of their own in the same way.
+
+The slice's own draw, in the release run of the 1.3 slice, catches 27 of
+30 and 15 of 20 in control logic, above the bars. Its eight survivors are
+6 (``l2p_slice_issue.sv:194``), 21 (the hold list SRAM's write enable
+stuck at 1), 30 (``l2p_slice_resolve.sv:363``), 99 (``row_blocked`` stuck
+at 0), 102 (``l2p_slice_resolve.sv:373``), 105 (``writer_in_flight``
+inverted), 108 (``drop_pending`` stuck at 0 in the fill accept) and 109
+(``named`` stuck at 1 in the read's way select). The same eight survived
+the earlier 1.3 slice's draw. None has been traced to its effect at the
+ports, and no case was added for them.
 
 12.6 Seeds
 ----------

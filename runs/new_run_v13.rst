@@ -96,32 +96,35 @@ the 1.3 slice's run (``flow/v1.3/cts_repair.tcl``), and ``ir`` then passed
 4 Figures of the final runs
 ===========================
 
-N4 and P10 are the layouts that sign-off judges.
+N5 and P12 are the layouts that sign-off judges. Table 2 gives the flow's
+stage reports of both.
 
 =====================  =============  =============
-Figure                 N3 slice       P9 top
+Figure                 N5 slice       P12 top
 =====================  =============  =============
-cells                  53,525         36,129
-cell area (um2)        8,182.3        5,726.5
-utilization            68.0 %         78.6 %
-SLVT share             8.6 %          5.4 %
-setup at SS (ps)       +23.6          +17.3
-hold at SS / FF (ps)   +26.7 / +4.1   +41.0 / +12.2
+cells                  51,412         35,390
+cell area (um2)        8,024.9        5,659.8
+utilization            67.5 %         78.5 %
+SLVT share             3.0 %          4.8 %
+setup at SS (ps)       +23.1          +10.3
+hold at SS / FF (ps)   +25.7 / +10.5  +31.5 / +8.8
 router violations      0              0
 =====================  =============  =============
 
-Flat timing of N4 and P10 on the data of their release runs (``make
-checks-v13``, ``runs/signoff/flat_v13.txt``) meets setup (19.4 ps at SS),
-hold (40.2 ps at SS, 11.9 ps at FF) and the 30 ps boundary skew in both
-modes: -23.8 to 26.1 ps at SS and -21.4 to 24.8 ps at FF. With N3 and P9
-slice 2 had spanned -28.3 to 31.3 ps at SS, its registers 5.7 ps after
-their neighbours against the trim's target of 13 ps, with its delay and
-leaf buffers already at the slowest threshold voltage, so the margin at
-the boundary varies from run to run. Equivalence of both routed levels
-with the 1.3 RTL, scan shift through every chain of the slice, the top and
-the flat design, and the four-state reset check pass. The release runs of
-N4 and P10 are SIGNOFF PASS (``runs/signoff/l2p_slice_v13.txt``,
-``runs/signoff/l2p_top_v13.txt``).
+The release runs of N5 and P12, on the files of commit 8ac9936, are
+SIGNOFF PASS (``runs/signoff/l2p_slice_v13.txt``,
+``runs/signoff/l2p_top_v13.txt``): setup 29.6 ps and 17.0 ps at SS, hold
+11.6 ps and 10.7 ps at FF. Flat timing of N5 and P12 on the data of those
+runs (``make checks-v13``, ``runs/signoff/flat_v13.txt``) meets setup (20.6
+ps at SS), hold (35.0 ps at SS, 10.6 ps at FF) and the 30 ps boundary skew
+in both modes: -25.8 to 26.5 ps at SS and -20.4 to 17.5 ps at FF, slice 2
+at both ends at SS. The release runs' extraction reads the boundary narrower
+than the flow's (Table 3). Equivalence of both routed levels with the 1.3
+RTL, scan shift through every chain of the slice, the top and the flat
+design, and the four-state reset check pass. Earlier, N4 and P10 were
+signed off in the same way on the files of commit 5cae9c5, before the
+mends of Section 5, and their flat boundary skew at SS spanned -23.8 to
+26.1 ps.
 
 5 Mends of faults 44 and 52
 ===========================

@@ -57,6 +57,9 @@ P7     l2p_top    global route, fail  30,278     -618.2      n/r          n/r   
 P9     l2p_top    detailed routing    35,450     0.0         0.0          12.8        0         0         5,632.4            New run of release 1.3
 N4     l2p_slice  detailed routing    53,525     0.0         0.0          4.1         0         0         8,182.3            New run of release 1.3
 P10    l2p_top    detailed routing    36,129     0.0         0.0          12.2        0         0         5,726.5            New run of release 1.3
+N5     l2p_slice  detailed routing    51,412     0.0         0.0          10.5        0         0         8,024.9            New run of release 1.3
+P11    l2p_top    detailed routing    35,390     0.0         0.0          8.8         0         0         5,659.8            New run of release 1.3
+P12    l2p_top    detailed routing    35,390     0.0         0.0          8.8         0         0         5,659.8            New run of release 1.3
 =====  =========  ==================  =========  ==========  ===========  ==========  ========  ========  =================  ========================================
 
 Cells count every placed standard cell but the taps. Cell area leaves out
