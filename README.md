@@ -20,7 +20,7 @@ partition `l2p_slice`, placed four times, with 42 SRAMs in all.
 | 1.0 | `v1.0` at commit 46e25fc | frozen design (slice S14, top T11) and ECO design (slice E3, with T11 merged again) | `make signoff SIGNOFF_FLAGS=--release` at commit 3a110f3, all four levels SIGNOFF PASS; again in a clean clone of commit 6576ed3, all four SIGNOFF PASS, manifests in `runs/manifests/` |
 | 1.1 | `v1.1` at commit d460975 | the ECO slice E3 as released, with the top changed by a functional ECO on T11 (run F6, Holt-L2P specification, Section 14) | `signoff run --release`: ECO slice at commit 98dfac9, SIGNOFF PASS (30 checks); 1.1 top F6 at commit 23a64d2, SIGNOFF PASS (31 checks); again in the clean clone of commit 6576ed3, both SIGNOFF PASS, manifests in `runs/manifests/` |
 | 1.2 | none | not released and not carried forward: its RTL, bench, model and the scripts of its slice ECO E4 stay in `eco/v1.2/` and `flow/v1.2/`, outside the build and CI, and run at commit 97e27f8 | none |
-| 1.3 | none yet | the 1.1 design with both levels changed and laid out again by a new run (Holt-L2P specification, Section 16) | `signoff run --release` of the 1.3 slice and top on the files of commit 5cae9c5, both SIGNOFF PASS, manifests in `runs/manifests/` |
+| 1.3 | none yet | the 1.1 design with both levels changed and laid out again by a new run (Holt-L2P specification, Section 16) | `signoff run --release` of the 1.3 slice and top on the files of commit 8ac9936, both SIGNOFF PASS, manifests in `runs/manifests/` |
 
 <img src="doc/images/l2p_top_small.png" alt="Routed l2p_top" width="180">
 
@@ -40,31 +40,31 @@ on the sign-off data of those runs. The 1.1 column comes from the release
 runs of the ECO slice at commit 98dfac9 and of the 1.1 top F6 at commit
 23a64d2, and from flat timing on their data (`runs/signoff/flat_v11.txt`);
 the slice of 1.1 is the ECO slice. The 1.3 column comes from the release
-runs of its new slice and top, on the files of commit 5cae9c5, from flat timing on their data and
-from the stage reports of the runs N4 and P10 (runs/new_run_v13.rst). The SRAM timing views are typical
+runs of its slice and top, on the files of commit 8ac9936, from flat timing on their data and
+from the stage reports of the runs N5 and P12 (runs/new_run_v13.rst). The SRAM timing views are typical
 only, so slacks through an SRAM are estimates.
 
 | Target | Specification | Frozen | ECO | 1.1 | 1.3 |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps | setup slack: slice 28.4 ps, top 8.1 ps, flat 0.4 ps | setup slack: slice 28.4 ps, top 6.4 ps, flat 7.9 ps | setup slack: slice 34.9 ps, top 22.8 ps, flat 19.4 ps |
-| Hold at SS and FF, 8 ps uncertainty | no violation | hold slack: slice 7.8 ps, top 15.0 ps, flat 6.4 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 5.2 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 15.0 ps | hold slack: slice 4.2 ps, top 11.9 ps, flat 11.9 ps |
-| Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,610 ps, top 488 ps, flat 488 ps |
+| Core clock at SS, 0.63 V, 100 C, 5 % OCV, 27 ps uncertainty | 909 ps (1,100 MHz) | setup slack: slice 26.1 ps, top 8.1 ps, flat 2.0 ps | setup slack: slice 28.4 ps, top 8.1 ps, flat 0.4 ps | setup slack: slice 28.4 ps, top 6.4 ps, flat 7.9 ps | setup slack: slice 29.6 ps, top 17.0 ps, flat 20.6 ps |
+| Hold at SS and FF, 8 ps uncertainty | no violation | hold slack: slice 7.8 ps, top 15.0 ps, flat 6.4 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 5.2 ps | hold slack: slice 8.7 ps, top 15.0 ps, flat 15.0 ps | hold slack: slice 11.6 ps, top 10.7 ps, flat 10.6 ps |
+| Register-port clock and scan shift | 100 MHz each | shift-mode setup slack: slice 5,572 ps, top 541 ps, flat 541 ps (40 % port budgets at 10 ns) | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,583 ps, top 541 ps, flat 541 ps | shift-mode setup slack: slice 5,602 ps, top 538 ps, flat 538 ps |
 | Port delays | west 410 ps, east 500 ps, register port 40 % | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice port budgets met (sign-off `slack` of the ECO slice) | met at the top in both modes and corners (sign-off `slack`, `sdc`) | slice budgets and top ports met in both modes and corners (sign-off `slack`, `sdc`) |
 | Hit latency, without contention | at most 11 cycles | 9 cycles (`+test=latency`) | 9 cycles | 9 cycles | 9 cycles |
 | Sustained rate | 1 lookup a cycle and 1 update in 4 | 1.000 and 0.250 (`+test=workload`: 3,000 cycles at seed 1, one lookup in 32 starting a sequential run of 16); with that mix, 5,995 to 6,000 lookups in 6,000 cycles at seeds 1 to 8 (`make interface-workload`) | 1.000 and 0.250; 5,995 to 6,000 lookups | 1.000 and 0.250; 5,995 to 6,000 lookups | 1.000 and 0.250; 5,994 to 6,000 lookups; with every UPDATE on one slice, 6,000 lookups in 6,000 cycles (`update_bound` case 3) |
 | Fill latency | 3 cycles, kept by the ECO | 3 cycles | 3 cycles (`+test=eco_merge`, fill probe) | 3 cycles (slice unchanged) | 3 cycles (`+test=eco_merge`, fill probe) |
 | ECO size | at most 4,000 instances added or changed | | 3,305: 2,663 added, 336 removed, 306 resized (sign-off goal `cells_changed`) | 776 against the 1.1 limit of 1,000: 744 added, 30 removed, 2 resized (sign-off goal `cells_changed`) | none: both levels are a new run |
-| SLVT share | at most 28 % of cells | slice 3.86 %, top 1.17 %, flat 3.46 % | slice 6.3 % (stage report) | top 1.8 % (stage report of F6) | slice 8.6 %, top 5.4 % (stage reports of N4 and P10) |
-| Slice outline | rectangle, 63 % starting utilization | 244.296 x 135.000 um, 62.9 % | unchanged, with pins, pin order and macro places (sign-off `frozen`, whose `placement` item keeps every macro and cell but the 336 removed and 444 moved by the ECO, release run at commit 97e27f8) | unchanged | 244.296 x 135.000 um, the released floorplan, 68.0 % after routing |
+| SLVT share | at most 28 % of cells | slice 3.86 %, top 1.17 %, flat 3.46 % | slice 6.3 % (stage report) | top 1.8 % (stage report of F6) | slice 3.0 %, top 4.8 % (stage reports of N5 and P12) |
+| Slice outline | rectangle, 63 % starting utilization | 244.296 x 135.000 um, 62.9 % | unchanged, with pins, pin order and macro places (sign-off `frozen`, whose `placement` item keeps every macro and cell but the 336 removed and 444 moved by the ECO, release run at commit 97e27f8) | unchanged | 244.296 x 135.000 um, the released floorplan, 67.9 % after routing |
 | Channels between slices | at most 12 um | 9.96 um | unchanged | unchanged | 9.96 um (the released floorplan) |
 | Pin edges | host west, back end east, register port north | met (floorplan check) | unchanged | unchanged: top pins and pin order kept (sign-off `frozen`) | the released pin scripts |
 | Routing layers | slice M1 to M6, top M1 to M7, power M8 and M9 | met (sign-off `routing`, floorplan check) | met (sign-off `routing` of the ECO slice) | met (sign-off `routing`); M8 and M9 kept (sign-off `frozen`) | met (sign-off `routing` of both levels) |
-| Static IR drop | 3 % per rail, shared 0.5 % slice and 2.5 % top | slice 0.43 %, top 1.85 % (VDD) and 2.15 % (VSS) with each slice counted at 66.63 mW | slice 0.43 % (VDD), 0.37 % (VSS) with the slice at 66.73 mW; top 1.86 % (VDD), 2.15 % (VSS) | top 1.86 % (VDD), 2.15 % (VSS), each slice at 66.73 mW | slice 0.47 % (VDD), 0.45 % (VSS); top 1.86 % (VDD), 2.16 % (VSS) |
-| Size | slice 55,000 cells, top 40,000, 260,000 placed, 42 SRAMs | slice 48,153, top 34,093, 226,705 placed, 42 SRAMs | slice 50,480 (with fill, stage report) | top 34,807 (stage report of F6) | slice 53,525, top 36,129 (stage reports), 250,229 placed, 42 SRAMs |
-| Slice clock insertion | 300 ps at SS | 292.4 ps mean at the registers | 292.4 ps | 292.4 ps (slice unchanged) | 295.7 ps mean at the registers (stage report of N4) |
-| Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) | -21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF (flat, both modes) | -25.2 to 27.4 ps at SS, -14.0 to 20.8 ps at FF (flat, both modes) | -23.8 to 26.1 ps at SS, -21.4 to 24.8 ps at FF (flat, both modes) |
-| Mutants caught | 85 % over all modules, 70 % in control logic | slice 96.7 % and 90 %, top 100 % and 100 % (three slice survivors, listed in doc/verification.rst, Section 6) | slice 96.7 % and 95 %, top 100 % and 100 % (two survivors, both equivalent, Section 9) | top 100 % and 100 % (30 of 30, 20 of 20 in control logic) | top 93.3 % and 95 % (28 of 30, 19 of 20; the three survivors fail `bank_turn`, doc/verification.rst, Section 12.5) |
-| RTL coverage | 90 % of lines and branches | slice 99.8 % of lines and 98.0 % of branches, top 99.7 % and 98.1 % | slice 99.8 % and 98.3 %, top 99.7 % and 98.3 % | top 99.7 % and 98.6 % | top 99.7 % and 98.4 % |
+| Static IR drop | 3 % per rail, shared 0.5 % slice and 2.5 % top | slice 0.43 %, top 1.85 % (VDD) and 2.15 % (VSS) with each slice counted at 66.63 mW | slice 0.43 % (VDD), 0.37 % (VSS) with the slice at 66.73 mW; top 1.86 % (VDD), 2.15 % (VSS) | top 1.86 % (VDD), 2.15 % (VSS), each slice at 66.73 mW | slice 0.43 % (VDD), 0.39 % (VSS); top 1.86 % (VDD), 2.16 % (VSS) |
+| Size | slice 55,000 cells, top 40,000, 260,000 placed, 42 SRAMs | slice 48,153, top 34,093, 226,705 placed, 42 SRAMs | slice 50,480 (with fill, stage report) | top 34,807 (stage report of F6) | slice 51,412, top 35,390, 241,038 placed, 42 SRAMs |
+| Slice clock insertion | 300 ps at SS | 292.4 ps mean at the registers | 292.4 ps | 292.4 ps (slice unchanged) | 290.0 ps mean at the registers (stage report of N5) |
+| Skew between slice and top registers | 30 ps (specification, Section 10) | -20.7 to 20.5 ps at SS, -20.1 to 20.9 ps at FF (flat, both modes) | -21.9 to 18.2 ps at SS, -20.6 to 22.7 ps at FF (flat, both modes) | -25.2 to 27.4 ps at SS, -14.0 to 20.8 ps at FF (flat, both modes) | -25.8 to 26.5 ps at SS, -20.4 to 17.5 ps at FF (flat, both modes) |
+| Mutants caught | 85 % over all modules, 70 % in control logic | slice 96.7 % and 90 %, top 100 % and 100 % (three slice survivors, listed in doc/verification.rst, Section 6) | slice 96.7 % and 95 %, top 100 % and 100 % (two survivors, both equivalent, Section 9) | top 100 % and 100 % (30 of 30, 20 of 20 in control logic) | slice 90 % and 75 % (27 of 30, 15 of 20; eight survivors, no case added), top 93.3 % and 95 % (28 of 30, 19 of 20; the three survivors fail `bank_turn`), doc/verification.rst, Section 12.5 |
+| RTL coverage | 90 % of lines and branches | slice 99.8 % of lines and 98.0 % of branches, top 99.7 % and 98.1 % | slice 99.8 % and 98.3 %, top 99.7 % and 98.3 % | top 99.7 % and 98.6 % | top 99.8 % and 98.5 % |
 
 ## Status
 
@@ -72,7 +72,7 @@ Release 1.0 is the frozen design and the ECO, both signed off at slice,
 top and flat, and release 1.1 changes the top. The RTL is frozen (Holt-L2P
 specification, Section 1), the flow places, routes and merges both levels
 to GDS from this checkout, and the ECOs are scripted stages on the routed
-levels. Release 1.3 mends three faults of release 1.1 and is laid out by
+levels. Release 1.3 mends five faults of release 1.1 and is laid out by
 a new run of both levels (Release 1.3 below). Release 1.2 is not carried
 forward.
 
@@ -206,9 +206,9 @@ parasitics, LEF and Liberty.
 
 ### Release 1.3
 
-Release 1.3 mends three faults of the released 1.1 design (Holt-L2P
+Release 1.3 mends five faults of the released 1.1 design (Holt-L2P
 specification, Section 16; Holt-L2P interface, Section 10; Holt-L2P design
-review, Section 8). A fill was dropped again for every UPDATE of its
+review, Sections 7 to 9). A fill was dropped again for every UPDATE of its
 segment that found the held-UPDATE buffer full (fault 28): a per-slice
 overflow bank now keeps the newest codeword of each entry of one pending
 segment at a time, in turn among the slots that need it. An UPDATE of a
@@ -216,43 +216,48 @@ replaying segment with no hold room waited for replays, and so for
 `fab_rq` (fault 45): it is now applied at once. A slice took UPDATEs at
 one in four cycles and a waiting UPDATE held every lookup (fault 46): a
 slice now takes one in three, and the top holds only the lookups of the
-slice whose UPDATE has waited 8 cycles. The 17 invariant assertions that
-earlier commits deleted are restored in its RTL, checked once reset has
-acted. Its RTL, bench and model are patches in `eco/v1.3/` on the 1.1
-copies, and both levels are laid out again from them by the project's
-flow (`make v13`, runs/new_run_v13.rst).
+slice whose UPDATE has waited 8 cycles. A late UPDATE whose replay was
+still to come when busy cleared could be lost at the bucket's move (fault
+44): the owner rewrite now waits until no miss slot of the bucket is open.
+A stale SYNC_ECHO that waited behind an UPDATE while this reset's SYNC
+left was taken as the answer (fault 52): the map-in buffer now judges each
+echo by the SYNCs sent before its transfer. The RTL carries 17 invariant
+assertions, checked once reset has been high for four cycles, each of
+which fails a run with a `BENCH FAIL assertion:` line. Its RTL, bench and
+model are patches in `eco/v1.3/` on the 1.1 copies, and both levels are
+laid out from them by the project's flow (`make v13`, runs N5 and P12 of
+runs/new_run_v13.rst).
 
 Closed:
 
 * Sign-off: the release run of the 1.3 slice (`signoff run --release
-  signoff/l2p_slice_v13.toml`, on the files of commit 5cae9c5) is SIGNOFF
-  PASS with 29 checks: setup 34.9 ps at SS, hold 4.2 ps at FF, static
-  drop 0.474 % (VDD) and 0.448 % (VSS) against 0.5 %
-  (`runs/signoff/l2p_slice_v13.txt`, manifest `runs/manifests/`). Its first
-  release run passed 28 checks and failed `record`, since
-  `runs/signoff.csv` had no row for the new level; the rows were then
-  written by runs with `--record`.
+  signoff/l2p_slice_v13.toml`, on the files of commit 8ac9936) is
+  SIGNOFF PASS with 29 checks: setup 29.6 ps at
+  SS, hold 11.6 ps at FF, static drop 0.427 % (VDD) and 0.385 % (VSS) against 0.5 %
+  (`runs/signoff/l2p_slice_v13.txt`, manifest `runs/manifests/`).
 * The release run of the 1.3 top with four 1.3 slices
-  (`signoff/l2p_top_v13.toml`, on the same files) is SIGNOFF PASS with 30
-  checks, `levels`, `drc`, `ir`, `bench`, `coverage` and `mutants` among
-  them: setup 22.8 ps at SS, hold 11.9 ps at FF, static drop 1.86 %
-  (VDD) and 2.16 % (VSS) with each slice at its own run's power
-  (`runs/signoff/l2p_top_v13.txt`, manifest `runs/manifests/`).
+  (`signoff/l2p_top_v13.toml`, on the same files) is SIGNOFF PASS with
+  30 checks, `levels`, `drc`, `ir`, `bench`, `gatesim`,
+  `coverage` and `mutants` among them: setup 17.0 ps at SS, hold
+  10.7 ps at FF, static drop 1.86 % (VDD) and 2.16 % (VSS) with each slice at its own
+  run's power (`runs/signoff/l2p_top_v13.txt`, manifest
+  `runs/manifests/`).
 * Flat timing of the 1.3 design (`make checks-v13`, on the data of both
-  release runs) meets setup (19.4 ps at SS), hold (40.2 ps at SS, 11.9 ps
-  at FF) and the 30 ps boundary skew in both modes (-23.8 to 26.1 ps at
-  SS, -21.4 to 24.8 ps at FF; `runs/signoff/flat_v13.txt`); equivalence of both routed levels with the 1.3
-  RTL, scan shift through every chain of the slice, the top and the flat
-  design, and the four-state reset check pass.
-* The new runs keep the released floorplan, pins, power grid and
-  constraints. Three changes of the layout belong to release 1.3 alone
+  release runs) meets setup (20.6 ps at SS), hold
+  (35.0 ps at SS, 10.6 ps at FF) and the 30 ps boundary skew in both modes
+  (-25.8 to 26.5 ps at SS, -20.4 to 17.5 ps at FF; `runs/signoff/flat_v13.txt`). Equivalence of both routed
+  levels with the 1.3 RTL, scan shift through every chain of the slice,
+  the top and the flat design, and the four-state reset check pass.
+* The runs keep the released floorplan, pins, power grid and constraints.
+  Four changes of the layout belong to release 1.3 alone
   (runs/new_run_v13.rst): the fence counts returned update credits a cycle
   late, in the RTL, since the slices' credit outputs reached its adder 22
   ps late; the top's repair keeps 20 ps in hand and a step after routing
-  moves the cells of late paths to a faster threshold voltage, since each
-  top run left a few paths from the slices' valid outputs to the east
-  strip's queues up to 33 ps short; and the slice's SRAM clock buffers stay
-  at BUFx8, since BUFx12 copies took its static VDD drop to 0.576 %.
+  moves the cells of late paths to a faster threshold voltage; the slice's
+  SRAM clock buffers stay at BUFx8, since BUFx12 copies took its static
+  VDD drop to 0.576 %; and the slices' clock delay and leaf buffers are
+  trimmed again for SS after routing, since the common trim left slice 0's
+  boundary skew at 31.5 ps on the routed wires.
 * The bench's `update_bound` run fails in every case on the 1.1 RTL (`make
   v13-bound-v11`, which CI runs): fault 28's segment fetched 245 times
   with its lookups answered only after 40,203 cycles, map-in stopped for
@@ -264,28 +269,37 @@ Closed:
   all lookups on one segment (doc/verification.rst, Section 12). Its
   `bank_turn` run covers the bank's turn and the three mutants that
   sign-off's draw left, each seen to fail under its mutant.
-* Sign-off `bench` (16 of 16) and `coverage` (99.7 % of lines, 98.4 % of
-  branches) pass on the 1.3 RTL (`make v13-test`), and `mutants` passes
-  with 28 of 30 and 19 of 20 in control logic (`make v13-mutants`).
-  `make seeds-v13` passes 384 of 384 randomized runs at seeds 1 to 32.
-* A reviewer who had no part in the change worked cases through its text
-  and reported five faults (47 to 51), fixed in the text and, for faults 48
-  (the bank's turn) and 49 (the hold of lookups), in the RTL. The message model of release 1.3 passes
-  in 5,597,316 states with release 1.2's owner rewrite wait, and release
+* The runs `rewrite_wait` and `echo_transfer` fail on the 1.3 RTL with
+  both mends undone (`make v13-cases-unmended`, which CI runs): busy read
+  0 with a late UPDATE not yet applied, the flush wrote the older entry to
+  the new owner and the last lookup returned it, and `STATUS.synced` read
+  1 while controller 0's echo of this reset's SYNC was outstanding. On the
+  1.3 RTL both pass (`make v13-cases`; doc/verification.rst, Section
+  12.8).
+* Sign-off `bench` (16 of 16) and `coverage` (99.8 % of lines, 98.5 % of branches) pass on the
+  1.3 RTL (`make v13-test`), and `mutants` passes with 28 of 30 and 19 of 20 in control logic (`make
+  v13-mutants`). `make seeds-v13` passes 384 of 384 randomized runs at seeds
+  1 to 32. In 408 two-state gate-level runs of both levels no assertion
+  fired (doc/verification.rst, Section 12.9).
+* The message model of release 1.3 passes in 5,597,316 states, and release
   1.1's decision and the variants without the bank, the early apply, the
-  late apply or the bank's place in the merge each fail (`make model-v13`;
-  specification, Section 16.9).
+  late apply, the bank's place in the merge or the owner rewrite's wait
+  each fail (`make model-v13`; specification, Section 16.10).
 
 Not done:
 
-* Release 1.3 has no owner rewrite wait, so fault 44 stands in it as in
-  release 1.1: its message model without the wait fails with it.
 * The held lookup's bound in the worst case, eight fills of up to two
-  round trips each with every slot overflowing, rests on the turn, which the model assumes rather than
-  checks; the bench measures the turn with four slots (`bank_turn` case 2).
+  round trips each with every slot overflowing, rests on the turn, which
+  the model assumes rather than checks; the bench measures the turn with
+  four slots (`bank_turn` case 2).
+* The model's owner rewrite waits only for a replaying slot, and it has no
+  sync filter, so the rewrite's wait for a pending slot and fault 52 are
+  covered by the bench alone.
 * Release 1.3 is not tagged and has no hand-off target. `make
   manifest-check MANIFEST_DESIGNS=v13` checks a rebuild against its two
   manifests; it was not run in a clean clone.
+* Fault 53 (the register port with `clk` slower than 6.5 ns) stands in
+  release 1.3 as in the earlier designs.
 
 ### Release 1.2
 
@@ -308,9 +322,9 @@ top's map-out queues; the 1.2 bench waits for map-out to drain first.
 Three statements of the interface and specification were checked by runs
 added to copies of each design's bench (`make interface-cases`,
 `make interface-workload`; doc/verification.rst, Section 13). The frozen,
-ECO, 1.1 and 1.3 designs take a stale SYNC_ECHO that waits on `fab_mi`
-behind an UPDATE without credit when this reset's SYNC leaves (Holt-L2P
-design review, fault 52). With `clk` at 7 ns or slower, a write that
+ECO and 1.1 designs take a stale SYNC_ECHO that waits on `fab_mi` behind
+an UPDATE without credit when this reset's SYNC leaves (Holt-L2P design
+review, fault 52), and release 1.3 drops it. With `clk` at 7 ns or slower, a write that
 follows a request cut by a register port reset can be acknowledged
 without being performed (fault 53). At the specification's 909 ps and up
 to 6.5 ns the register port case passes on every design. Both faults are
@@ -330,13 +344,14 @@ to 5,993 lookups in 6,000 cycles.
   for `fab_rq`, and UPDATEs aimed at one slice can stop every lookup
   (Holt-L2P design review, faults 28, 45 and 46). Release 1.3 mends all
   three.
-* In the released 1.0 and 1.1 designs and in release 1.3 a late UPDATE
-  whose replay is still to come when a bucket's owner is rewritten can be
-  lost at the move (Holt-L2P design review, fault 44).
-* In the frozen, ECO, 1.1 and 1.3 designs a stale SYNC_ECHO that waits
-  behind an UPDATE without credit when this reset's SYNC leaves is taken
-  as the answer, and the register port needs `clk` no slower than 6.5 ns
-  (Holt-L2P design review, faults 52 and 53).
+* In the released 1.0 and 1.1 designs a late UPDATE whose replay is
+  still to come when a bucket's owner is rewritten can be lost at the move
+  (Holt-L2P design review, fault 44). Release 1.3 mends it.
+* In the frozen, ECO and 1.1 designs a stale SYNC_ECHO that waits behind
+  an UPDATE without credit when this reset's SYNC leaves is taken as the
+  answer (Holt-L2P design review, fault 52). Release 1.3 mends it.
+* In every design the register port needs `clk` no slower than 6.5 ns
+  (Holt-L2P design review, fault 53).
 * In the 1.0 designs as released, a WRITE_THROUGH of a moving bucket that
   already waits in the top's map-out queue does not hold `STATUS.busy`,
   and a flush ends while up to ten map-out beats of each slice can still
@@ -370,7 +385,8 @@ The run table and the records of the runs that decided something are in
 | `make model-v11` | the models with the message model of release 1.1 (outside CI) |
 | `make checks-v11` | flat timing, equivalence, scan shift and the four-state reset check of the 1.1 design |
 | `make v13-test`, `make v13-mutants` | sign-off `bench` and `coverage`, and `mutants`, of the 1.3 RTL and bench, patched into copies in `patched/v1.3` |
-| `make v13-cases` | the runs `update_bound` and `bank_turn` of the 1.3 bench on the 1.3 RTL |
+| `make v13-cases` | the runs `update_bound`, `bank_turn`, `rewrite_wait` and `echo_transfer` of the 1.3 bench on the 1.3 RTL |
+| `make v13-cases-unmended` | the runs `rewrite_wait` and `echo_transfer` on a copy of the 1.3 RTL with the mends of faults 44 and 52 undone, each of which must fail on its own check |
 | `make v13-bound-v11` | the run `update_bound` of the 1.3 bench on the 1.1 RTL, which must fail in every case |
 | `make model-v13` | the models with the message model of release 1.3 (outside CI; needs `rumur`) |
 | `make v13` | release 1.3: a new run of both levels from the 1.3 RTL in `patched/v1.3`, with the released floorplan, pins, power grid and constraints, to GDS and views, in `build/l2p_slice_v13` and `build/l2p_top_v13` (`make v13-slice`, `make v13-top`) |
@@ -394,42 +410,44 @@ extraction, the slice before the top, and the top is not merged to GDS
 because nothing in CI reads it. The test (sign-off `lock`, `design`,
 `bench` and `coverage`, then `mutants`), the ECO bench with
 `eco-merge-frozen`, the bench, mutants and drain run of release 1.1, the
-bench, mutants, directed runs, `update_bound` on the 1.1 RTL and four
-seeds of release 1.3, the interface cases, and the `--early` sign-off of
+bench, mutants, directed runs, `update_bound` on the 1.1 RTL, the directed
+runs of faults 44 and 52 on the RTL without their mends and four seeds of
+release 1.3, the interface cases, and the `--early` sign-off of
 each placed level run beside the flow at a lower priority. The floorplan check, the route check
 and the project's own checks follow on the placed and routed data. Each
 step writes `build/ci/STEP.log`, and the run's log ends with the start and
 end of every step.
 
-The run of commit 6ed2fe9 from an empty build folder of a fresh clone, on
-the 15-core machine with an empty HOME, passed in 1,028 s with the machine
-otherwise idle. Table 2 gives its steps, in seconds from the start of the
-run. The mutants of the 1.3 design set its length. The flow in CI routes
-the frozen levels, whose scripts the 1.3 runs share; the 1.3 levels are
-routed by `make v13` outside CI. Earlier runs passed in 1,373 s (commit
-ae7ea3a, beside two sign-off runs) and 1,595 s (commit e3a8120, with the
-1.2 steps).
+The run of commit 32e58cd from an empty build folder of a fresh clone, on
+the 15-core machine with an empty HOME, passed in 1,527 s beside the whole
+release run of the 1.3 top. Table 2 gives its steps, in seconds from the
+start of the run. The mutants of the 1.3 design set its length. The flow
+in CI routes the frozen levels, whose scripts the 1.3 runs share; the 1.3
+levels are routed by `make v13` outside CI. Earlier runs passed in 1,028 s
+(commit 6ed2fe9, on an otherwise idle machine), 1,373 s (commit ae7ea3a,
+beside two sign-off runs) and 1,595 s (commit e3a8120, with the 1.2
+steps).
 
 | Step | Start | End | What it runs |
 |---|---|---|---|
 | `sources` | 0 | 1 | the patched copies of the ECO and of releases 1.1 and 1.3 |
-| `slice-place` | 0 | 48 | synthesis, floorplan and placement of the slice |
-| `top-synth` | 0 | 2 | synthesis of the top |
-| `test` | 0 | 397 | `make test`, with the mutants of the frozen top |
-| `eco` | 1 | 146 | `make eco-test eco-merge-frozen` |
-| `interface` | 1 | 57 | `make interface-cases` |
-| `v11` | 1 | 519 | `make v11-test v11-drain-eco` |
-| `v11-mutants` | 1 | 737 | `make v11-mutants` |
-| `v13` | 1 | 609 | `make v13-test v13-cases v13-bound-v11 seeds-v13-ci` |
-| `v13-mutants` | 1 | 1,028 | `make v13-mutants` |
-| `slice-route` | 48 | 152 | clock tree, routing, extraction, GDS and views of the slice |
-| `slice-early` | 48 | 306 | `--early` sign-off of the placed slice |
-| `top-place` | 152 | 188 | floorplan and placement of the top |
-| `floorplan` | 188 | 190 | floorplan check and its bad case |
-| `top-route` | 188 | 311 | clock tree, routing and extraction of the top |
-| `top-early` | 188 | 340 | `--early` sign-off of the placed top |
-| `route-check` | 311 | 312 | route check of both levels |
-| `checks` | 311 | 359 | the project's own checks and their bad cases, `manifest-check-bad` among them |
+| `slice-place` | 0 | 127 | synthesis, floorplan and placement of the slice |
+| `top-synth` | 0 | 4 | synthesis of the top |
+| `test` | 0 | 672 | `make test`, with the mutants of the frozen top |
+| `eco` | 1 | 384 | `make eco-test eco-merge-frozen` |
+| `interface` | 1 | 215 | `make interface-cases` |
+| `v11` | 1 | 933 | `make v11-test v11-drain-eco` |
+| `v11-mutants` | 1 | 1,201 | `make v11-mutants` |
+| `v13` | 1 | 1,122 | `make v13-test v13-cases v13-cases-unmended v13-bound-v11 seeds-v13-ci` |
+| `v13-mutants` | 1 | 1,527 | `make v13-mutants` |
+| `slice-route` | 127 | 268 | clock tree, routing, extraction, GDS and views of the slice |
+| `slice-early` | 127 | 517 | `--early` sign-off of the placed slice |
+| `top-place` | 268 | 304 | floorplan and placement of the top |
+| `floorplan` | 304 | 306 | floorplan check and its bad case |
+| `top-route` | 304 | 441 | clock tree, routing and extraction of the top |
+| `top-early` | 304 | 469 | `--early` sign-off of the placed top |
+| `route-check` | 441 | 442 | route check of both levels |
+| `checks` | 441 | 509 | the project's own checks and their bad cases, `manifest-check-bad` among them |
 
 ## Tools
 
