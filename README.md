@@ -418,36 +418,36 @@ and the project's own checks follow on the placed and routed data. Each
 step writes `build/ci/STEP.log`, and the run's log ends with the start and
 end of every step.
 
-The run of commit 32e58cd from an empty build folder of a fresh clone, on
-the 15-core machine with an empty HOME, passed in 1,527 s beside the whole
-release run of the 1.3 top. Table 2 gives its steps, in seconds from the
-start of the run. The mutants of the 1.3 design set its length. The flow
-in CI routes the frozen levels, whose scripts the 1.3 runs share; the 1.3
-levels are routed by `make v13` outside CI. Earlier runs passed in 1,028 s
-(commit 6ed2fe9, on an otherwise idle machine), 1,373 s (commit ae7ea3a,
-beside two sign-off runs) and 1,595 s (commit e3a8120, with the 1.2
-steps).
+The run of commit f962533 from an empty build folder of a fresh clone, on
+the 15-core machine with an empty HOME, passed in 1,231 s with the machine
+otherwise idle. Table 2 gives its steps, in seconds from the start of the
+run. The mutants of the 1.3 design set its length. The flow in CI routes
+the frozen levels, whose scripts the 1.3 runs share; the 1.3 levels are
+routed by `make v13` outside CI. Earlier runs passed in 1,527 s (commit
+32e58cd, beside the whole release run of the 1.3 top), 1,028 s (commit
+6ed2fe9), 1,373 s (commit ae7ea3a, beside two sign-off runs) and 1,595 s
+(commit e3a8120, with the 1.2 steps).
 
 | Step | Start | End | What it runs |
 |---|---|---|---|
 | `sources` | 0 | 1 | the patched copies of the ECO and of releases 1.1 and 1.3 |
-| `slice-place` | 0 | 127 | synthesis, floorplan and placement of the slice |
-| `top-synth` | 0 | 4 | synthesis of the top |
-| `test` | 0 | 672 | `make test`, with the mutants of the frozen top |
-| `eco` | 1 | 384 | `make eco-test eco-merge-frozen` |
-| `interface` | 1 | 215 | `make interface-cases` |
-| `v11` | 1 | 933 | `make v11-test v11-drain-eco` |
-| `v11-mutants` | 1 | 1,201 | `make v11-mutants` |
-| `v13` | 1 | 1,122 | `make v13-test v13-cases v13-cases-unmended v13-bound-v11 seeds-v13-ci` |
-| `v13-mutants` | 1 | 1,527 | `make v13-mutants` |
-| `slice-route` | 127 | 268 | clock tree, routing, extraction, GDS and views of the slice |
-| `slice-early` | 127 | 517 | `--early` sign-off of the placed slice |
-| `top-place` | 268 | 304 | floorplan and placement of the top |
-| `floorplan` | 304 | 306 | floorplan check and its bad case |
-| `top-route` | 304 | 441 | clock tree, routing and extraction of the top |
-| `top-early` | 304 | 469 | `--early` sign-off of the placed top |
-| `route-check` | 441 | 442 | route check of both levels |
-| `checks` | 441 | 509 | the project's own checks and their bad cases, `manifest-check-bad` among them |
+| `slice-place` | 0 | 63 | synthesis, floorplan and placement of the slice |
+| `top-synth` | 0 | 3 | synthesis of the top |
+| `test` | 0 | 473 | `make test`, with the mutants of the frozen top |
+| `eco` | 1 | 183 | `make eco-test eco-merge-frozen` |
+| `interface` | 1 | 71 | `make interface-cases` |
+| `v11` | 1 | 651 | `make v11-test v11-drain-eco` |
+| `v11-mutants` | 1 | 910 | `make v11-mutants` |
+| `v13` | 1 | 793 | `make v13-test v13-cases v13-cases-unmended v13-bound-v11 seeds-v13-ci` |
+| `v13-mutants` | 1 | 1,231 | `make v13-mutants` |
+| `slice-route` | 63 | 193 | clock tree, routing, extraction, GDS and views of the slice |
+| `slice-early` | 63 | 371 | `--early` sign-off of the placed slice |
+| `top-place` | 193 | 232 | floorplan and placement of the top |
+| `floorplan` | 232 | 234 | floorplan check and its bad case |
+| `top-route` | 232 | 371 | clock tree, routing and extraction of the top |
+| `top-early` | 232 | 406 | `--early` sign-off of the placed top |
+| `route-check` | 371 | 372 | route check of both levels |
+| `checks` | 371 | 442 | the project's own checks and their bad cases, `manifest-check-bad` among them |
 
 ## Tools
 
